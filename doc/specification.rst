@@ -1,0 +1,391 @@
+Acquisition front end: specification
+====================================
+
+The acquisition front end takes sixteen 12-bit ADC streams at 120 MS/s from
+the ADC capture block, removes the DC offset of each, applies a digital gain,
+finds the front-wall echo of every shot, aligns each shot's record to that
+echo and averages 1 to 16 shots into 1,024-sample records. After the last shot
+of a frame, the sixteen records are normalized and streamed east to the imaging
+processor together with the gate results of each channel.
+
+It is built in IHP SG13G2 as two levels. The partition ``acq_quad`` holds four
+channels with their SRAMs and is hardened once and placed four times
+(``u_quad0`` to ``u_quad3``). The top level ``acq_top`` holds the register
+port, the register bank, the shot sequencer, the readout, the clocks and the
+PLL. Ports and registers are listed in the interface description
+(*Acquisition front end: interface*); this document says what the logic does
+with them.
+
+Units
+-----
+
+================  ===================  ==============================================================
+Level             Unit                 Contents
+================  ===================  ==============================================================
+``acq_quad``      ``acq_channel`` x4   DC removal, gain, interface gate with pre-trigger line,
+                                       gates A and B, accumulator with its SRAM
+``acq_quad``      ``acq_quad_ctrl``    setting registers and working copies, shot fan-out, readout
+                                       sequencing, reset retiming
+``acq_top``       ``acq_clocks``       bypass mux, clock outputs, reset synchronizers, lock filter
+``acq_top``       ``acq_sample_in``    input registers for the 193 west-edge bits
+``acq_top``       ``acq_regport``      register-clock front end, request/acknowledge crossing,
+                                       PLL control and status
+``acq_top``       ``acq_regbank``      main-clock registers, setting bus to the partitions
+``acq_top``       ``acq_shotseq``      fire input, shot and frame counting, readout start
+``acq_top``       ``acq_readout``      receive buffers, beat assembly, normalizers, arbiter,
+                                       output register slice
+================  ===================  ==============================================================
+
+The PLL macro ``acq_pll`` is instantiated as ``u_pll`` directly in
+``acq_top``, beside ``acq_clocks``, so that its pins keep the names
+``u_pll/REF``, ``u_pll/CLK`` and so on in the flat netlist that the
+constraints name. Memories, clock gates, clock muxes, synchronizers and reset
+synchronizers are instantiated only through the wrappers ``sram_512x32``,
+``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+
+Sample format
+-------------
+
+ADC samples are 12-bit two's complement. Every sample after the gain stage is
+a 12-bit value limited to the symmetric range -2047 to +2047, so its magnitude
+fits 11 bits and a sum of 16 such samples fits a signed 16-bit word.
+
+Channel pipeline
+----------------
+
+Every pipeline register from the west edge to the interface decision moves in
+every cycle and carries a valid bit beside the data. Only state advances on a
+valid sample: the running mean, the pre-trigger line, the position counter,
+the accumulator's sample pair and the gate state. A gap in ``adc_valid_i``
+therefore never delays a decision.
+
+====  ======================================  ==============================================
+Edge  Register                                Contents
+====  ======================================  ==============================================
+1     top input register (``acq_sample_in``)  raw sample and valid
+2     partition input register                raw sample and valid
+3     DC removal                              13-bit difference ``d``
+4     gain product                            25-bit product ``d * g``
+5     gain result                             rounded and saturated 12-bit sample ``y``
+6     interface decision                      crossing, window end or fixed start
+====  ======================================  ==============================================
+
+The decision is registered 6 edges after the sample is registered at the west
+edge, within the limit of 7.
+
+DC removal
+~~~~~~~~~~
+
+The running mean is held in a 27-bit signed register ``A`` with 15 fraction
+bits, cleared by the main reset. For each valid sample ``x``:
+
+.. code-block:: none
+
+   m = A >>> 15                 (floor of the mean)
+   d = x - m                    (13-bit signed, -4095 to +4095)
+   A = A + (d << (15 - k))
+
+``k`` is the channel's ``DC_SHIFT`` setting (0 to 15), so the mean moves by
+``d / 2^k``. The output uses the mean from before the sample's own update.
+Because the increment keeps all 15 fraction bits, a change of ``k`` does not
+disturb the mean, and a constant input is removed exactly: once ``m`` equals
+the input, ``d`` is zero.
+
+Gain
+~~~~
+
+The gain ``g`` is a 12-bit unsigned value with 8 fraction bits (``0x100`` is
+1.0, the largest is 15.996). The product ``p = d * g`` is exact. The result is
+rounded half up and saturated:
+
+.. code-block:: none
+
+   r = (p + 128) >>> 8
+   y = min(max(r, -2047), +2047)
+
+Positions
+~~~~~~~~~
+
+Positions in a shot count valid samples. Position 0 is the first valid sample
+that is at the west edge in or after the cycle in which ``fire_i`` starts the
+shot. Later valid samples take positions 1, 2 and so on, and earlier ones
+negative positions. The position counter is 14 bits wide and stops at 16383.
+
+The fire mark reaches the partition with a fixed latency. ``shot_start_i`` is
+asserted at the partition pin one cycle after the fire-cycle sample is on
+``smp_data_i``, so after the partition's input registers the mark and that
+sample are both at edge 3. The mark joins the sample there. If that sample is
+not valid, the mark waits at edge 3 and joins the next valid sample.
+
+Interface gate
+~~~~~~~~~~~~~~
+
+With tracking on, the gate looks for the first sample whose magnitude reaches
+the threshold (``|y| >= THRESH``) at a position inside the window
+``WIN_START`` to ``WIN_START + WIN_WIDTH - 1``. The decision is registered
+when that sample is compared, and its position is the interface position
+``I``. There are three other cases:
+
+=====================================  ==========================================  ===========
+Case                                   Interface position ``I``                    Miss flag
+=====================================  ==========================================  ===========
+tracking on, crossing in the window    position of the first crossing              0
+tracking on, no crossing               ``WIN_START + WIN_WIDTH - 1``               1
+tracking on, ``WIN_WIDTH`` = 0         ``WIN_START``                               1
+tracking off                           ``REC_START + P``                           0
+=====================================  ==========================================  ===========
+
+In each case the decision is registered when the sample at position ``I``
+is compared. A window of width 0 is off. It still gives the record a defined
+start, so a channel set this way never holds up its shot.
+
+Pre-trigger line and record start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pre-trigger line is a shift register of ``PRETRIG_DEPTH`` gained samples
+(``PRETRIG_DEPTH = 24``; see Size) that shifts in the edge-5 sample on each
+valid cycle. It is cleared by the main reset, so a record that reaches back
+before the first samples after reset reads zeros there.
+
+The line's input is one edge ahead of the decision register, so ``L = 1`` and
+the pre-trigger count is ``P = PRETRIG_DEPTH - 1 = 23``. The record is the
+1,024 samples at positions ``I - P`` to ``I - P + 1023``. In the cycle after
+the decision, sample ``I`` is the newest entry of the line and sample
+``I - P`` the oldest, whatever gaps came before. With tracking off, the record
+starts at ``REC_START``.
+
+The accumulator takes the record's samples from the line through a read tap,
+one sample per cycle while a sample of the record is in the line. The tap
+starts at the oldest entry. In a cycle in which a valid sample shifts in and
+none is taken, the tap moves one entry towards the oldest; in a cycle in which
+one is taken and none shifts in, it moves one entry towards the input. Because
+a sample is taken in every cycle in which one is there, the tap never passes
+the oldest entry, and when ``adc_valid_i`` stops after the record's last sample,
+the tap drains the line towards its input. A shot therefore ends as soon as
+its last sample has arrived, and needs no later samples to push it through.
+
+Gates A and B
+~~~~~~~~~~~~~
+
+Each gate has a start ``GA_START`` (``GB_START``) and a width, both in
+positions after the interface, 0 to 1023. Record sample ``r`` (0 to 1023) is
+at offset ``r - P`` from the interface, and the gate covers the record samples
+with offsets ``START`` to ``START + WIDTH - 1``. A gate is cut at the record's
+last sample. Over its samples the gate keeps the largest magnitude (the peak)
+and the offset of the first sample at that magnitude (the time of flight).
+
+A gate with no record sample, because its width is 0 or it starts after the
+record's end, reports peak 0, time of flight 0 and its empty flag. The flag is
+the same for every shot of a frame, since the settings are frozen.
+
+Over a frame, the first shot sets the result and a later shot replaces it only
+with a strictly larger peak.
+
+Averaging
+~~~~~~~~~
+
+Each channel owns one 512 x 32 single-port SRAM. Word ``k`` holds the 16-bit
+sums of record samples ``2k`` (bits 15:0) and ``2k + 1`` (bits 31:16). On the
+first shot of a frame the sample pair is written in place of the sum, and on
+later shots it is added. Twelve-bit samples in the range of +-2047 summed over
+16 shots stay within a signed 16-bit word, so no sum can overflow.
+
+The port alternates on a fixed two-cycle slot, taken from a phase bit that
+toggles in every cycle after the main reset:
+
+=====  ==========  ===========================================================
+Cycle  Phase       Step
+=====  ==========  ===========================================================
+t      even        read word ``k``
+t+1    odd         SRAM output registered at the SRAM (read data register)
+t+2    even        add the pair, or select it on the first shot
+t+3    odd         write word ``k``
+=====  ==========  ===========================================================
+
+Reads only fall in even cycles and writes only in odd ones, so they never
+meet. Once a read is issued, the steps move in every cycle. Only the pair
+assembly waits for samples. A pair that completes in an odd cycle waits one
+cycle for the next read slot, while the assembly goes on with the next pair,
+so the accumulator keeps up with one sample per cycle.
+
+A channel's record is complete when the write of word 511 has been issued and
+its gates have their results. The partition pulses ``shot_done_o`` for one
+cycle when all four of its channels have completed the shot's record.
+
+The read data register is placed within 30 um of the SRAM's ``A_DOUT`` pins,
+because the SRAM's clock-to-output at the slow corner (6.4 to 6.7 ns) leaves
+about 1 ns of the 8.333 ns period. Unused SRAM inputs are tied as the SRAM's
+datasheet asks: BIST pins low, ``A_DLY`` high and ``A_BM`` all ones.
+
+Shots and frames
+----------------
+
+The shot sequencer starts a shot when ``fire_i`` is high while ``ARM`` is set
+and the sequencer is idle. A shot lasts until every partition has pulsed
+``shot_done_o`` once. A fire during a shot, during readout or while a frame is
+being released is ignored and counted in ``FIRE_IGNORED``. A fire while
+``ARM`` is clear is ignored and not counted.
+
+The first shot of a frame latches ``SHOTS`` (N - 1) and is marked by
+``shot_first_i``. After the Nth shot, the sequencer pulses ``rd_start_i`` to
+all four partitions at once. The frame ends when its last beat has been
+accepted on the record stream, and the frame number then increments.
+
+Each channel's working settings follow its registers while no frame is in
+progress, and are frozen from the first shot's fire mark to the end of the
+partition's readout. Samples already in the pre-trigger line at the first fire
+were therefore processed with the frame's settings, provided that the settings
+were written at least 64 cycles before the fire. A write during a frame
+changes the register at once and the working copy from the next frame on.
+
+Clearing ``ARM`` abandons the frame in progress. A running shot completes,
+then no readout takes place and the sequencer releases the partitions'
+working settings with a pulse of ``shot_first_i`` while ``shot_start_i`` is
+low. The sequencer is idle again one cycle after that pulse, so the next
+accepted fire starts a new frame with the settings then in the registers.
+Clearing ``ARM`` during readout does not stop the readout.
+
+A shot ends only when the samples up to its record's last position have
+arrived. The ADC capture block is expected to keep delivering samples, which
+it does in normal operation. If it stops for good, the shot stays open until a
+main reset.
+
+Readout
+-------
+
+On ``rd_start_i`` each partition streams its four records in channel order.
+For each channel it sends 512 sum words and then two result words, one 32-bit
+word in each cycle in which its registered ``rd_ready_i`` allows. After the
+partition's last word, its working settings follow the registers again.
+
+``rd_ready_i`` is registered on both sides of the boundary. A word can still
+arrive at the top up to 8 cycles after the top's ready register falls, and the
+top's receive buffer keeps room for those words when it drops ready.
+
+The top joins each two consecutive sum words of a record into a beat of four
+samples and normalizes each sum ``s`` of a frame of ``N`` shots to
+
+.. code-block:: none
+
+   n = floor((32 * s + N) / (2 * N))
+
+which is ``16 * s / N`` rounded half up, a signed 16-bit sample. The normalized
+range is -32752 to +32752, so no saturation is needed. The two result words
+become one result beat, sent unnormalized with ``rec_last_o`` set.
+
+The record's 257 beats leave in order. Between channels the order is free: the
+arbiter takes complete beats from the four partitions in turn, skipping a
+partition that has none ready. Every beat carries its channel in
+``rec_chan_o``. A frame is 16 x 257 = 4,112 beats, so with ``rec_ready_i``
+held high it leaves in about 4,150 cycles from ``rd_start_i``, against the
+8,192 allowed. The testbench reports ``FIGURE frame_cycles N``, counted from
+the cycle in which the last sample of the frame's last record enters at the
+west edge to the cycle in which the frame's last beat is accepted.
+
+Clocks
+------
+
+==========  =============================================  ============================
+Clock       Source                                         Period
+==========  =============================================  ============================
+``clk``     PLL output ``u_pll/CLK`` in ``func``;          8.333 ns; 40 ns in ``shift``
+            ``pll_ref_i`` through the bypass mux in
+            ``shift``
+``reg_clk`` ``reg_clk_i``                                  40 ns
+``ref_clk`` ``pll_ref_i`` in ``func``                      50 ns
+==========  =============================================  ============================
+
+``clk`` and ``reg_clk`` are asynchronous. The crossings between them are the
+register port's request and acknowledge (two-flop synchronizers, with address,
+write data and read data held stable and qualified by them), the lock and
+main-reset status read on ``reg_clk``, the PLL reset bit into the main reset
+synchronizer and the PLL lock. ``clk_adc_o`` and ``clk_pulser_o`` are ``clk``
+taken after the bypass mux.
+
+Resets
+------
+
+============  ================================  =============================  ===========================
+Reset         Source                            Clears                         Release
+============  ================================  =============================  ===========================
+main          ``rst_ni``, PLL lock low, or the  every ``clk`` register at      on ``clk``, after lock has
+              PLL reset bit                     both levels                    been high for 64 cycles
+PLL control   ``rst_ni``                        PLL control and status         on ``reg_clk``
+                                                registers
+register      ``rst_reg_ni``                    request and acknowledge        on ``reg_clk``
+port                                            state
+PLL           ``rst_ni``, the PLL reset bit,    the PLL                        directly
+              or ``scan_mode_i``
+============  ================================  =============================  ===========================
+
+The main reset is asserted at once by ``rst_ni`` or the PLL reset bit, and
+within 3 cycles of lock falling. It is released on ``clk`` after the filtered
+lock has been high for 64 consecutive cycles. The lock filter is cleared only
+by its own sources, never by the main reset. Each partition retimes the main
+reset by one flop near its pin.
+
+The register port reset is synchronized in both directions. ``rst_reg_ni``
+passes through a two-flop synchronizer on ``reg_clk``, and the request and
+acknowledge state is cleared synchronously from its output. The request state
+and with it the write enables of the ``reg_clk`` registers therefore change
+only on a clock edge, and a write to the PLL control register is done whole
+or not at all.
+
+Resets clear only request, acknowledge and handshake state in the register
+port. The address, write data, write enable and read-data holding registers
+have no reset and load only while the handshake is idle. A reset of either
+side in mid-transfer therefore either completes the transfer with the right
+data or leaves it to be repeated after the reset, and never corrupts it.
+
+============  ==========================================================================
+Reset         Minimum length
+============  ==========================================================================
+``rst_ni``    200 ns and 4 ``reg_clk`` periods, so that the PLL control registers take
+              their reset values on a ``reg_clk`` edge and the PLL sees its 100 ns
+              minimum reset
+``rst_reg_ni`` 4 ``reg_clk`` periods (160 ns): two synchronizer stages, one edge to
+              clear the request state and one of margin
+============  ==========================================================================
+
+The main reset needs no minimum of its own, because it lasts at least until
+the PLL has locked again and 64 cycles more. No port accepts a transfer while
+the logic behind it is in reset: ``reg_ack_o`` stays low while the register
+port is in reset, accesses to 0x000 to 0x00F wait while the PLL control reset
+is asserted, an access to a main-clock register waits unacknowledged until the
+main reset ends, and ``rec_valid_o`` is low during the main reset.
+
+PLL dividers
+~~~~~~~~~~~~
+
+The divider fields of ``PLL_CTRL`` can be written only while the PLL reset
+bit is already set, and a write that clears the bit leaves them unchanged. At
+least one ``reg_clk`` period therefore lies between the last divider change
+and the release. The divider registers take their reset values on ``reg_clk``
+edges while the PLL control reset is asserted, after the PLL is already in
+reset.
+
+Modes
+-----
+
+The design has two modes, ``func`` and ``shift``. In ``shift``,
+``scan_mode_i`` and ``scan_en_i`` are high, the PLL is held in reset, the
+bypass mux gives ``clk`` from ``pll_ref_i`` at 25 MHz, the reset synchronizers
+and the partitions' reset retiming flops are bypassed, and the clock gates are
+opened by their test pins. The lock and PLL reset bit terms of the main reset
+are masked by ``scan_mode_i``, so the main reset follows ``rst_ni`` and the
+register port reset follows ``rst_reg_ni``. Both pins are held high during
+shift. The bypass mux is a plain mux cell, and ``scan_mode_i`` changes only
+with the clocks stopped.
+
+Chains 0 to 7 shift on ``clk``. Each starts and ends with top flops and has
+one partition chain in the middle (partition ``q`` carries top chains
+``2q`` and ``2q + 1``). Chain 8 holds the ``reg_clk`` flops and shifts on
+``reg_clk_i`` at 25 MHz, so no chain mixes clocks.
+
+Size
+----
+
+The sizing parameter is ``PRETRIG_DEPTH``, planned at 24 and accepted from 16
+to 32. It is set within that range to come nearest 18,000 cells a partition
+at the first synthesis, and nothing else is added or removed to reach a size.
+The cell counts and the chosen depth are recorded in the run table.
