@@ -389,3 +389,118 @@ The sizing parameter is ``PRETRIG_DEPTH``, planned at 24 and accepted from 16
 to 32. It is set within that range to come nearest 18,000 cells a partition
 at the first synthesis, and nothing else is added or removed to reach a size.
 The cell counts and the chosen depth are recorded in the run table.
+
+Floorplan
+---------
+
+The data flow is west to east, and the floorplan follows it. The four
+partitions stand in one column against the west edge of the die, ``u_quad0``
+at the south, with 60 um channels between them. Each partition's sample pins
+face the die's own west pins at the same height, so the 193-bit sample bus
+splits into four short hops through the top input registers, which stand in a
+west margin 35 um wide. ``adc_valid_i`` enters at mid-edge and is registered
+once for each partition. The top's own logic stands in a column 190 um wide
+along the east side: the register port, register bank and sequencer at the
+north end under their pins, and the readout at mid-height beside the record
+stream pins. The PLL sits in the south-west corner beside ``pll_ref_i`` with
+its 20 um cell-free ring, in a south strip 240 um tall that also holds the
+clock root, the clock outputs and the scan pins.
+
+Partition
+~~~~~~~~~
+
+The four SRAMs (416.64 x 191.34 um each) stand in a row along the north core
+edge, unrotated and 10 um apart, so that their pins face south into the
+logic. The row is 4 x 416.64 + 3 x 10 = 1,696.6 um long, which sets the
+partition's least width. Channel ``c``'s logic lies under SRAM ``c``, with the
+accumulator band just below the SRAM pins and the front end, pre-trigger line
+and gates below that. Setting, shot and readout logic lies at the east end
+beside the east pins.
+
+The trial outline is 1,730 x 700 um. At RTL freeze the outline is set for
+52% utilization (standard cells and SRAMs over the core, within two points)
+from the routed cell area of the first full pass, because scan, the clock
+tree and timing repair add 25 to 35% to the synthesized area. As a first
+estimate, the SRAMs take 4 x 79,720 = 318,880 um2 and 18,000 cells of about
+22 um2 after scan and repair take 400,000 um2, so 52% needs about
+1.38 mm2, or 1,730 x 800 um.
+
+Die
+~~~
+
+=====================  =========================================  ==========
+Direction              Parts                                      Size (um)
+=====================  =========================================  ==========
+width                  west margin 35, gap 20, partition 1,730,   1,990
+                       gap 15, east column 190
+height                 south strip 240, four partitions 4 x 700,  3,240
+                       three channels 3 x 60, north margin 20
+=====================  =========================================  ==========
+
+The trial die is 1,990 x 3,240 um, 1:1.63. When the partition grows to its
+frozen height, the die grows by four times the difference, and the width is
+chosen with it so that the die stays at about 1.6:1.
+
+Clock tree
+----------
+
+The root is the bypass mux beside the PLL. A trunk runs east along the south
+strip on Metal5 and north up the east column on TopMetal1, with a tap at each
+partition's ``clk_i`` (mid-height of its east edge) and at the top column's
+local trees. A second spine runs north in the west margin for the input
+registers.
+
+=====================================  ===========  ===========
+Segment                                Budget (ns)  Limit (ns)
+=====================================  ===========  ===========
+``u_pll/CLK`` to a partition's pin     2.4
+inside a partition                     1.8
+insertion delay, total                 4.2          5.1
+skew                                   0.4          0.8
+=====================================  ===========  ===========
+
+Near partitions are padded to match far ones. Each SRAM's clock pin arrives
+no later than its read data register's clock, and 0.3 to 0.5 ns earlier
+helps both the read path and the SRAM's input hold (up to 0.96 ns at the slow
+corner). The clock outputs are taken after the bypass mux, and the integration
+notes give the insertion delay that the ADC capture and pulser trees balance
+to.
+
+Power grid
+----------
+
+Partitions use Metal1 rails, Metal5 straps that cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps that are the partition's supply pins. The
+top adds TopMetal2 straps over the whole die except the PLL, joined to the
+partitions' TopMetal1 and to its own Metal5 and TopMetal1 grid. AVDD and AVSS
+run from their south-edge pins to the PLL's TopMetal2 pins. TopMetal2 lines
+keep 5 um apart where either is wider than 5 um and they run side by side for
+over 50 um, straps and rings included. No other net crosses the PLL.
+
+The static IR-drop limit of 2% is shared out as 1% in the partition and 1% at
+the top on VDD and VSS, because the drops of the two levels add. AVDD is held
+to 1% at the top.
+
+Boundary budgets
+----------------
+
+==============================================  ========================================
+Path                                            Budget
+==============================================  ========================================
+``adc_data_i``, ``adc_valid_i`` at the top      3.3 ns input delay
+partition ``smp_data_i``, ``smp_valid_i``       2.5 ns input delay
+``fire_i``                                      3.75 ns input delay
+``rec_*`` outputs, ``rec_ready_i``              4.2 ns output and input delay
+register port                                   16 ns each way on ``reg_clk``
+partition east ports                            5.0 ns each way
+scan ports in ``shift``                         16 ns each way
+crossings and asynchronous inputs               ``set_max_delay`` of at most 8.333 ns
+==============================================  ========================================
+
+The partition's sample budget is the top input register's clock-to-output and
+the short hop from the west margin. The east-port budget allows a top flop and
+up to 2.6 mm of buffered wire, the distance from ``u_quad0`` to the register
+bank. Port budgets count from the mean clock arrival at the registers, and
+minimum input and output delays are 0 ns. Setup is checked at the slow
+corner (1.08 V, 125 C) with 5% OCV and 250 ps of uncertainty, hold at the
+slow and fast corners with 50 ps.
