@@ -7,29 +7,31 @@ file mkdir $out_dir
 # Outline and pins
 set width 160.0
 set height 160.0
-set track 0.48
+# Pin centres are multiples of 3.36 um, a common multiple of the kit's 0.48 um Metal4 pitch
+# and the 0.42 um vertical track pitch that the flow's track set-up uses
+set grid 3.36
 set pin_width 0.20
 set pin_length 2.0
 set pin_clearance 0.50
 
-# Signal pins on Metal4 along the north edge, by track number from the west edge.
+# Signal pins on Metal4 along the north edge, by grid step from the west edge.
 # CLK stands alone between the control pins and the dividers, away from REF.
 set signal_pins {
-  REF       42  input
-  RST       62  input
-  LOCK      82  output
-  CLK       125 output
-  DIVR[0]   167 input
-  DIVR[1]   177 input
-  DIVF[0]   187 input
-  DIVF[1]   197 input
-  DIVF[2]   207 input
-  DIVF[3]   217 input
-  DIVF[4]   227 input
-  DIVF[5]   237 input
-  DIVF[6]   247 input
-  DIVQ[0]   257 input
-  DIVQ[1]   267 input
+  REF       6   input
+  RST       9   input
+  LOCK      12  output
+  CLK       18  output
+  DIVR[0]   24  input
+  DIVR[1]   26  input
+  DIVF[0]   28  input
+  DIVF[1]   30  input
+  DIVF[2]   32  input
+  DIVF[3]   34  input
+  DIVF[4]   36  input
+  DIVF[5]   38  input
+  DIVF[6]   40  input
+  DIVQ[0]   42  input
+  DIVQ[1]   44  input
 }
 
 # Supply pins on TopMetal2 at the south edge, where the straps arrive
@@ -60,7 +62,7 @@ puts $lef "  SYMMETRY X Y ;"
 
 set slots {}
 foreach {name slot direction} $signal_pins {
-  set x [expr {$slot * $track}]
+  set x [expr {$slot * $grid}]
   lappend slots $x
   puts $lef "  PIN $name"
   puts $lef "    DIRECTION [string toupper $direction] ;"
