@@ -39,7 +39,7 @@ set supply_pins {
   AVDD  POWER   40.0
   AVSS  GROUND  110.0
 }
-set supply_width 6.0
+set supply_width 4.0
 set supply_length 20.0
 set supply_clearance 3.0
 
