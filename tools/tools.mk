@@ -1,0 +1,51 @@
+# Tool commands and options: the only place that names them
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH        = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# $(call synth_run,log)
+synth_run = TMPDIR=/tmp SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# Equivalence reference of the RTL: $(call ref_run,top,libs,removed ports,rtl,out)
+ref_run = TMPDIR=/tmp $(SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) \
+	$(addprefix --remove-port ,$(3)) --threads $(THREADS) \
+	--findings $(dir $(5))findings.txt -o $(5) $(4)
+
+# Place and route: $(call pnr_run,script,log)
+PNR = laypnr
+pnr_run = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
+
+# Simulator
+SIM = poppy
+
+# Equivalence: $(call equiv_run,folder,log)
+# The checker refuses links in its path, so it runs in the resolved folder.
+EQUIV = eqcheck
+equiv_run = cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > $(2) 2>&1
+
+# Equivalence job: $(call equiv_job,top,libs,clocks,constants,folder)
+define equiv_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(2),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))]
+constants: {$(4)}
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: report.json
+endef
+EQUIV_WALL_S ?= 1800
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
