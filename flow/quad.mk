@@ -1,0 +1,140 @@
+# Partition acq_quad: synthesis through global placement, views and checks
+
+QUAD       := acq_quad
+QUAD_BUILD := build/$(QUAD)
+QUAD_RTL   ?= $(sort $(wildcard rtl/*.sv))
+QUAD_SDC   ?= constraints/$(QUAD).func.sdc
+QUAD_FLOW  := $(wildcard flow/common/*.tcl flow/common/*.py) flow/quad/settings.tcl
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTER  := RM_IHPSG13_1P_512x32_c2_bm_bist
+TECH_LEF     := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+SLOW_LIBS    := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_SRAM)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+QUAD_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Scan flops come later from the swap, and latches and tristates have no place here
+SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn*
+
+export FLOW_HOME PDK_ROOT
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+# $(call stamp,files,words)
+define stamp
+	@mkdir -p $(@D)
+	@sum=$$( { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-32 ); \
+	 if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+$(QUAD_BUILD)/synth/inputs.sum: FORCE
+	$(call stamp,$(QUAD_RTL) $(QUAD_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(QUAD_RTL) $(SLOW_LIBS) $(SYNTH_DONT_USE))
+
+$(QUAD_BUILD)/synth/$(QUAD).v: $(QUAD_BUILD)/synth/inputs.sum
+	rm -rf $(@D)/stages
+	SYNTH_TOP=$(QUAD) SYNTH_DIR=$(@D) SYNTH_RTL="$(QUAD_RTL)" SYNTH_SDC=$(QUAD_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(call synth_run,$(@D)/synth.log) || { tail -20 $(@D)/synth.log; exit 1; }
+	flow/common/count_cells.py $(@D)/cells.rpt > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+# Layout stages
+# Each stage reads the checkpoint of the one before and writes its own.
+QUAD_ENV = FLOW_DESIGN=$(QUAD) FLOW_DIR=$(QUAD_BUILD) FLOW_SDC=$(QUAD_SDC) \
+           FLOW_SETTINGS=flow/quad/settings.tcl
+
+$(QUAD_BUILD)/floorplan/inputs.sum: $(QUAD_BUILD)/synth/inputs.sum FORCE
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/floorplan.tcl,)
+
+$(QUAD_BUILD)/floorplan/$(QUAD).odb: $(QUAD_BUILD)/floorplan/inputs.sum | $(QUAD_BUILD)/synth/$(QUAD).v
+	$(QUAD_ENV) $(call pnr_run,flow/quad/floorplan.tcl,$(@D)/floorplan.log) > /dev/null \
+	  || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+$(QUAD_BUILD)/pdn/inputs.sum: $(QUAD_BUILD)/floorplan/inputs.sum FORCE
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/pdn.tcl,)
+
+$(QUAD_BUILD)/pdn/$(QUAD).odb: $(QUAD_BUILD)/pdn/inputs.sum | $(QUAD_BUILD)/floorplan/$(QUAD).odb
+	$(QUAD_ENV) $(call pnr_run,flow/quad/pdn.tcl,$(@D)/pdn.log) > /dev/null \
+	  || { tail -20 $(@D)/pdn.log; exit 1; }
+
+$(QUAD_BUILD)/place/inputs.sum: $(QUAD_BUILD)/pdn/inputs.sum FORCE
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/place.tcl,)
+
+$(QUAD_BUILD)/place/$(QUAD).odb: $(QUAD_BUILD)/place/inputs.sum | $(QUAD_BUILD)/pdn/$(QUAD).odb
+	$(QUAD_ENV) $(call pnr_run,flow/quad/place.tcl,$(@D)/place.log) > /dev/null \
+	  || { tail -20 $(@D)/place.log; exit 1; }
+	cat $(@D)/summary.rpt
+
+# Early views for the top
+# set_driving_cell names the slow library, which is not loaded at the other corners.
+$(QUAD_BUILD)/abstract/inputs.sum: $(QUAD_BUILD)/place/inputs.sum FORCE
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/abstract.tcl,)
+
+$(QUAD_BUILD)/abstract/$(QUAD).abstract.sdc: $(QUAD_BUILD)/abstract/inputs.sum
+	grep -v '^[[:space:]]*set_driving_cell' $(QUAD_SDC) > $@
+
+$(QUAD_BUILD)/abstract/$(QUAD)_%.lib: $(QUAD_BUILD)/abstract/$(QUAD).abstract.sdc | $(QUAD_BUILD)/place/$(QUAD).odb
+	$(QUAD_ENV) FLOW_CORNER=$* FLOW_VIEW_SDC=$< \
+	$(call pnr_run,flow/quad/abstract.tcl,$(@D)/abstract_$*.log) > /dev/null \
+	  || { tail -20 $(@D)/abstract_$*.log; exit 1; }
+
+$(QUAD_BUILD)/abstract/$(QUAD).lef: $(QUAD_BUILD)/abstract/$(QUAD)_slow_1p08V_125C.lib
+
+# Picture of the placed partition
+$(QUAD_BUILD)/picture/$(QUAD).png: $(QUAD_BUILD)/place/$(QUAD).odb
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(QUAD_BUILD)/place/$(QUAD).def FLOW_IMAGE=$@ \
+	FLOW_LEFS="$(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef" \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+# Scan outputs leave both sides, and shift is held off.
+QUAD_EQUIV := $(QUAD_BUILD)/equiv
+
+$(QUAD_EQUIV)/in/ref.v: $(QUAD_BUILD)/synth/$(QUAD).v
+	mkdir -p $(@D)
+	$(call ref_run,$(QUAD),$(SLOW_LIBS),scan_out_o,$(QUAD_RTL),$@) > $(QUAD_EQUIV)/ref.log 2>&1 \
+	  || { tail -20 $(QUAD_EQUIV)/ref.log; exit 1; }
+
+$(QUAD_EQUIV)/report.json: $(QUAD_EQUIV)/in/ref.v $(QUAD_BUILD)/place/$(QUAD).odb
+	rm -rf $(@D)/in/stages
+	cp -r $(QUAD_BUILD)/synth/stages $(@D)/in/stages
+	flow/common/drop_ports.py scan_out_o < $(QUAD_BUILD)/place/$(QUAD).v > $(@D)/in/net.v
+	$(file >$(@D)/job.yaml,$(call equiv_job,$(QUAD),$(SLOW_LIBS),clk_i,scan_en_i: 0,$(@D)))
+	$(call equiv_run,$(@D),equiv.log) || { tail -20 $(@D)/equiv.log; exit 1; }
+	tail -3 $(@D)/equiv.log
+
+# Floorplan and scan targets
+$(QUAD_BUILD)/place/check_floorplan.rpt: $(QUAD_BUILD)/place/$(QUAD).odb flow/check_floorplan.py
+	flow/check_floorplan.py --settings flow/quad/settings.tcl --def $(QUAD_BUILD)/place/$(QUAD).def \
+	  --lef $(TECH_LEF) --lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef \
+	  --chains $(QUAD_BUILD)/place/scan_chains.txt --report $@
+
+# Targets
+.PHONY: quad-synth quad-floorplan quad-pdn quad-place quad-abstract quad-picture \
+        quad-place-checks quad-equiv check-floorplan
+
+quad-synth:     $(QUAD_BUILD)/synth/$(QUAD).v
+quad-floorplan: $(QUAD_BUILD)/floorplan/$(QUAD).odb
+quad-pdn:       $(QUAD_BUILD)/pdn/$(QUAD).odb
+quad-place:     $(QUAD_BUILD)/place/$(QUAD).odb
+quad-abstract:  $(foreach corner,$(QUAD_CORNERS),$(QUAD_BUILD)/abstract/$(QUAD)_$(corner).lib)
+quad-picture:   $(QUAD_BUILD)/picture/$(QUAD).png
+quad-equiv:     $(QUAD_EQUIV)/report.json
+
+quad-place-checks: $(QUAD_BUILD)/place/$(QUAD).odb
+	flow/common/place_checks.py $(QUAD_BUILD)/place/checks.rpt
+
+check-floorplan: $(QUAD_BUILD)/place/$(QUAD).odb
+	flow/check_floorplan.py --settings flow/quad/settings.tcl --def $(QUAD_BUILD)/place/$(QUAD).def \
+	  --lef $(TECH_LEF) --lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef \
+	  --chains $(QUAD_BUILD)/place/scan_chains.txt

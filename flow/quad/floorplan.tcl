@@ -1,0 +1,106 @@
+# Partition floorplan: outline, SRAM row, pins and scan flops
+source $::env(FLOW_SETTINGS)
+set flow_common [file dirname [file dirname [file normalize [info script]]]]/common
+set design   $::env(FLOW_DESIGN)
+set stage    $::env(FLOW_DIR)/floorplan
+set sdc_file $::env(FLOW_SDC)
+file mkdir $stage
+
+source $flow_common/kit.tcl
+read_verilog $::env(FLOW_DIR)/synth/$design.v
+link_design $design
+source $flow_common/constraints.tcl
+
+# Outline
+set core_ur_x [expr {$die_width - $core_margin}]
+set core_ur_y [expr {$die_height - $core_margin}]
+initialize_floorplan -site $core_site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_ur_x $core_ur_y]
+source $flow_common/tracks.tcl
+source $flow_common/parasitics.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+
+# SRAM row
+# The SRAMs stand flush with the north core edge, unrotated so that their
+# pins face south into their channel's logic.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {![regexp $sram_channel_pattern [$inst getName] -> channel]} {
+    error "no channel number in SRAM [$inst getName]"
+  }
+  lappend srams [list $channel $inst]
+}
+if {[llength $srams] != $sram_channels} {
+  error "found [llength $srams] SRAMs of $sram_master, expected $sram_channels"
+}
+set srams [lsort -integer -index 0 $srams]
+
+set sram_master_db [[ord::get_db] findMaster $sram_master]
+set sram_width  [expr {[$sram_master_db getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
+set sram_y [expr {round(($core_ury - $sram_height) * 200) / 200.0}]
+
+set position 0
+foreach entry $srams {
+  lassign $entry channel inst
+  set x [expr {$core_llx + $position * ($sram_width + $sram_gap)}]
+  set x [expr {round($x * 200) / 200.0}]
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] \
+    -orientation $sram_orientation -exact
+  $inst setPlacementStatus FIRM
+  puts "SRAM channel $channel: [$inst getName] at $x $sram_y"
+  incr position
+}
+set sram_bottom $sram_y
+
+# Rows around the SRAMs
+# The halo leaves no row in the 10 um channels between SRAMs, and the mouth
+# band below them is kept half empty for the routes into their pins.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+foreach entry $srams {
+  set box [[lindex $entry 1] getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  create_blockage -region [list $x0 [expr {$sram_bottom - $sram_mouth_depth}] $x1 $sram_bottom] \
+    -max_density $sram_mouth_density
+}
+
+# Pins
+# Samples enter on the west edge in channel order, everything else on the
+# east edge, and the clock at mid-height of the logic band.
+set logic_top [expr {$sram_bottom - $macro_halo_y}]
+set west_names {}
+foreach pattern $west_pins {
+  set names [lmap port [get_ports $pattern] {get_property $port full_name}]
+  lappend west_names {*}[lsort -dictionary $names]
+}
+set east_names {}
+foreach port [get_ports *] {
+  set name [get_property $port full_name]
+  if {[lsearch -exact $west_names $name] < 0 && $name ne $clock_port} {
+    lappend east_names $name
+  }
+}
+set band [format "%.2f-%.2f" [expr {$core_lly + 10}] [expr {$logic_top - 10}]]
+set_io_pin_constraint -pin_names $west_names -region left:$band -group -order
+set_io_pin_constraint -pin_names $east_names -region right:$band
+place_pin -pin_name $clock_port -layer $pin_layer_east \
+  -location [list $die_width [expr {($core_lly + $logic_top) / 2}]] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_west -ver_layers Metal2
+
+# Scan flops
+source $flow_common/scan_swap.tcl
+
+write_db  $stage/$design.odb
+write_def $stage/$design.def

@@ -1,0 +1,67 @@
+# Partition acq_quad: floorplan and stage settings
+
+# Floorplan
+# The outline is a trial value until RTL freeze.
+set die_width    1730.0
+set die_height   700.0
+set core_margin  5.0
+set core_site    CoreSite
+
+# Macros
+# Channel c's SRAM is placed above channel c's logic, channel 0 at the west.
+set macro_masters    {RM_IHPSG13_1P_512x32_c2_bm_bist}
+set sram_master      RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_channels    4
+set sram_gap         10.0
+set sram_orientation R0
+set sram_channel_pattern {([0-9]+)}
+set macro_halo_x     5.0
+set macro_halo_y     2.0
+set sram_mouth_depth   15.0
+set sram_mouth_density 50
+
+# Pins
+set west_pins      {smp_data_i smp_valid_i}
+set clock_port     clk_i
+set pin_layer_west Metal3
+set pin_layer_east Metal3
+
+# Routing layers
+# Metal1 carries the rails and pin access, so global routing starts on Metal2.
+set signal_layers    {Metal2 Metal5}
+set top_signal_layer Metal5
+set top_supply_layer TopMetal1
+
+# Power grid
+set rail_width        0.44
+set strap_layer       TopMetal1
+set strap_width       2.2
+set strap_pitch       50.4
+set strap_offset      12.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 12.0
+
+# Placement
+set place_density       0.60
+set place_timing_driven 1
+
+# Scan
+set scan_enable_port  scan_en_i
+set scan_in_port      scan_in_i
+set scan_out_port     scan_out_o
+set scan_chain_count  2
+set scan_swap_masters {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set sync_first_stage_pattern {*meta_q*}
+set scan_band_height  40.0
+
+# Checks
+# The plan's 52% holds at RTL freeze; until then only a layout outside this
+# band fails.
+set utilization_min 30.0
+set utilization_max 70.0
