@@ -79,9 +79,11 @@ The Liberty views time ``RST`` and the dividers against the rising edge of
 the dividers. These arcs only give every pin a check. The signals come from
 ``reg_clk`` registers and the ``rst_ni`` pin, which are asynchronous to
 ``REF``, so the constraints bound those paths with a maximum delay. ``CLK``
-and ``LOCK`` have no arcs at all. ``clk`` is created on ``u_pll/CLK``, and the
-path from ``LOCK`` to its synchronizer has its own maximum delay. The supply
-current is given as leakage power on ``AVDD``.
+has no arc from any pin, so the clock ``clk`` created on it is never a data
+path. ``LOCK`` is launched from the rising edge of ``REF`` (1.2 ns at the slow
+corner), which only gives the timer a start point. It is asynchronous to
+``clk`` all the same, and the path to its synchronizer has a maximum delay.
+The supply current is given as leakage power on ``AVDD``.
 
 ==============================================  =========================================
 File                                            Contents
