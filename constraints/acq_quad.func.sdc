@@ -1,0 +1,56 @@
+# Partition acq_quad, functional mode
+
+# Clock
+create_clock -name clk -period 8.333 [get_ports clk_i]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test mode off
+# The scan enable and test mode pins are held low in functional operation.
+set_case_analysis 0 [get_ports scan_mode_i]
+set_case_analysis 0 [get_ports scan_en_i]
+
+# Drivers and loads
+# Each pin faces the top's buffered wire, whose repeaters are sg13g2_buf_4. The last
+# repeater lies about 150 um from the pin, which gives 26 fF of wire at 0.17 fF/um,
+# and an output also drives that repeater's 3.5 fF, 30 fF in all.
+set west_inputs [get_ports {smp_data_i* smp_valid_i}]
+set east_inputs [get_ports {rst_ni shot_start_i shot_first_i cfg_en_i cfg_we_i cfg_addr_i* cfg_wdata_i* rd_start_i rd_ready_i}]
+set east_outputs [get_ports {shot_done_o cfg_rdata_o* rd_valid_o rd_last_o rd_chan_o* rd_data_o*}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_i scan_in_i*}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $west_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $east_inputs
+set_load 0.026 [get_ports scan_in_i*]
+set_load 0.026 $west_inputs
+set_load 0.026 $east_inputs
+set_load 0.030 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# West samples
+# The top's input register and its short hop take 2.5 ns.
+set_input_delay {*}$outside -max 2.5 $west_inputs
+set_input_delay {*}$outside -min 0.0 $west_inputs
+
+# East control, settings and readout
+# A top flop and up to 2.6 mm of buffered wire take 5.0 ns each way. The main
+# reset comes from the top's synchronizer on clk, so it is timed like the others.
+set_input_delay {*}$outside -max 5.0 $east_inputs
+set_input_delay {*}$outside -min 0.0 $east_inputs
+set_output_delay {*}$outside -max 5.0 $east_outputs
+set_output_delay {*}$outside -min 0.0 $east_outputs
+
+# Scan ports
+# Nothing outside uses the chains in functional mode, so they get no outside
+# budget and are held only to the period.
+set_input_delay {*}$outside -max 0.0 [get_ports scan_in_i*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in_i*]
+set_output_delay {*}$outside -max 0.0 [get_ports scan_out_o*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out_o*]
