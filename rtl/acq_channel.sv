@@ -43,6 +43,19 @@ module acq_channel #(
     end
   end
 
+  // Local copy of the frame's first-shot flag, which the add stage and the
+  // gates read many cycles after the mark, so the wire from the control is
+  // kept off their paths.
+  logic first_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      first_q <= 1'b0;
+    end else begin
+      first_q <= first_i;
+    end
+  end
+
   // Front end
   logic signed [12:0] diff3;
   logic               valid3;
@@ -82,7 +95,7 @@ module acq_channel #(
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
     .mark_i        (mark_i),
-    .first_i       (first_i),
+    .first_i       (first_q),
     .valid3_i      (valid3),
     .valid4_i      (valid4),
     .valid5_i      (valid5),
@@ -128,7 +141,7 @@ module acq_channel #(
   logic [9:0]  flight_b;
   logic        empty_b;
 
-  assign gate_clear = decide && first_i;
+  assign gate_clear = decide && first_q;
 
   acq_meas_gate #(
     .PRETRIG_DEPTH (PRETRIG_DEPTH)
@@ -177,7 +190,7 @@ module acq_channel #(
   acq_accumulator u_acc (
     .clk_i       (clk_i),
     .rst_ni      (rst_ni),
-    .first_i     (first_i),
+    .first_i     (first_q),
     .sample_i    (record_sample),
     .index_i     (record_index),
     .valid_i     (record_valid),

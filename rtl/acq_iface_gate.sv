@@ -129,4 +129,8 @@ module acq_iface_gate #(
     end
   end
 
+  // One decision per mark
+  mark_while_seeking: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    mark_i |-> !seek_q && !mark_wait_q);
+
 endmodule

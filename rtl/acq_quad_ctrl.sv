@@ -348,4 +348,10 @@ module acq_quad_ctrl (
     end
   end
 
+  // Shots and readout never overlap
+  start_when_idle: assert property (@(posedge clk_i) disable iff (!rst_n)
+    rd_start_q |-> !active_q && flight_valid_q == '0);
+  shot_outside_readout: assert property (@(posedge clk_i) disable iff (!rst_n)
+    shot_start_q |-> !active_q && flight_valid_q == '0);
+
 endmodule
