@@ -2,7 +2,7 @@
 
 QUAD       := acq_quad
 QUAD_BUILD := build/$(QUAD)
-QUAD_RTL   ?= $(sort $(wildcard rtl/*.sv))
+QUAD_RTL   ?= $(shell flow/common/rtl_files.py $(QUAD) $(wildcard rtl/*.sv))
 QUAD_SDC   ?= constraints/$(QUAD).func.sdc
 QUAD_FLOW  := $(wildcard flow/common/*.tcl flow/common/*.py) flow/quad/settings.tcl
 
@@ -89,10 +89,11 @@ $(QUAD_BUILD)/abstract/$(QUAD)_%.lib: $(QUAD_BUILD)/abstract/$(QUAD).abstract.sd
 $(QUAD_BUILD)/abstract/$(QUAD).lef: $(QUAD_BUILD)/abstract/$(QUAD)_slow_1p08V_125C.lib
 
 # Picture of the placed partition
-$(QUAD_BUILD)/picture/$(QUAD).png: $(QUAD_BUILD)/place/$(QUAD).odb
+QUAD_LEFS = $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef
+
+$(QUAD_BUILD)/picture/$(QUAD).png: $(QUAD_BUILD)/place/inputs.sum flow/common/picture.tcl | $(QUAD_BUILD)/place/$(QUAD).odb
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(QUAD_BUILD)/place/$(QUAD).def FLOW_IMAGE=$@ \
-	FLOW_LEFS="$(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef" \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(QUAD_BUILD)/place/$(QUAD).def FLOW_IMAGE=$@ FLOW_LEFS="$(QUAD_LEFS)" \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
@@ -100,28 +101,33 @@ $(QUAD_BUILD)/picture/$(QUAD).png: $(QUAD_BUILD)/place/$(QUAD).odb
 # Scan outputs leave both sides, and shift is held off.
 QUAD_EQUIV := $(QUAD_BUILD)/equiv
 
-$(QUAD_EQUIV)/in/ref.v: $(QUAD_BUILD)/synth/$(QUAD).v
+$(QUAD_EQUIV)/in/ref.v: $(QUAD_BUILD)/synth/inputs.sum | $(QUAD_BUILD)/synth/$(QUAD).v
 	mkdir -p $(@D)
 	$(call ref_run,$(QUAD),$(SLOW_LIBS),scan_out_o,$(QUAD_RTL),$@) > $(QUAD_EQUIV)/ref.log 2>&1 \
 	  || { tail -20 $(QUAD_EQUIV)/ref.log; exit 1; }
 
-$(QUAD_EQUIV)/report.json: $(QUAD_EQUIV)/in/ref.v $(QUAD_BUILD)/place/$(QUAD).odb
+$(QUAD_EQUIV)/report.json: $(QUAD_EQUIV)/in/ref.v $(QUAD_BUILD)/place/inputs.sum tools/tools.mk | $(QUAD_BUILD)/place/$(QUAD).odb
 	rm -rf $(@D)/in/stages
 	cp -r $(QUAD_BUILD)/synth/stages $(@D)/in/stages
 	flow/common/drop_ports.py scan_out_o < $(QUAD_BUILD)/place/$(QUAD).v > $(@D)/in/net.v
 	$(file >$(@D)/job.yaml,$(call equiv_job,$(QUAD),$(SLOW_LIBS),clk_i,scan_en_i: 0,$(@D)))
-	$(call equiv_run,$(@D),equiv.log) || { tail -20 $(@D)/equiv.log; exit 1; }
-	tail -3 $(@D)/equiv.log
+	$(call equiv_run,$(@D)) || { tail -20 $(@D)/equiv.log; exit 1; }
+	tail -1 $(@D)/equiv.log
 
-# Floorplan and scan targets
-$(QUAD_BUILD)/place/check_floorplan.rpt: $(QUAD_BUILD)/place/$(QUAD).odb flow/check_floorplan.py
-	flow/check_floorplan.py --settings flow/quad/settings.tcl --def $(QUAD_BUILD)/place/$(QUAD).def \
-	  --lef $(TECH_LEF) --lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef \
-	  --chains $(QUAD_BUILD)/place/scan_chains.txt --report $@
+# Floorplan and scan targets of the placed partition
+# $(call check_floorplan,def)
+check_floorplan = FLOW_SETTINGS=flow/quad/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="$(QUAD_LEFS)" \
+	FLOW_CHAINS=$(QUAD_BUILD)/place/scan_chains.txt \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+
+# The check must fail on a partition whose first SRAM is turned over
+$(QUAD_BUILD)/cases/rotated_sram.def: $(QUAD_BUILD)/place/inputs.sum tests/cases/rotated_sram.py | $(QUAD_BUILD)/place/$(QUAD).odb
+	mkdir -p $(@D)
+	tests/cases/rotated_sram.py $(SRAM_MASTER) < $(QUAD_BUILD)/place/$(QUAD).def > $@
 
 # Targets
 .PHONY: quad-synth quad-floorplan quad-pdn quad-place quad-abstract quad-picture \
-        quad-place-checks quad-equiv check-floorplan
+        quad-place-checks quad-equiv check-floorplan check-floorplan-case
 
 quad-synth:     $(QUAD_BUILD)/synth/$(QUAD).v
 quad-floorplan: $(QUAD_BUILD)/floorplan/$(QUAD).odb
@@ -135,6 +141,9 @@ quad-place-checks: $(QUAD_BUILD)/place/$(QUAD).odb
 	flow/common/place_checks.py $(QUAD_BUILD)/place/checks.rpt
 
 check-floorplan: $(QUAD_BUILD)/place/$(QUAD).odb
-	flow/check_floorplan.py --settings flow/quad/settings.tcl --def $(QUAD_BUILD)/place/$(QUAD).def \
-	  --lef $(TECH_LEF) --lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef \
-	  --chains $(QUAD_BUILD)/place/scan_chains.txt
+	$(call check_floorplan,$(QUAD_BUILD)/place/$(QUAD).def) 2>&1 | grep -v '^\[INFO' \
+	  | tee $(QUAD_BUILD)/place/check_floorplan.rpt; exit $${PIPESTATUS[0]}
+
+check-floorplan-case: $(QUAD_BUILD)/cases/rotated_sram.def
+	! $(call check_floorplan,$<) > $(QUAD_BUILD)/cases/rotated_sram.rpt 2>&1
+	grep FAIL $(QUAD_BUILD)/cases/rotated_sram.rpt

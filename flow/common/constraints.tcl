@@ -1,12 +1,12 @@
-# Read the constraints and count the queries that match nothing
-set unmatched_queries {}
-rename ::sta::sta_warn ::sta::sta_warn_unchecked
-proc ::sta::sta_warn {id message} {
-  if {[string match "*not found*" $message]} {
-    lappend ::unmatched_queries "$id $message"
-  }
-  ::sta::sta_warn_unchecked $id $message
-}
+# Read the constraints and keep every warning of a query that matched nothing
+utl::teeStringBegin
 read_sdc $sdc_file
-rename ::sta::sta_warn {}
-rename ::sta::sta_warn_unchecked ::sta::sta_warn
+set sdc_messages [utl::teeStringEnd]
+
+set unmatched_queries {}
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp {WARNING STA} $line]
+      && [regexp {not found|does nothing|left out|matches nothing|is empty} $line]} {
+    lappend unmatched_queries [string trim $line]
+  }
+}

@@ -36,8 +36,12 @@ set tns [total_negative_slack -max]
 # Constraints
 check_setup -verbose > $stage/check_setup.rpt
 set unconstrained 0
-foreach endpoint [sta::unconstrained_endpoints] {
-  incr unconstrained
+set endpoints [concat [sta::endpoints] [get_ports -filter "direction == output" *]]
+foreach endpoint [lsort -unique $endpoints] {
+  set slack [get_property $endpoint slack_max]
+  if {$slack eq "INF" || $slack > 1e20} {
+    incr unconstrained
+  }
 }
 dict set checks unconstrained_endpoints $unconstrained
 dict set checks unmatched_constraints [llength $unmatched_queries]
@@ -73,8 +77,9 @@ foreach inst $macros {
     lappend illegal "$name [$inst getPlacementStatus]"
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]]
-        && [$box xMax] != [[$other getBBox] xMin] && [$box xMin] != [[$other getBBox] xMax]} {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+        && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
       lappend illegal "$name over [$other getName]"
     }
   }

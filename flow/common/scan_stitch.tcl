@@ -151,7 +151,7 @@ foreach k [lsort -integer [dict keys $chains]] {
   $scan_out connect $previous
 }
 
-# Chain list for the shift simulation
+# Chain list for the shift simulation, names as the netlist writes them
 set chain_file [open $chain_list w]
 puts $chain_file "# chain position instance clock"
 foreach k [lsort -integer [dict keys $chains]] {
@@ -159,7 +159,7 @@ foreach k [lsort -integer [dict keys $chains]] {
   puts $chain_file "chain $k $scan_in_port\[$k\] $scan_out_port\[$k\] [llength $ordered]"
   set position 0
   foreach inst $ordered {
-    puts $chain_file "$k $position [$inst getName] $scan_clock"
+    puts $chain_file "$k $position [string map {\\ {}} [$inst getName]] $scan_clock"
     incr position
   }
 }

@@ -11,11 +11,12 @@ read_db $::env(FLOW_DIR)/pdn/$design.odb
 source $flow_common/constraints.tcl
 source $flow_common/parasitics.tcl
 
-# First placement
+# First placement, from the channel seed
+source $flow_common/channel_seed.tcl
 if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density
+  global_placement -skip_initial_place -timing_driven -density $place_density
 } else {
-  global_placement -density $place_density
+  global_placement -skip_initial_place -density $place_density
 }
 
 # Scan chains, then placement again around the new nets

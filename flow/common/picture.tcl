@@ -1,0 +1,6 @@
+# Picture of a placed level from its DEF
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+save_image -width 1600 $::env(FLOW_IMAGE)
