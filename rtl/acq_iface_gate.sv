@@ -1,4 +1,4 @@
-// Interface gate: finds the front-wall echo and registers the record decision.
+// Interface gate, which finds the front-wall echo and registers the record decision.
 // The fire mark joins the first valid sample at edge 3, which is position 0,
 // and the position counter then follows valid samples at edge 4. Window flags
 // are compared at edge 4 and registered, so the decision at edge 6 only adds

@@ -1,4 +1,4 @@
-// Measurement gate: peak magnitude and time of flight over a span of the record.
+// Measurement gate for the peak magnitude and time of flight over a span of the record.
 // The span is compared against the take counter a cycle ahead and registered,
 // and the taken sample is tested in the next cycle. The first shot of a frame
 // clears the result at its decision. Every shot then replaces it only with a

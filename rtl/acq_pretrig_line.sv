@@ -1,10 +1,9 @@
 // Pre-trigger line with a moving read tap.
-// The line shifts in every valid gained sample. A decision loads the tap at
-// the oldest entry, which then holds the record's first sample, and from there
-// one record sample is taken in every cycle in which one is in the line. The
-// tap moves towards the oldest entry when a sample shifts in and none is
-// taken, and towards the input when one is taken and none shifts in, so the
-// line drains at once when valid samples stop after the record's last one.
+// The line shifts in every valid gained sample. A decision sets the tap on the
+// oldest entry, which then holds the record's first sample, and from there a
+// record sample is taken in every cycle in which one is in the line. The tap
+// holds still while samples shift in and steps towards the input in cycles
+// without one, so the line drains as soon as valid samples stop.
 module acq_pretrig_line #(
   parameter int PRETRIG_DEPTH = 24
 ) (
@@ -53,10 +52,9 @@ module acq_pretrig_line #(
   end
 
   // Tap state
-  // count_q holds the record samples in the line not yet taken and tap_q the
-  // entry of the oldest of them. While count_q is nonzero a sample is taken
-  // in every cycle, so the tap stays put on a shift and moves towards the
-  // input without one. With nothing left, the tap waits at the input entry.
+  // count_q counts the record samples in the line that are still to be taken,
+  // and tap_q points at the oldest of them. With none left, the tap waits on
+  // the input entry for the next record sample.
   logic [TAP_BITS-1:0]   tap_q;
   logic [COUNT_BITS-1:0] count_q;
   logic [9:0]            arrive_q;

@@ -1,9 +1,9 @@
-// Partition control: reset retiming, settings, shot fan-out and readout.
-// The setting bus is registered at the pins, and a read returns through one
-// more register stage and the output register, three cycles in all. Readout
-// walks channels 0 to 3 and words 0 to 513, issuing a word in a cycle in
-// which the registered ready is high. Sum words are read from the channel's
-// SRAM and join the two result words at the output register.
+// Partition control with reset retiming, settings, shot fan-out and readout.
+// A setting read passes the pin registers, one more register stage and the
+// output register, three cycles in all. Readout walks channels 0 to 3 and
+// words 0 to 513 and issues a word in each cycle in which the registered
+// ready is high. Sum words come from the channel's SRAM read data register
+// and the two result words from its gates, joined at the output register.
 module acq_quad_ctrl (
   input  logic              clk_i,
   input  logic              rst_ni,
