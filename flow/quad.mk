@@ -127,7 +127,7 @@ $(QUAD_BUILD)/cases/rotated_sram.def: $(QUAD_BUILD)/place/inputs.sum tests/cases
 
 # Targets
 .PHONY: quad-synth quad-floorplan quad-pdn quad-place quad-abstract quad-picture \
-        quad-place-checks quad-equiv check-floorplan check-floorplan-case
+        quad-place-checks quad-equiv quad-early check-floorplan check-floorplan-case
 
 quad-synth:     $(QUAD_BUILD)/synth/$(QUAD).v
 quad-floorplan: $(QUAD_BUILD)/floorplan/$(QUAD).odb
@@ -147,3 +147,7 @@ check-floorplan: $(QUAD_BUILD)/place/$(QUAD).odb
 check-floorplan-case: $(QUAD_BUILD)/cases/rotated_sram.def
 	! $(call check_floorplan,$<) > $(QUAD_BUILD)/cases/rotated_sram.rpt 2>&1
 	grep FAIL $(QUAD_BUILD)/cases/rotated_sram.rpt
+
+# Constraints of the placed partition against its limits
+quad-early: $(QUAD_BUILD)/place/$(QUAD).odb
+	$(SIGNOFF) run signoff/$(QUAD).toml --early $(QUAD_BUILD)/place/$(QUAD).def
