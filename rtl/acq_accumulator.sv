@@ -23,6 +23,19 @@ module acq_accumulator (
   output logic               done_o
 );
 
+  // Registers at the SRAM pins
+  logic        mem_en_q;
+  logic        mem_we_q;
+  logic [8:0]  mem_addr_q;
+  logic [31:0] mem_wdata_q;
+  logic [31:0] rdata_q;
+
+  assign mem_en_o    = mem_en_q;
+  assign mem_we_o    = mem_we_q;
+  assign mem_addr_o  = mem_addr_q;
+  assign mem_wdata_o = mem_wdata_q;
+  assign rdata_o     = rdata_q;
+
   // Slot phase, even when low
   logic odd_q;
 
@@ -92,9 +105,9 @@ module acq_accumulator (
   // Read data register, straight from the SRAM outputs
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      rdata_o <= '0;
+      rdata_q <= '0;
     end else begin
-      rdata_o <= mem_rdata_i;
+      rdata_q <= mem_rdata_i;
     end
   end
 
@@ -107,31 +120,31 @@ module acq_accumulator (
       sum_low  = 16'(signed'(add_pair_q[11:0]));
       sum_high = 16'(signed'(add_pair_q[23:12]));
     end else begin
-      sum_low  = rdata_o[15:0] + 16'(signed'(add_pair_q[11:0]));
-      sum_high = rdata_o[31:16] + 16'(signed'(add_pair_q[23:12]));
+      sum_low  = rdata_q[15:0] + 16'(signed'(add_pair_q[11:0]));
+      sum_high = rdata_q[31:16] + 16'(signed'(add_pair_q[23:12]));
     end
   end
 
   // SRAM input registers
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      mem_en_o    <= 1'b0;
-      mem_we_o    <= 1'b0;
-      mem_addr_o  <= '0;
-      mem_wdata_o <= '0;
+      mem_en_q    <= 1'b0;
+      mem_we_q    <= 1'b0;
+      mem_addr_q  <= '0;
+      mem_wdata_q <= '0;
     end else if (read_en_i) begin
-      mem_en_o   <= 1'b1;
-      mem_we_o   <= 1'b0;
-      mem_addr_o <= read_addr_i;
+      mem_en_q   <= 1'b1;
+      mem_we_q   <= 1'b0;
+      mem_addr_q <= read_addr_i;
     end else if (odd_q) begin
-      mem_en_o   <= pend_q;
-      mem_we_o   <= 1'b0;
-      mem_addr_o <= pend_word_q;
+      mem_en_q   <= pend_q;
+      mem_we_q   <= 1'b0;
+      mem_addr_q <= pend_word_q;
     end else begin
-      mem_en_o    <= add_q;
-      mem_we_o    <= add_q;
-      mem_addr_o  <= add_word_q;
-      mem_wdata_o <= {sum_high, sum_low};
+      mem_en_q    <= add_q;
+      mem_we_q    <= add_q;
+      mem_addr_q  <= add_word_q;
+      mem_wdata_q <= {sum_high, sum_low};
     end
   end
 
@@ -146,9 +159,9 @@ module acq_accumulator (
 
   // Slot schedule
   read_in_even: assert property (@(posedge clk_i) disable iff (!rst_ni)
-    mem_en_o && !mem_we_o && !$past(read_en_i) |-> !odd_q);
+    mem_en_q && !mem_we_q && !$past(read_en_i) |-> !odd_q);
   write_in_odd: assert property (@(posedge clk_i) disable iff (!rst_ni)
-    mem_en_o && mem_we_o |-> odd_q);
+    mem_en_q && mem_we_q |-> odd_q);
   pair_not_lost: assert property (@(posedge clk_i) disable iff (!rst_ni)
     pair_done |-> !pend_q || odd_q);
   no_read_during_shot: assert property (@(posedge clk_i) disable iff (!rst_ni)
