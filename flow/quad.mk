@@ -2,7 +2,9 @@
 
 QUAD       := acq_quad
 QUAD_BUILD := build/$(QUAD)
-QUAD_RTL   ?= $(shell flow/common/rtl_files.py $(QUAD) $(wildcard rtl/*.sv))
+ifndef QUAD_RTL
+QUAD_RTL   := $(shell flow/common/rtl_files.py $(QUAD) $(wildcard rtl/*.sv))
+endif
 QUAD_SDC   ?= constraints/$(QUAD).func.sdc
 QUAD_FLOW  := $(wildcard flow/common/*.tcl flow/common/*.py) flow/quad/settings.tcl
 
@@ -25,8 +27,8 @@ export FLOW_HOME PDK_ROOT
 # hash changes, so a stage reruns on new content and never on a new date.
 # $(call stamp,files,words)
 define stamp
-	@mkdir -p $(@D)
-	@sum=$$( { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-32 ); \
+	$(shell mkdir -p $(@D))$(file >$@.words,$(2))
+	@sum=$$(cat $(1) $@.words | sha256sum | cut -c1-32); \
 	 if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$@ changed"; fi
 endef
 
@@ -35,7 +37,7 @@ FORCE:
 
 # Synthesis
 $(QUAD_BUILD)/synth/inputs.sum: FORCE
-	$(call stamp,$(QUAD_RTL) $(QUAD_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(QUAD_RTL) $(SLOW_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(QUAD_RTL) $(QUAD_SDC) $(SYNTH_SCRIPT),$(QUAD_RTL) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(value synth_run))
 
 $(QUAD_BUILD)/synth/$(QUAD).v: $(QUAD_BUILD)/synth/inputs.sum
 	rm -rf $(@D)/stages
@@ -52,21 +54,21 @@ QUAD_ENV = FLOW_DESIGN=$(QUAD) FLOW_DIR=$(QUAD_BUILD) FLOW_SDC=$(QUAD_SDC) \
            FLOW_SETTINGS=flow/quad/settings.tcl
 
 $(QUAD_BUILD)/floorplan/inputs.sum: $(QUAD_BUILD)/synth/inputs.sum FORCE
-	$(call stamp,$< $(QUAD_FLOW) flow/quad/floorplan.tcl,)
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/floorplan.tcl,$(value pnr_run))
 
 $(QUAD_BUILD)/floorplan/$(QUAD).odb: $(QUAD_BUILD)/floorplan/inputs.sum | $(QUAD_BUILD)/synth/$(QUAD).v
 	$(QUAD_ENV) $(call pnr_run,flow/quad/floorplan.tcl,$(@D)/floorplan.log) > /dev/null \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 
 $(QUAD_BUILD)/pdn/inputs.sum: $(QUAD_BUILD)/floorplan/inputs.sum FORCE
-	$(call stamp,$< $(QUAD_FLOW) flow/quad/pdn.tcl,)
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/pdn.tcl,$(value pnr_run))
 
 $(QUAD_BUILD)/pdn/$(QUAD).odb: $(QUAD_BUILD)/pdn/inputs.sum | $(QUAD_BUILD)/floorplan/$(QUAD).odb
 	$(QUAD_ENV) $(call pnr_run,flow/quad/pdn.tcl,$(@D)/pdn.log) > /dev/null \
 	  || { tail -20 $(@D)/pdn.log; exit 1; }
 
 $(QUAD_BUILD)/place/inputs.sum: $(QUAD_BUILD)/pdn/inputs.sum FORCE
-	$(call stamp,$< $(QUAD_FLOW) flow/quad/place.tcl,)
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/place.tcl,$(value pnr_run))
 
 $(QUAD_BUILD)/place/$(QUAD).odb: $(QUAD_BUILD)/place/inputs.sum | $(QUAD_BUILD)/pdn/$(QUAD).odb
 	$(QUAD_ENV) $(call pnr_run,flow/quad/place.tcl,$(@D)/place.log) > /dev/null \
@@ -76,7 +78,7 @@ $(QUAD_BUILD)/place/$(QUAD).odb: $(QUAD_BUILD)/place/inputs.sum | $(QUAD_BUILD)/
 # Early views for the top
 # set_driving_cell names the slow library, which is not loaded at the other corners.
 $(QUAD_BUILD)/abstract/inputs.sum: $(QUAD_BUILD)/place/inputs.sum FORCE
-	$(call stamp,$< $(QUAD_FLOW) flow/quad/abstract.tcl,)
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/abstract.tcl,$(value pnr_run) $(QUAD_CORNERS))
 
 $(QUAD_BUILD)/abstract/$(QUAD).abstract.sdc: $(QUAD_BUILD)/abstract/inputs.sum
 	grep -v '^[[:space:]]*set_driving_cell' $(QUAD_SDC) > $@
@@ -106,7 +108,10 @@ $(QUAD_EQUIV)/in/ref.v: $(QUAD_BUILD)/synth/inputs.sum | $(QUAD_BUILD)/synth/$(Q
 	$(call ref_run,$(QUAD),$(SLOW_LIBS),scan_out_o,$(QUAD_RTL),$@) > $(QUAD_EQUIV)/ref.log 2>&1 \
 	  || { tail -20 $(QUAD_EQUIV)/ref.log; exit 1; }
 
-$(QUAD_EQUIV)/report.json: $(QUAD_EQUIV)/in/ref.v $(QUAD_BUILD)/place/inputs.sum tools/tools.mk | $(QUAD_BUILD)/place/$(QUAD).odb
+$(QUAD_EQUIV)/inputs.sum: $(QUAD_BUILD)/place/inputs.sum FORCE
+	$(call stamp,$< flow/common/drop_ports.py,$(value ref_run) $(value equiv_job) $(value equiv_run))
+
+$(QUAD_EQUIV)/report.json: $(QUAD_EQUIV)/inputs.sum $(QUAD_EQUIV)/in/ref.v | $(QUAD_BUILD)/place/$(QUAD).odb
 	rm -rf $(@D)/in/stages
 	cp -r $(QUAD_BUILD)/synth/stages $(@D)/in/stages
 	flow/common/drop_ports.py scan_out_o < $(QUAD_BUILD)/place/$(QUAD).v > $(@D)/in/net.v
