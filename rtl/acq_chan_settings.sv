@@ -162,9 +162,11 @@ module acq_chan_settings (
   // Working copies
   logic work_clk;
 
+  // Open during reset, so that these flops also clear on a clock edge when
+  // a simulation starts with the reset already low and sees no reset edge
   clock_gate u_work_gate (
     .clk_i     (clk_i),
-    .en_i      (!frozen_i),
+    .en_i      (!frozen_i || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (work_clk)
   );

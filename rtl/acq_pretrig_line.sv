@@ -29,9 +29,11 @@ module acq_pretrig_line #(
   // Shift register, clocked only on valid samples
   logic line_clk;
 
+  // Open during reset, so that these flops also clear on a clock edge when
+  // a simulation starts with the reset already low and sees no reset edge
   clock_gate u_line_gate (
     .clk_i     (clk_i),
-    .en_i      (valid_i),
+    .en_i      (valid_i || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (line_clk)
   );

@@ -13,9 +13,11 @@ module acq_setting_reg #(
 
   logic write_clk;
 
+  // Open during reset, so that these flops also clear on a clock edge when
+  // a simulation starts with the reset already low and sees no reset edge
   clock_gate u_gate (
     .clk_i     (clk_i),
-    .en_i      (write_i),
+    .en_i      (write_i || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (write_clk)
   );
