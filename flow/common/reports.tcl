@@ -34,16 +34,26 @@ set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 
 # Constraints
-check_setup -verbose > $stage/check_setup.rpt
-set unconstrained 0
-set endpoints [concat [sta::endpoints] [get_ports -filter "direction == output" *]]
-foreach endpoint [lsort -unique $endpoints] {
-  set slack [get_property $endpoint slack_max]
-  if {$slack eq "INF" || $slack > 1e20} {
-    incr unconstrained
+sta::redirect_string_begin
+check_setup -verbose
+set setup_text [sta::redirect_string_end]
+set file [open $stage/check_setup.rpt w]
+puts -nonewline $file $setup_text
+close $file
+
+# check_setup names the unconstrained endpoints below its count line
+set unconstrained {}
+set listing 0
+foreach line [split $setup_text "\n"] {
+  if {[regexp {unconstrained endpoint} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)} $line -> name]} {
+    lappend unconstrained "unconstrained $name"
+  } else {
+    set listing 0
   }
 }
-dict set checks unconstrained_endpoints $unconstrained
+dict set checks unconstrained_endpoints [llength $unconstrained]
 dict set checks unmatched_constraints [llength $unmatched_queries]
 
 # Macros
@@ -107,8 +117,29 @@ foreach net {VDD VSS} {
 dict set checks unconnected_supplies [llength $unconnected]
 
 # Shift enable tree
-set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
-set scan_enable_loads [llength [$scan_enable_net getITerms]]
+set tree_buffers 0
+set tree_fanout 0
+set tree_leaves 0
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      incr tree_buffers
+      lappend nets [[$inst findITerm X] getNet]
+    } else {
+      incr tree_leaves
+    }
+  }
+  set tree_fanout [expr {max($tree_fanout, $loads)}]
+}
 
 # Summary
 set summary [open $stage/summary.rpt w]
@@ -119,11 +150,11 @@ puts $summary [format "%-32s %12.1f um2" "macro area" $macro_area]
 puts $summary [format "%-32s %12.2f %%" "utilization" $utilization]
 puts $summary [format "%-32s %12.3f ns" "setup WNS (slow)" $wns]
 puts $summary [format "%-32s %12.3f ns" "setup TNS (slow)" $tns]
-puts $summary [format "%-32s %12d" "scan_en pins on its own net" $scan_enable_loads]
+puts $summary [format "%-32s %12s" "shift enable tree" "$tree_buffers buffers, $tree_leaves pins, fanout up to $tree_fanout"]
 foreach key [dict keys $checks] {
   puts $summary [format "%-32s %12d" [string map {_ " "} $key] [dict get $checks $key]]
 }
-foreach line [concat $unmatched_queries $illegal [lrange $unconnected 0 19]] {
+foreach line [concat [lrange $unconstrained 0 19] $unmatched_queries $illegal [lrange $unconnected 0 19]] {
   puts $summary "  $line"
 }
 close $summary

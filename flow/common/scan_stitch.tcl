@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
   dict lappend domains [clock_root [$inst findITerm CLK]] [list $inst $x $y]
 }
 if {[dict size $domains] != 1} {
-  error "scan: the partition's chains take one clock, found [dict keys $domains]"
+  error "scan: chains of one clock expected, found [dict keys $domains]"
 }
 set scan_clock [lindex [dict keys $domains] 0]
 set flops [lsort -real -index 2 [dict get $domains $scan_clock]]

@@ -25,7 +25,6 @@ set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
 set core_llx [expr {[$core xMin] / double($dbu)}]
 set core_lly [expr {[$core yMin] / double($dbu)}]
-set core_urx [expr {[$core xMax] / double($dbu)}]
 set core_ury [expr {[$core yMax] / double($dbu)}]
 
 # SRAM row
@@ -95,9 +94,9 @@ foreach port [get_ports *] {
 set band [format "%.2f-%.2f" [expr {$core_lly + 10}] [expr {$logic_top - 10}]]
 set_io_pin_constraint -pin_names $west_names -region left:$band -group -order
 set_io_pin_constraint -pin_names $east_names -region right:$band
-place_pin -pin_name $clock_port -layer $pin_layer_east \
+place_pin -pin_name $clock_port -layer $pin_layer_horizontal \
   -location [list $die_width [expr {($core_lly + $logic_top) / 2}]] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_west -ver_layers Metal2
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Scan flops
 source $flow_common/scan_swap.tcl

@@ -10,6 +10,7 @@ source $flow_common/kit.tcl
 read_db $::env(FLOW_DIR)/pdn/$design.odb
 source $flow_common/constraints.tcl
 source $flow_common/parasitics.tcl
+set block [ord::get_db_block]
 
 # First placement, from the channel seed
 source $flow_common/channel_seed.tcl
@@ -25,10 +26,14 @@ source $flow_common/scan_stitch.tcl
 global_placement -incremental -density $place_density
 
 # Buffer trees
-# The shift enable and other high-fanout nets get their trees here, from
-# the fanout, slew and load limits of the library.
+# The shift enable reaches every scan flop. Its port is under case analysis
+# in the functional constraints, so it gets a root buffer by hand, and the
+# library's fanout limit then builds the tree below it.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+insert_buffer -buffer_cell $scan_enable_buffer -net [$scan_enable_net getName] \
+  -buffer_name scan_enable_root -net_name scan_enable_tree
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 source $flow_common/supplies.tcl
 detailed_placement
 check_placement -verbose -report_file_name $stage/placement.rpt

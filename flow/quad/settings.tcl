@@ -23,8 +23,8 @@ set sram_mouth_density 50
 # Pins
 set west_pins      {smp_data_i smp_valid_i}
 set clock_port     clk_i
-set pin_layer_west Metal3
-set pin_layer_east Metal3
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
 
 # Routing layers
 # Metal1 carries the rails and pin access, so global routing starts on Metal2.
@@ -48,6 +48,7 @@ set place_timing_driven 1
 
 # Scan
 set scan_enable_port  scan_en_i
+set scan_enable_buffer sg13g2_buf_8
 set scan_in_port      scan_in_i
 set scan_out_port     scan_out_o
 set scan_chain_count  2
