@@ -48,9 +48,9 @@ set_output_delay {*}$outside -max 5.0 $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # Scan ports
-# Nothing outside uses the chains in functional mode, so they get no outside
-# budget and are held only to the period.
-set_input_delay {*}$outside -max 0.0 [get_ports scan_in_i*]
+# A top flop drives each chain input and takes each chain output over the same
+# wire as the other east ports, so they get the same budget.
+set_input_delay {*}$outside -max 5.0 [get_ports scan_in_i*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in_i*]
-set_output_delay {*}$outside -max 0.0 [get_ports scan_out_o*]
+set_output_delay {*}$outside -max 5.0 [get_ports scan_out_o*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out_o*]
