@@ -102,10 +102,12 @@ set wrong_side {}
 set wrong_layer {}
 set west_order {}
 set top_index [lsearch -exact [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}] $top_signal_layer]
+set signal_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
+  incr signal_pins
   set name [$bterm getName]
   set box [$bterm getBBox]
   set pin_layer ""
@@ -132,7 +134,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {[llength $wrong_side] == 0}] "pin sides" \
-  "[llength $west_names] west, [expr {[llength [$block getBTerms]] - [llength $west_names]}] east and supplies [lrange $wrong_side 0 4]"
+  "[llength $west_order] west, [expr {$signal_pins - [llength $west_order]}] east [lrange $wrong_side 0 4]"
 result [expr {[llength $wrong_layer] == 0}] "pin layers" "horizontal layers up to $top_signal_layer [lrange $wrong_layer 0 4]"
 
 set by_name [lmap entry [lsort -dictionary -index 0 $west_order] {lindex $entry 1}]

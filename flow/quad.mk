@@ -8,41 +8,19 @@ endif
 QUAD_SDC   ?= constraints/$(QUAD).func.sdc
 QUAD_FLOW  := $(wildcard flow/common/*.tcl flow/common/*.py) flow/quad/settings.tcl
 
-KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MASTER  := RM_IHPSG13_1P_512x32_c2_bm_bist
-TECH_LEF     := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
-SLOW_LIBS    := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                $(KIT_SRAM)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+QUAD_SRAM  := RM_IHPSG13_1P_512x32_c2_bm_bist
+QUAD_LIBS    := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_SRAM)/lib/$(QUAD_SRAM)_slow_1p08V_125C.lib
 QUAD_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-
-# Scan flops come later from the swap, and latches and tristates have no place here
-SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
-                  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn*
-
-export FLOW_HOME PDK_ROOT
-
-# Content stamps
-# A stamp holds the hash of a stage's inputs and is rewritten only when that
-# hash changes, so a stage reruns on new content and never on a new date.
-# $(call stamp,files,words)
-define stamp
-	$(shell mkdir -p $(@D))$(file >$@.words,$(2))
-	@sum=$$(cat $(1) $@.words | sha256sum | cut -c1-32); \
-	 if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo $$sum > $@; echo "$@ changed"; fi
-endef
-
-.PHONY: FORCE
-FORCE:
 
 # Synthesis
 $(QUAD_BUILD)/synth/inputs.sum: FORCE
-	$(call stamp,$(QUAD_RTL) $(QUAD_SDC) $(SYNTH_SCRIPT),$(QUAD_RTL) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(value synth_run))
+	$(call stamp,$(QUAD_RTL) $(QUAD_SDC) $(SYNTH_SCRIPT),$(QUAD_RTL) $(QUAD_LIBS) $(SYNTH_DONT_USE) $(value synth_run))
 
 $(QUAD_BUILD)/synth/$(QUAD).v: $(QUAD_BUILD)/synth/inputs.sum
 	rm -rf $(@D)/stages
 	SYNTH_TOP=$(QUAD) SYNTH_DIR=$(@D) SYNTH_RTL="$(QUAD_RTL)" SYNTH_SDC=$(QUAD_SDC) \
-	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(QUAD_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(call synth_run,$(@D)/synth.log) || { tail -20 $(@D)/synth.log; exit 1; }
 	flow/common/count_cells.py $(@D)/cells.rpt > $(@D)/counts.txt
@@ -91,7 +69,7 @@ $(QUAD_BUILD)/abstract/$(QUAD)_%.lib: $(QUAD_BUILD)/abstract/$(QUAD).abstract.sd
 $(QUAD_BUILD)/abstract/$(QUAD).lef: $(QUAD_BUILD)/abstract/$(QUAD)_slow_1p08V_125C.lib
 
 # Picture of the placed partition
-QUAD_LEFS = $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/$(SRAM_MASTER).lef
+QUAD_LEFS = $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM)/lef/$(QUAD_SRAM).lef
 
 $(QUAD_BUILD)/picture/$(QUAD).png: $(QUAD_BUILD)/place/inputs.sum flow/common/picture.tcl | $(QUAD_BUILD)/place/$(QUAD).odb
 	mkdir -p $(@D)
@@ -105,7 +83,7 @@ QUAD_EQUIV := $(QUAD_BUILD)/equiv
 
 $(QUAD_EQUIV)/in/ref.v: $(QUAD_BUILD)/synth/inputs.sum | $(QUAD_BUILD)/synth/$(QUAD).v
 	mkdir -p $(@D)
-	$(call ref_run,$(QUAD),$(SLOW_LIBS),scan_out_o,$(QUAD_RTL),$@) > $(QUAD_EQUIV)/ref.log 2>&1 \
+	$(call ref_run,$(QUAD),$(QUAD_LIBS),scan_out_o,$(QUAD_RTL),$@) > $(QUAD_EQUIV)/ref.log 2>&1 \
 	  || { tail -20 $(QUAD_EQUIV)/ref.log; exit 1; }
 
 $(QUAD_EQUIV)/inputs.sum: $(QUAD_BUILD)/place/inputs.sum FORCE
@@ -115,7 +93,7 @@ $(QUAD_EQUIV)/report.json: $(QUAD_EQUIV)/inputs.sum $(QUAD_EQUIV)/in/ref.v | $(Q
 	rm -rf $(@D)/in/stages
 	cp -r $(QUAD_BUILD)/synth/stages $(@D)/in/stages
 	flow/common/drop_ports.py scan_out_o < $(QUAD_BUILD)/place/$(QUAD).v > $(@D)/in/net.v
-	$(file >$(@D)/job.yaml,$(call equiv_job,$(QUAD),$(SLOW_LIBS),clk_i,scan_en_i: 0,$(@D)))
+	$(file >$(@D)/job.yaml,$(call equiv_job,$(QUAD),$(QUAD_LIBS),clk_i,scan_en_i: 0,$(@D)))
 	$(call equiv_run,$(@D)) || { tail -20 $(@D)/equiv.log; exit 1; }
 	tail -1 $(@D)/equiv.log
 
@@ -128,7 +106,7 @@ check_floorplan = FLOW_SETTINGS=flow/quad/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="
 # The check must fail on a partition whose first SRAM is turned over
 $(QUAD_BUILD)/cases/rotated_sram.def: $(QUAD_BUILD)/place/inputs.sum tests/cases/rotated_sram.py | $(QUAD_BUILD)/place/$(QUAD).odb
 	mkdir -p $(@D)
-	tests/cases/rotated_sram.py $(SRAM_MASTER) < $(QUAD_BUILD)/place/$(QUAD).def > $@
+	tests/cases/rotated_sram.py $(QUAD_SRAM) < $(QUAD_BUILD)/place/$(QUAD).def > $@
 
 # Targets
 .PHONY: quad-synth quad-floorplan quad-pdn quad-place quad-abstract quad-picture \
