@@ -3,8 +3,9 @@
 // Words from the partition are registered at the boundary and written in
 // pairs into an eight-beat buffer, the even word into the low half of an entry
 // and the odd word into its high half. Ready to the partition is registered
-// and drops while fewer than eight words of room are left, because up to
-// seven words can still arrive after that decision.
+// and drops while fewer than nine words of room are left. Up to seven words
+// can still arrive after that decision (five from the partition, one at its
+// pin and one in the boundary register), and one more is kept as margin.
 module acq_receive_buffer (
   input  logic        clk_i,
   input  logic        rst_ni,
@@ -26,7 +27,7 @@ module acq_receive_buffer (
 );
 
   localparam int unsigned DEPTH      = 8;
-  localparam int unsigned ROOM_WORDS = 8;
+  localparam int unsigned ROOM_WORDS = 9;
 
   // Boundary registers
   logic        in_valid_q;

@@ -128,10 +128,12 @@ module acq_regport (
             end
           end
         end
+        // A request that was withdrawn early, as a controller may do when it
+        // resets the port, completes without an acknowledge.
         PORT_LOCAL: begin
           if (local_done) begin
             port_state_q <= PORT_HOLD;
-            ack_q        <= 1'b1;
+            ack_q        <= reg_req_i;
           end
         end
         PORT_REMOTE: begin
@@ -140,7 +142,7 @@ module acq_regport (
           if (remote_done) begin
             port_state_q <= PORT_HOLD;
             req_q        <= 1'b0;
-            ack_q        <= 1'b1;
+            ack_q        <= reg_req_i;
           end
         end
         PORT_HOLD: begin
@@ -316,13 +318,24 @@ module acq_regport (
     access_tag_q   <= tag_q;
   end
 
+  // A port reset withdraws the request while the access may still be
+  // running. Keep note of the drop, so that the access ends without an
+  // acknowledge even if the next request is already up when it finishes.
+  logic withdrawn_q;
+
   always_ff @(posedge clk_i or negedge rst_main_ni) begin
     if (!rst_main_ni) begin
       access_state_q <= ACCESS_IDLE;
       start_q        <= 1'b0;
       ack_line_q     <= 2'b00;
+      withdrawn_q    <= 1'b0;
     end else begin
       start_q <= capture;
+      if (capture) begin
+        withdrawn_q <= 1'b0;
+      end else if (!req_sync) begin
+        withdrawn_q <= 1'b1;
+      end
       case (access_state_q)
         ACCESS_IDLE: begin
           if (req_sync) begin
@@ -335,11 +348,15 @@ module acq_regport (
           end
         end
         ACCESS_RAISE: begin
-          access_state_q           <= ACCESS_ACK;
-          ack_line_q[access_tag_q] <= 1'b1;
+          if (withdrawn_q || !req_sync) begin
+            access_state_q <= ACCESS_IDLE;
+          end else begin
+            access_state_q           <= ACCESS_ACK;
+            ack_line_q[access_tag_q] <= 1'b1;
+          end
         end
         ACCESS_ACK: begin
-          if (!req_sync) begin
+          if (!req_sync || withdrawn_q) begin
             access_state_q <= ACCESS_IDLE;
             ack_line_q     <= 2'b00;
           end
@@ -372,7 +389,7 @@ module acq_regport (
 
   // Handshake rules
   assert property (@(posedge reg_clk_i) disable iff (!port_rst_n)
-    (port_state_q == PORT_HOLD) |-> ack_q);
+    ack_q |-> (port_state_q == PORT_HOLD));
   assert property (@(posedge clk_i) disable iff (!rst_main_ni)
     ack_line_q != 2'b11);
   assert property (@(posedge clk_i) disable iff (!rst_main_ni)
