@@ -76,9 +76,9 @@ module acq_pll (
     end
   end
 
-  // Divider settings may change only in reset
+  // Divider settings may change only in reset. Values that settle at time 0 are no change.
   always @(DIVR or DIVF or DIVQ) begin
-    if (RST === 1'b0) begin
+    if (RST === 1'b0 && $realtime > 0.0) begin
       $error("acq_pll: divider changed outside reset (DIVR %0d, DIVF %0d, DIVQ %0d)", DIVR, DIVF, DIVQ);
     end
   end
