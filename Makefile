@@ -41,8 +41,8 @@ help:
 	@echo "make quad-equiv | quad-early | check-floorplan | check-floorplan-case"
 	@echo "make ci-flow    partition through global placement, its checks and equivalence"
 
-# Partition through global placement, its checks and equivalence
-ci-flow: quad-place quad-place-checks check-floorplan quad-equiv
+# Partition through global placement, its checks, its early constraint run and equivalence
+ci-flow: quad-place quad-place-checks check-floorplan quad-early quad-equiv
 
 # Other parts of CI add their targets to CI_TARGETS in their own make files
 ci: ci-flow $(CI_TARGETS)
