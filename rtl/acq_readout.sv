@@ -2,7 +2,7 @@
 //
 // Each partition's words collect as beats in its own receive buffer. A
 // round-robin arbiter takes one complete beat per cycle, normalizes its four
-// sums in a five-stage pipeline and hands it to a two-entry output slice. The
+// sums in a six-stage pipeline and hands it to a two-entry output slice. The
 // result beat goes through unchanged, with the frame number and the record's
 // beat count added. The pipeline advances on a registered enable that holds
 // it whenever the output slice could not take one more beat.
@@ -32,7 +32,7 @@ module acq_readout (
   input  logic         rec_ready_i
 );
 
-  localparam int unsigned NORM_LATENCY = 5;
+  localparam int unsigned NORM_LATENCY = 6;
 
   // Receive buffers
   logic [3:0]  beat_valid;
@@ -212,9 +212,12 @@ module acq_readout (
   end
 
   // Output slice: the head drives the record stream, the spare catches the
-  // beat that was already in the pipeline when the head stalled
+  // beat that was already in the pipeline when the head stalled. The spare
+  // loads on every push and the head on every ready, so that rec_ready_i
+  // reaches the data registers through one gate.
   logic        push;
   logic        pop;
+  logic        head_load;
   logic        head_valid_q;
   logic [63:0] head_data_q;
   logic        head_last_q;
@@ -225,8 +228,9 @@ module acq_readout (
   logic [3:0]  spare_chan_q;
   logic [1:0]  fill_next;
 
-  assign push = advance_q && tag_valid_q[NORM_LATENCY-1];
-  assign pop  = head_valid_q && rec_ready_i;
+  assign push      = advance_q && tag_valid_q[NORM_LATENCY-1];
+  assign pop       = head_valid_q && rec_ready_i;
+  assign head_load = rec_ready_i || !head_valid_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -239,25 +243,16 @@ module acq_readout (
       spare_last_q  <= 1'b0;
       spare_chan_q  <= 4'd0;
     end else begin
-      if (pop || !head_valid_q) begin
-        if (spare_valid_q) begin
-          head_valid_q <= 1'b1;
-          head_data_q  <= spare_data_q;
-          head_last_q  <= spare_last_q;
-          head_chan_q  <= spare_chan_q;
-          spare_valid_q <= push;
-        end else begin
-          head_valid_q <= push;
-        end
-        if (!spare_valid_q && push) begin
-          head_data_q <= normalized;
-          head_last_q <= tag_last_q[NORM_LATENCY-1];
-          head_chan_q <= tag_chan_q[NORM_LATENCY-1];
-        end
+      if (head_load) begin
+        head_valid_q  <= spare_valid_q || push;
+        head_data_q   <= spare_valid_q ? spare_data_q : normalized;
+        head_last_q   <= spare_valid_q ? spare_last_q : tag_last_q[NORM_LATENCY-1];
+        head_chan_q   <= spare_valid_q ? spare_chan_q : tag_chan_q[NORM_LATENCY-1];
+        spare_valid_q <= spare_valid_q && push;
       end else if (push) begin
         spare_valid_q <= 1'b1;
       end
-      if (push && (spare_valid_q || (head_valid_q && !pop))) begin
+      if (push) begin
         spare_data_q <= normalized;
         spare_last_q <= tag_last_q[NORM_LATENCY-1];
         spare_chan_q <= tag_chan_q[NORM_LATENCY-1];
@@ -302,6 +297,6 @@ module acq_readout (
 
   // Slice never overflows
   assert property (@(posedge clk_i) disable iff (!rst_ni)
-    push |-> !(spare_valid_q && head_valid_q && !pop));
+    push |-> !(spare_valid_q && !head_load));
 
 endmodule
