@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show with a failing case.
+A second reading of the plan and the requirements added four cases later. Each
+row below gives the failing case, its severity, what was changed, and the
+testbench run or flow run that shows the fix holds. Runs are named by their
+plusargs (``test=gaps`` is the testbench run started with ``+test=gaps``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The pipeline up to the interface decision advanced only on valid
+       samples. A crossing followed by a 3-cycle gap in ``adc_valid_i`` was
+       decided at edge 8, a gap inside the fire path's latency moved every
+       position of the shot by one sample, and a fire in a cycle with valid
+       low had no position 0.
+     - high
+     - Pipeline registers up to the decision move in every cycle with a valid
+       bit. Only state advances on valid samples. Position 0 is the first
+       valid sample at or after the fire cycle, and the fire mark waits at
+       edge 3 for it. The record start is chosen by position.
+     - ``test=gaps`` (gaps at the crossing, in each cycle of the fire
+       latency, fire on an invalid cycle), checked against the model.
+       Decision at edge 6 by construction; the latency measurement is an open
+       item.
+   * - 2
+     - In shift mode the main reset stayed asserted. Scan mode holds the PLL
+       in reset, so lock was low and every ``clk`` flop was held clear, and
+       the PLL reset bit shifting through chain 8 pulsed the reset too.
+       Chains 0 to 7 could not shift.
+     - high
+     - In scan mode the lock and PLL reset bit terms are masked, and each
+       domain takes its reset from its pin alone. Both pins are held high
+       during shift.
+     - Scan shift simulation through every chain on the scan-inserted
+       netlist (not yet written).
+   * - 3
+     - Resets corrupted register port transfers. With ``rst_ni`` low and
+       ``rst_reg_ni`` high a PLL control write was acknowledged and lost, a
+       main reset after the acknowledge gave ``reg_ack_o`` with cleared read
+       data, and a port reset clearing the address while the main-clock side
+       sampled it wrote the wrong channel.
+     - high
+     - Resets clear only handshake state. Address, write data and read data
+       holding registers have no reset and load only while idle. The
+       acknowledge is latched on the register side until the request falls,
+       and 0x000 to 0x00F wait while the PLL control reset is asserted.
+     - ``test=resets`` and ``test=reset_min`` (each reset alone, in each
+       cycle of a transfer, at its minimum length, and an access in the first
+       cycle after each reset).
+   * - 4
+     - A PLL divider could change on the edge that released the PLL reset.
+       Writing {reset 0, divider B} over {reset 1, divider A} released the PLL
+       within a gate delay of the change.
+     - medium
+     - Dividers are written only while the reset bit is already set, and a
+       write that clears the bit leaves them unchanged. The divider registers
+       take their reset values on ``reg_clk`` edges, after the PLL is in
+       reset.
+     - ``test=pll`` (divider change); the PLL model flags a divider change
+       outside reset.
+   * - 5
+     - ``shot_done_o`` as a level read as done for 2 to 3 cycles after each
+       shot start. With N = 1 the sequencer started readout on the previous
+       frame's sums, and a fire in that window started a second shot in the
+       middle of a record.
+     - high
+     - ``shot_done_o`` is a one-cycle pulse, and the sequencer counts one
+       from each partition.
+     - ``test=fire`` (fire 1 to 3 cycles after a shot start) and
+       ``test=average`` (frames of N = 1).
+   * - 6
+     - The top's port-register skew check failed. ``adc_data_i`` ran
+       straight to the partitions' pins, whose clock arrives about 1.8 ns
+       before the top's own registers, and a tree that fixed it broke the
+       0.8 ns skew limit.
+     - high
+     - The 193 west-edge bits are registered at the top in a west margin,
+       which puts the decision at edge 6, still within 7. Scan chains start
+       and end with top flops, and no top port path ends at a partition pin.
+     - Sign-off ``clocks`` at the top in both modes and the flat skew and
+       insertion measurement (first routed pass, not yet run).
+   * - 7
+     - A partition outline sized for 52% from the synthesized area ends near
+       60%, because scan, the clock tree and repair add to it.
+     - medium
+     - The outline is fixed at RTL freeze from the routed cell area of the
+       first full pass, with the partition's aspect chosen with the die's.
+     - Placed utilization in the run table (60.6% at the trial outline); the
+       utilization check on the routed partition at freeze.
+   * - 8
+     - A main-clock access made while the PLL reset bit is set waits for a
+       main reset that cannot end, because clearing the bit needs the same
+       port. The port hangs until ``rst_reg_ni``.
+     - medium
+     - Kept, because the port may not acknowledge while the logic behind it
+       is in reset. The interface description tells software to read the
+       main-reset status first and that ``rst_reg_ni`` clears a waiting
+       request.
+     - ``test=pll`` (the blocked access, then recovery by ``rst_reg_ni``).
+
+Lesser points were folded into the plan without a row of their own: the
+running mean keeps its fraction bits, the gates count from the fixed start
+plus the pre-trigger count when tracking is off, a later shot replaces a gate
+result only with a strictly larger peak, channel settings are frozen from a
+frame's first shot to the end of its readout, a window or gate of width 0 is
+off, the result beat carries a frame number and a beat count, the lock filter
+is cleared only by its own sources, the bypass mux is a plain mux changed only
+with the clocks stopped, the east-port budget allows 2.6 mm of wire, the
+south trunk runs on Metal5 because TopMetal1 is vertical, the TopMetal2
+spacing rule applies where either line is wider than 5 um, test pins are
+exempt from the partition's input-flop rule, and the die has a north margin.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - A record's last samples stayed in the pre-trigger line when
+       ``adc_valid_i`` stopped. With the tap fixed at the oldest entry,
+       sample ``I - P + 1023`` needed P more valid samples to reach it, so
+       the shot never ended, the sequencer stayed busy and the next fire was
+       ignored.
+     - high
+     - The accumulator reads the line through a moving tap. In a cycle
+       without a valid sample the tap moves one entry towards the input and
+       the line holds still, so the record drains as soon as its last sample
+       has arrived.
+     - ``test=limits`` (valid stops right after the record's last sample,
+       and the frame reads out).
+   * - 10
+     - An interface window of width 0 with tracking on had no defined record
+       start. Read as ``start + width - 1``, the last position was -1, which
+       the counter never reaches, so the partition never pulsed
+       ``shot_done_o`` and all sixteen channels were blocked.
+     - high
+     - With tracking on and width 0, the record starts as if the crossing
+       were at the window's start position, with the miss flag set.
+     - ``test=limits`` (tracking on, window start 0 and width 0).
+   * - 11
+     - A frame stopped before its Nth shot could not be abandoned. Disarming
+       either paused the frame, so the next fire joined the old frame with
+       the old gain, or abandoned it while the partitions kept their working
+       settings frozen until a readout that never came.
+     - medium
+     - Clearing ``ARM`` abandons the frame after any running shot, without
+       readout. The sequencer then releases the partitions' working settings
+       with ``shot_first_i`` pulsed alone, and is idle again one cycle later.
+     - ``test=fire`` (disarm mid-frame, new settings, re-arm, N = 1 frame
+       reads out with the new settings).
+   * - 12
+     - An asynchronous assertion of ``rst_reg_ni`` just before the
+       ``reg_clk`` edge of a PLL control write let the write enable fall in
+       the registers' setup window. Some divider bits could load and others
+       not, or the PLL reset bit could go metastable.
+     - medium
+     - ``rst_reg_ni`` is synchronized on ``reg_clk`` in both directions and
+       clears the request state synchronously, so the write enables change
+       only on a clock edge. Its minimum length covers the synchronizer.
+     - ``test=reset_min`` (``rst_reg_ni`` around the edge of a divider
+       write; the field ends fully old or fully new).
