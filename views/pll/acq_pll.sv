@@ -76,9 +76,20 @@ module acq_pll (
     end
   end
 
-  // Divider settings may change only in reset. Values that settle at time 0 are no change.
+  // Divider settings may change only in reset. The PLL runs from its first reset, so
+  // changes before that one, as the control registers settle at power-up, are allowed.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge RST) begin
+    reset_seen = 1'b1;
+  end
+
   always @(DIVR or DIVF or DIVQ) begin
-    if (RST === 1'b0 && $realtime > 0.0) begin
+    if (reset_seen && RST === 1'b0) begin
       $error("acq_pll: divider changed outside reset (DIVR %0d, DIVF %0d, DIVQ %0d)", DIVR, DIVF, DIVQ);
     end
   end
