@@ -19,7 +19,7 @@ module acq_normalizer (
   localparam int unsigned STAGES = 5;
   localparam int unsigned STEPS [STAGES] = '{4, 4, 4, 4, 3};
 
-  // The dividend shifts out at its top, the quotient shifts in at its bottom
+  // Dividend aligned to its top bit, quotient to its bottom bit
   typedef struct packed {
     logic [3:0]  remainder;
     logic [18:0] dividend;
@@ -41,58 +41,98 @@ module acq_normalizer (
     end
   endfunction
 
+  function automatic int unsigned steps_before(int unsigned stage);
+    steps_before = 0;
+    for (int unsigned i = 0; i < stage; i++) begin
+      steps_before += STEPS[i];
+    end
+  endfunction
+
   // Scaled and folded dividend
   logic signed [19:0] scaled;
-  stage_t             first;
+  logic [18:0]        folded_q;
+  logic               sign_q;
+  logic [3:0]         divisor_q;
 
   assign scaled = ($signed({{4{sample_i[15]}}, sample_i}) <<< shift_i) + $signed({17'd0, divisor_i[3:1]});
 
-  always_comb begin
-    first.remainder = 4'd0;
-    first.dividend  = scaled[18:0] ^ {19{scaled[19]}};
-    first.quotient  = 16'd0;
-    first.sign      = scaled[19];
-    first.divisor   = divisor_i;
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      folded_q  <= 19'd0;
+      sign_q    <= 1'b0;
+      divisor_q <= 4'd1;
+    end else if (enable_i) begin
+      folded_q  <= scaled[18:0] ^ {19{scaled[19]}};
+      sign_q    <= scaled[19];
+      divisor_q <= divisor_i;
+    end
   end
 
   stage_t stage_out [STAGES+1];
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      stage_out[0] <= '0;
-    end else if (enable_i) begin
-      stage_out[0] <= first;
-    end
-  end
+  assign stage_out[0] = '{remainder: 4'd0, dividend: folded_q, quotient: 16'd0, sign: sign_q, divisor: divisor_q};
 
-  // Division stages
-  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
+  // Division stages; each register holds only the dividend bits still to
+  // come and the quotient bits that reach the 16-bit result
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    localparam int unsigned DONE = steps_before(stage + 1);
+    localparam int unsigned LEFT = 19 - DONE;
+    localparam int unsigned KEPT = (DONE - 3 > 16) ? 16 : DONE - 3;
+
     stage_t next;
-    stage_t stage_q;
 
     always_comb begin
       logic [4:0] step;
-      next = stage_out[stage-1];
-      for (int i = 0; i < STEPS[stage-1]; i++) begin
+      next = stage_out[stage];
+      for (int i = 0; i < STEPS[stage]; i++) begin
         step           = divide_step(next.remainder, next.dividend[18], next.divisor);
         next.remainder = step[3:0];
         next.dividend  = next.dividend << 1;
         next.quotient  = {next.quotient[14:0], step[4]};
       end
-      if (stage == STAGES) begin
-        next.quotient = next.quotient ^ {16{next.sign}};
-      end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
-      if (!rst_ni) begin
-        stage_q <= '0;
-      end else if (enable_i) begin
-        stage_q <= next;
-      end
-    end
+    if (stage < STAGES - 1) begin : g_middle
+      logic [3:0]      remainder_q;
+      logic [LEFT-1:0] dividend_q;
+      logic [KEPT-1:0] quotient_q;
+      logic            stage_sign_q;
+      logic [3:0]      stage_divisor_q;
 
-    assign stage_out[stage] = stage_q;
+      always_ff @(posedge clk_i or negedge rst_ni) begin
+        if (!rst_ni) begin
+          remainder_q     <= 4'd0;
+          dividend_q      <= '0;
+          quotient_q      <= '0;
+          stage_sign_q    <= 1'b0;
+          stage_divisor_q <= 4'd1;
+        end else if (enable_i) begin
+          remainder_q     <= next.remainder;
+          dividend_q      <= next.dividend[18 -: LEFT];
+          quotient_q      <= next.quotient[KEPT-1:0];
+          stage_sign_q    <= next.sign;
+          stage_divisor_q <= next.divisor;
+        end
+      end
+
+      assign stage_out[stage+1] = '{remainder: remainder_q,
+                                    dividend:  {dividend_q, {DONE{1'b0}}},
+                                    quotient:  16'(quotient_q),
+                                    sign:      stage_sign_q,
+                                    divisor:   stage_divisor_q};
+    end else begin : g_last
+      logic [15:0] result_q;
+
+      always_ff @(posedge clk_i or negedge rst_ni) begin
+        if (!rst_ni) begin
+          result_q <= 16'd0;
+        end else if (enable_i) begin
+          result_q <= next.quotient ^ {16{next.sign}};
+        end
+      end
+
+      assign stage_out[stage+1] = '{remainder: 4'd0, dividend: 19'd0, quotient: result_q, sign: 1'b0, divisor: 4'd1};
+    end
   end
 
   assign result_o = stage_out[STAGES].quotient;
