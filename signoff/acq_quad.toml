@@ -1,0 +1,74 @@
+# Four-channel partition, hardened once and placed four times
+include = "signoff/acq_quad.limits.toml"
+design = "signoff/designs/acq_quad.json"
+
+[files]
+synth = "build/acq_quad/synth/acq_quad.v"
+def = "build/acq_quad/place/acq_quad.def"
+gds = "build/acq_quad/final/acq_quad.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_quad.shift.sdc"]
+
+# Port budgets at the boundary, from mean clock arrival
+[[timing.port]]
+name = ["smp_data_i*", "smp_valid_i"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["rst_ni", "shot_start_i", "shot_first_i", "cfg_en_i", "cfg_we_i", "cfg_addr_i*", "cfg_wdata_i*", "rd_start_i", "rd_ready_i"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["shot_done_o", "cfg_rdata_o*", "rd_valid_o", "rd_last_o", "rd_chan_o*", "rd_data_o*"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in_i*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out_o*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in_i*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out_o*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# The top's repeaters drive the inputs, and each output sees 26 fF of wire and a repeater
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# The top's bench around the partition runs the PLL's model
+[[macro]]
+name = "acq_pll"
+model = ["views/pll/acq_pll.sv"]
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode_i"]
+reason = "test mode pin, changed only with the clocks stopped"
+
+[[inserted]]
+hold = { scan_en_i = 0, scan_mode_i = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, and the RTL ties the scan outputs low"
