@@ -150,6 +150,8 @@ module acq_readout (
   logic        stage0_last_q;
   logic [3:0]  stage0_chan_q;
   logic [63:0] stage0_data_q;
+  logic [2:0]  stage0_shift_q;
+  logic [3:0]  stage0_divisor_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -158,6 +160,8 @@ module acq_readout (
       stage0_last_q  <= 1'b0;
       stage0_chan_q  <= 4'd0;
       stage0_data_q  <= 64'd0;
+      stage0_shift_q   <= 3'd0;
+      stage0_divisor_q <= 4'd1;
     end else if (advance_q) begin
       stage0_valid_q <= grant_valid;
       if (grant_valid) begin
@@ -165,17 +169,15 @@ module acq_readout (
         stage0_last_q <= beat_last[grant];
         stage0_chan_q <= {grant, beat_chan[grant]};
         stage0_data_q <= beat_last[grant] ? result_beat : granted_data;
+        // A result beat is passed through as N = 16
+        stage0_shift_q   <= beat_last[grant] ? 3'd0 : norm_shift_q;
+        stage0_divisor_q <= beat_last[grant] ? 4'd1 : norm_divisor_q;
       end
     end
   end
 
-  // Normalizers; a result beat is passed through as N = 16
-  logic [2:0]  lane_shift;
-  logic [3:0]  lane_divisor;
+  // Normalizers
   logic [63:0] normalized;
-
-  assign lane_shift   = stage0_last_q ? 3'd0 : norm_shift_q;
-  assign lane_divisor = stage0_last_q ? 4'd1 : norm_divisor_q;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     acq_normalizer u_normalizer (
@@ -183,8 +185,8 @@ module acq_readout (
       .rst_ni    (rst_ni),
       .enable_i  (advance_q),
       .sample_i  (stage0_data_q[16*lane +: 16]),
-      .shift_i   (lane_shift),
-      .divisor_i (lane_divisor),
+      .shift_i   (stage0_shift_q),
+      .divisor_i (stage0_divisor_q),
       .result_o  (normalized[16*lane +: 16])
     );
   end
