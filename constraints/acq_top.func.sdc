@@ -21,8 +21,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test mode off
-# Scan mode selects the PLL output at the bypass mux and lets the resets
-# through, and both test pins are held low in functional operation.
+# Both test pins are held low in functional operation, which leaves the PLL
+# output on the bypass mux and the reset synchronizers in the reset paths.
 set_case_analysis 0 [get_ports scan_mode_i]
 set_case_analysis 0 [get_ports scan_en_i]
 
