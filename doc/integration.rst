@@ -99,10 +99,11 @@ Placement and supplies
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The signal pins are on Metal4 at the north edge, 0.2 um wide and 2 um deep.
-Their centres are multiples of 3.36 um from the macro's west edge, which is a
-multiple of both the kit's 0.48 um Metal4 pitch and the flow's 0.42 um
-vertical track pitch. The macro must therefore be placed unrotated with its
-origin on a multiple of 3.36 um in x, or the pins leave the tracks. ``REF``,
+Their centres are multiples of 3.36 um from the macro's west edge. That is a
+multiple of the 0.48 um Metal4 pitch that our flow uses and of the 0.42 um
+pitch that the kit's stock track set-up uses, so the pins stay on a track
+with either. The macro must be placed unrotated with its origin on a
+multiple of 3.36 um in x, or the pins leave the tracks. ``REF``,
 ``RST`` and ``LOCK`` are at the west end, ``CLK`` stands alone at 60.48 um,
 and the dividers follow at 6.72 um spacing towards the east.
 

@@ -7,8 +7,8 @@ file mkdir $out_dir
 # Outline and pins
 set width 160.0
 set height 160.0
-# Pin centres are multiples of 3.36 um, a common multiple of the kit's 0.48 um Metal4 pitch
-# and the 0.42 um vertical track pitch that the flow's track set-up uses
+# Pin centres are multiples of 3.36 um, a common multiple of the 0.48 um Metal4 pitch
+# and the 0.42 um vertical track pitch of the kit's stock track set-up
 set grid 3.36
 set pin_width 0.20
 set pin_length 2.0
