@@ -1,0 +1,32 @@
++define+FUNCTIONAL
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+views/pll/acq_pll.sv
+rtl/clock_gate.sv
+rtl/clock_mux.sv
+rtl/reset_sync.sv
+rtl/sync_2ff.sv
+rtl/sram_512x32.sv
+rtl/acq_setting_reg.sv
+rtl/acq_chan_settings.sv
+rtl/acq_dc_removal.sv
+rtl/acq_gain.sv
+rtl/acq_iface_gate.sv
+rtl/acq_pretrig_line.sv
+rtl/acq_meas_gate.sv
+rtl/acq_accumulator.sv
+rtl/acq_channel.sv
+rtl/acq_quad_ctrl.sv
+rtl/acq_quad.sv
+rtl/acq_clocks.sv
+rtl/acq_sample_in.sv
+rtl/acq_regport.sv
+rtl/acq_regbank.sv
+rtl/acq_shotseq.sv
+rtl/acq_receive_buffer.sv
+rtl/acq_normalizer.sv
+rtl/acq_readout.sv
+rtl/acq_top.sv
+tb/acq_tb.sv
