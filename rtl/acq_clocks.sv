@@ -72,7 +72,8 @@ module acq_clocks (
     end
   end
 
-  // Scan mode takes the main reset from the pin alone
-  assign rst_main_no = scan_mode_i ? rst_ni : locked_q;
+  // The sources also hold the reset directly, so that it is asserted from
+  // power-up even before the clock runs. Scan mode takes it from the pin alone.
+  assign rst_main_no = scan_mode_i ? rst_ni : (locked_q & filter_rst_n);
 
 endmodule

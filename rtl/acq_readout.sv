@@ -272,7 +272,9 @@ module acq_readout (
     end
   end
 
-  assign rec_valid_o = head_valid_q;
+  // Valid is masked by the reset itself, so that it is low from power-up
+  // before the clock has run and cleared the slice
+  assign rec_valid_o = head_valid_q && rst_ni;
   assign rec_data_o  = head_data_q;
   assign rec_last_o  = head_last_q;
   assign rec_chan_o  = head_chan_q;
