@@ -1,11 +1,4 @@
-"""Reference model of the acquisition front end.
-
-The model follows the specification at the level of valid samples, shots and
-frames. It is bit-exact for the record stream (normalized sums and result
-beats) and for the registers that the testbench reads back. It knows nothing
-of cycle timing: the case programs keep every register write and every
-accepted fire at a point where the sequencer is known to be idle.
-"""
+"""Reference model of the acquisition front end, bit-exact at the record stream."""
 
 import copy
 from dataclasses import dataclass
@@ -181,8 +174,9 @@ class ProgramError(Exception):
 
 
 class AcqModel:
-    """State of the design after a main reset, advanced by register writes,
-    played segments and frame ends, in the order of the case program."""
+    """The design from a main reset on, advanced by valid samples, register
+    writes and frame ends. It has no notion of cycles, so a case must fire
+    or change settings only where the sequencer is known to be idle."""
 
     def __init__(self):
         self.top = {CTRL: 0, SHOTS: 0}

@@ -1,10 +1,4 @@
-"""Case programs for the top-level testbench.
-
-A case is a program of 64-bit words that the testbench reads with $readmemh,
-and a list of expected record-stream beats. Samples are not stored: a segment
-gives a seed, and the testbench and the model draw the same xorshift sequence
-from it, with a few events (forced samples, valid gaps, fires) on top.
-"""
+"""Program words of a testbench case, and the samples that a segment stands for."""
 
 from dataclasses import dataclass, field
 
@@ -39,6 +33,10 @@ def xorshift(state):
 
 @dataclass
 class Segment:
+    """Cycles played back to back. Samples are not stored: the testbench and
+    the model draw the same xorshift sequence from the seed, and events
+    (forced samples, valid gaps, fires) override it in single cycles."""
+
     seed: int
     length: int
     gap_rate: int = 0

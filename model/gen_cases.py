@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench's case programs and expected beats to tests/cases/."""
+"""Writes the testbench cases and their expected beats to tests/cases/."""
 
 import argparse
 import random
@@ -18,6 +18,7 @@ FIELD = {
 }
 SHOT_RUNNING = 0x1
 SEQUENCER_IDLE = 0x7
+LAST_OFFSET = m.RECORD_LENGTH - 1 - m.PRETRIG
 
 
 class Case:
@@ -357,8 +358,8 @@ def limits():
         3: dict(thresh=0x7FF, win_start=20, win_width=300),
         4: dict(ctrl=0x80, rec_start=0),
         5: dict(ctrl=0x80, rec_start=0xFFF, ga_start=0x3FF, ga_width=0x3FF),
-        6: dict(ga_width=0, gb_start=1001, gb_width=10),
-        7: dict(ga_start=1000, ga_width=0x3FF, gb_start=990, gb_width=0x3FF),
+        6: dict(ga_width=0, gb_start=LAST_OFFSET + 1, gb_width=10),
+        7: dict(ga_start=LAST_OFFSET, ga_width=0x3FF, gb_start=LAST_OFFSET - 10, gb_width=0x3FF),
         8: dict(ga_start=0, ga_width=0x3FF, gb_start=0x3FF, gb_width=0x3FF),
         9: dict(thresh=0, win_start=5, win_width=10),
         10: dict(ctrl=0x01, gain=0xFFF, ga_width=0x3FF),
