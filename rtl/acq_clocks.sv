@@ -15,7 +15,8 @@ module acq_clocks (
   output logic clk_o,
   output logic clk_adc_o,
   output logic clk_pulser_o,
-  output logic rst_main_no
+  output logic rst_main_no,
+  output logic main_ready_o
 );
 
   // Bypass mux
@@ -74,6 +75,7 @@ module acq_clocks (
 
   // The sources also hold the reset directly, so that it is asserted from
   // power-up even before the clock runs. Scan mode takes it from the pin alone.
-  assign rst_main_no = scan_mode_i ? rst_ni : (locked_q & filter_rst_n);
+  assign main_ready_o = locked_q & filter_rst_n;
+  assign rst_main_no  = scan_mode_i ? rst_ni : main_ready_o;
 
 endmodule

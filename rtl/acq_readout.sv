@@ -9,6 +9,7 @@
 module acq_readout (
   input  logic         clk_i,
   input  logic         rst_ni,
+  input  logic         main_ready_i,
   input  logic         scan_en_i,
 
   // Partitions
@@ -272,9 +273,10 @@ module acq_readout (
     end
   end
 
-  // Valid is masked by the reset itself, so that it is low from power-up
-  // before the clock has run and cleared the slice
-  assign rec_valid_o = head_valid_q && rst_ni;
+  // Valid is masked by the reset sources, so that it is low from power-up
+  // before the clock has run and cleared the slice. The mask is taken ahead
+  // of the reset tree to keep that tree out of the output path.
+  assign rec_valid_o = head_valid_q && main_ready_i;
   assign rec_data_o  = head_data_q;
   assign rec_last_o  = head_last_q;
   assign rec_chan_o  = head_chan_q;

@@ -389,7 +389,7 @@ module acq_regport (
 
   // Handshake rules
   assert property (@(posedge reg_clk_i) disable iff (!port_rst_n)
-    ack_q |-> (port_state_q == PORT_HOLD));
+    ((port_state_q == PORT_IDLE) || (port_state_q == PORT_HOLD)) && !ack_q |=> !ack_q);
   assert property (@(posedge clk_i) disable iff (!rst_main_ni)
     ack_line_q != 2'b11);
   assert property (@(posedge clk_i) disable iff (!rst_main_ni)

@@ -29,6 +29,7 @@ module acq_top (
   // PLL
   logic       clk;
   logic       rst_main_n;
+  logic       main_ready;
   logic       pll_clk;
   logic       pll_lock;
   logic       pll_rst;
@@ -60,7 +61,8 @@ module acq_top (
     .clk_o         (clk),
     .clk_adc_o     (clk_adc_o),
     .clk_pulser_o  (clk_pulser_o),
-    .rst_main_no   (rst_main_n)
+    .rst_main_no   (rst_main_n),
+    .main_ready_o  (main_ready)
   );
 
   // West-edge input registers
@@ -187,6 +189,7 @@ module acq_top (
   acq_readout u_readout (
     .clk_i          (clk),
     .rst_ni         (rst_main_n),
+    .main_ready_i   (main_ready),
     .scan_en_i      (scan_en_i),
     .rd_valid_i     (rd_valid),
     .rd_last_i      (rd_last),
