@@ -1,11 +1,11 @@
 // Normalizer: n = floor((32 * s + N) / (2 * N)) for one 16-bit sum
 //
 // With N = 2^a * m and m odd, the division by 2^(a+1) is exact up to a
-// constant, so n = floor(y / m) with y = s * 2^(4-a) + (m-1)/2. The caller
-// gives the shift 4-a and the divisor m. The sign is folded out with an
-// inversion (floor(y/m) = ~floor(~y/m) for negative y), and the unsigned
-// quotient is found by restoring division, at most four steps a stage.
-// Latency is six enabled cycles; m = 1 with shift 0 passes the sample through.
+// constant, so n = floor(y / m) with y = s * 2^(4-a) + (m-1)/2, and the
+// caller gives the shift 4-a and the divisor m. The sign is folded out by
+// inversion (floor(y/m) = ~floor(~y/m) for negative y), and the quotient is
+// found by restoring division in five stages, six enabled cycles in all.
+// Shift 0 with m = 1 passes the sample through.
 module acq_normalizer (
   input  logic        clk_i,
   input  logic        rst_ni,

@@ -1,13 +1,12 @@
 // Register port: reg_clk front end, request/acknowledge crossing, PLL control
 //
-// The reg_clk side takes a request from the pins, keeps address, write flag
-// and write data in holding registers, and either serves it locally (ID,
-// PLL_CTRL, STATUS) or passes it to clk with a four-phase request/acknowledge
-// pair. The clk side copies the held request, runs the access in the register
-// bank and raises its acknowledge once the read data holding register is
-// loaded. Each request carries a one-bit tag and is acknowledged on the line
-// of that tag, so an acknowledge left over from a request that a reset cut
-// short is never taken for the next one.
+// The reg_clk side holds each request and serves it locally (ID, PLL_CTRL,
+// STATUS) or passes it to clk with a four-phase request/acknowledge pair. The
+// clk side copies the held request, runs it in the register bank and raises
+// its acknowledge once the read data holding register is loaded. Each request
+// carries a one-bit tag and is acknowledged on that tag's line, so that an
+// acknowledge left over from a request cut short by a reset is never taken
+// for the next one.
 module acq_regport (
   // Register clock side
   input  logic        reg_clk_i,
@@ -45,11 +44,9 @@ module acq_regport (
   localparam logic [6:0]  DIVF_RESET = 7'd5;
   localparam logic [1:0]  DIVQ_RESET = 2'd0;
 
-  // ---------------------------------------------------------------------
   // reg_clk side
-  // ---------------------------------------------------------------------
 
-  // Port reset, synchronous on both edges
+  // Port reset, synchronized for assertion and release
   logic port_rst_sync_n;
   logic port_rst_n;
 
@@ -158,8 +155,8 @@ module acq_regport (
     end
   end
 
-  // The tag keeps its value through a port reset, because a reset request
-  // may still be acknowledged later on its old tag.
+  // The tag keeps its value through a port reset, because a request cut by
+  // that reset may still be acknowledged later on its old tag.
   always_ff @(posedge reg_clk_i or negedge control_rst_n) begin
     if (!control_rst_n) begin
       tag_q <= 1'b0;
@@ -269,9 +266,7 @@ module acq_regport (
 
   assign reg_rdata_o = reg_rdata_q;
 
-  // ---------------------------------------------------------------------
   // clk side
-  // ---------------------------------------------------------------------
 
   logic req_sync;
 
