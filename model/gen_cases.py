@@ -312,7 +312,10 @@ def fire():
     case.segment(segment)
     case.write(m.CTRL, 0)
     case.read(m.CTRL)
-    case.segment(Segment(seed=case.seed(), length=4000), tail=0)
+    # A fire while ARM is clear is not counted, even during a shot
+    segment = Segment(seed=case.seed(), length=4000)
+    segment.fire(100)
+    case.segment(segment, tail=0)
     case.wait_idle(SEQUENCER_IDLE)
     case.read(m.SEQ_STATUS)
 
@@ -334,6 +337,13 @@ def fire():
     case.write(m.SHOTS, 0)
     case.write(m.CTRL, 1)
     case.shot(echoes=[(c, rnd.randrange(0, 300), 1700) for c in range(m.CHANNELS)])
+
+    # Disarm during the readout: the readout completes, and a fire is not counted
+    case.segment(Segment(seed=case.seed(), length=10, sync=SYNC_READOUT, sync_beats=200))
+    case.write(m.CTRL, 0)
+    segment = Segment(seed=case.seed(), length=200, sync=SYNC_READOUT, sync_beats=1500)
+    segment.fire(50)
+    case.segment(segment)
     case.frame()
     case.wait_idle(SEQUENCER_IDLE)
     case.read(m.SEQ_STATUS)

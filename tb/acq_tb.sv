@@ -415,7 +415,7 @@ module acq_tb;
     return 6 + int'(program_words[pc + 1][63:48]);
   endfunction
 
-  function automatic int count_frames(input int limit);
+  function automatic int count_frames();
     int pc;
     int frames;
     pc = 0;
@@ -431,7 +431,7 @@ module acq_tb;
         default: pc++;
       endcase
     end
-    return frames < limit ? frames : limit;
+    return frames;
   endfunction
 
   task automatic play_segment(input int pc);
@@ -524,7 +524,7 @@ module acq_tb;
     start = cycle;
     while (frames_done <= frame) begin
       @(negedge clk_adc_o);
-      if (cycle - start > 200000) begin
+      if (cycle - start > 60000) begin
         fail($sformatf("frame %0d incomplete: %0d of %0d beats", frame, frame_beats, BEATS_PER_FRAME));
         return;
       end
@@ -542,6 +542,7 @@ module acq_tb;
   // Plays a case from tests/cases/ up to its end or its frame limit. The
   // design must have just left a main reset.
   task automatic play_case(input string name, input int frame_limit = MAX_FRAMES);
+    int frames_in_case;
     int pc;
     bit written;
     logic [63:0] word;
@@ -551,7 +552,8 @@ module acq_tb;
     foreach (expected[i]) expected[i] = '0;
     $readmemh({"tests/cases/", name, ".prog.hex"}, program_words);
     $readmemh({"tests/cases/", name, ".beats.hex"}, expected);
-    monitor_start(count_frames(frame_limit));
+    frames_in_case = count_frames();
+    monitor_start(frames_in_case < frame_limit ? frames_in_case : frame_limit);
     if (frames_expected == 0) begin
       fail({"case ", name, " has no frame"});
       return;
@@ -587,7 +589,8 @@ module acq_tb;
         OP_FRAME: begin
           wait_frame(int'(word[15:0]));
           pc++;
-          if (frames_done >= frames_expected) begin
+          // A shortened case stops at its last wanted frame
+          if (frames_done == frame_limit) begin
             break;
           end
         end
@@ -1010,7 +1013,7 @@ module acq_tb;
   // Watchdog
   initial begin
     realtime limit;
-    limit = 3_000_000.0;
+    limit = 1_200_000.0;
     #(limit);
     fail("watchdog: run did not finish in time");
     $display("BENCH FAIL watchdog");
