@@ -75,7 +75,7 @@ module acq_clocks (
 
   // The sources also hold the reset directly, so that it is asserted from
   // power-up even before the clock runs. Scan mode takes it from the pin alone.
-  assign main_ready_o = locked_q & filter_rst_n;
-  assign rst_main_no  = scan_mode_i ? rst_ni : main_ready_o;
+  assign main_ready_o = locked_q;
+  assign rst_main_no  = scan_mode_i ? rst_ni : (locked_q & filter_rst_n);
 
 endmodule

@@ -273,9 +273,10 @@ module acq_readout (
     end
   end
 
-  // Valid is masked by the reset sources, so that it is low from power-up
-  // before the clock has run and cleared the slice. The mask is taken ahead
-  // of the reset tree to keep that tree out of the output path.
+  // Valid is masked by the lock filter's output, which the reset sources clear
+  // at once, so that it is low from power-up before the clock has run and
+  // cleared the slice. The mask is taken ahead of the reset tree to keep that
+  // tree out of the output path.
   assign rec_valid_o = head_valid_q && main_ready_i;
   assign rec_data_o  = head_data_q;
   assign rec_last_o  = head_last_q;
