@@ -81,8 +81,16 @@ The port uses a four-phase handshake on ``reg_clk``. The controller raises
 ``reg_wdata_i``, and holds them until ``reg_ack_o`` is high. It then lowers
 ``reg_req_i``, and the port lowers ``reg_ack_o``. A new request may start once
 ``reg_ack_o`` is low. For a read, ``reg_rdata_o`` is valid while ``reg_ack_o``
-is high. Every address is acknowledged. Unlisted addresses read 0 and ignore
-writes.
+is high. During the acknowledge of a write, ``reg_rdata_o`` is undefined.
+Every address is acknowledged. Unlisted addresses read 0 and ignore writes:
+0x003 to 0x00F answer on ``reg_clk``, and 0x015 to 0x0FF and 0x200 to 0x3FF
+on the main clock, so they wait for the main reset like the other main-clock
+registers.
+
+A controller that lowers ``reg_req_i`` before the acknowledge withdraws the
+access. It then ends without an acknowledge, and a write may still have been
+done, whole. While ``rst_reg_ni`` is low, ``reg_ack_o`` is low from the third
+``reg_clk`` edge on, because the port reset is synchronized.
 
 An access is acknowledged only once the logic behind its address is out of
 reset. An access to 0x000 to 0x00F waits while the PLL control reset is
@@ -129,7 +137,8 @@ Address  Name              Type  Reset   Fields
 0x010    ``CTRL``          RW    0       [0] ``ARM``: fires start shots
 0x011    ``SHOTS``         RW    0       [3:0] shots per frame minus 1
 0x012    ``SEQ_STATUS``    RO    0       [0] shot running; [1] readout running; [2] frame in progress;
-                                         [7:4] shots completed in the frame; [15:8] frame number
+                                         [7:4] shots completed in the frame, modulo 16;
+                                         [15:8] frame number
 0x013    ``FIRE_IGNORED``  RC    0       [15:0] fires ignored while ``ARM`` was set, saturating;
                                          a write clears it
 0x014    ``SHOT_COUNT``    RC    0       [15:0] shots started, saturating; a write clears it

@@ -229,7 +229,8 @@ being released is ignored and counted in ``FIRE_IGNORED``. A fire while
 The first shot of a frame latches ``SHOTS`` (N - 1) and is marked by
 ``shot_first_i``. After the Nth shot, the sequencer pulses ``rd_start_i`` to
 all four partitions at once. The frame ends when its last beat has been
-accepted on the record stream, and the frame number then increments.
+accepted on the record stream, and the frame number then increments. An
+abandoned frame does not count.
 
 Each channel's working settings follow its registers while no frame is in
 progress, and are frozen from the first shot's fire mark to the end of the
@@ -336,6 +337,17 @@ port. The address, write data, write enable and read-data holding registers
 have no reset and load only while the handshake is idle. A reset of either
 side in mid-transfer therefore either completes the transfer with the right
 data or leaves it to be repeated after the reset, and never corrupts it.
+
+Two details keep a stale acknowledge from answering a later request. Each
+request carries a one-bit tag, and the acknowledge comes back on one of two
+lines, one for each tag, each through its own synchronizer. The tag is cleared
+only by the PLL control reset. The ``reg_clk`` side also drops its internal
+request as soon as it has latched the acknowledge, so the main-clock side
+cannot run an acknowledged request again after a main reset. A new request
+still waits until ``reg_req_i`` is low and both acknowledge lines are low.
+This relies on the main clock seeing a dropped request for 3 ``reg_clk``
+periods, which holds for any main clock of 10 MHz or more, and on each main
+reset lasting at least 64 cycles.
 
 ============  ==========================================================================
 Reset         Minimum length
