@@ -145,11 +145,17 @@ module acq_tb;
   endfunction
 
   // Clocks
+  // +period_ns is the reference's period, or with +period_of=clk the main
+  // clock's, which the reset dividers make six times faster
   initial begin
     real period;
+    string clock;
     pll_ref_i = 1'b0;
     if ($value$plusargs("period_ns=%f", period)) begin
       ref_half = period / 2.0;
+      if ($value$plusargs("period_of=%s", clock) && clock == "clk") begin
+        ref_half = period * 6.0 / 2.0;
+      end
     end
     forever begin
       #(ref_half);
@@ -961,7 +967,7 @@ module acq_tb;
     logic [31:0] new_value;
     bit acked;
 
-    measure_period(1000.0 / 120.0);
+    measure_period(2.0 * ref_half / 6.0);
 
     // A main-clock access while RST is set waits until rst_reg_ni clears it
     reg_write(PLL_CTRL, 32'h29);
@@ -998,14 +1004,14 @@ module acq_tb;
       end
     end
 
-    // Divider change: 20 MHz * 5 / 1 = 100 MHz
+    // Divider change: DIVF 4 gives five times the reference, 100 MHz from 20 MHz
     reg_write(PLL_CTRL, 32'h0000_0021);
     reg_check(PLL_CTRL, 32'h0000_0021);
     reg_write(PLL_CTRL, 32'h0000_0C38);
     expect_quiet = 1'b0;
     reg_check(PLL_CTRL, 32'h0000_0020);
     wait_main_ready();
-    measure_period(10.0);
+    measure_period(2.0 * ref_half / 5.0);
     reg_check(CTRL, 32'h0);
     play_case("average", 1);
   endtask
