@@ -236,6 +236,10 @@ class AcqModel:
         """Expected value and compare mask of a register read."""
         if address == ID:
             return ID_VALUE, 0xFFFFFFFF
+        if address == PLL_CTRL:
+            return PLL_CTRL_RESET, 0xFFFFFFFF
+        if address == STATUS:
+            raise ProgramError("STATUS depends on the PLL's timing")
         if address in TOP_MASK:
             return self.top[address], 0xFFFFFFFF
         if address == SEQ_STATUS:

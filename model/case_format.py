@@ -11,7 +11,6 @@ OP_READ = 0x02
 OP_SEGMENT = 0x03
 OP_WAIT_IDLE = 0x04
 OP_FRAME = 0x05
-OP_IDLE = 0x06
 
 # Segment events, bits 31:28
 EVENT_SAMPLE = 1
@@ -90,6 +89,8 @@ class Segment:
             yield valid, samples, fire
 
     def words(self):
+        # Header, then event count and gap rate, noise shifts, three words of
+        # offsets packed like adc_data_i, and one word for each event
         events = sorted(self.events)
         assert self.length < (1 << 20) and len(events) < (1 << 16)
         words = [

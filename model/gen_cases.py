@@ -7,7 +7,7 @@ from pathlib import Path
 
 import acq_model as m
 from acq_model import AcqModel, ProgramError, channel_address
-from case_format import (OP_END, OP_FRAME, OP_IDLE, OP_READ, OP_WAIT_IDLE, OP_WRITE, EVENT_MARK,
+from case_format import (OP_END, OP_FRAME, OP_READ, OP_WAIT_IDLE, OP_WRITE, EVENT_MARK,
                          SYNC_READOUT, Segment, write_hex)
 
 GENERATOR = "model/gen_cases.py"
@@ -50,9 +50,6 @@ class Case:
     def wait_idle(self, mask):
         self.model.wait_idle()
         self.words.append((OP_WAIT_IDLE << 56) | mask)
-
-    def idle(self, cycles):
-        self.words.append((OP_IDLE << 56) | cycles)
 
     def frame(self):
         self.model.end_frame()

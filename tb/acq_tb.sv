@@ -41,7 +41,6 @@ module acq_tb;
   localparam logic [7:0] OP_SEGMENT   = 8'h03;
   localparam logic [7:0] OP_WAIT_IDLE = 8'h04;
   localparam logic [7:0] OP_FRAME     = 8'h05;
-  localparam logic [7:0] OP_IDLE      = 8'h06;
 
   localparam logic [3:0] EVENT_SAMPLE  = 4'd1;
   localparam logic [3:0] EVENT_INVALID = 4'd2;
@@ -599,10 +598,6 @@ module acq_tb;
           if (frames_done == frame_limit) begin
             break;
           end
-        end
-        OP_IDLE: begin
-          idle_cycles(int'(word[31:0]));
-          pc++;
         end
         OP_END: break;
         default: begin
