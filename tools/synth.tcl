@@ -17,7 +17,14 @@ set_register_policy keep
 set_keep_registers
 set_thread_count $env(SYNTH_THREADS)
 
-read_rtl -top $top {*}$env(SYNTH_RTL)
+# Hardened blocks and macros named here stay instances, timed by their Liberty
+set boxes {}
+if {[info exists env(SYNTH_BLACKBOXES)]} {
+  foreach box $env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $box
+  }
+}
+read_rtl -top $top {*}$boxes {*}$env(SYNTH_RTL)
 
 # Constraints
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
