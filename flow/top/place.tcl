@@ -1,0 +1,64 @@
+# Top placement: global placement, scan chains, shift enable tree and reports
+source $::env(FLOW_SETTINGS)
+set flow_common [file dirname [file dirname [file normalize [info script]]]]/common
+set design   $::env(FLOW_DESIGN)
+set stage    $::env(FLOW_DIR)/place
+set sdc_file $::env(FLOW_SDC)
+set macro_masters {}
+file mkdir $stage
+
+source $flow_common/kit.tcl
+source $flow_common/top_views.tcl
+read_db $::env(FLOW_DIR)/pdn/$design.odb
+source $flow_common/constraints.tcl
+source $flow_common/parasitics.tcl
+set block [ord::get_db_block]
+
+# First placement
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
+
+# Cells out of their areas
+# Global placement leaves a few gates of the long nets between the register
+# port and the PLL, or a readout register, outside their areas.
+source $flow_common/top_areas.tcl
+puts "placement: [move_into_areas] cells moved into their areas"
+
+# Scan chains
+# Placement is not run again around the chains: the chains that reach the
+# west margin would pull its input registers away from their pins.
+set chain_list $stage/scan_chains.txt
+source $flow_common/top_scan_stitch.tcl
+
+# Shift enable tree
+# The port is under case analysis in the functional constraints, so it gets
+# a root buffer by hand, and the library's fanout limit builds the rest.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+insert_buffer -buffer_cell $scan_enable_buffer -net [$scan_enable_net getName] \
+  -buffer_name scan_enable_root -net_name scan_enable_tree
+estimate_parasitics -placement
+repair_design -case_ports
+source $flow_common/supplies.tcl
+detailed_placement
+
+# Setup repair
+# Synthesis builds for area and leaves sizing to the layout, so the placed
+# top is sized and buffered for setup before it is judged. Logic and cell
+# places stay as they are.
+estimate_parasitics -placement
+puts [format "setup before repair: WNS %.3f ns, TNS %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+repair_timing -setup -setup_margin $place_setup_margin -skip_cell_moves -skip_pin_swap
+puts "repair: [move_into_areas] cells moved into their areas"
+detailed_placement
+check_placement -verbose -report_file_name $stage/placement.rpt
+
+# Reports
+estimate_parasitics -placement
+source $flow_common/top_reports.tcl
+
+write_db      $stage/$design.odb
+write_def     $stage/$design.def
+write_verilog $stage/$design.v

@@ -1,0 +1,149 @@
+# Top level acq_top: floorplan and stage settings
+
+# Outline
+# The die is a trial value until RTL freeze. The partition's size is read
+# from its abstract, and the floorplan stops if the column no longer fits.
+set die_width    1990.0
+set die_height   3240.0
+set core_margin  5.0
+set core_site    CoreSite
+set outline_ratio_min 1.5
+set outline_ratio_max 1.7
+
+# Macros
+set partition_master    acq_quad
+set partition_instances {u_quad0 u_quad1 u_quad2 u_quad3}
+set pll_master          acq_pll
+set pll_instance        u_pll
+set macro_orientation   R0
+set macro_halo_x        2.0
+set macro_halo_y        4.0
+
+# Partition column
+# From the south: the strip for the PLL and the clock root, then the four
+# partitions with plain channels between them, then the north margin.
+set west_margin      35.0
+set west_gap         20.0
+set south_strip      240.0
+set channel_max      60.0
+set north_margin_min 20.0
+
+# Partition origins keep the partition's pins on the top's tracks
+set macro_grid_x 0.48
+set macro_grid_y 0.42
+
+# PLL
+# Its signal pins sit on a 3.36 um grid from its west edge, so its origin
+# must lie on that grid in x. The ring is a hard placement blockage, and
+# routing blockages on the supply layers keep the core straps off it.
+set pll_grid_x      3.36
+set pll_ring        20.0
+set pll_clock_pin   CLK
+set pll_ring_layers {TopMetal1 TopMetal2}
+set pll_control_width 60.0
+
+# Top logic
+# The top's own logic stands in a column along the east edge, the input
+# registers in the west margin, and the clock logic beside the PLL. The
+# channels, the gaps beside the partitions, the north margin and the south
+# strip east of the clock logic are plain areas, blocked for cells. The
+# register port's PLL control and lock status registers are fenced beside
+# the PLL. Fences are not used otherwise, since the placer keeps every cell
+# that is not a member out of a fence, buffers and gates of the unit too.
+set east_column_width 190.0
+set clock_logic_width 150.0
+set west_margin_patterns {u_sample_in.*}
+set east_column_patterns {u_regport.* u_regbank.* u_shotseq.* u_readout.*}
+set pll_side_patterns    {u_regport.*}
+
+# The margin holds one input register a row, so each partition's 48 spread
+# over some 190 um about the height of its pins.
+set input_register_reach 200.0
+
+# Pins
+# The samples face the partition pins that they feed, at the same height.
+set west_pins  {adc_data_i adc_valid_i}
+set east_pins  {rec_data_o rec_valid_o rec_last_o rec_chan_o rec_ready_i}
+set north_pins {fire_i rst_ni rst_reg_ni reg_clk_i reg_req_i reg_we_i reg_addr_i reg_wdata_i
+                reg_ack_o reg_rdata_o}
+set south_pins {pll_ref_i clk_adc_o clk_pulser_o scan_mode_i scan_en_i scan_in_i scan_out_o}
+set pll_reference_port pll_ref_i
+set clock_output_ports {clk_adc_o clk_pulser_o}
+set east_pin_span   240.0
+set south_scan_span {1500.0 1980.0}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+
+# Routing layers
+# Metal1 carries the rails and pin access, so global routing starts on Metal2.
+set signal_layers    {Metal2 TopMetal1}
+set top_signal_layer TopMetal1
+set top_supply_layer TopMetal2
+
+# Power grid
+# Rails and TopMetal1 straps repeat the partition's grid in the top's own
+# rows, and TopMetal2 carries VDD and VSS over the whole die but the PLL and
+# its ring. The grid has no Metal5 straps: they would run beside the rails,
+# which pdngen then finds without a connection to the next layer up.
+# TopMetal2 straps stay under the kit's wide-line width, so that the straps
+# that pdngen adds to join short pieces of the grid, such as those above the
+# PLL ring, never come under the wide-line spacing.
+set rail_width     0.44
+set strap_layer    TopMetal1
+set strap_width    2.2
+set strap_pitch    50.4
+set strap_offset   12.6
+set supply_layer   TopMetal2
+set supply_width   4.8
+set supply_pitch   30.0
+set supply_offset  30.0
+
+# Analog supply
+# The PLL draws 3 mA from AVDD. Each strap is as wide as the PLL's pin.
+set analog_nets        {AVDD AVSS}
+set analog_current_ma  3.0
+
+# TopMetal2 wide-line rule of the kit (TM2.bR)
+set wide_line_width    5.0
+set wide_line_run      50.0
+set wide_line_spacing  5.0
+
+# Placement
+set place_density       0.70
+set place_timing_driven 1
+set place_setup_margin  0.0
+
+# Scan
+# Chains 0 to 7 run on clk through partition q's chains 2q and 2q+1, chain 8
+# holds the reg_clk flops alone.
+set scan_enable_port   scan_en_i
+set scan_enable_buffer sg13g2_buf_8
+set scan_in_port       scan_in_i
+set scan_out_port      scan_out_o
+set scan_main_chains   8
+set scan_register_chain 8
+set scan_register_clock_port reg_clk_i
+set partition_scan_in  scan_in_i
+set partition_scan_out scan_out_o
+set partition_chains   2
+set scan_swap_masters {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set sync_first_stage_pattern {*meta_q*}
+set scan_band_height   40.0
+
+# Checks
+set utilization_min 20.0
+set utilization_max 70.0
+
+# Partition placeholder
+# Until the partition's abstract is built, the top is placed against a
+# stand-in with the partition's pins by edge and the boundary budgets as its
+# timing.
+set placeholder_period      8.333
+set placeholder_west_budget 2.5
+set placeholder_east_budget 5.0
+set placeholder_pin_band    {20.0 480.0}
