@@ -143,12 +143,12 @@ Pre-trigger line and record start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pre-trigger line is a shift register of ``PRETRIG_DEPTH`` gained samples
-(``PRETRIG_DEPTH = 24``; see Size) that shifts in the edge-5 sample on each
+(``PRETRIG_DEPTH = 32``; see Size) that shifts in the edge-5 sample on each
 valid cycle. It is cleared by the main reset, so a record that reaches back
 before the first samples after reset reads zeros there.
 
 The line's input is one edge ahead of the decision register, so ``L = 1`` and
-the pre-trigger count is ``P = PRETRIG_DEPTH - 1 = 23``. The record is the
+the pre-trigger count is ``P = PRETRIG_DEPTH - 1 = 31``. The record is the
 1,024 samples at positions ``I - P`` to ``I - P + 1023``. In the cycle after
 the decision, sample ``I`` is the newest entry of the line and sample
 ``I - P`` the oldest, whatever gaps came before. With tracking off, the record
@@ -400,7 +400,20 @@ Size
 The sizing parameter is ``PRETRIG_DEPTH``, planned at 24 and accepted from 16
 to 32. It is set within that range to come nearest 18,000 cells a partition
 at the first synthesis, and nothing else is added or removed to reach a size.
-The cell counts and the chosen depth are recorded in the run table.
+
+=========================  ==============  =========
+Level                      Depth           Cells
+=========================  ==============  =========
+``acq_quad``               24              16,465
+``acq_quad``               32              17,165
+``acq_top``, own logic     --              10,950
+=========================  ==============  =========
+
+The depth is set to 32, the value nearest 18,000 in the accepted range. The
+partition stays 835 cells under the estimate because each channel came to
+about 3,600 cells against the 4,100 planned, and no logic is added to close
+the gap. The counts include the four SRAMs and every kept register, before
+scan insertion.
 
 Floorplan
 ---------

@@ -4,7 +4,7 @@ import copy
 from dataclasses import dataclass
 
 # Sizes
-PRETRIG_DEPTH = 24
+PRETRIG_DEPTH = 32
 PRETRIG = PRETRIG_DEPTH - 1
 RECORD_LENGTH = 1024
 SAMPLE_BEATS = RECORD_LENGTH // 4

@@ -1,6 +1,6 @@
 // One acquisition channel: front end, interface gate, pre-trigger line, gates and accumulator
 module acq_channel #(
-  parameter int PRETRIG_DEPTH = 24
+  parameter int PRETRIG_DEPTH = 32
 ) (
   input  logic        clk_i,
   input  logic        rst_ni,

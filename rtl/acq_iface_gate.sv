@@ -5,7 +5,7 @@
 // the magnitude test. The decision comes from the first crossing in the
 // window, from the window's last position, or from the fixed start.
 module acq_iface_gate #(
-  parameter int PRETRIG_DEPTH = 24
+  parameter int PRETRIG_DEPTH = 32
 ) (
   input  logic               clk_i,
   input  logic               rst_ni,

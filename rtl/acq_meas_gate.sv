@@ -4,7 +4,7 @@
 // clears the result at its decision. Every shot then replaces it only with a
 // strictly larger magnitude, which merges the frame's shots on the fly.
 module acq_meas_gate #(
-  parameter int PRETRIG_DEPTH = 24
+  parameter int PRETRIG_DEPTH = 32
 ) (
   input  logic               clk_i,
   input  logic               rst_ni,

@@ -5,7 +5,7 @@
 // holds still while samples shift in and steps towards the input in cycles
 // without one, so the line drains as soon as valid samples stop.
 module acq_pretrig_line #(
-  parameter int PRETRIG_DEPTH = 24
+  parameter int PRETRIG_DEPTH = 32
 ) (
   input  logic               clk_i,
   input  logic               rst_ni,

@@ -1,6 +1,6 @@
 // Four-channel acquisition partition
 module acq_quad #(
-  parameter int PRETRIG_DEPTH = 24
+  parameter int PRETRIG_DEPTH = 32
 ) (
   input  logic [47:0] smp_data_i,
   input  logic        smp_valid_i,
