@@ -33,6 +33,8 @@ FORCE:
 include tools/tools.mk
 include flow/quad.mk
 -include flow/top.mk
+-include flow/quad_backend.mk
+-include flow/top_backend.mk
 
 .PHONY: help ci ci-flow
 
