@@ -497,7 +497,10 @@ Power grid
 Partitions use Metal1 rails, Metal5 straps that cross the SRAMs' Metal4
 supply pins, and TopMetal1 straps that are the partition's supply pins. The
 top adds TopMetal2 straps over the whole die except the PLL, joined to the
-partitions' TopMetal1 and to its own Metal5 and TopMetal1 grid. AVDD and AVSS
+partitions' TopMetal1 and to its own TopMetal1 grid. In the top's own rows the
+Metal1 rails join the TopMetal1 straps through via stacks. Metal5 runs in the
+same direction as the rails in this kit, so Metal5 straps would add nothing
+there and are used only over the SRAMs. AVDD and AVSS
 run from their south-edge pins to the PLL's TopMetal2 pins. TopMetal2 lines
 keep 5 um apart where either is wider than 5 um and they run side by side for
 over 50 um, straps and rings included. No other net crosses the PLL.
