@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) in ``func`` with 5% OCV and 250 ps of setup uncertainty.
+Before the clock tree, clocks are ideal and hold is not judged. Area is the
+standard-cell area, and utilization counts standard cells and macros over the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+   * - trial-synthesis (depth 24)
+     - 0edc6bb
+     - ``acq_quad``
+     - synthesis
+     - +0.15 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 16,465 cells
+   * - trial-placement
+     - 8bb8c82
+     - ``acq_quad``
+     - global placement
+     - +0.769
+     - 0
+     - --
+     - --
+     - --
+     - 422,187, 63.0%
+   * - trial-placement
+     - 8bb8c82
+     - ``acq_top``
+     - global placement
+     - +1.847
+     - 0
+     - --
+     - --
+     - --
+     - 337,765, 46.5% of the top's rows
