@@ -55,23 +55,30 @@ set_output_delay {*}$register -max 16.0 [get_ports {reg_ack_o reg_rdata_o*}]
 set_output_delay {*}$register -min 0.0 [get_ports {reg_ack_o reg_rdata_o*}]
 
 # Scan ports
-# Nothing outside uses the chains in functional mode, so they get no outside
-# budget and are held only to the period. Chain 8 is on reg_clk.
+# Nothing outside uses the chains in functional mode, but a port delay of 0
+# counts as no budget. They keep the share of the period that shift gives
+# them (16 of 40 ns), 3.3 ns of the main clock's and 16 ns of reg_clk's.
+# Chain 8 is on reg_clk.
 set main_scan_in [get_ports {scan_in_i[0] scan_in_i[1] scan_in_i[2] scan_in_i[3] scan_in_i[4] scan_in_i[5] scan_in_i[6] scan_in_i[7]}]
 set main_scan_out [get_ports {scan_out_o[0] scan_out_o[1] scan_out_o[2] scan_out_o[3] scan_out_o[4] scan_out_o[5] scan_out_o[6] scan_out_o[7]}]
-set_input_delay {*}$main -max 0.0 $main_scan_in
+set_input_delay {*}$main -max 3.3 $main_scan_in
 set_input_delay {*}$main -min 0.0 $main_scan_in
-set_output_delay {*}$main -max 0.0 $main_scan_out
+set_output_delay {*}$main -max 3.3 $main_scan_out
 set_output_delay {*}$main -min 0.0 $main_scan_out
-set_input_delay {*}$register -max 0.0 [get_ports {scan_in_i[8]}]
+set_input_delay {*}$register -max 16.0 [get_ports {scan_in_i[8]}]
 set_input_delay {*}$register -min 0.0 [get_ports {scan_in_i[8]}]
-set_output_delay {*}$register -max 0.0 [get_ports {scan_out_o[8]}]
+set_output_delay {*}$register -max 16.0 [get_ports {scan_out_o[8]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out_o[8]}]
 
 # Asynchronous resets
 # rst_ni and rst_reg_ni are asynchronous to every clock. They reach the reset
 # synchronizers and the PLL's RST, each within one main clock period, and have
-# no hold requirement.
+# no hold requirement. Each also gets an input delay of 0 on the clocks whose
+# synchronizers take it, because a path from an unclocked port leaves its
+# endpoint unconstrained. The max delay still sets the bound.
+set_input_delay -clock clk 0.0 [get_ports rst_ni]
+set_input_delay -clock reg_clk 0.0 -add_delay [get_ports rst_ni]
+set_input_delay -clock reg_clk 0.0 [get_ports rst_reg_ni]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_ni rst_reg_ni}]
 set_false_path -hold -from [get_ports {rst_ni rst_reg_ni}]
 

@@ -94,6 +94,20 @@ set file [open $stage/check_setup.rpt w]
 puts -nonewline $file $setup_text
 close $file
 
+# Forwarded clocks
+# clk_adc_o and clk_pulser_o carry generated clocks to the ADC capture block
+# and the pulser. They have no data to time, so check_setup lists them as
+# unconstrained, and the source port of a generated clock is exempted here.
+# Any other unconstrained endpoint still fails.
+set clock_ports {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+}
+
 # check_setup names the unconstrained endpoints below its count line
 set unconstrained {}
 set listing 0
@@ -101,7 +115,9 @@ foreach line [split $setup_text "\n"] {
   if {[regexp {unconstrained endpoint} $line]} {
     set listing 1
   } elseif {$listing && [regexp {^\s+(\S+)} $line -> name]} {
-    lappend unconstrained "unconstrained $name"
+    if {$name ni $clock_ports} {
+      lappend unconstrained "unconstrained $name"
+    }
   } else {
     set listing 0
   }
