@@ -263,6 +263,27 @@ result [expr {[llength $names] == 0}] "input registers" \
     $input_register_reach [lrange $names 0 2]]
 set names [expr {[dict exists $misplaced "east column"] ? [dict get $misplaced "east column"] : {}}]
 result [expr {[llength $names] == 0}] "registers in east column" "[llength $names] outside [lrange $names 0 2]"
+
+# North units under their pins
+# Half of each unit's registers, those fenced beside the PLL aside, lie in
+# the north end of the east column.
+set north_y [expr {[$die yMax] - round($north_unit_height * $dbu)}]
+foreach pattern $north_unit_patterns {
+  set heights {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && $inst ni $pll_control} {
+      lappend heights [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+    }
+  }
+  set unit [lindex [split $pattern .] 0]
+  if {[llength $heights] == 0} {
+    result 0 "north end $unit" "no registers found"
+    continue
+  }
+  set median [lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]]
+  result [expr {$median >= $north_y}] "north end $unit" \
+    [format "median y %.0f um (north end from %.0f)" [um $median] [um $north_y]]
+}
 result [expr {[llength $plain_logic] == 0}] "plain areas" \
   "[llength $plain_logic] cells other than buffers [lrange $plain_logic 0 2]"
 result [expr {[llength $pll_control] > 0}] "PLL control fence" \

@@ -21,6 +21,47 @@ if {$place_timing_driven} {
   global_placement -density $place_density
 }
 
+# North units
+# The placer pulls the register port, bank and sequencer towards the
+# partitions' east pins, well south of their own pins on the north edge.
+# Their named cells are moved into the north end of the east column, in the
+# order that they took, and held there while the rest is placed again.
+set north_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  foreach pattern $north_unit_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lappend north_cells $inst
+      break
+    }
+  }
+}
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set heights [lmap inst $north_cells {[$inst getBBox] yMin}]
+set lowest  [tcl::mathfunc::min {*}$heights]
+set span    [expr {max([tcl::mathfunc::max {*}$heights] - $lowest, 1)}]
+set north_x [expr {round(($die_width - $east_column_width) * $dbu)}]
+set north_y [expr {round(($die_height - $north_unit_height) * $dbu)}]
+foreach inst $north_cells {
+  set box [$inst getBBox]
+  set x [expr {min(max([$box xMin], $north_x), [$core xMax] - [$box dx])}]
+  set y [expr {$north_y + round(double([$box yMin] - $lowest) / $span * ([$core yMax] - [$box dy] - $north_y))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+if {$place_timing_driven} {
+  global_placement -incremental -timing_driven -density $place_density
+} else {
+  global_placement -incremental -density $place_density
+}
+foreach inst $north_cells {
+  $inst setPlacementStatus PLACED
+}
+puts "placement: [llength $north_cells] cells of the north units held in the north end"
+
 # Cells out of their areas
 # Global placement leaves a few gates of the long nets between the register
 # port and the PLL, or a readout register, outside their areas.

@@ -56,6 +56,12 @@ set west_margin_patterns {u_sample_in.*}
 set east_column_patterns {u_regport.* u_regbank.* u_shotseq.* u_readout.*}
 set pll_side_patterns    {u_regport.*}
 
+# The register port, bank and sequencer stand at the north end of the
+# column, under their pins, and the readout below them. Their 1,000 cells
+# or so fill about a third of the rows in the north end.
+set north_unit_patterns {u_regport.* u_regbank.* u_shotseq.*}
+set north_unit_height   400.0
+
 # The margin holds one input register a row, so each partition's 48 spread
 # over some 190 um about the height of its pins.
 set input_register_reach 200.0
