@@ -36,15 +36,52 @@ include flow/quad.mk
 -include flow/quad_backend.mk
 -include flow/top_backend.mk
 
-.PHONY: help ci ci-flow
+.PHONY: help ci ci-flow ci-quad-function ci-top-function
 
 help:
 	@echo "make quad-synth | quad-floorplan | quad-pdn | quad-place | quad-abstract | quad-picture"
 	@echo "make quad-equiv | quad-early | check-floorplan | check-floorplan-case"
 	@echo "make ci-flow    partition through global placement, its checks and equivalence"
+	@echo "make ci         every check of a landing, with a summary line (build/ci has the logs)"
 
 # Partition through global placement, its checks, its early constraint run and equivalence
-ci-flow: quad-place quad-place-checks check-floorplan quad-early quad-equiv
+ci-flow: quad-place quad-place-checks check-floorplan check-floorplan-case quad-early quad-equiv
 
-# Other parts of CI add their targets to CI_TARGETS in their own make files
-ci: ci-flow $(CI_TARGETS)
+# Continuous integration
+# The function checks of both levels run beside the flow. Each step runs in
+# a make of its own, so that one failure never stops the rest, and is
+# counted. The partition's abstract is built before the top's steps, which
+# then read it in place of the stand-in. Other make files add their steps
+# to CI_TARGETS.
+CI_DIR       := build/ci
+CI_STEP_TIME := 60m
+CI_SIGNOFF   := --only lock,design,bench,mutants -j 6
+CI_FUNCTION  := ci-quad-function ci-top-function
+CI_FLOW      := quad-place quad-place-checks check-floorplan check-floorplan-case quad-equiv \
+                quad-early quad-abstract $(CI_TARGETS)
+
+ci-quad-function:
+	$(SIGNOFF) run signoff/$(QUAD).toml $(CI_SIGNOFF) --out build/signoff/ci_quad
+
+ci-top-function:
+	$(SIGNOFF) run signoff/$(TOP).toml $(CI_SIGNOFF) --out build/signoff/ci_top
+
+# $(call ci_lane,steps)
+define ci_lane
+for step in $(1); do \
+  start=$$(date +%s); \
+  if timeout -k 1m $(CI_STEP_TIME) $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; \
+  then result=pass; else result=FAIL; fi; \
+  echo "$$result $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_DIR)/results; \
+done
+endef
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
+	@( $(call ci_lane,$(CI_FUNCTION)) ) & ( $(call ci_lane,$(CI_FLOW)) ); wait
+	@for step in $$(sed -n 's/^FAIL \([^ ]*\) .*/\1/p' $(CI_DIR)/results); do \
+	  echo "--- $$step, last lines of $(CI_DIR)/$$step.log"; tail -n 12 $(CI_DIR)/$$step.log; done
+	@passed=$$(grep -c '^pass ' $(CI_DIR)/results); \
+	 failed=$$(( $(words $(CI_FUNCTION) $(CI_FLOW)) - passed )); \
+	 echo "ci: $$passed passed, $$failed failed"; \
+	 test $$failed -eq 0

@@ -99,16 +99,16 @@ $(TOP_BUILD)/cases/pll_ring_cell.def: $(TOP_BUILD)/place/inputs.sum tests/cases/
 	tests/cases/pll_ring_cell.py $(PLL) < $(TOP_BUILD)/place/$(TOP).def > $@
 
 # Checks in CI
-CI_TARGETS += check-floorplan-top check-floorplan-top-case
+CI_TARGETS += top-place top-place-checks check-floorplan-top check-floorplan-top-case top-early
 
 # Targets
 .PHONY: help-top top-synth top-floorplan top-pdn top-place top-picture top-place-checks \
-        check-floorplan-top check-floorplan-top-case
+        check-floorplan-top check-floorplan-top-case top-early
 
 help: help-top
 help-top:
 	@echo "make top-synth | top-floorplan | top-pdn | top-place | top-picture"
-	@echo "make top-place-checks | check-floorplan-top | check-floorplan-top-case"
+	@echo "make top-place-checks | check-floorplan-top | check-floorplan-top-case | top-early"
 
 top-synth:     $(TOP_BUILD)/synth/$(TOP).v
 top-floorplan: $(TOP_BUILD)/floorplan/$(TOP).odb
@@ -126,3 +126,9 @@ check-floorplan-top: $(TOP_BUILD)/place/$(TOP).odb
 check-floorplan-top-case: $(TOP_BUILD)/cases/pll_ring_cell.def
 	! $(call check_floorplan_top,$<) > $(TOP_BUILD)/cases/pll_ring_cell.rpt 2>&1
 	grep FAIL $(TOP_BUILD)/cases/pll_ring_cell.rpt
+
+# Constraints of the placed top against its limits, with the partition views
+# that the top was placed against
+top-early: $(TOP_BUILD)/place/$(TOP).odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/place/$(TOP).def -j 4 \
+	  -D quad_abstract=$(TOP_PARTITION_VIEWS)
