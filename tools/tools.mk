@@ -18,6 +18,9 @@ ref_run = TMPDIR=/tmp $(SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) \
 PNR = laypnr
 pnr_run = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
+# Router options that OpenROAD lacks, sourced by the layout scripts as FLOW_HOOKS
+PNR_HOOKS = tools/pnr_hooks.tcl
+
 # Simulator
 SIM = poppy
 
