@@ -4,7 +4,7 @@ design = "signoff/designs/acq_quad.json"
 
 [files]
 synth = "build/acq_quad/synth/acq_quad.v"
-def = "build/acq_quad/place/acq_quad.def"
+def = "build/acq_quad/final/acq_quad.def"
 gds = "build/acq_quad/final/acq_quad.gds"
 
 [[mode]]
@@ -61,6 +61,8 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "acq_pll"
 model = ["views/pll/acq_pll.sv"]
+lef = "views/pll/acq_pll.lef"
+lib = { slow = "views/pll/acq_pll_slow_1p08V_125C.lib", typical = "views/pll/acq_pll_typ_1p20V_25C.lib", fast = "views/pll/acq_pll_fast_1p32V_m40C.lib" }
 
 [[crossing]]
 scheme = "static"
