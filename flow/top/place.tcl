@@ -25,7 +25,9 @@ if {$place_timing_driven} {
 # The placer pulls the register port, bank and sequencer towards the
 # partitions' east pins, well south of their own pins on the north edge.
 # Their named cells are moved into the north end of the east column, in the
-# order that they took, and held there while the rest is placed again.
+# order that they took, and held there while the rest is placed again. They
+# go no lower than a quarter of the way up the north end, which is left to
+# their logic, so that a unit never ends on its southern edge.
 set north_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [$inst getGroup] ne "NULL"} {
@@ -44,7 +46,7 @@ set heights [lmap inst $north_cells {[$inst getBBox] yMin}]
 set lowest  [tcl::mathfunc::min {*}$heights]
 set span    [expr {max([tcl::mathfunc::max {*}$heights] - $lowest, 1)}]
 set north_x [expr {round(($die_width - $east_column_width) * $dbu)}]
-set north_y [expr {round(($die_height - $north_unit_height) * $dbu)}]
+set north_y [expr {round(($die_height - 0.75 * $north_unit_height) * $dbu)}]
 foreach inst $north_cells {
   set box [$inst getBBox]
   set x [expr {min(max([$box xMin], $north_x), [$core xMax] - [$box dx])}]
