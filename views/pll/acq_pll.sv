@@ -32,26 +32,49 @@ module acq_pll (
   end
 
   // Output clock
-  logic    clk_run;
-  realtime half_period;
-  realtime run_start;
-  int      half_count;
+  // The output is phase-aligned to the reference. A group of
+  // (DIVR + 1) * 2^DIVQ reference periods holds exactly DIVF + 1 output
+  // periods, and each group starts with a rising edge of both clocks.
+  logic clk_run;
+  int   group_length;
+  int   group_count;
+  event group_start;
 
   initial begin
     clk_run = 1'b0;
+    group_count = 0;
   end
 
+  always @(posedge REF or posedge RST) begin
+    if (RST) begin
+      group_count = 0;
+    end else if (ref_period > 0.0) begin
+      group_length = (int'(DIVR) + 1) << DIVQ;
+      if (group_count == 0) begin
+        -> group_start;
+      end
+      group_count = (group_count + 1) % group_length;
+    end
+  end
+
+  // Edges are timed from the group's start, so that rounding to the time
+  // precision does not add up. The last edge of a group falls half an output
+  // period before the next group starts.
+  realtime group_time;
+  realtime half_period;
+  int      half_count;
+
   always begin
-    clk_run = 1'b0;
-    wait (RST === 1'b0 && ref_period > 0.0);
-    half_period = ref_period * (DIVR + 1) * (1 << DIVQ) / (2.0 * (DIVF + 1));
-    run_start = $realtime;
-    half_count = 0;
-    // Edges are timed from the start of the run, so that rounding to the time precision does not add up
-    while (RST === 1'b0) begin
-      half_count++;
-      #(run_start + half_count * half_period - $realtime);
-      clk_run = ~clk_run;
+    @(group_start);
+    group_time = $realtime;
+    half_period = ref_period * real'(group_length) / (2.0 * real'(int'(DIVF) + 1));
+    clk_run = 1'b1;
+    for (half_count = 1; half_count < 2 * (int'(DIVF) + 1) && RST === 1'b0; half_count++) begin
+      #(group_time + half_count * half_period - $realtime);
+      clk_run = half_count % 2 == 0;
+    end
+    if (RST !== 1'b0) begin
+      clk_run = 1'b0;
     end
   end
 
