@@ -68,10 +68,11 @@
       "+test=gaps",
       "+test=fire",
       "+test=limits",
+      "+test=settings",
       "+test=stall",
       "+test=regs",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=pll"
     ]
   },

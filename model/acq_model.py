@@ -12,6 +12,12 @@ BEATS_PER_RECORD = SAMPLE_BEATS + 1
 CHANNELS = 16
 BEATS_PER_FRAME = CHANNELS * BEATS_PER_RECORD
 
+# A partition sends its last word only a few beats before the frame's last
+# beat, and at most one beat leaves in a cycle. A segment that starts at
+# readout beat B and lasts L cycles with B + L under this bound therefore
+# ends while every partition still holds its working settings.
+FROZEN_READOUT_BEATS = BEATS_PER_FRAME - 512
+
 # Register clock domain
 ID = 0x000
 PLL_CTRL = 0x001
@@ -376,13 +382,14 @@ class AcqModel:
 
     # Samples
 
-    def play(self, cycles, during_readout=False, stop=False):
+    def play(self, cycles, during_readout=False, stop=False, frozen=False):
         """Play a segment of (valid, samples, fire) cycles. Returns the index of
         the cycle whose sample completed a shot, or None. With stop set, the
-        segment ends at that cycle."""
+        segment ends at that cycle. A readout segment marked frozen ends before
+        any partition's readout does, so settings may be pending during it."""
         if during_readout != (self.state == "readout"):
             raise ProgramError("a segment synchronized to the readout must play during one")
-        if during_readout and self.settings_pending():
+        if during_readout and self.settings_pending() and not frozen:
             raise ProgramError("settings would change in the middle of a segment")
         completed = None
         tail = 0

@@ -60,16 +60,17 @@ class Case:
         """Play a segment. With a tail, it is cut that many cycles after the
         cycle that completes its shot."""
         readout = segment.sync == SYNC_READOUT
+        frozen = readout and segment.sync_beats + segment.length < m.FROZEN_READOUT_BEATS
         end = None
         if tail is not None:
             trial = self.model.copy()
-            end = trial.play(segment.cycles(), readout, stop=True)
+            end = trial.play(segment.cycles(), readout, stop=True, frozen=frozen)
             if end is None:
                 raise ProgramError(f"{self.name}: segment {segment.seed:#x} completes no shot")
             segment.length = end + 1 + tail
         if mark:
             segment.add(end, EVENT_MARK)
-        completed = self.model.play(segment.cycles(), readout)
+        completed = self.model.play(segment.cycles(), readout, frozen=frozen)
         assert completed == end or tail is None
         self.words += segment.words()
         return end
@@ -420,7 +421,74 @@ def limits():
     return case
 
 
-CASES = [workload, average, gaps, fire, limits]
+def settings():
+    case = Case("settings", 0x5E77)
+    rnd = case.random
+
+    def draw(c, dc_shift):
+        track = c % 5 != 2
+        return dict(ctrl=int(track) | (dc_shift << 4), gain=rnd.randrange(0x0C0, 0x300),
+                    thresh=rnd.randrange(0x180, 0x500), win_start=rnd.randrange(0, 120),
+                    win_width=rnd.randrange(40, 300), rec_start=rnd.randrange(0, 400),
+                    ga_start=rnd.randrange(0, 200), ga_width=rnd.randrange(20, 400),
+                    gb_start=rnd.randrange(200, 700), gb_width=rnd.randrange(20, 400))
+
+    def echoes():
+        return [(c, rnd.randrange(10, 250), rnd.randrange(900, 2000)) for c in range(m.CHANNELS)]
+
+    # Frame of three shots, on settings written while no frame runs
+    for c in range(m.CHANNELS):
+        case.channel(c, **draw(c, rnd.randrange(2, 5)))
+    case.write(m.SHOTS, 2)
+    case.write(m.CTRL, 1)
+    case.shot(pre=40, echoes=echoes())
+    case.wait_idle(SHOT_RUNNING)
+
+    # Every register of every channel changes between the frame's shots. The
+    # registers read back the new values at once, and the frame goes on with
+    # the old ones.
+    for c in range(m.CHANNELS):
+        old = dict(case.model.channel_regs[c])
+        fields = draw(c ^ 1, rnd.randrange(5, 9))
+        for name, value in fields.items():
+            if value == old[FIELD[name]]:
+                fields[name] = value ^ 1
+        case.channel(c, **fields)
+    case.write(m.SHOTS, 0)
+    for c in range(m.CHANNELS):
+        case.read(channel_address(c, m.GAIN))
+        case.read(channel_address(c, m.CH_CTRL))
+    case.shot(echoes=echoes())
+    case.wait_idle(SHOT_RUNNING)
+    iface_reads(case, (0, 5, 10, 15))
+    case.shot(echoes=echoes())
+
+    # DC_SHIFT and GAIN written early in the readout, and a step in the input
+    # while the readout still runs. The working settings stay frozen until each
+    # partition has sent its last word, so the running mean follows the step
+    # at the old rate, and the next frame starts from that mean.
+    case.segment(Segment(seed=case.seed(), length=10, sync=SYNC_READOUT, sync_beats=100))
+    for c in range(m.CHANNELS):
+        case.channel(c, ctrl=(case.model.channel_regs[c][m.CH_CTRL] & 1) | (rnd.randrange(10, 13) << 4),
+                     gain=rnd.randrange(0x100, 0x200))
+    step = Segment(seed=case.seed(), length=2000, sync=SYNC_READOUT, sync_beats=1300)
+    step.offsets = [rnd.choice((-1, 1)) * rnd.randrange(400, 700) for _ in range(m.CHANNELS)]
+    step.shifts = [5] * m.CHANNELS
+    case.segment(step)
+    case.frame()
+    case.wait_idle(SEQUENCER_IDLE)
+    case.read(m.SEQ_STATUS)
+
+    # Next frame of one shot, on the settings written during the last one
+    case.shot(pre=40, echoes=echoes())
+    case.frame()
+    case.wait_idle(SEQUENCER_IDLE)
+    case.read(m.SEQ_STATUS)
+    case.read(m.SHOT_COUNT)
+    return case
+
+
+CASES = [workload, average, gaps, fire, limits, settings]
 
 
 def main():

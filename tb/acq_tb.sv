@@ -175,6 +175,32 @@ module acq_tb;
     cycle <= cycle + 1;
   end
 
+  // PLL phase
+  // Once locked, the main clock rises with every rising edge of the
+  // reference. That holds for the dividers that the bench runs, which all
+  // have DIVR and DIVQ at 0.
+  localparam realtime PHASE_WINDOW_NS = 0.1;
+
+  bit      phase_check = 1'b0;
+  realtime clk_rise = -1000.0;
+
+  always @(posedge clk_adc_o) begin
+    clk_rise = $realtime;
+  end
+
+  always @(negedge rst_ni) begin
+    phase_check = 1'b0;
+  end
+
+  always @(posedge pll_ref_i) begin
+    realtime ref_rise;
+    ref_rise = $realtime;
+    #(PHASE_WINDOW_NS);
+    if (phase_check && (clk_rise < ref_rise - PHASE_WINDOW_NS || clk_rise > ref_rise + PHASE_WINDOW_NS)) begin
+      fail($sformatf("clk_adc_o last rose at %0.3f ns, not with pll_ref_i at %0.3f ns", clk_rise, ref_rise));
+    end
+  end
+
   // Register port
 
   task automatic port_acquire();
@@ -201,6 +227,9 @@ module acq_tb;
     if (port_cuts != cuts || rst_reg_ni !== 1'b1) begin
       return;
     end
+    if (write && address == PLL_CTRL) begin
+      phase_check = 1'b0;
+    end
     reg_req_i = 1'b1;
     reg_we_i = write;
     reg_addr_i = address;
@@ -215,6 +244,17 @@ module acq_tb;
         last_ack_time = $realtime;
       end
     end
+    // The controller may keep the request up for a few cycles after the
+    // acknowledge, and read data must hold for as long as the acknowledge does
+    if (acked) begin
+      repeat ($urandom_range(0, 2)) begin
+        @(negedge reg_clk_i);
+        if (port_cuts != cuts) begin
+          break;
+        end
+        check_read_hold(write, address, rdata);
+      end
+    end
     if (port_cuts == cuts) begin
       reg_req_i = 1'b0;
     end
@@ -222,6 +262,7 @@ module acq_tb;
       waited = 0;
       while (reg_ack_o !== 1'b0 && port_cuts == cuts) begin
         @(negedge reg_clk_i);
+        check_read_hold(write, address, rdata);
         waited++;
         if (waited > 64) begin
           fail($sformatf("reg_ack_o stays high after the request fell (address %03h)", address));
@@ -230,6 +271,13 @@ module acq_tb;
       end
     end
   endtask
+
+  function automatic void check_read_hold(input bit write, input logic [9:0] address, input logic [31:0] rdata);
+    if (!write && reg_ack_o === 1'b1 && reg_rdata_o !== rdata) begin
+      fail($sformatf("reg_rdata_o of %03h changed from %08h to %08h while reg_ack_o was high", address, rdata,
+                     reg_rdata_o));
+    end
+  endfunction
 
   task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
     logic [31:0] rdata;
@@ -281,6 +329,7 @@ module acq_tb;
     for (int n = 0; n < polls; n++) begin
       reg_read(STATUS, status);
       if (status[1:0] == 2'b01) begin
+        phase_check = 1'b1;
         return;
       end
     end
@@ -683,9 +732,11 @@ module acq_tb;
         reg_write(channel_address(c, r), 32'h5A00_0000 | 32'(c * 37 + r * 101));
       end
     end
+    // Every offset of every channel, so that no register answers for another.
+    // IFACE is still 0, because no shot has run since the reset.
     for (int c = 0; c < 16; c++) begin
-      for (int r = 0; r < 10; r++) begin
-        reg_check(channel_address(c, r), 32'(c * 37 + r * 101) & 32'(CHANNEL_MASK[r]));
+      for (int r = 0; r < 16; r++) begin
+        reg_check(channel_address(c, r), r < 10 ? 32'(c * 37 + r * 101) & 32'(CHANNEL_MASK[r]) : 32'h0);
       end
     end
 
@@ -784,6 +835,27 @@ module acq_tb;
     reg_check(PLL_CTRL, PLL_CTRL_RESET);
     reg_check(channel_address(3, GAIN_OFFSET), 32'(CHANNEL_RESET[GAIN_OFFSET]));
     reg_check(STATUS, 32'h1);
+    play_case("average", 1);
+
+    // rst_ni during a shot, while the records arrive. The next case fires
+    // soon after its first samples, so a record left running by the reset
+    // would still be taking samples.
+    bring_up();
+    fork
+      play_case("average", 1);
+      begin
+        wait (adc_valid_i === 1'b1);
+        idle_cycles(600);
+      end
+    join_any
+    disable fork;
+    stop_traffic();
+    rst_ni = 1'b0;
+    expect_quiet = 1'b1;
+    #(RST_MIN_NS);
+    rst_ni = 1'b1;
+    expect_quiet = 1'b0;
+    wait_main_ready();
     play_case("average", 1);
   endtask
 
@@ -1059,6 +1131,7 @@ module acq_tb;
       "gaps": play_case("gaps");
       "fire": play_case("fire");
       "limits": play_case("limits");
+      "settings": play_case("settings");
       "stall": begin
         stall_mode = 1'b1;
         play_case("average");

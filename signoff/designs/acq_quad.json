@@ -57,10 +57,11 @@
       "+test=gaps +period_of=clk",
       "+test=fire +period_of=clk",
       "+test=limits +period_of=clk",
+      "+test=settings +period_of=clk",
       "+test=stall +period_of=clk",
       "+test=regs +period_of=clk",
       "+test=resets +period_of=clk",
-      "+test=reset_min +period_of=clk",
+      "+test=reset_min +period_of=clk +verilator+rand+reset+2",
       "+test=pll +period_of=clk"
     ]
   },
