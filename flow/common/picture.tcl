@@ -3,4 +3,9 @@ foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
 read_def $::env(FLOW_DEF)
-save_image -width 1600 $::env(FLOW_IMAGE)
+
+set width 1600
+if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
+  set width $::env(FLOW_IMAGE_WIDTH)
+}
+save_image -width $width $::env(FLOW_IMAGE)
