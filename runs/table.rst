@@ -50,3 +50,33 @@ core.
      - --
      - --
      - 337,765, 46.5% of the top's rows
+   * - quad-first-pass
+     - b5a8037
+     - ``acq_quad``
+     - clock tree, repaired at slow and fast
+     - +1.041
+     - 0
+     - +0.100 (fast)
+     - --
+     - --
+     - 436,957, 64.3%
+   * - quad-first-pass
+     - b5a8037
+     - ``acq_quad``
+     - detailed route, filled, extracted
+     - +0.904
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 438,929, 64.4%
+   * - quad-first-pass
+     - d607e15
+     - ``acq_quad``
+     - sign-off, both modes: OPEN (structure)
+     - +0.907
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0
+     - 438,928.8, 64.4%
