@@ -74,3 +74,10 @@ hold = { scan_en_i = 0, scan_mode_i = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and the RTL ties the scan outputs low"
+
+# The setting bus is 16 bits wide for every partition, and no setting of this
+# partition is wider than 12 bits, so the top four bits are read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata_i[12]", "cfg_wdata_i[13]", "cfg_wdata_i[14]", "cfg_wdata_i[15]"]
+reason = "the setting bus is 16 bits wide and the partition's widest setting is 12 bits"
