@@ -99,7 +99,8 @@ First review
      - medium
      - The outline is fixed at RTL freeze from the routed cell area of the
        first full pass, with the partition's aspect chosen with the die's.
-     - Placed utilization in the run table (60.6% at the trial outline); the
+     - Placed utilization in the run table (63.0% at the trial outline, 52.4%
+       routed at the outline set from it); the
        utilization check on the routed partition at freeze.
    * - 8
      - A main-clock access made while the PLL reset bit is set waits for a

@@ -442,13 +442,23 @@ accumulator band just below the SRAM pins and the front end, pre-trigger line
 and gates below that. Setting, shot and readout logic lies at the east end
 beside the east pins.
 
-The trial outline is 1,730 x 700 um. At RTL freeze the outline is set for
-52% utilization (standard cells and SRAMs over the core, within two points)
-from the routed cell area of the first full pass, because scan, the clock
-tree and timing repair add 25 to 35% to the synthesized area. As a first
-estimate, the SRAMs take 4 x 79,720 = 318,880 um2 and 18,000 cells of about
-22 um2 after scan and repair take 400,000 um2, so 52% needs about
-1.38 mm2, or 1,730 x 800 um.
+The outline is set for 52% utilization (standard cells and SRAMs over the
+core, within two points) from the routed cell area of the first full pass,
+because scan, the clock tree and timing repair add 25 to 35% to the
+synthesized area. That pass, at a trial outline of 1,730 x 700 um, routed
+438,929 um2 of standard cells (fill excluded) beside the SRAMs' 318,880 um2:
+
+.. code-block:: none
+
+   core area   = (438,929 + 318,880) / 0.52     = 1,457,325 um2
+   die         = (W + 260) x (4 H + 440)        at 1.6 : 1, so H = 0.4 W - 6
+   core        = (W - 10) x (H - 10)            = 1,457,325 um2
+   W = 1,935 um, H = 768 um
+
+The partition is 1,935 x 768 um with a 5 um core margin, at least as wide as
+its SRAM row of 1,696.6 um. The extra width lies at the east end, beside the
+east pins, where the setting, shot and readout logic stands. Routed again at
+this outline, the partition came to 52.4%.
 
 Die
 ~~~
@@ -456,15 +466,14 @@ Die
 =====================  =========================================  ==========
 Direction              Parts                                      Size (um)
 =====================  =========================================  ==========
-width                  west margin 35, gap 20, partition 1,730,   1,990
-                       gap 15, east column 190
-height                 south strip 240, four partitions 4 x 700,  3,240
+width                  core margin 5, west margin 35, gap 20,     2,195
+                       partition 1,935, east column with its
+                       gap and margin 200
+height                 south strip 240, four partitions 4 x 768,  3,512
                        three channels 3 x 60, north margin 20
 =====================  =========================================  ==========
 
-The trial die is 1,990 x 3,240 um, 1:1.63. When the partition grows to its
-frozen height, the die grows by four times the difference, and the width is
-chosen with it so that the die stays at about 1.6:1.
+The die is 2,195 x 3,512 um, 1:1.60, or 7.709 mm2.
 
 Clock tree
 ----------

@@ -1,10 +1,10 @@
 # Top level acq_top: floorplan and stage settings
 
 # Outline
-# The die is a trial value until RTL freeze. The partition's size is read
+# The die is 1:1.6 around the partition column. The partition's size is read
 # from its abstract, and the floorplan stops if the column no longer fits.
-set die_width    1990.0
-set die_height   3240.0
+set die_width    2195.0
+set die_height   3512.0
 set core_margin  5.0
 set core_site    CoreSite
 set outline_ratio_min 1.5
