@@ -418,6 +418,23 @@ def limits():
     case.frame()
     case.wait_idle(SEQUENCER_IDLE)
     case.read(m.SEQ_STATUS)
+
+    # Every other shot count, 7 to 15, each with its own normalizer divisor.
+    # The slowest mean keeps the offsets, so the sums reach both signs and
+    # the gain saturates on some channels.
+    for c in range(m.CHANNELS):
+        case.channel(c, ctrl=0xF0, gain=0x100 if c % 3 else 0x1C0, rec_start=rnd.randrange(0, 64))
+    offsets = [rnd.randrange(-1800, 1800) for _ in range(m.CHANNELS)]
+    for shots in range(7, 16):
+        case.write(m.SHOTS, shots - 1)
+        for shot in range(shots):
+            case.shot(pre=0, shifts=[rnd.randrange(2, 8) for _ in range(16)], offsets=offsets, length=2000)
+            if shot < shots - 1:
+                case.wait_idle(SHOT_RUNNING)
+        case.frame()
+        case.wait_idle(SEQUENCER_IDLE)
+    case.read(m.SEQ_STATUS)
+    case.read(m.SHOT_COUNT)
     return case
 
 

@@ -31,7 +31,7 @@ module acq_tb;
   // Record stream
   localparam int BEATS_PER_RECORD = 257;
   localparam int BEATS_PER_FRAME  = 16 * BEATS_PER_RECORD;
-  localparam int MAX_FRAMES       = 4;
+  localparam int MAX_FRAMES       = 12;
   localparam int PROGRAM_WORDS    = 8192;
 
   // Case program
@@ -1081,12 +1081,26 @@ module acq_tb;
     measure_period(2.0 * ref_half / 5.0);
     reg_check(CTRL, 32'h0);
     play_case("average", 1);
+
+    // At 40 MHz a channel read outlasts a request that rst_reg_ni cuts one
+    // register cycle after it rose, so the main-clock side finds the request
+    // gone before it can acknowledge
+    reg_write(PLL_CTRL, 32'h0000_0021);
+    reg_write(PLL_CTRL, 32'h0000_0009);
+    reg_write(PLL_CTRL, 32'h0000_0008);
+    reg_check(PLL_CTRL, 32'h0000_0008);
+    wait_main_ready();
+    measure_period(2.0 * ref_half / 2.0);
+    for (int delay = 0; delay < 3; delay++) begin
+      cut_access(32'(CHANNEL_RESET[GAIN_OFFSET]), delay);
+    end
+    reg_check(STATUS, 32'h1);
   endtask
 
   // Watchdog
   initial begin
     realtime limit;
-    limit = 1_200_000.0;
+    limit = 4_000_000.0;
     #(limit);
     fail("watchdog: run did not finish in time");
     $display("BENCH FAIL watchdog");
