@@ -187,29 +187,55 @@ foreach net [concat VDD VSS $analog_nets] {
 dict set checks unconnected_supplies [llength $unconnected]
 
 # Shift enable tree
+# Repair renames the nets of the tree and may drive a branch through an
+# inverter pair, so the walk follows every buffer and inverter from the port
+# by its output pin, whatever the nets are called. The pins that it reaches
+# are held to every scan enable pin of the netlist.
 set tree_buffers 0
 set tree_fanout 0
-set tree_leaves 0
-set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set tree_depth 0
+set tree_leaves {}
+set nets [list [list [[$block findBTerm $scan_enable_port] getNet] 0]]
+set seen [dict create]
 while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net depth
   set nets [lrange $nets 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set tree_depth [expr {max($tree_depth, $depth)}]
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {![$iterm isInputSignal]} {
       continue
     }
     incr loads
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
       incr tree_buffers
-      lappend nets [[$inst findITerm X] getNet]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
     } else {
-      incr tree_leaves
+      lappend tree_leaves "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
   set tree_fanout [expr {max($tree_fanout, $loads)}]
 }
+set enable_pins 0
+foreach inst [$block getInsts] {
+  foreach name [list SCE $scan_enable_port] {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && ($name eq "SCE" || [[$inst getMaster] isBlock])} {
+      incr enable_pins
+    }
+  }
+}
+set tree_leaves [lsort -unique $tree_leaves]
+dict set checks shift_enable_pins_off_tree [expr {$enable_pins - [llength $tree_leaves]}]
 
 # Summary
 set summary [open $stage/summary.rpt w]
@@ -224,7 +250,8 @@ foreach line $area_lines {
 puts $summary [format "%-32s %12.2f %%" "utilization of the core" $core_utilization]
 puts $summary [format "%-32s %12.3f ns" "setup WNS (slow)" $wns]
 puts $summary [format "%-32s %12.3f ns" "setup TNS (slow)" $tns]
-puts $summary [format "%-32s %12s" "shift enable tree" "$tree_buffers buffers, $tree_leaves pins, fanout up to $tree_fanout"]
+puts $summary [format "%-32s %12s" "shift enable tree" \
+  "$tree_buffers buffers, [llength $tree_leaves] of $enable_pins pins, fanout up to $tree_fanout, $tree_depth levels"]
 foreach key [dict keys $checks] {
   puts $summary [format "%-32s %12d" [string map {_ " "} $key] [dict get $checks $key]]
 }
