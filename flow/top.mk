@@ -11,17 +11,21 @@ TOP_SDC   ?= constraints/$(TOP).func.sdc
 TOP_BOXES := $(QUAD) $(PLL)
 
 # Partition views
-# The partition's own abstract once make quad-abstract has built it, else a
-# stand-in with its pins and boundary budgets. The top never rebuilds the
-# partition itself: its views are hashed into the stages, not made here.
-ifeq ($(wildcard $(QUAD_BUILD)/abstract/$(QUAD).lef),)
-TOP_PARTITION_VIEWS ?= $(TOP_BUILD)/quad_placeholder
-else
+# The partition's final views once its back end has run (make quad-views),
+# else its early abstract (make quad-abstract, as in CI), else a stand-in
+# with its pins and boundary budgets. The final views are brought up to date
+# ahead of the top's synthesis, so a changed partition is routed again
+# first. The early abstract is only hashed into the stages, never made here.
+ifneq ($(wildcard $(QUAD_BUILD)/views/$(QUAD).lef),)
+TOP_PARTITION_VIEWS ?= $(QUAD_BUILD)/views
+else ifneq ($(wildcard $(QUAD_BUILD)/abstract/$(QUAD).lef),)
 TOP_PARTITION_VIEWS ?= $(QUAD_BUILD)/abstract
+else
+TOP_PARTITION_VIEWS ?= $(TOP_BUILD)/quad_placeholder
 endif
 TOP_PARTITION_LEF  := $(TOP_PARTITION_VIEWS)/$(QUAD).lef
 TOP_PARTITION_LIBS := $(foreach corner,$(QUAD_CORNERS),$(TOP_PARTITION_VIEWS)/$(QUAD)_$(corner).lib)
-TOP_MADE_VIEWS     := $(filter $(TOP_BUILD)/%,$(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS))
+TOP_MADE_VIEWS     := $(filter $(TOP_BUILD)/% $(QUAD_BUILD)/views/%,$(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS))
 
 TOP_SLOW_LIBS := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(PLL_VIEWS)/$(PLL)_slow_1p08V_125C.lib \
@@ -131,4 +135,4 @@ check-floorplan-top-case: $(TOP_BUILD)/cases/pll_ring_cell.def
 # that the top was placed against
 top-early: $(TOP_BUILD)/place/$(TOP).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/place/$(TOP).def -j 4 \
-	  -D quad_abstract=$(TOP_PARTITION_VIEWS)
+	  -D quad_views=$(TOP_PARTITION_VIEWS)

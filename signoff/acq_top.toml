@@ -2,9 +2,9 @@
 include = "signoff/acq_top.limits.toml"
 design = "design.json"
 
-# The partition's abstract views, from its routed database
+# The partition's final views, from its routed database
 [vars]
-quad_abstract = "build/acq_quad/abstract"
+quad_views = "build/acq_quad/views"
 
 [files]
 synth = "build/acq_top/synth/acq_top.v"
@@ -84,9 +84,9 @@ model = ["views/pll/acq_pll.sv"]
 
 [[macro]]
 name = "acq_quad"
-lef = "$quad_abstract/acq_quad.lef"
+lef = "$quad_views/acq_quad.lef"
 gds = "build/acq_quad/final/acq_quad.gds"
-lib = { slow = "$quad_abstract/acq_quad_slow_1p08V_125C.lib", typical = "$quad_abstract/acq_quad_typ_1p20V_25C.lib", fast = "$quad_abstract/acq_quad_fast_1p32V_m40C.lib" }
+lib = { slow = "$quad_views/acq_quad_slow_1p08V_125C.lib", typical = "$quad_views/acq_quad_typ_1p20V_25C.lib", fast = "$quad_views/acq_quad_fast_1p32V_m40C.lib" }
 
 # Resets
 [[crossing]]
