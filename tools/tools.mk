@@ -24,6 +24,15 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 # Simulator
 SIM = poppy
 
+# Simulation: $(call sim_run,top,arguments,log)
+sim_run = $(SIM) sim --threads $(THREADS) --top $(1) $(2) > $(3) 2>&1
+sim_define  = -D$(1)
+sim_include = -I$(1)
+
+# The kit's cell and SRAM models run with their specify blocks off. Their
+# delays are all zero, and the SRAM's hold checks then fire on every access.
+SIM_MODEL_OPTIONS = -nospecify
+
 # Equivalence: $(call equiv_run,folder), log in folder/equiv.log
 # The checker refuses links in its path, so it runs in the resolved folder.
 EQUIV = eqcheck
