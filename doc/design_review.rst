@@ -179,5 +179,6 @@ Second review
      - ``rst_reg_ni`` is synchronized on ``reg_clk`` in both directions and
        clears the request state synchronously, so the write enables change
        only on a clock edge. Its minimum length covers the synchronizer.
-     - ``test=reset_min`` (``rst_reg_ni`` around the edge of a divider
-       write; the field ends fully old or fully new).
+     - ``test=pll`` (``rst_reg_ni`` at 0.5, 2 and 6 ns either side of each
+       ``reg_clk`` edge of a divider write; the field ends fully old or fully
+       new).
