@@ -35,6 +35,7 @@ include flow/quad.mk
 -include flow/top.mk
 -include flow/quad_backend.mk
 -include flow/top_backend.mk
+-include flow/checks.mk
 
 .PHONY: help ci ci-flow ci-quad-function ci-top-function
 

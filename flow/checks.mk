@@ -1,0 +1,272 @@
+# Own checks: what the sign-off command does not measure
+
+CHECKS := build/checks
+
+# Latest netlist and layout of each level
+# The final files once the back end has made them, else the placed ones. A
+# level with neither fails at its first check, naming the final file.
+CHECK_QUAD_STAGE := $(firstword $(foreach stage,final place,$(if $(wildcard $(QUAD_BUILD)/$(stage)/$(QUAD).v),$(stage))) final)
+CHECK_TOP_STAGE  := $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(TOP_BUILD)/$(stage)/$(TOP).v),$(stage))) final)
+CHECK_QUAD_NETLIST := $(QUAD_BUILD)/$(CHECK_QUAD_STAGE)/$(QUAD).v
+CHECK_TOP_NETLIST  := $(TOP_BUILD)/$(CHECK_TOP_STAGE)/$(TOP).v
+CHECK_TOP_DEF      := $(TOP_BUILD)/$(CHECK_TOP_STAGE)/$(TOP).def
+CHECK_QUAD_CHAINS  := $(QUAD_BUILD)/place/scan_chains.txt
+CHECK_TOP_CHAINS   := $(TOP_BUILD)/place/scan_chains.txt
+
+# Kit models for simulation
+CHECK_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_SRAM)/verilog/$(QUAD_SRAM).v
+CHECK_SIM := $(SIM_MODEL_OPTIONS) $(call sim_include,checks) $(CHECK_MODELS)
+
+# $(call check_result,log,status): print the result lines; pass on exit 0 with RESULT PASS and no FAIL
+check_result = grep -E '^(PASS|FAIL|note|RESULT)' $(1); \
+	test $(2) -eq 0 && grep -q '^RESULT PASS' $(1) && ! grep -q '^FAIL' $(1)
+
+# $(call case_result,log,status,pattern): a case must fail, and for the reason planted in it
+case_result = grep -E '^(FAIL|RESULT)' $(1) | head -20; \
+	test $(2) -ne 0 && ! grep -q '^RESULT PASS' $(1) && grep -Eq '$(3)' $(1) \
+	&& echo "case failed as planted: $(3)"
+
+# $(call rtl_with,file,replacement): the top's RTL with one file replaced
+rtl_with = $(patsubst $(1),$(2),$(TOP_RTL))
+
+# Scan shift
+# Every chain of each level's scan-inserted netlist is shifted from X,
+# with the partitions simulated as their netlists inside the top.
+$(CHECKS)/scan_quad/lengths.txt: $(CHECK_QUAD_CHAINS) checks/scan_lengths.py
+	mkdir -p $(@D)
+	checks/scan_lengths.py $< > $@
+
+$(CHECKS)/scan_top/lengths.txt: $(CHECK_TOP_CHAINS) $(CHECK_QUAD_CHAINS) checks/scan_lengths.py
+	mkdir -p $(@D)
+	checks/scan_lengths.py $< --partition $(CHECK_QUAD_CHAINS) > $@
+
+scan-shift-quad: $(CHECKS)/scan_quad/lengths.txt $(CHECK_QUAD_NETLIST)
+	@echo "scan shift: $(CHECK_QUAD_NETLIST)"
+	@$(call sim_run,scan_shift_tb,$(CHECK_SIM) $(CHECK_QUAD_NETLIST) checks/scan_shift_tb.sv \
+	  $$(cat $<),$(CHECKS)/scan_quad/sim.log); status=$$?; \
+	$(call check_result,$(CHECKS)/scan_quad/sim.log,$$status)
+
+scan-shift-top: $(CHECKS)/scan_top/lengths.txt $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+	@echo "scan shift: $(CHECK_TOP_NETLIST) with $(CHECK_QUAD_NETLIST)"
+	@$(call sim_run,scan_shift_tb,$(CHECK_SIM) $(call sim_define,SCAN_TOP) $(PLL_VIEWS)/$(PLL).sv \
+	  $(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) checks/scan_shift_tb.sv $$(cat $<),$(CHECKS)/scan_top/sim.log); \
+	status=$$?; $(call check_result,$(CHECKS)/scan_top/sim.log,$$status)
+
+# The partition's chain 1 loses a flop in its middle
+$(CHECKS)/cases/bypassed_flop/$(QUAD).v: $(CHECK_QUAD_NETLIST) $(CHECK_QUAD_CHAINS) checks/netlist_faults.py
+	mkdir -p $(@D)
+	checks/netlist_faults.py bypass-flop $(CHECK_QUAD_CHAINS) 1 < $< > $@
+
+scan-shift-quad-case: $(CHECKS)/cases/bypassed_flop/$(QUAD).v $(CHECKS)/scan_quad/lengths.txt
+	@$(call sim_run,scan_shift_tb,$(CHECK_SIM) $< checks/scan_shift_tb.sv \
+	  $$(cat $(CHECKS)/scan_quad/lengths.txt),$(<D)/sim.log); status=$$?; \
+	$(call case_result,$(<D)/sim.log,$$status,^FAIL  chain 1: [0-9]+ flops .expected [0-9]+.)
+
+# The top's scan_out_o[4] is tied low
+$(CHECKS)/cases/tied_scan_out/$(TOP).v: $(CHECK_TOP_NETLIST) checks/netlist_faults.py
+	mkdir -p $(@D)
+	checks/netlist_faults.py tie-output 'scan_out_o[4]' < $< > $@
+
+scan-shift-top-case: $(CHECKS)/cases/tied_scan_out/$(TOP).v $(CHECKS)/scan_top/lengths.txt
+	@$(call sim_run,scan_shift_tb,$(CHECK_SIM) $(call sim_define,SCAN_TOP) $(PLL_VIEWS)/$(PLL).sv \
+	  $(CHECK_QUAD_NETLIST) $< checks/scan_shift_tb.sv $$(cat $(CHECKS)/scan_top/lengths.txt),$(<D)/sim.log); \
+	status=$$?; $(call case_result,$(<D)/sim.log,$$status,^FAIL  chain 4:)
+
+# Four states from power-up
+# The top's RTL, then the latest netlists of both levels in functional mode.
+four-state-top: $(TOP_RTL) $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+	@mkdir -p $(CHECKS)/four_state
+	@echo "four states: RTL"
+	@$(call sim_run,four_state_tb,$(CHECK_SIM) $(TOP_RTL) checks/four_state_tb.sv,$(CHECKS)/four_state/rtl.log); \
+	status=$$?; $(call check_result,$(CHECKS)/four_state/rtl.log,$$status); rtl=$$?; \
+	echo "four states: $(CHECK_TOP_NETLIST) with $(CHECK_QUAD_NETLIST)"; \
+	$(call sim_run,four_state_tb,$(CHECK_SIM) $(PLL_VIEWS)/$(PLL).sv $(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
+	  checks/four_state_tb.sv,$(CHECKS)/four_state/netlist.log); \
+	status=$$?; $(call check_result,$(CHECKS)/four_state/netlist.log,$$status) && test $$rtl -eq 0
+
+# The register port's acknowledge register loses its reset
+$(CHECKS)/cases/ack_without_reset/acq_regport.sv: rtl/acq_regport.sv checks/rtl_faults.py
+	mkdir -p $(@D)
+	checks/rtl_faults.py no-reset ack_q < $< > $@
+
+four-state-top-case: $(CHECKS)/cases/ack_without_reset/acq_regport.sv
+	@$(call sim_run,four_state_tb,$(CHECK_SIM) $(call rtl_with,rtl/acq_regport.sv,$<) checks/four_state_tb.sv,$(<D)/sim.log); \
+	status=$$?; $(call case_result,$(<D)/sim.log,$$status,^FAIL  reg_ack_o)
+
+# Interface decision latency, in the top's RTL
+decision-latency: $(TOP_RTL)
+	@mkdir -p $(CHECKS)/latency
+	@$(call sim_run,decision_latency_tb,$(CHECK_SIM) $(TOP_RTL) checks/decision_latency_tb.sv,$(CHECKS)/latency/sim.log); \
+	status=$$?; $(call check_result,$(CHECKS)/latency/sim.log,$$status)
+
+# The decision register moves two edges later
+$(CHECKS)/cases/late_decision/acq_iface_gate.sv: rtl/acq_iface_gate.sv checks/rtl_faults.py
+	mkdir -p $(@D)
+	checks/rtl_faults.py late-decision < $< > $@
+
+decision-latency-case: $(CHECKS)/cases/late_decision/acq_iface_gate.sv
+	@$(call sim_run,decision_latency_tb,$(CHECK_SIM) $(call rtl_with,rtl/acq_iface_gate.sv,$<) \
+	  checks/decision_latency_tb.sv,$(<D)/sim.log); \
+	status=$$?; $(call case_result,$(<D)/sim.log,$$status,decided at edge 8 .at most 7.)
+
+# Flat timing
+# Both levels' netlists with the partition's parasitics under each instance.
+# Until the top has extracted parasitics, they are estimated from its
+# latest placement.
+CHECK_CORNERS := slow fast
+CHECK_CELL_CORNER_slow := slow_1p08V_125C
+CHECK_CELL_CORNER_fast := fast_1p32V_m40C
+CHECK_SRAM_CORNER_slow := slow_1p08V_125C
+CHECK_SRAM_CORNER_fast := fast_1p32V_m55C
+
+check_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CELL_CORNER_$(1)).lib \
+	$(KIT_SRAM)/lib/$(QUAD_SRAM)_$(CHECK_SRAM_CORNER_$(1)).lib $(PLL_VIEWS)/$(PLL)_$(CHECK_CELL_CORNER_$(1)).lib
+check_quad_spef = $(QUAD_BUILD)/final/$(QUAD)_$(CHECK_CELL_CORNER_$(1)).spef
+check_top_final_spef = $(TOP_BUILD)/final/$(TOP)_$(CHECK_CELL_CORNER_$(1)).spef
+
+CHECK_TOP_ESTIMATED := $(CHECKS)/flat/$(TOP).estimated.spef
+ifeq ($(CHECK_TOP_STAGE)$(wildcard $(call check_top_final_spef,slow)),final$(call check_top_final_spef,slow))
+check_top_spef = $(call check_top_final_spef,$(1))
+CHECK_TOP_NOTE :=
+else
+check_top_spef = $(CHECK_TOP_ESTIMATED)
+CHECK_TOP_NOTE := $(CHECK_TOP_STAGE) stage, parasitics estimated from its placement
+endif
+
+$(CHECK_TOP_ESTIMATED): $(CHECK_TOP_DEF) checks/top_parasitics.tcl
+	mkdir -p $(@D)
+	FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$< CHECK_LIBS="$(TOP_SLOW_LIBS)" CHECK_SPEF=$@ \
+	$(call pnr_run,checks/top_parasitics.tcl,$(@D)/estimate.log) > /dev/null \
+	  || { tail -20 $(@D)/estimate.log; exit 1; }
+
+# $(call flat_run,mode,corner,top netlist,sdc,log)
+flat_run = FLOW_SETTINGS=flow/top/settings.tcl CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	CHECK_LIBS="$(call check_libs,$(2))" CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(3) \
+	CHECK_TOP_SPEF=$(call check_top_spef,$(2)) CHECK_TOP_NOTE="$(CHECK_TOP_NOTE)" \
+	CHECK_QUAD_NETLIST=$(QUAD_BUILD)/final/$(QUAD).v CHECK_QUAD_SPEF=$(call check_quad_spef,$(2)) \
+	CHECK_SDC=$(4) CHECK_REPORTS=$(basename $(5)) $(call pnr_run,checks/flat_timing.tcl,$(5)) > /dev/null 2>&1
+
+flat-timing: $(CHECK_TOP_NETLIST) $(QUAD_BUILD)/final/$(QUAD).v \
+    $(foreach corner,$(CHECK_CORNERS),$(call check_quad_spef,$(corner)) $(call check_top_spef,$(corner)))
+	@mkdir -p $(CHECKS)/flat
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS), \
+	  echo "flat timing: $(mode) at $(corner)"; \
+	  $(call flat_run,$(mode),$(corner),$(CHECK_TOP_NETLIST),constraints/$(TOP).$(mode).sdc,$(CHECKS)/flat/$(mode)_$(corner).log); \
+	  status=$$?; $(call check_result,$(CHECKS)/flat/$(mode)_$(corner).log,$$status) || failed=1;)) \
+	test $$failed -eq 0
+
+# The clock of u_quad3 passes ten delay cells, and the constraints limit clock slew
+$(CHECKS)/cases/late_partition_clock/$(TOP).v: $(CHECK_TOP_NETLIST) checks/netlist_faults.py
+	mkdir -p $(@D)
+	checks/netlist_faults.py late-clock u_quad3 clk_i < $< > $@
+
+$(CHECKS)/cases/late_partition_clock/$(TOP).func.sdc: constraints/$(TOP).func.sdc
+	mkdir -p $(@D)
+	{ cat $<; echo 'set_max_transition 0.05 -clock_path [get_clocks clk]'; } > $@
+
+flat-timing-case: $(CHECKS)/cases/late_partition_clock/$(TOP).v $(CHECKS)/cases/late_partition_clock/$(TOP).func.sdc \
+    $(call check_top_spef,slow)
+	@$(call flat_run,func,slow,$<,$(<D)/$(TOP).func.sdc,$(<D)/flat.log); \
+	status=$$?; $(call case_result,$(<D)/flat.log,$$status,^FAIL  clock slew slow) \
+	&& grep -q '^FAIL  insertion slow' $(<D)/flat.log && grep -q '^FAIL  skew slow' $(<D)/flat.log \
+	&& echo "case failed as planted: insertion and skew"
+
+# Routed partition utilization
+quad-utilization: $(QUAD_BUILD)/final/$(QUAD).def
+	@mkdir -p $(CHECKS)/layout
+	@FLOW_LEFS="$(QUAD_LEFS)" FLOW_DEF=$< \
+	$(call pnr_run,checks/utilization.tcl,$(CHECKS)/layout/utilization.log) > /dev/null 2>&1; \
+	status=$$?; $(call check_result,$(CHECKS)/layout/utilization.log,$$status)
+
+# The routed partition loses the rows of its southern quarter
+$(CHECKS)/cases/small_core/$(QUAD).def: $(QUAD_BUILD)/final/$(QUAD).def checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py shrink-core < $< > $@
+
+quad-utilization-case: $(CHECKS)/cases/small_core/$(QUAD).def
+	@FLOW_LEFS="$(QUAD_LEFS)" FLOW_DEF=$< \
+	$(call pnr_run,checks/utilization.tcl,$(<D)/utilization.log) > /dev/null 2>&1; \
+	status=$$?; $(call case_result,$(<D)/utilization.log,$$status,^FAIL  utilization)
+
+# Top floorplan targets
+# Channels, outline, the PLL's ring and the nets over it, and TopMetal2
+# spacing are the floorplan check's own. It runs on the placed top and on
+# the latest layout after it, where the nets over the PLL are routed.
+CHECK_TOP_FLOORPLAN_DEFS := $(sort $(TOP_BUILD)/place/$(TOP).def $(CHECK_TOP_DEF))
+
+top-floorplan-check: $(CHECK_TOP_FLOORPLAN_DEFS)
+	@mkdir -p $(CHECKS)/layout
+	@failed=0; \
+	$(foreach def,$(CHECK_TOP_FLOORPLAN_DEFS), \
+	  log=$(CHECKS)/layout/floorplan_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
+	  echo "top floorplan: $(def)"; \
+	  $(call check_floorplan_top,$(def)) > $$log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|Error|check_floorplan_top)' $$log; \
+	  test $$status -eq 0 && grep -q 'check_floorplan_top: all passed' $$log || failed=1;) \
+	test $$failed -eq 0
+
+# A cell stands inside the PLL's ring, made by the floorplan check's own generator
+$(CHECKS)/cases/pll_ring_cell/$(TOP).def: $(TOP_BUILD)/place/$(TOP).def tests/cases/pll_ring_cell.py
+	mkdir -p $(@D)
+	tests/cases/pll_ring_cell.py $(PLL) < $< > $@
+
+top-floorplan-check-case: $(CHECKS)/cases/pll_ring_cell/$(TOP).def
+	@$(call check_floorplan_top,$<) > $(<D)/floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
+	test $$status -ne 0 && grep -q '^FAIL  PLL keep-out' $(<D)/floorplan.log && echo "case failed as planted: PLL keep-out"
+
+# Analog supply current
+avdd-current: $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECKS)/layout
+	@echo "analog supply: $(CHECK_TOP_DEF)"
+	@FLOW_SETTINGS=flow/top/settings.tcl FLOW_LEFS="$(TOP_LEFS)" FLOW_TECH_LEF=$(TECH_LEF) FLOW_DEF=$< \
+	$(call pnr_run,checks/avdd_current.tcl,$(CHECKS)/layout/avdd.log) > /dev/null 2>&1; \
+	status=$$?; $(call check_result,$(CHECKS)/layout/avdd.log,$$status)
+
+# The AVDD strap is narrowed to 0.1 um, under the 0.19 um that 3 mA needs
+$(CHECKS)/cases/narrow_avdd/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py narrow-strap AVDD TopMetal2 100 < $< > $@
+
+avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
+	@FLOW_SETTINGS=flow/top/settings.tcl FLOW_LEFS="$(TOP_LEFS)" FLOW_TECH_LEF=$(TECH_LEF) FLOW_DEF=$< \
+	$(call pnr_run,checks/avdd_current.tcl,$(<D)/avdd.log) > /dev/null 2>&1; \
+	status=$$?; $(call case_result,$(<D)/avdd.log,$$status,^FAIL  AVDD wire TopMetal2)
+
+# All checks and all failing cases
+# Each runs in a make of its own, so that one failure stops none of the
+# others, and the count comes last.
+OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
+                    quad-utilization top-floorplan-check avdd-current
+OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS))
+
+# $(call check_lane,targets,folder,label)
+define check_lane
+mkdir -p $(2) && rm -f $(2)/results; \
+for step in $(1); do \
+  if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan_top|top floorplan)' $(2)/$$step.log; \
+  echo "$$result $$step" >> $(2)/results; \
+done; \
+passed=$$(grep -c '^pass ' $(2)/results); failed=$$(grep -c '^FAIL ' $(2)/results); \
+echo "$(3): $$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+own-checks:
+	@$(call check_lane,$(OWN_CHECKS),$(CHECKS)/own,own checks)
+
+own-check-cases:
+	@$(call check_lane,$(OWN_CHECK_CASES),$(CHECKS)/cases/own,failing cases)
+
+.PHONY: help-checks own-checks own-check-cases $(OWN_CHECKS) $(OWN_CHECK_CASES)
+
+help: help-checks
+help-checks:
+	@echo "make own-checks        scan shift, four states, decision latency, flat timing and layout targets"
+	@echo "make own-check-cases   each of those on its failing case, which must fail"
+	@echo "make scan-shift-quad | scan-shift-top | four-state-top | decision-latency | flat-timing"
+	@echo "make quad-utilization | top-floorplan-check | avdd-current, and each with -case"
