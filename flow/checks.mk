@@ -249,7 +249,7 @@ define check_lane
 mkdir -p $(2) && rm -f $(2)/results; \
 for step in $(1); do \
   if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan_top|top floorplan)' $(2)/$$step.log; \
+  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan_top|top floorplan|scan shift|four states|flat timing|analog supply)' $(2)/$$step.log; \
   echo "$$result $$step" >> $(2)/results; \
 done; \
 passed=$$(grep -c '^pass ' $(2)/results); failed=$$(grep -c '^FAIL ' $(2)/results); \
