@@ -13,6 +13,8 @@ set outline_ratio_max 1.7
 # Macros
 set partition_master    acq_quad
 set partition_instances {u_quad0 u_quad1 u_quad2 u_quad3}
+set partition_clock_pin clk_i
+set partition_sample_pins {smp_data_i smp_valid_i}
 set pll_master          acq_pll
 set pll_instance        u_pll
 set macro_orientation   R0
@@ -153,3 +155,80 @@ set placeholder_period      8.333
 set placeholder_west_budget 2.5
 set placeholder_east_budget 5.0
 set placeholder_pin_band    {20.0 480.0}
+
+# Back end: cells that repair may not use
+# Latches, tristates and the plain clock gate have no place in the logic, and
+# fill, decap and antenna cells are placed only by their own steps.
+set repair_dont_use {
+  sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
+}
+
+# Back end: corners
+# The partition's and the PLL's views carry the kit's corner names.
+set repair_corners {
+  slow slow_1p08V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_m40C
+}
+
+# Clock trunk
+# The trunk leaves the bypass mux east along the south strip and turns north
+# at the foot of the east column, with a node at each partition's clock pin
+# and one in the north end. The spine runs north in the west margin, with a
+# node beside each partition's input registers. Trunk nets route on Metal5
+# and TopMetal1 with double width and spacing, and estimates before routing
+# take those layers' values for every clock wire.
+set trunk_buffer        sg13g2_buf_16
+set trunk_tap_buffer    sg13g2_buf_8
+set trunk_east_offset   5.0
+set trunk_west_offset   5.0
+set trunk_root_offset   10.0
+set trunk_corner_height 200.0
+set trunk_layers        {Metal5 TopMetal1}
+set trunk_rule          clock_trunk
+
+# Local trees below the taps
+# The library's fanout limit of 8 holds on clock nets too, so leaf clusters
+# stay at 8. The skew bound keeps the builder from spending skew on timing.
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_max_skew         0.15
+set cts_max_slew         0.25
+
+# Padding of early taps
+# Each tap whose registers arrive earlier than the latest tap's, the
+# partitions' internal delay counted, gets buffers ahead of its tap buffer.
+# A round adds what the deficit asks at the stage delay below, and the
+# rounds stop within half a stage.
+# The input registers run ahead of the rest, because their hold check sets
+# an early reference register against a late capture over the whole tree.
+set pad_buffer      sg13g2_buf_4
+set pad_stage_delay 0.08
+set pad_rounds      4
+set input_register_lead 0.25
+
+# Repair after the tree
+set setup_margin 0.10
+set hold_margin  0.10
+
+# Global route
+# Metal2 carries most pin access, so it keeps the most room.
+set route_layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+set route_wns_floor -0.10
+set antenna_diode   sg13g2_antennanp
+set antenna_margin  30
+
+# Detailed route
+set droute_iterations 64
+
+# Fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# The kit's rules are nominal. The slow corner takes 12% more capacitance
+# and the fast one 12% less, as in the partition.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
