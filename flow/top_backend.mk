@@ -70,6 +70,8 @@ top-gds:            $(TOP_BUILD)/final/$(TOP).gds
 top-routed-picture: $(TOP_BUILD)/picture/$(TOP)_routed.png
 
 # Whole sign-off run of the routed top, both modes. The partition's own run
-# must have passed on the same GDS first (make quad-signoff).
+# must have passed on the same GDS first (make quad-signoff). SIGNOFF_FLAGS
+# takes --record after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 top-signoff: top-gds
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 6 $(SIGNOFF_FLAGS)
