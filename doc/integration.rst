@@ -45,7 +45,11 @@ With the reset values of ``PLL_CTRL`` (``DIVR`` 0, ``DIVF`` 5, ``DIVQ`` 0) a
 20 MHz reference gives 120 MHz, an 8.333 ns period. As a second example,
 ``DIVR`` 1, ``DIVF`` 11 and ``DIVQ`` 1 give 60 MHz.
 
-``CLK`` is held low while ``RST`` is high and starts on the fall of ``RST``.
+``CLK`` is held low while ``RST`` is high and starts at the first rising edge
+of ``REF`` after ``RST`` falls. Its rising edges are phase-aligned with
+those of ``REF``: every (``DIVR`` + 1) x 2^``DIVQ`` reference periods hold
+``DIVF`` + 1 output periods, and each such group starts with both clocks
+rising together.
 ``LOCK`` rises on the 100th rising edge of ``REF`` after ``RST`` falls (5 us
 at 20 MHz) and falls as soon as ``RST`` rises. The main reset is held until
 lock has been stable for 64 cycles, so the first cycles of ``CLK`` are never

@@ -235,9 +235,12 @@ abandoned frame does not count.
 Each channel's working settings follow its registers while no frame is in
 progress, and are frozen from the first shot's fire mark to the end of the
 partition's readout. Samples already in the pre-trigger line at the first fire
-were therefore processed with the frame's settings, provided that the settings
-were written at least 64 cycles before the fire. A write during a frame
-changes the register at once and the working copy from the next frame on.
+were therefore processed with the frame's settings, provided that the working
+copies held them for the last 32 valid samples before the fire and for at
+least 64 cycles. A setting written during a readout takes effect only when
+that readout ends, so the samples that follow must arrive before the next
+fire. A write during a frame changes the register at once and the working
+copy from the next frame on.
 
 Clearing ``ARM`` abandons the frame in progress. A running shot completes,
 then no readout takes place and the sequencer releases the partitions'

@@ -81,3 +81,10 @@ reason = "scan flops and chains are put in after synthesis, and the RTL ties the
 what = "unread_input"
 names = ["cfg_wdata_i[12]", "cfg_wdata_i[13]", "cfg_wdata_i[14]", "cfg_wdata_i[15]"]
 reason = "the setting bus is 16 bits wide and the partition's widest setting is 12 bits"
+
+# A port-level bench of the partition alone, for the setting read latency and
+# the readout's words after ready falls, which the top's bench cannot see
+[[extra_bench]]
+top = "acq_quad_tb"
+files = ["tb/acq_quad_tb.sv"]
+plusargs = ["+seed=1"]
