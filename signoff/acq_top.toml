@@ -272,3 +272,13 @@ hold = { scan_en_i = 0, scan_mode_i = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and the RTL ties the scan outputs low"
+
+# The register port is 32 bits wide, and no writable field of any register
+# lies above bit 15, so bits 31 to 16 of the write data are read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata_i[16]", "reg_wdata_i[17]", "reg_wdata_i[18]", "reg_wdata_i[19]",
+         "reg_wdata_i[20]", "reg_wdata_i[21]", "reg_wdata_i[22]", "reg_wdata_i[23]",
+         "reg_wdata_i[24]", "reg_wdata_i[25]", "reg_wdata_i[26]", "reg_wdata_i[27]",
+         "reg_wdata_i[28]", "reg_wdata_i[29]", "reg_wdata_i[30]", "reg_wdata_i[31]"]
+reason = "no writable field of the register map lies above bit 15 of the 32-bit write data"

@@ -33,7 +33,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 0
+      || ([llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
     continue
   }
   insert_buffer -buffer_cell $trunk_tap_buffer -net [$net getName] -buffer_name port_input -net_name port_input
@@ -237,11 +238,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   set changed 0
   dict for {name mean} $means {
     set stage_delay [dict get $stage_delays $name]
-    set goal $target
-    if {[string match *_inputs $name]} {
-      set goal [expr {$target - $input_register_lead}]
-    }
-    set count [expr {round(($goal - $mean) / $stage_delay)}]
+    set count [expr {round(($target - $mean) / $stage_delay)}]
     set tap_buffer [[[$block findNet $name] getFirstOutput] getInst]
     lassign [$tap_buffer getLocation] x y
     if {$count > 0} {
@@ -262,7 +259,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
       }
     }
     puts [format "padding round %d: %-26s mean %.3f ns against %.3f, %+d buffers" \
-      $round $name $mean $goal $count]
+      $round $name $mean $target $count]
     dict set changes $name $count
     if {$count != 0} {
       set changed 1

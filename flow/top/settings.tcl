@@ -202,12 +202,9 @@ set cts_max_slew         0.25
 # partitions' internal delay counted, gets buffers ahead of its tap buffer.
 # A round adds what the deficit asks at the stage delay below, and the
 # rounds stop within half a stage.
-# The input registers run ahead of the rest, because their hold check sets
-# an early reference register against a late capture over the whole tree.
 set pad_buffer      sg13g2_buf_4
 set pad_stage_delay 0.08
 set pad_rounds      4
-set input_register_lead 0.25
 
 # Repair after the tree
 set setup_margin 0.10
