@@ -36,6 +36,40 @@ def narrow_strap(text, args):
     return text[:start] + section + text[end:]
 
 
+def add_wire(text, args):
+    # A 50 um wire on the layer joins the first routed net, or with --over the
+    # first net that does not reach the macro, 10 um inside the macro's origin
+    units = int(re.search(r"(?m)^UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS")
+    end = text.index("\nEND NETS", start)
+    section = text[start:end]
+    origin = None
+    if args.over:
+        place = re.search(r"(?m)^\s*- (\S+) " + re.escape(args.over) + r" \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text)
+        if not place:
+            sys.exit(f"no placed {args.over}")
+        macro = place.group(1)
+        origin = (int(place.group(2)) + 10 * units, int(place.group(3)) + 10 * units)
+    for match in re.finditer(r"(?ms)^\s*- (\S+) .*?;[ \t]*$", section):
+        statement = match.group(0)
+        routed = re.search(r"\+ ROUTED \S+ \( (-?\d+) (-?\d+)", statement)
+        if args.over:
+            if f"( {macro} " in statement:
+                continue
+            x, y = origin
+        elif routed:
+            x, y = int(routed.group(1)), int(routed.group(2))
+        else:
+            continue
+        segment = f"{args.layer} ( {x} {y} ) ( {x + 50 * units} * )"
+        addition = f" NEW {segment} ;" if routed else f"\n      + ROUTED {segment} ;"
+        print(f"net {match.group(1)} gets a wire on {args.layer} at {x / units:.2f} {y / units:.2f} um", file=sys.stderr)
+        statement = statement.rstrip()[:-1].rstrip() + addition
+        section = section[:match.start()] + statement + section[match.end():]
+        return text[:start] + section + text[end:]
+    sys.exit("no net to add a wire to")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -45,10 +79,13 @@ def main():
     narrow.add_argument("net")
     narrow.add_argument("layer")
     narrow.add_argument("width", type=int, help="in DEF units")
+    wire = commands.add_parser("add-wire")
+    wire.add_argument("layer")
+    wire.add_argument("--over", metavar="MASTER", help="place the wire over this macro")
     args = parser.parse_args()
 
     text = sys.stdin.read()
-    change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap}[args.command]
+    change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap, "add-wire": add_wire}[args.command]
     sys.stdout.write(change(text, args))
 
 

@@ -22,6 +22,36 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
+# Layers of a net's routed wire, a via by its upper layer
+# The wire is walked by path, because the database's wires have no list of
+# shapes.
+set wire_paths [odb::dbWirePathItr]
+set wire_path  [odb::dbWirePath]
+set wire_piece [odb::dbWirePathShape]
+proc wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set layers {}
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_piece]} {
+      set shape [$::wire_piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend layers [[$via getTopLayer] getName]
+      } else {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  return [lsort -unique $layers]
+}
+
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -101,7 +131,8 @@ foreach pattern $west_pins {
 set wrong_side {}
 set wrong_layer {}
 set west_order {}
-set top_index [lsearch -exact [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}] $top_signal_layer]
+set layer_names [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}]
+set top_index [lsearch -exact $layer_names $top_signal_layer]
 set signal_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -121,7 +152,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {[$pin_layer getDirection] ne "HORIZONTAL" || [$pin_layer getRoutingLevel] < 2
-      || [lsearch -exact [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}] [$pin_layer getName]] > $top_index} {
+      || [lsearch -exact $layer_names [$pin_layer getName]] > $top_index} {
     lappend wrong_layer "$name on [$pin_layer getName]"
   }
   if {$name in $west_names} {
@@ -145,18 +176,24 @@ result [expr {$by_name eq $sorted}] "west pin order" "bits rise from south to no
 set signal_top [lindex $signal_layers 1]
 result [expr {$signal_top eq $top_signal_layer}] "signal layers" "[join $signal_layers -], limit $top_signal_layer"
 set high_wires {}
+set routed 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial]} {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach layer_name [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}] {
-    if {[lsearch -exact {TopMetal1 TopMetal2} $layer_name] >= 0} {
+  set layers [wire_layers $net]
+  if {[llength $layers] > 0} {
+    incr routed
+  }
+  foreach layer_name $layers {
+    if {[lsearch -exact $layer_names $layer_name] > $top_index} {
       lappend high_wires [$net getName]
+      break
     }
   }
 }
-result [expr {[llength $high_wires] == 0}] "signal wires" "none above $top_signal_layer [lrange $high_wires 0 4]"
+result [expr {[llength $high_wires] == 0}] "signal wires" \
+  "none above $top_signal_layer, $routed routed nets read [lrange $high_wires 0 4]"
 set supply_layers {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -237,12 +274,15 @@ foreach inst [$block getInsts] {
 set listed [tcl::mathop::+ {*}$lengths]
 result [expr {$listed == $scan_flops}] "chain coverage" "$listed listed, $scan_flops scan flops placed"
 
-# Source of a net through buffers: an instance pin or a port
+# Source of a net through buffers and pairs of inverters
+# Timing repair in a routed partition rebuffers scan paths with inverter
+# pairs and delay cells, which count as buffers here.
 proc source_of {net} {
+  set inverted 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [expr {$inverted ? "[$bterm getName] inverted" : [$bterm getName]}]
       }
     }
     set driver ""
@@ -255,9 +295,11 @@ proc source_of {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return "[$inst getName]/[[$driver getMTerm] getName]"
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName] -> kind]} {
+      set found "[$inst getName]/[[$driver getMTerm] getName]"
+      return [expr {$inverted ? "$found inverted" : $found}]
     }
+    set inverted [expr {$inverted ^ ($kind eq "inv")}]
     set net [[$inst findITerm A] getNet]
   }
   return ""

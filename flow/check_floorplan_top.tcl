@@ -33,6 +33,37 @@ proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Routed shapes of a net's regular wire, each as {layer box}
+# A via counts on its upper layer. The wire is walked by path, because the
+# database's wires have no list of shapes.
+set wire_paths  [odb::dbWirePathItr]
+set wire_path   [odb::dbWirePath]
+set wire_piece  [odb::dbWirePathShape]
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_piece]} {
+      set shape [$::wire_piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer [box_of $shape]]
+    }
+  }
+  return $shapes
+}
+
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_w [um [$die dx]]
@@ -115,7 +146,8 @@ result [expr {[llength $intruders] == 0}] "PLL keep-out" \
   "[llength $intruders] cells within $pll_ring um of the PLL [lrange $intruders 0 4]"
 
 # Nets over the PLL
-# Only the PLL's own nets may reach into it, and only to their pins.
+# The PLL's own nets are left out, because its obstructions let them in only
+# at their pins. Routed wires count once the layout has them.
 set pll_nets {}
 foreach iterm [$pll getITerms] {
   if {[$iterm getNet] ne "NULL"} {
@@ -125,6 +157,7 @@ foreach iterm [$pll getITerms] {
 # The supply straps on the ring's blocked layers must also stop short of it.
 set crossing {}
 set strapped {}
+set routed 0
 foreach net [$block getNets] {
   set shapes {}
   foreach swire [$net getSWires] {
@@ -137,11 +170,9 @@ foreach net [$block getNets] {
       lappend shapes [list [box_of $sbox] $layer]
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      lappend shapes [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ""]
-    }
+  foreach shape [wire_shapes $net] {
+    lappend shapes [list [lindex $shape 1] ""]
+    incr routed
   }
   if {$net in $pll_nets} {
     continue
@@ -158,7 +189,8 @@ foreach net [$block getNets] {
     }
   }
 }
-result [expr {[llength $crossing] == 0}] "nets over the PLL" "[llength $crossing] foreign nets [lrange $crossing 0 4]"
+result [expr {[llength $crossing] == 0}] "nets over the PLL" \
+  "[llength $crossing] foreign nets, $routed routed wire shapes read [lrange $crossing 0 4]"
 result [expr {[llength $strapped] == 0}] "straps off the ring" \
   "[llength $strapped] nets on $pll_ring_layers within the ring [lrange $strapped 0 4]"
 
@@ -182,20 +214,35 @@ if {$root eq ""} {
     [format "%s %.1f um from the ring" [$root getName] $distance]
 }
 
-# The partition pin that a net reaches, through buffers and inverters
-proc partition_pin_beyond {net} {
+# Loads that a net reaches through repeaters
+# Timing repair in the routed top buffers the input ports and puts delay
+# cells into the sample and scan paths, so delay cells count as repeaters.
+set repeater_pattern {^sg13g2_(buf|inv|dlygate4sd\d)_}
+proc loads_beyond {net} {
+  set loads {}
   set nets [list $net]
   for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $::partition_master} {
-        return $iterm
+      if {[regexp $::repeater_pattern [[$inst getMaster] getName] -> kind]} {
+        lappend nets [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+      } else {
+        lappend loads $iterm
       }
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-        lappend nets [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-      }
+    }
+  }
+  return $loads
+}
+
+proc partition_pin_beyond {net} {
+  foreach iterm [loads_beyond $net] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::partition_master} {
+      return $iterm
     }
   }
   return ""
@@ -205,7 +252,7 @@ proc partition_pin_beyond {net} {
 # Input registers west of the partitions and near the partition pin that
 # they feed, the register port, bank, sequencer and readout in the east
 # column, but for the register port's PLL registers beside the PLL, and only
-# buffers in the plain areas.
+# repeaters in the plain areas.
 set column_bottom [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
 set east_x [expr {[$die xMax] - round($east_column_width * $dbu)}]
 set clock_east [expr {[lindex $ring 2] + round($clock_logic_width * $dbu)}]
@@ -252,7 +299,7 @@ foreach inst [$block getInsts] {
     }
   }
   set in_margin [expr {$x < round($west_margin * $dbu) && $y >= $column_bottom}]
-  set repeater [regexp {^sg13g2_(buf|inv)_} [$master getName]]
+  set repeater [regexp $repeater_pattern [$master getName]]
   if {!$in_margin && !$in_clock && $x < $east_x && !$repeater} {
     lappend plain_logic $name
   }
@@ -385,7 +432,7 @@ foreach name [bits_of [lindex $west_pins 0]] {
   set bterm [$block findBTerm $name]
   set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
   set target ""
-  foreach load [[$bterm getNet] getITerms] {
+  foreach load [loads_beyond [$bterm getNet]] {
     set q [[$load getInst] findITerm Q]
     if {$q ne "NULL"} {
       set far [partition_pin_beyond [$q getNet]]
@@ -407,10 +454,9 @@ result [expr {[lindex $signal_layers end] eq $top_signal_layer}] "signal layers"
 set high_wires {}
 set supply_layers {}
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      if {[lsearch -exact $layer_names [[$shape getTechLayer] getName]] > $top_signal_index} {
+  if {![$net isSpecial]} {
+    foreach shape [wire_shapes $net] {
+      if {[lsearch -exact $layer_names [lindex $shape 0]] > $top_signal_index} {
         lappend high_wires [$net getName]
         break
       }
@@ -498,12 +544,12 @@ for {set i 0} {$i < $count} {incr i} {
   }
 }
 result [expr {$count > 0 && [llength $too_close] == 0}] "TopMetal2 wide spacing" \
-  [format "%d shapes, closest wide pair %s um (at least %.1f) %s" $count \
-    [expr {$closest eq "" ? "none" : [format %.2f [um $closest]]}] $wide_line_spacing [lrange $too_close 0 2]]
+  [format "%d shapes, closest wide pair %s (at least %.1f um) %s" $count \
+    [expr {$closest eq "" ? "none" : [format "%.2f um" [um $closest]]}] $wide_line_spacing [lrange $too_close 0 2]]
 result [expr {[llength $shorts] == 0}] "TopMetal2 shorts" "[llength $shorts] [lrange $shorts 0 2]"
 result [expr {$nearest eq "" || $nearest >= $least_spacing}] "TopMetal2 spacing" \
-  [format "closest pair side by side %s um (at least %.2f)" \
-    [expr {$nearest eq "" ? "none" : [format %.2f [um $nearest]]}] [um $least_spacing]]
+  [format "closest pair side by side %s (at least %.2f um)" \
+    [expr {$nearest eq "" ? "none" : [format "%.2f um" [um $nearest]]}] [um $least_spacing]]
 
 # Scan chains
 set chains [dict create]
@@ -522,7 +568,7 @@ close $file
 set expected [expr {$scan_main_chains + 1}]
 result [expr {[dict size $chains] == $expected}] "chain count" "[dict size $chains] of $expected"
 
-# Source of a net through buffers and pairs of inverters
+# Source of a net through repeaters, with inverters in pairs
 proc source_of {net} {
   set inverted 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -544,7 +590,7 @@ proc source_of {net} {
     if {$found eq ""} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      if {[regexp $::repeater_pattern $master -> kind]} {
         set inverted [expr {$inverted ^ ($kind eq "inv")}]
         set net [[$inst findITerm A] getNet]
         continue

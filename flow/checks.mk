@@ -192,32 +192,61 @@ quad-utilization-case: $(CHECKS)/cases/small_core/$(QUAD).def
 	$(call pnr_run,checks/utilization.tcl,$(<D)/utilization.log) > /dev/null 2>&1; \
 	status=$$?; $(call case_result,$(<D)/utilization.log,$$status,^FAIL  utilization)
 
-# Top floorplan targets
-# Channels, outline, the PLL's ring and the nets over it, and TopMetal2
-# spacing are the floorplan check's own. It runs on the placed top and on
-# the latest layout after it, where the nets over the PLL are routed.
-CHECK_TOP_FLOORPLAN_DEFS := $(sort $(TOP_BUILD)/place/$(TOP).def $(CHECK_TOP_DEF))
+# Floorplan targets of both levels
+# Each level's floorplan check runs on its placed DEF, as in CI, and on its
+# latest layout after it, whose routed wires it reads as well: the signal
+# layers at both levels, and the nets over the PLL at the top.
+CHECK_QUAD_DEF := $(QUAD_BUILD)/$(CHECK_QUAD_STAGE)/$(QUAD).def
+CHECK_QUAD_FLOORPLAN_DEFS := $(QUAD_BUILD)/place/$(QUAD).def $(filter-out %/place/$(QUAD).def,$(CHECK_QUAD_DEF))
+CHECK_TOP_FLOORPLAN_DEFS  := $(TOP_BUILD)/place/$(TOP).def $(filter-out %/place/$(TOP).def,$(CHECK_TOP_DEF))
+
+# $(call floorplan_checks,check,defs,label): check is also the script's name
+define floorplan_checks
+mkdir -p $(CHECKS)/layout; \
+failed=0; \
+$(foreach def,$(2), \
+  log=$(CHECKS)/layout/$(1)_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
+  echo "$(3): $(def)"; \
+  $(call $(1),$(def)) > $$log 2>&1; \
+  status=$$?; grep -E '^(pass|FAIL|Error|$(1):)' $$log; \
+  test $$status -eq 0 && grep -q '^$(1): all passed' $$log || failed=1;) \
+test $$failed -eq 0
+endef
+
+quad-floorplan-check: $(CHECK_QUAD_FLOORPLAN_DEFS)
+	@$(call floorplan_checks,check_floorplan,$^,partition floorplan)
 
 top-floorplan-check: $(CHECK_TOP_FLOORPLAN_DEFS)
-	@mkdir -p $(CHECKS)/layout
-	@failed=0; \
-	$(foreach def,$(CHECK_TOP_FLOORPLAN_DEFS), \
-	  log=$(CHECKS)/layout/floorplan_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
-	  echo "top floorplan: $(def)"; \
-	  $(call check_floorplan_top,$(def)) > $$log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|Error|check_floorplan_top)' $$log; \
-	  test $$status -eq 0 && grep -q 'check_floorplan_top: all passed' $$log || failed=1;) \
-	test $$failed -eq 0
+	@$(call floorplan_checks,check_floorplan_top,$^,top floorplan)
 
-# A cell stands inside the PLL's ring, made by the floorplan check's own generator
+# A signal wire on TopMetal1 in the partition's latest layout
+$(CHECKS)/cases/high_wire/$(QUAD).def: $(CHECK_QUAD_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py add-wire TopMetal1 < $< > $@
+
+quad-floorplan-check-case: $(CHECKS)/cases/high_wire/$(QUAD).def
+	@$(call check_floorplan,$<) > $(<D)/floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
+	test $$status -ne 0 && grep -q '^FAIL  signal wires' $(<D)/floorplan.log && echo "case failed as planted: signal wires"
+
+# A cell stands inside the PLL's ring, made by the floorplan check's own
+# generator, and a foreign net's wire crosses the PLL in the latest layout
 $(CHECKS)/cases/pll_ring_cell/$(TOP).def: $(TOP_BUILD)/place/$(TOP).def tests/cases/pll_ring_cell.py
 	mkdir -p $(@D)
 	tests/cases/pll_ring_cell.py $(PLL) < $< > $@
 
-top-floorplan-check-case: $(CHECKS)/cases/pll_ring_cell/$(TOP).def
+$(CHECKS)/cases/wire_over_pll/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py add-wire TopMetal1 --over $(PLL) < $< > $@
+
+top-floorplan-check-case: $(CHECKS)/cases/pll_ring_cell/$(TOP).def $(CHECKS)/cases/wire_over_pll/$(TOP).def
 	@$(call check_floorplan_top,$<) > $(<D)/floorplan.log 2>&1; \
 	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
 	test $$status -ne 0 && grep -q '^FAIL  PLL keep-out' $(<D)/floorplan.log && echo "case failed as planted: PLL keep-out"
+	@$(call check_floorplan_top,$(word 2,$^)) > $(dir $(word 2,$^))floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(dir $(word 2,$^))floorplan.log; \
+	test $$status -ne 0 && grep -q '^FAIL  nets over the PLL' $(dir $(word 2,$^))floorplan.log \
+	&& echo "case failed as planted: nets over the PLL"
 
 # Analog supply current
 avdd-current: $(CHECK_TOP_DEF)
@@ -241,7 +270,7 @@ avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
 # Each runs in a make of its own, so that one failure stops none of the
 # others, and the count comes last.
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
-                    quad-utilization top-floorplan-check avdd-current
+                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS))
 
 # $(call check_lane,targets,folder,label)
@@ -249,7 +278,7 @@ define check_lane
 mkdir -p $(2) && rm -f $(2)/results; \
 for step in $(1); do \
   if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan_top|top floorplan|scan shift|four states|flat timing|analog supply)' $(2)/$$step.log; \
+  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan|partition floorplan|top floorplan|scan shift|four states|flat timing|analog supply)' $(2)/$$step.log; \
   echo "$$result $$step" >> $(2)/results; \
 done; \
 passed=$$(grep -c '^pass ' $(2)/results); failed=$$(grep -c '^FAIL ' $(2)/results); \
@@ -269,4 +298,4 @@ help-checks:
 	@echo "make own-checks        scan shift, four states, decision latency, flat timing and layout targets"
 	@echo "make own-check-cases   each of those on its failing case, which must fail"
 	@echo "make scan-shift-quad | scan-shift-top | four-state-top | decision-latency | flat-timing"
-	@echo "make quad-utilization | top-floorplan-check | avdd-current, and each with -case"
+	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current, and each with -case"
