@@ -46,9 +46,57 @@ if {$::env(CHECK_TOP_NOTE) ne ""} {
   note "top stage" $::env(CHECK_TOP_NOTE)
 }
 
+# Port budgets from the top's own registers
+# The port budgets count from the top register nearest the mean arrival of
+# the top's own registers, as at the top's own sign-off, where the partitions
+# are macros. Flat, the constraints' mean would also take in the partitions'
+# registers, whose clock arrives earlier, and move every port budget.
+proc top_mean_arrival {clock} {
+  set_propagated_clock [all_clocks]
+  set own {}
+  set every {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match sg13g2_*lgcp* [get_property $cell ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    lappend every $arrival
+    if {![regexp {^([^/]+)/} [get_full_name $pin] -> instance] || $instance ni $::partition_instances} {
+      lappend own [list $pin $arrival]
+    }
+  }
+  if {[llength $own] == 0} {
+    result 0 "port reference $clock" "no register of the top's own on $clock"
+    return [list -clock $clock]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $own {lindex $entry 1}]] / [llength $own]}]
+  set nearest [lindex [lsort -real -index 1 [lmap entry $own {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0 0]
+  note "port reference $clock" [format "%s, top mean %.3f ns over %d registers (%.3f ns over all %d)" \
+    [get_full_name $nearest] $mean [llength $own] \
+    [expr {[tcl::mathop::+ {*}$every] / [llength $every]}] [llength $every]]
+  return [list -clock $clock -reference_pin $nearest]
+}
+
 # Constraints, read as sign-off reads them after the tree
+# A copy is read, whose port budgets take their reference from the proc above.
+set file [open $::env(CHECK_SDC)]
+set sdc_text [read $file]
+close $file
+set referred [regsub -all {\[at_mean_arrival } $sdc_text {[top_mean_arrival } sdc_text]
+if {$referred == 0} {
+  result 0 "port reference" "$::env(CHECK_SDC) sets no port budget with at_mean_arrival"
+}
+set file [open $::env(CHECK_REPORTS).sdc w]
+puts -nonewline $file $sdc_text
+close $file
 set clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+read_sdc $::env(CHECK_REPORTS).sdc
 set_propagated_clock [all_clocks]
 
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
@@ -136,11 +184,6 @@ if {$mode eq "func"} {
       set values [lsort -real [dict get $groups $group]]
       note "insertion $group" [format "%.3f to %.3f ns at %d sinks" [lindex $values 0] [lindex $values end] [llength $values]]
     }
-    if {[llength $flop_arrivals] > 0} {
-      set flop_arrivals [lsort -real $flop_arrivals]
-      note "skew at flops" [format "%.3f ns, from %.3f to %.3f" \
-        [expr {[lindex $flop_arrivals end] - [lindex $flop_arrivals 0]}] [lindex $flop_arrivals 0] [lindex $flop_arrivals end]]
-    }
     set arrivals [lsort -real $arrivals]
     set latest [lindex $arrivals end]
     set earliest [lindex $arrivals 0]
@@ -148,6 +191,11 @@ if {$mode eq "func"} {
       [format "%.3f ns at most, %d sinks (limit %.1f)" $latest [llength $arrivals] $insertion_limit]
     result [expr {$latest - $earliest <= $skew_limit}] "skew $corner" \
       [format "%.3f ns, from %.3f to %.3f (limit %.1f)" [expr {$latest - $earliest}] $earliest $latest $skew_limit]
+    if {[llength $flop_arrivals] > 0} {
+      set flop_arrivals [lsort -real $flop_arrivals]
+      note "skew $corner, flops only" [format "%.3f ns, from %.3f to %.3f, SRAM clock pins left out" \
+        [expr {[lindex $flop_arrivals end] - [lindex $flop_arrivals 0]}] [lindex $flop_arrivals 0] [lindex $flop_arrivals end]]
+    }
   }
 }
 

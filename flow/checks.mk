@@ -159,21 +159,24 @@ flat-timing: $(CHECK_TOP_NETLIST) $(QUAD_BUILD)/final/$(QUAD).v \
 	  status=$$?; $(call check_result,$(CHECKS)/flat/$(mode)_$(corner).log,$$status) || failed=1;)) \
 	test $$failed -eq 0
 
-# The clock of u_quad3 passes ten delay cells, and the constraints limit clock slew
+# The clock of u_quad3 passes ten delay cells, the constraints limit clock
+# slew, and their port budgets no longer count from the mean clock arrival
 $(CHECKS)/cases/late_partition_clock/$(TOP).v: $(CHECK_TOP_NETLIST) checks/netlist_faults.py
 	mkdir -p $(@D)
 	checks/netlist_faults.py late-clock u_quad3 clk_i < $< > $@
 
 $(CHECKS)/cases/late_partition_clock/$(TOP).func.sdc: constraints/$(TOP).func.sdc
 	mkdir -p $(@D)
-	{ cat $<; echo 'set_max_transition 0.05 -clock_path [get_clocks clk]'; } > $@
+	{ sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $<; \
+	  echo 'set_max_transition 0.05 -clock_path [get_clocks clk]'; } > $@
 
 flat-timing-case: $(CHECKS)/cases/late_partition_clock/$(TOP).v $(CHECKS)/cases/late_partition_clock/$(TOP).func.sdc \
     $(call check_top_spef,slow)
 	@$(call flat_run,func,slow,$<,$(<D)/$(TOP).func.sdc,$(<D)/flat.log); \
 	status=$$?; $(call case_result,$(<D)/flat.log,$$status,^FAIL  clock slew slow) \
 	&& grep -q '^FAIL  insertion slow' $(<D)/flat.log && grep -q '^FAIL  skew slow' $(<D)/flat.log \
-	&& echo "case failed as planted: insertion and skew"
+	&& echo "case failed as planted: insertion and skew" \
+	&& grep -q '^FAIL  port reference' $(<D)/flat.log && echo "case failed as planted: port reference"
 
 # Routed partition utilization
 quad-utilization: $(QUAD_BUILD)/final/$(QUAD).def
