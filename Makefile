@@ -36,6 +36,7 @@ include flow/quad.mk
 -include flow/quad_backend.mk
 -include flow/top_backend.mk
 -include flow/checks.mk
+-include flow/signoff.mk
 
 .PHONY: help ci ci-flow ci-quad-function ci-top-function
 

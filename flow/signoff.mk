@@ -1,0 +1,48 @@
+# Whole sign-off, outside CI
+
+SIGNOFF_LOGS := build/checks/signoff
+
+# $(call signoff_step,step,targets,step that must pass first)
+# The targets run in a make of their own, with their output in the step's
+# log. A step whose predecessor failed is skipped, because it would judge
+# the layout of an earlier build.
+define signoff_step
+mkdir -p $(SIGNOFF_LOGS); \
+if [ -n "$(3)" ] && ! grep -qx 'pass $(3)' $(SIGNOFF_LOGS)/results 2>/dev/null; then \
+  result=skip; \
+elif $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+  result=pass; \
+else \
+  result=FAIL; \
+fi; \
+echo "$$result $(1)" >> $(SIGNOFF_LOGS)/results; \
+echo "--- $(1): $$result"; \
+test $$result != FAIL || tail -n 8 $(SIGNOFF_LOGS)/$(1).log
+endef
+
+# The last verdict line of a level's sign-off run, such as SIGNOFF OPEN
+signoff_verdict = $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | tail -n 1 | cut -d ' ' -f 1-2)
+
+# Both levels are brought up to date through GDS, the partition first with
+# its views, then each level is judged and the own checks run on the result.
+# Only SIGNOFF PASS at both levels and every own check passing sign the
+# design off. SIGNOFF OPEN, which exits 0, does not.
+signoff:
+	@rm -f $(SIGNOFF_LOGS)/results $(SIGNOFF_LOGS)/*.log; $(call signoff_step,quad-build,quad-gds quad-views,)
+	@$(call signoff_step,top-build,top-gds,quad-build)
+	@$(call signoff_step,$(QUAD),quad-signoff,quad-build)
+	@$(call signoff_step,$(TOP),top-signoff,top-build)
+	@$(call signoff_step,own-checks,own-checks,top-build)
+	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; \
+	own=$$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/own-checks.log 2>/dev/null | tail -n 1); \
+	failed=$$(grep -vc '^pass ' $(SIGNOFF_LOGS)/results); \
+	if [ "$$quad" = "SIGNOFF PASS" ] && [ "$$top" = "SIGNOFF PASS" ] && [ $$failed -eq 0 ]; then state="signed off"; \
+	else state="not signed off"; fi; \
+	echo "signoff: $$state ($(QUAD) $${quad:-not judged}, $(TOP) $${top:-not judged}, own checks $${own:-not run})"; \
+	test "$$state" = "signed off"
+
+.PHONY: signoff help-signoff
+
+help: help-signoff
+help-signoff:
+	@echo "make signoff           both levels to GDS, the sign-off command on each, then the own checks (outside CI)"
