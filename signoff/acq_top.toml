@@ -217,6 +217,15 @@ gds = "build/acq_quad/final/acq_quad.gds"
 lib = { slow = "$quad_views/acq_quad_slow_1p08V_125C.lib", typical = "$quad_views/acq_quad_typ_1p20V_25C.lib", fast = "$quad_views/acq_quad_fast_1p32V_m40C.lib" }
 
 # Resets
+# The PLL takes its reset straight from the pin and the PLL reset bit, with
+# no synchronizer, as the specification's reset table says. It stands ahead
+# of the reset entries, which cover every other place that the resets reach.
+[[crossing]]
+scheme = "other"
+from = ["rst_ni", "u_regport.pll_rst_q*"]
+to = ["u_pll"]
+reason = "the PLL's reset is an asynchronous input of the analog block, taken directly from rst_ni and the PLL reset bit"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_ni"]
