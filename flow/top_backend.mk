@@ -23,11 +23,20 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.sum | $(TOP_BUILD)/cts/
 	  || { tail -20 $(@D)/route.log; exit 1; }
 	cat $(@D)/summary.rpt
 
+# Hold ECO on the routed database, on extracted wires at slow and fast
+$(TOP_BUILD)/eco/inputs.sum: $(TOP_BUILD)/route/inputs.sum FORCE
+	$(call stamp,$< $(TOP_BACKEND_FLOW) flow/top/eco.tcl,$(value pnr_run))
+
+$(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.sum | $(TOP_BUILD)/route/$(TOP).odb
+	$(TOP_BACKEND_ENV) $(call pnr_run,flow/top/eco.tcl,$(@D)/eco.log) > /dev/null \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+	cat $(@D)/summary.rpt
+
 # Fill, final database and netlist, parasitics at every corner
-$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/route/inputs.sum FORCE
+$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/eco/inputs.sum FORCE
 	$(call stamp,$< $(TOP_BACKEND_FLOW) flow/top/finish.tcl,$(value pnr_run) $(QUAD_CORNERS))
 
-$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/final/inputs.sum | $(TOP_BUILD)/route/$(TOP).odb
+$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/final/inputs.sum | $(TOP_BUILD)/eco/$(TOP).odb
 	$(TOP_BACKEND_ENV) FLOW_CORNERS="$(QUAD_CORNERS)" \
 	$(call pnr_run,flow/top/finish.tcl,$(@D)/finish.log) > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
@@ -57,14 +66,15 @@ $(TOP_BUILD)/picture/$(TOP)_routed.png: $(TOP_BUILD)/final/inputs.sum flow/commo
 	  || { tail -20 $(@D)/routed_picture.log; exit 1; }
 
 # Targets
-.PHONY: help-top-backend top-cts top-route top-finish top-gds top-routed-picture top-signoff
+.PHONY: help-top-backend top-cts top-route top-eco top-finish top-gds top-routed-picture top-signoff
 
 help: help-top-backend
 help-top-backend:
-	@echo "make top-cts | top-route | top-finish | top-gds | top-routed-picture | top-signoff"
+	@echo "make top-cts | top-route | top-eco | top-finish | top-gds | top-routed-picture | top-signoff"
 
 top-cts:            $(TOP_BUILD)/cts/$(TOP).odb
 top-route:          $(TOP_BUILD)/route/$(TOP).odb
+top-eco:            $(TOP_BUILD)/eco/$(TOP).odb
 top-finish:         $(TOP_BUILD)/final/$(TOP).odb
 top-gds:            $(TOP_BUILD)/final/$(TOP).gds
 top-routed-picture: $(TOP_BUILD)/picture/$(TOP)_routed.png

@@ -218,14 +218,22 @@ estimate_parasitics -placement
 
 # Padding of early taps
 # Buffers go ahead of a tap's buffer until its sinks arrive with the latest
-# tap's, a partition counted by its latest register behind the pin. Each
-# round learns the delay that one buffer added at each tap, and takes
-# buffers out again where a tap came out late.
+# tap's. A partition counts by the middle of its registers, half their
+# spread before the latest one that its view gives. Each round learns the
+# delay that one buffer added at each tap, and takes buffers out again where
+# a tap came out late.
 source $flow_top/clock_delays.tcl
 set slow_corner [lindex $corner_names 0]
+proc tap_arrival {name corner} {
+  set arrival [mean_arrival $name $corner]
+  if {[string match *_clock $name]} {
+    set arrival [expr {$arrival - $::partition_register_spread / 2}]
+  }
+  return $arrival
+}
 set means [dict create]
 foreach name $tap_nets {
-  dict set means $name [mean_arrival $name $slow_corner]
+  dict set means $name [tap_arrival $name $slow_corner]
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set pads [dict create]
@@ -271,7 +279,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   dict for {name mean} $means {
-    set new_mean [mean_arrival $name $slow_corner]
+    set new_mean [tap_arrival $name $slow_corner]
     set count [dict get $changes $name]
     if {$count != 0 && abs($new_mean - $mean) > 0.01} {
       dict set stage_delays $name [expr {($new_mean - $mean) / $count}]

@@ -202,6 +202,10 @@ set cts_max_slew         0.25
 # partitions' internal delay counted, gets buffers ahead of its tap buffer.
 # A round adds what the deficit asks at the stage delay below, and the
 # rounds stop within half a stage.
+# The partition's registers spread over 0.26 ns at the slow corner behind
+# its clock pin (its own clock tree report), and its view gives only the
+# latest of them.
+set partition_register_spread 0.26
 set pad_buffer      sg13g2_buf_4
 set pad_stage_delay 0.08
 set pad_rounds      4
@@ -219,6 +223,11 @@ set antenna_margin  30
 
 # Detailed route
 set droute_iterations 64
+
+# Hold ECO on the routed database
+# The port paths into the input registers meet hold by a few picoseconds on
+# the routed wires, and sign-off extracts them apart from the flow.
+set eco_hold_margin 0.05
 
 # Fill
 # Plain fill cells only, because the decap cells break rule M1.b.
