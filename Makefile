@@ -57,7 +57,7 @@ ci-flow: quad-place quad-place-checks check-floorplan check-floorplan-case quad-
 # to CI_TARGETS.
 CI_DIR       := build/ci
 CI_STEP_TIME := 60m
-CI_SIGNOFF   := --only lock,design,bench,mutants -j 6
+CI_SIGNOFF   := --only lock,design,bench,coverage,mutants -j 6
 CI_FUNCTION  := ci-quad-function ci-top-function
 CI_FLOW      := quad-place quad-place-checks check-floorplan check-floorplan-case quad-equiv \
                 quad-early quad-abstract $(CI_TARGETS)
@@ -100,3 +100,18 @@ doc-pictures: $(QUAD_BUILD)/place/$(QUAD).odb $(TOP_BUILD)/place/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_BUILD)/place/$(TOP).def FLOW_IMAGE=doc/images/acq_top_placed.png \
 	FLOW_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) FLOW_LEFS="$(TOP_LEFS)" \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/top_picture.tcl > $(TOP_BUILD)/place/doc_picture.log 2>&1
+
+# Hand-off views
+# The assembled GDS, the partition's abstract and timing views, both levels'
+# netlists and parasitics, the constraints by mode and the PLL's views, in
+# one folder for chip integration.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: top-gds quad-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/acq_top $(HANDOFF)/acq_quad $(HANDOFF)/acq_pll $(HANDOFF)/constraints
+	cp $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/final/$(TOP)_*.spef $(HANDOFF)/acq_top/
+	cp $(QUAD_BUILD)/final/$(QUAD).gds $(QUAD_BUILD)/final/$(QUAD).v $(QUAD_BUILD)/final/$(QUAD)_*.spef \
+	   $(QUAD_BUILD)/views/$(QUAD).lef $(QUAD_BUILD)/views/$(QUAD)_*.lib $(HANDOFF)/acq_quad/
+	cp views/pll/acq_pll.lef views/pll/acq_pll_*.lib views/pll/acq_pll.sv $(HANDOFF)/acq_pll/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	find $(HANDOFF) -type f | sort
