@@ -73,9 +73,11 @@ module acq_clocks (
     end
   end
 
-  // The sources also hold the reset directly, so that it is asserted from
-  // power-up even before the clock runs. Scan mode takes it from the pin alone.
+  // Main reset
+  // The lock filter's flop is cleared at once through its reset synchronizer,
+  // so it also asserts the reset before the clock runs. Scan mode takes the
+  // reset from the pin alone.
   assign main_ready_o = locked_q;
-  assign rst_main_no  = scan_mode_i ? rst_ni : (locked_q & filter_rst_n);
+  assign rst_main_no  = scan_mode_i ? rst_ni : locked_q;
 
 endmodule
