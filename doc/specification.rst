@@ -497,11 +497,15 @@ skew                                   0.4          0.8
 =====================================  ===========  ===========
 
 Near partitions are padded to match far ones. Each SRAM's clock pin arrives
-no later than its read data register's clock, and 0.3 to 0.5 ns earlier
-helps both the read path and the SRAM's input hold (up to 0.96 ns at the slow
-corner). The clock outputs are taken after the bypass mux, and the integration
-notes give the insertion delay that the ADC capture and pulser trees balance
-to.
+no later than its read data register's clock. It is taken one buffer further
+up the tree, 0.1 to 0.3 ns earlier, which gives the read path that much more
+time. A lead of 0.3 to 0.5 ns would also cover more of the SRAM's input hold
+(up to 0.96 ns at the slow corner), but the skew limit counts the SRAM clock
+pins with the flops. At 0.4 ns they stood at the early end of the whole tree
+and took the flat skew to 0.85 ns, so hold repair pads the SRAM inputs
+instead. The clock outputs are taken after the bypass mux, and the
+integration notes give the insertion delay that the ADC capture and pulser
+trees balance to.
 
 Power grid
 ----------

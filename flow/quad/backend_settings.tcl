@@ -26,11 +26,12 @@ set cts_max_skew      0.15
 set cts_max_slew      0.25
 
 # SRAM clock lead
-# Each SRAM clock pin is moved up the tree until it leads its read data
-# register by at least this much, which the read path and the SRAM's input
-# hold both need.
-set sram_clock_lead_min 0.3
-set sram_clock_lead_max 0.6
+# Each SRAM clock pin is moved one buffer up the tree, where it leads its
+# read data register by about 0.15 to 0.2 ns. Two buffers up (0.4 ns) put the
+# SRAM pins 0.85 ns from the top's latest flops, over the flat skew limit.
+# Hold repair covers the SRAM inputs instead.
+set sram_clock_lead_min 0.1
+set sram_clock_lead_max 0.3
 set sram_read_register_pattern {u_ch%d.u_acc.rdata_q*}
 
 # Repair after the tree

@@ -65,8 +65,7 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
     }
   }
   if {$target eq ""} {
-    puts "SRAM $channel clock: no branch net leads by $sram_clock_lead_min to $sram_clock_lead_max ns"
-    continue
+    error "SRAM $channel clock: no branch net leads by $sram_clock_lead_min to $sram_clock_lead_max ns"
   }
   $clock_iterm disconnect
   $clock_iterm connect $target
