@@ -395,7 +395,10 @@ with the clocks stopped.
 Chains 0 to 7 shift on ``clk``. Each starts and ends with top flops and has
 one partition chain in the middle (partition ``q`` carries top chains
 ``2q`` and ``2q + 1``). Chain 8 holds the ``reg_clk`` flops and shifts on
-``reg_clk_i`` at 25 MHz, so no chain mixes clocks.
+``reg_clk_i`` at 25 MHz, so no chain mixes clocks. Every chain, at both
+levels, ends on a flop with a reset, because its last flop drives the scan
+output in ``func`` as well. Each ``scan_out_o`` bit is therefore known once
+the resets end.
 
 Size
 ----

@@ -41,6 +41,34 @@ proc clock_root {iterm} {
   return "too deep"
 }
 
+# Reset of a flop, traced from RESET_B back through buffers and delay cells
+# to a driver. A tie cell there means the flop has no reset.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      return 1
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 0
+}
+
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -91,15 +119,16 @@ for {set group 0} {$group < $scan_chain_count} {incr group} {
     }
   }
 
-  # A chain may not end on the first stage of a synchronizer
+  # A chain ends on a flop with a reset, never on a synchronizer's first stage
   set end [expr {[llength $ordered] - 1}]
   for {set i $end} {$i >= 0} {incr i -1} {
-    if {![string match $sync_first_stage_pattern [[lindex $ordered $i] getName]]} {
+    set inst [lindex $ordered $i]
+    if {![string match $sync_first_stage_pattern [$inst getName]] && [has_reset $inst]} {
       break
     }
   }
   if {$i < 0} {
-    error "scan: chain $group holds only synchronizer first stages"
+    error "scan: chain $group has no flop with a reset to end on"
   }
   if {$i != $end} {
     set keep [lindex $ordered $i]

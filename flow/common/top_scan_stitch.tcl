@@ -81,15 +81,45 @@ proc snake {members band_height} {
   return $ordered
 }
 
-# A chain may not end on the first stage of a synchronizer
+# Reset of a flop, traced from RESET_B back through buffers and delay cells
+# to a driver. Registers that the RTL keeps without a reset have a tie cell
+# there.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      return 1
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 0
+}
+
+# A chain ends on a flop with a reset, never on a synchronizer's first stage
 proc clear_end {ordered} {
   for {set i [expr {[llength $ordered] - 1}]} {$i >= 0} {incr i -1} {
-    if {![string match $::sync_first_stage_pattern [[lindex $ordered $i] getName]]} {
+    set inst [lindex $ordered $i]
+    if {![string match $::sync_first_stage_pattern [$inst getName]] && [has_reset $inst]} {
       break
     }
   }
   if {$i < 0} {
-    error "scan: a chain segment holds only synchronizer first stages"
+    error "scan: a chain segment has no flop with a reset to end on"
   }
   set keep [lindex $ordered $i]
   return [concat [lreplace $ordered $i $i] [list $keep]]
