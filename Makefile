@@ -89,17 +89,17 @@ ci:
 	 test $$failed -eq 0
 
 # Pictures for the documents
-# Small pictures of each placed level, committed under doc/images.
+# Small pictures of each routed level, committed under doc/images.
 DOC_IMAGE_WIDTH := 640
 .PHONY: doc-pictures
-doc-pictures: $(QUAD_BUILD)/place/$(QUAD).odb $(TOP_BUILD)/place/$(TOP).odb
+doc-pictures: quad-finish top-finish
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(QUAD_BUILD)/place/$(QUAD).def FLOW_IMAGE=doc/images/acq_quad_placed.png \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(QUAD_BUILD)/final/$(QUAD).def FLOW_IMAGE=doc/images/acq_quad_routed.png \
 	FLOW_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) FLOW_LEFS="$(QUAD_LEFS)" \
-	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/picture.tcl > $(QUAD_BUILD)/place/doc_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_BUILD)/place/$(TOP).def FLOW_IMAGE=doc/images/acq_top_placed.png \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/picture.tcl > $(QUAD_BUILD)/final/doc_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_BUILD)/final/$(TOP).def FLOW_IMAGE=doc/images/acq_top_routed.png \
 	FLOW_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) FLOW_LEFS="$(TOP_LEFS)" \
-	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/top_picture.tcl > $(TOP_BUILD)/place/doc_picture.log 2>&1
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/top_picture.tcl > $(TOP_BUILD)/final/doc_picture.log 2>&1
 
 # Hand-off views
 # The assembled GDS, the partition's abstract and timing views, both levels'
