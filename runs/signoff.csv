@@ -1,28 +1,28 @@
 name,figure,value
 acq_quad,bench_frame_cycles,4174
-acq_quad,cell_area_um2,439580
+acq_quad,cell_area_um2,440796
 acq_quad,core_area_um2,1.44751e+06
 acq_quad,die_area_um2,1.48608e+06
 acq_quad,excepted_endpoints,0
 acq_quad,exceptions,5
-acq_quad,hold_slack_ns,0.070082
+acq_quad,hold_slack_ns,0.062633
 acq_quad,period_ns,8.333
-acq_quad,power_mw,35.9331
-acq_quad,setup_slack_ns,1.21642
+acq_quad,power_mw,35.9582
+acq_quad,setup_slack_ns,1.10048
 acq_quad,synth_cells,17161
 acq_quad,timed_endpoints,22827
-acq_quad,wire_length_um,1.17854e+06
+acq_quad,wire_length_um,1.18028e+06
 acq_top,bench_frame_cycles,4174
-acq_top,cell_area_um2,385261
+acq_top,cell_area_um2,386406
 acq_top,core_area_um2,7.63803e+06
 acq_top,die_area_um2,7.70884e+06
-acq_top,excepted_endpoints,14358
+acq_top,excepted_endpoints,328
 acq_top,exceptions,21
-acq_top,hold_slack_ns,0.087123
+acq_top,hold_slack_ns,0.054311
 acq_top,max_delays_ns,8.333
 acq_top,period_ns,50
-acq_top,power_mw,160.769
-acq_top,setup_slack_ns,1.27229
-acq_top,synth_cells,10976
-acq_top,timed_endpoints,19113
-acq_top,wire_length_um,1.56623e+06
+acq_top,power_mw,160.885
+acq_top,setup_slack_ns,1.22311
+acq_top,synth_cells,10893
+acq_top,timed_endpoints,19109
+acq_top,wire_length_um,1.60506e+06
