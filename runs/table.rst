@@ -80,3 +80,53 @@ core.
      - 0
      - 0
      - 438,928.8, 64.4%
+   * - top-first-pass
+     - e21653c
+     - ``acq_quad``
+     - sign-off at 1,935 x 768 um, both modes: PASS
+     - +1.216
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 439,580, 52.4%
+   * - top-first-pass
+     - 1dee49f
+     - ``acq_quad``
+     - sign-off after the SRAM clock change, both modes: PASS
+     - +1.101
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 440,796, 52.5%
+   * - top-first-pass
+     - 1dee49f
+     - ``acq_top``
+     - clock tree, repaired at slow and fast
+     - +0.803
+     - 0
+     - +0.100 (fast)
+     - --
+     - --
+     - 375,902, 83.1%
+   * - top-first-pass
+     - 1dee49f
+     - ``acq_top``
+     - detailed route, hold ECO, filled, extracted
+     - +0.671
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 384,257, 83.2%
+   * - top-first-pass
+     - 1dee49f
+     - ``acq_top``
+     - sign-off, both modes: OPEN (equiv, rtl)
+     - +0.770
+     - 0
+     - +0.090 (shift, fast)
+     - 0
+     - 0
+     - 384,257, 83.2%
