@@ -359,3 +359,24 @@ cycle, and takes the chain order from the placed levels' chain lists, which
 the later stages keep. Clock-tree slew was read only in the failing case. The
 PLL's own nets are not judged over the PLL, because its obstructions admit
 them only at their pins.
+
+After the SRAM clock and chain-end changes
+------------------------------------------
+
+The partition's SRAMs were moved to one buffer ahead of their read data
+registers (a lead of 0.18 to 0.22 ns at slow instead of 0.43 to 0.46 ns), and
+every scan chain now ends on a flop with a reset. Both levels were built again
+from commit ``1dee49f`` and ``make own-checks`` ended ``own checks: 9 passed,
+0 failed``.
+
+==============================  ===============  ===============
+Figure                          Before           After
+==============================  ===============  ===============
+flat skew, slow (flops, SRAMs)  0.854 ns         0.485 ns
+flat skew, slow (flops only)    0.513 ns         0.373 ns
+flat insertion, slow            3.422 ns         3.317 ns
+flat setup / hold, func slow    --               +0.671 / +0.233 ns
+flat hold, func fast            +0.015 ns        +0.082 ns
+``scan_out_o[7]`` after reset   unknown 250 ns   known
+utilization, partition          52.40%           52.48%
+==============================  ===============  ===============
