@@ -1,0 +1,36 @@
+Mutants
+=======
+
+The mutant runs of both levels (``signoff run ... --only mutants``, in CI on
+every landing) meet both bars. The runs below were made while the testbench
+was extended, and each survivor of the first draw was answered with a test.
+
+=========================  ===========  ===========  ===================================
+Level                      All (26/30)  Control      Run
+=========================  ===========  ===========  ===================================
+``acq_top``, first draw    25 of 30     16 of 20     before the tests below
+``acq_top``                30 of 30     18 of 20     after them
+``acq_quad``               28 of 30     19 of 20     after them
+=========================  ===========  ===========  ===================================
+
+Tests added for the first draw's survivors: settings rewritten in every
+channel during a frame and during its readout (``test=settings``), a
+read-back of all sixteen offsets of every channel, the ``FIRE_IGNORED``
+clear, ``reg_rdata_o`` held through every cycle of a read's acknowledge, the
+PLL's output edges aligned with the reference, and a main reset in mid-shot
+followed by a checked frame.
+
+Four mutants still survive. We list them with the reason that no port shows
+them in legal operation:
+
+- ``acq_gain`` ``valid_o`` never reset (top, control): the clock runs for at
+  least 64 cycles inside every main reset, so the flop clears anyway, and a
+  stray valid would shift a zero into a line that is all zeros.
+- ``acq_pretrig_line`` ``arrive_q`` never reset (top, control): stray samples
+  after a reset land in SRAM words that the frame's first shot overwrites.
+  The RTL assertion ``start_when_idle`` catches it, but mutant runs leave
+  assertions out.
+- partition, the compare of ``pos4_q[12]``: positions above 8,189 are never
+  used while the gate is seeking.
+- partition, ``!word_q[9]``: it adds SRAM reads for the result words, whose
+  data is not used.
