@@ -81,6 +81,8 @@ quad-views:          $(QUAD_BUILD)/views/$(QUAD).lef \
                      $(foreach corner,$(QUAD_CORNERS),$(QUAD_BUILD)/views/$(QUAD)_$(corner).lib)
 quad-routed-picture: $(QUAD_BUILD)/picture/$(QUAD)_routed.png
 
-# Whole sign-off run of the routed partition, both modes
+# Whole sign-off run of the routed partition, both modes. SIGNOFF_FLAGS
+# takes --record after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 quad-signoff: quad-gds
-	$(SIGNOFF) run signoff/$(QUAD).toml --out build/signoff/$(QUAD) -j 6
+	$(SIGNOFF) run signoff/$(QUAD).toml --out build/signoff/$(QUAD) -j 6 $(SIGNOFF_FLAGS)
