@@ -130,3 +130,33 @@ core.
      - 0
      - 0
      - 384,257, 83.2%
+   * - signoff-pass-1
+     - 1dee49f
+     - ``acq_quad``
+     - ``make signoff``, then ``--record``: PASS
+     - +1.100
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 440,796, 52.5%
+   * - signoff-pass-1
+     - 1dee49f
+     - ``acq_top``
+     - ``make signoff``: FAIL (record), then ``--record``: OPEN (equiv, rtl)
+     - +0.770
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 384,257, 83.2%
+   * - signoff-pass-1
+     - 1dee49f
+     - both levels, flat
+     - own flat timing on extracted wires, skew 0.485 ns
+     - +0.671
+     - 0
+     - +0.082 (fast)
+     - --
+     - --
+     - --
