@@ -23,31 +23,11 @@ proc um {value} {
 }
 
 # Layers of a net's routed wire, a via by its upper layer
-# The wire is walked by path, because the database's wires have no list of
-# shapes.
-set wire_paths [odb::dbWirePathItr]
-set wire_path  [odb::dbWirePath]
-set wire_piece [odb::dbWirePathShape]
+source flow/wire_shapes.tcl
 proc wire_layers {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
   set layers {}
-  $::wire_paths begin $wire
-  while {[$::wire_paths getNextPath $::wire_path]} {
-    while {[$::wire_paths getNextShape $::wire_piece]} {
-      set shape [$::wire_piece cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend layers [[$via getTopLayer] getName]
-      } else {
-        lappend layers [[$shape getTechLayer] getName]
-      }
-    }
+  foreach shape [wire_shapes $net] {
+    lappend layers [lindex $shape 0]
   }
   return [lsort -unique $layers]
 }
