@@ -289,15 +289,15 @@ west edge to the cycle in which the frame's last beat is accepted.
 Clocks
 ------
 
-==========  =============================================  ============================
-Clock       Source                                         Period
-==========  =============================================  ============================
-``clk``     PLL output ``u_pll/CLK`` in ``func``;          8.333 ns; 40 ns in ``shift``
-            ``pll_ref_i`` through the bypass mux in
-            ``shift``
-``reg_clk`` ``reg_clk_i``                                  40 ns
-``ref_clk`` ``pll_ref_i`` in ``func``                      50 ns
-==========  =============================================  ============================
+============  =============================================  ============================
+Clock         Source                                         Period
+============  =============================================  ============================
+``clk``       PLL output ``u_pll/CLK`` in ``func``;          8.333 ns; 40 ns in ``shift``
+              ``pll_ref_i`` through the bypass mux in
+              ``shift``
+``reg_clk``   ``reg_clk_i``                                  40 ns
+``ref_clk``   ``pll_ref_i`` in ``func``                      50 ns
+============  =============================================  ============================
 
 ``clk`` and ``reg_clk`` are asynchronous. The crossings between them are the
 register port's request and acknowledge (two-flop synchronizers, with address,
@@ -352,15 +352,15 @@ This relies on the main clock seeing a dropped request for 3 ``reg_clk``
 periods, which holds for any main clock of 10 MHz or more, and on each main
 reset lasting at least 64 cycles.
 
-============  ==========================================================================
-Reset         Minimum length
-============  ==========================================================================
-``rst_ni``    200 ns and 4 ``reg_clk`` periods, so that the PLL control registers take
-              their reset values on a ``reg_clk`` edge and the PLL sees its 100 ns
-              minimum reset
-``rst_reg_ni`` 4 ``reg_clk`` periods (160 ns): two synchronizer stages, one edge to
-              clear the request state and one of margin
-============  ==========================================================================
+================  ==========================================================================
+Reset             Minimum length
+================  ==========================================================================
+``rst_ni``        200 ns and 4 ``reg_clk`` periods, so that the PLL control registers take
+                  their reset values on a ``reg_clk`` edge and the PLL sees its 100 ns
+                  minimum reset
+``rst_reg_ni``    4 ``reg_clk`` periods (160 ns): two synchronizer stages, one edge to
+                  clear the request state and one of margin
+================  ==========================================================================
 
 The main reset needs no minimum of its own, because it lasts at least until
 the PLL has locked again and 64 cycles more. No port accepts a transfer while

@@ -35,16 +35,16 @@ Run from a clean clone at commit ``8bb8c82`` with ``make quad-place
 quad-abstract top-place`` (4 threads). The top used the partition's early
 abstract from that placement.
 
-=========================  ===========  ===========
-Figure                     ``acq_quad``  ``acq_top``
-=========================  ===========  ===========
-standard cells placed      19,593       14,486
-standard-cell area (um2)   422,187      337,765
-utilization                63.0%        46.5% of its own rows
-setup WNS, slow (ns)       +0.769       +1.847
-setup TNS (ns)             0            0
-scan-enable tree           749 buffers  633 buffers
-=========================  ===========  ===========
+=========================  ============  ===========
+Figure                     ``acq_quad``   ``acq_top``
+=========================  ============  ===========
+standard cells placed      19,593        14,486
+standard-cell area (um2)   422,187       337,765
+utilization                63.0%         46.5% of its own rows
+setup WNS, slow (ns)       +0.769        +1.847
+setup TNS (ns)             0             0
+scan-enable tree           749 buffers   633 buffers
+=========================  ============  ===========
 
 The partition's worst paths are the running-mean loops of the DC removal
 (``u_ch0.u_dc.mean_q[15]`` to ``mean_q[26]``, +0.769 ns), which the
