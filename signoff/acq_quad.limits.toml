@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 1,935 x 768 um, which gives 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1486080

@@ -79,3 +79,9 @@ load_ff = 30
 [[goal]]
 figure = "bench_frame_cycles"
 max = 8192
+
+# Outline fixed at RTL freeze: 2,195 x 3,512 um (1:1.60), from the partition's
+# 52% utilization and the floorplan's channels and columns.
+[[goal]]
+figure = "die_area_um2"
+max = 7708840
