@@ -182,3 +182,59 @@ Second review
      - ``test=pll`` (``rst_reg_ni`` at 0.5, 2 and 6 ns either side of each
        ``reg_clk`` edge of a divider write; the field ends fully old or fully
        new).
+
+Finding after the first full pass
+---------------------------------
+
+The first full pass left the top open on its equivalence and RTL checks. The
+changed scan plan was then read against the requirements by a reader who had
+not written it, before the RTL changed. That reading confirmed the fix below
+and added the points listed under it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The top's RTL tied each partition's ``scan_in_i`` low, and stitching
+       then drove those pins from top flops. The inputs of every hardened
+       block differed between the RTL and the netlist, so the top's
+       equivalence and RTL checks could not pass.
+     - high
+     - The top's RTL holds one scan input register a chain
+       (``scan_head_q[k]`` on ``clk``, reset by the main reset), fed by
+       ``scan_in_i[k]`` and driving ``u_quad(k/2).scan_in_i[k%2]``.
+       Stitching keeps it at the head of chain k, with its scan data pin on
+       the same port, and puts the top flops of that chain after the
+       partition's chain output. The scan input port therefore still ends at
+       a register on the top's own tree, which finding 6 asks for. Wiring
+       the port straight to the partition pin was not taken, because that
+       port path would end at the partition's early clock pin.
+     - Sign-off of ``acq_top`` (``equiv``, ``rtl``, ``clocks`` in both
+       modes); the scan shift check through every chain; the floorplan
+       check's chain items (each chain starts on its scan input register,
+       fed by its port); flat hold in ``shift`` at the fast corner.
+
+Points from the reading, each taken into the design or its checks:
+
+* The eight registers are found by name and taken out of the flops that are
+  dealt to the chains, so that stitching never feeds their scan data pin a
+  second time.
+* A mutant of a scan input register changes only a partition pin that the
+  partition's RTL does not read. The mutation check's proof replaces such a
+  mutant, and the netlist's scan shift and equivalence cover the register.
+* In ``func`` the path from the head register into the partition is cut by
+  the scan enable, so only the ``shift`` budget applies to it. The longest
+  such wire, from the south scan pins to ``u_quad3``, is about 2.8 mm.
+* Hold into the partition's scan input is not covered by the partition's
+  own budget, since a head register near the clock root clocks early. The
+  flat hold run in ``shift`` at the fast corner covers these eight paths.
+* The four-state run and the scan shift run use the scan-inserted netlist,
+  because the RTL ties the scan outputs low.
+* ``scan_in_i[7:0]`` should be held static in functional operation, or the
+  head registers toggle every cycle.
