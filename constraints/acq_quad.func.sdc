@@ -48,8 +48,9 @@ set_output_delay {*}$outside -max 5.0 $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # Scan ports
-# A top flop drives each chain input and takes each chain output over the same
-# wire as the other east ports, so they get the same budget.
+# The top's scan input register drives each chain input, and a top flop takes
+# each chain output. In func the scan enable cuts both inside the chain, so
+# they keep the east ports' budget only to stay constrained.
 set_input_delay {*}$outside -max 5.0 [get_ports scan_in_i*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in_i*]
 set_output_delay {*}$outside -max 5.0 [get_ports scan_out_o*]

@@ -40,6 +40,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan ports
+# The tester keeps 16 of the 40 ns shift period. The top's scan input register
+# and its wire to the partition, up to 2.8 mm from the south scan pins, take
+# about 2.5 ns of the rest at the slow corner.
 set_input_delay {*}$outside -max 16.0 [get_ports scan_in_i*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in_i*]
 set_output_delay {*}$outside -max 16.0 [get_ports scan_out_o*]

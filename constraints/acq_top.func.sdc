@@ -55,10 +55,11 @@ set_output_delay {*}$register -max 16.0 [get_ports {reg_ack_o reg_rdata_o*}]
 set_output_delay {*}$register -min 0.0 [get_ports {reg_ack_o reg_rdata_o*}]
 
 # Scan ports
-# Nothing outside uses the chains in functional mode, but a port delay of 0
-# counts as no budget. They keep the share of the period that shift gives
-# them (16 of 40 ns), 3.3 ns of the main clock's and 16 ns of reg_clk's.
-# Chain 8 is on reg_clk.
+# Nothing outside uses the chains in functional mode, but the scan input
+# registers still sample scan_in_i[7:0], and a port delay of 0 counts as no
+# budget. The ports keep the share of the period that shift gives them (16 of
+# 40 ns), 3.3 ns of the main clock's and 16 ns of reg_clk's. Chain 8 is on
+# reg_clk.
 set main_scan_in [get_ports {scan_in_i[0] scan_in_i[1] scan_in_i[2] scan_in_i[3] scan_in_i[4] scan_in_i[5] scan_in_i[6] scan_in_i[7]}]
 set main_scan_out [get_ports {scan_out_o[0] scan_out_o[1] scan_out_o[2] scan_out_o[3] scan_out_o[4] scan_out_o[5] scan_out_o[6] scan_out_o[7]}]
 set_input_delay {*}$main -max 3.3 $main_scan_in

@@ -40,7 +40,9 @@ set main [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
 # Scan ports
-# Chains 0 to 7 shift on clk and chain 8 on reg_clk.
+# Chains 0 to 7 shift on clk and chain 8 on reg_clk, both at 25 MHz. The
+# tester keeps 16 of the 40 ns period each way, and the chain's first and last
+# top flops have the rest for the wire from and to the south pins.
 set main_scan_in [get_ports {scan_in_i[0] scan_in_i[1] scan_in_i[2] scan_in_i[3] scan_in_i[4] scan_in_i[5] scan_in_i[6] scan_in_i[7]}]
 set main_scan_out [get_ports {scan_out_o[0] scan_out_o[1] scan_out_o[2] scan_out_o[3] scan_out_o[4] scan_out_o[5] scan_out_o[6] scan_out_o[7]}]
 set_input_delay {*}$main -max 16.0 $main_scan_in

@@ -392,9 +392,14 @@ register port reset follows ``rst_reg_ni``. Both pins are held high during
 shift. The bypass mux is a plain mux cell, and ``scan_mode_i`` changes only
 with the clocks stopped.
 
-Chains 0 to 7 shift on ``clk``. Each starts and ends with top flops and has
-one partition chain in the middle (partition ``q`` carries top chains
-``2q`` and ``2q + 1``). Chain 8 holds the ``reg_clk`` flops and shifts on
+Chains 0 to 7 shift on ``clk``. Chain ``k`` starts on the top's scan input
+register ``scan_head_q[k]``, which the RTL puts between ``scan_in_i[k]`` and
+the partition's chain input, runs through chain ``k % 2`` of partition
+``k / 2`` and ends with the top flops placed beside that partition. The
+partition's scan inputs thus have the same driver in the RTL and the
+netlist, and the scan input port ends at a register on the top's own tree.
+In ``func`` the head registers still sample ``scan_in_i[7:0]``, which should
+be held static there. Chain 8 holds the ``reg_clk`` flops and shifts on
 ``reg_clk_i`` at 25 MHz, so no chain mixes clocks. Every chain, at both
 levels, ends on a flop with a reset, because its last flop drives the scan
 output in ``func`` as well. Each ``scan_out_o`` bit is therefore known once
@@ -540,14 +545,23 @@ partition ``smp_data_i``, ``smp_valid_i``       2.5 ns input delay
 ``rec_*`` outputs, ``rec_ready_i``              4.2 ns output and input delay
 register port                                   16 ns each way on ``reg_clk``
 partition east ports                            5.0 ns each way
-scan ports in ``shift``                         16 ns each way
+scan ports in ``shift``, both levels            16 ns each way
+top scan ports in ``func``                      3.3 ns on ``clk``, 16 ns on ``reg_clk``
+partition scan ports in ``func``                5.0 ns each way
 crossings and asynchronous inputs               ``set_max_delay`` of at most 8.333 ns
 ==============================================  ========================================
 
 The partition's sample budget is the top input register's clock-to-output and
 the short hop from the west margin. The east-port budget allows a top flop and
 up to 2.6 mm of buffered wire, the distance from ``u_quad0`` to the register
-bank. Port budgets count from the mean clock arrival at the registers, and
+bank. In ``shift`` the tester keeps 16 ns of the 40 ns scan clock period each
+way, and the rest covers the top's first and last chain flops with their wire
+to the south scan pins, up to about 2.8 mm to ``u_quad3`` (about 2.5 ns at the
+slow corner). The top's scan ports keep the same share of the period in
+``func`` (16 of 40 is 3.3 ns at 120 MHz), because the scan input registers
+sample ``scan_in_i[7:0]`` there too. The scan enable cuts the partition's
+chain paths in ``func``, so its scan ports there keep the east ports' budget
+only to stay constrained. Port budgets count from the mean clock arrival at the registers, and
 minimum input and output delays are 0 ns. Setup is checked at the slow
 corner (1.08 V, 125 C) with 5% OCV and 250 ps of uncertainty, hold at the
 slow and fast corners with 50 ps.

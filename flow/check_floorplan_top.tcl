@@ -601,6 +601,19 @@ foreach k [lsort -integer [dict keys $chains]] {
     lappend broken "ends on synchronizer stage [lindex $entries end 0]"
   }
 
+  # A main chain starts on its scan input register, whose D takes the port too
+  if {$k != $scan_register_chain} {
+    set head [lindex $entries 0 0]
+    set inst [find_inst $head]
+    set source "none"
+    if {$inst ne "NULL" && [$inst findITerm D] ne "NULL"} {
+      set source [source_of [[$inst findITerm D] getNet]]
+    }
+    set ok [expr {[regexp $scan_head_pattern $head -> index] && $index == $k
+                  && $source eq "$scan_in_port\[$k\]"}]
+    result $ok "chain $k head" "$head, D from $source"
+  }
+
   # Connections, through buffers and inverter pairs
   set previous "$scan_in_port\[$k\]"
   foreach entry $entries {

@@ -242,7 +242,13 @@ $(CHECKS)/cases/wire_over_pll/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
 	mkdir -p $(@D)
 	checks/def_faults.py add-wire TopMetal1 --over $(PLL) < $< > $@
 
-top-floorplan-check-case: $(CHECKS)/cases/pll_ring_cell/$(TOP).def $(CHECKS)/cases/wire_over_pll/$(TOP).def
+# The first registers of chains 0 and 1 trade places in the chain list
+$(CHECKS)/cases/swapped_heads/scan_chains.txt: $(CHECK_TOP_CHAINS) checks/chain_faults.py
+	mkdir -p $(@D)
+	checks/chain_faults.py swap-heads 0 1 < $< > $@
+
+top-floorplan-check-case: $(CHECKS)/cases/pll_ring_cell/$(TOP).def $(CHECKS)/cases/wire_over_pll/$(TOP).def \
+    $(CHECKS)/cases/swapped_heads/scan_chains.txt
 	@$(call check_floorplan_top,$<) > $(<D)/floorplan.log 2>&1; \
 	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
 	test $$status -ne 0 && grep -q '^FAIL  PLL keep-out' $(<D)/floorplan.log && echo "case failed as planted: PLL keep-out"
@@ -250,6 +256,10 @@ top-floorplan-check-case: $(CHECKS)/cases/pll_ring_cell/$(TOP).def $(CHECKS)/cas
 	status=$$?; grep '^FAIL' $(dir $(word 2,$^))floorplan.log; \
 	test $$status -ne 0 && grep -q '^FAIL  nets over the PLL' $(dir $(word 2,$^))floorplan.log \
 	&& echo "case failed as planted: nets over the PLL"
+	@$(call check_floorplan_top,$(TOP_BUILD)/place/$(TOP).def,$(word 3,$^)) > $(dir $(word 3,$^))floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(dir $(word 3,$^))floorplan.log; \
+	test $$status -ne 0 && grep -q '^FAIL  chain 0 head' $(dir $(word 3,$^))floorplan.log \
+	&& grep -q '^FAIL  chain 1 head' $(dir $(word 3,$^))floorplan.log && echo "case failed as planted: chain heads"
 
 # Analog supply current
 avdd-current: $(CHECK_TOP_DEF)

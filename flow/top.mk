@@ -34,7 +34,7 @@ TOP_VIEWS     := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS) $(PLL_VIEWS)/$(PLL).
                  $(foreach corner,$(QUAD_CORNERS),$(PLL_VIEWS)/$(PLL)_$(corner).lib)
 TOP_LEFS      := $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_PARTITION_LEF) $(PLL_VIEWS)/$(PLL).lef
 TOP_FLOW      := $(addprefix flow/common/,kit.tcl constraints.tcl parasitics.tcl tracks.tcl \
-                   supplies.tcl scan_swap.tcl) $(wildcard flow/common/top_*.tcl) flow/top/settings.tcl
+                   supplies.tcl scan_swap.tcl scan_chains.tcl) $(wildcard flow/common/top_*.tcl) flow/top/settings.tcl
 
 $(TOP_BUILD)/quad_placeholder/$(QUAD).lef: flow/common/top_partition_placeholder.tcl \
     flow/quad/settings.tcl flow/top/settings.tcl rtl/$(QUAD).sv
@@ -94,7 +94,7 @@ $(TOP_BUILD)/picture/$(TOP).png: $(TOP_BUILD)/place/inputs.sum flow/common/top_p
 # Floorplan, grid and scan targets of the placed top
 # $(call check_floorplan_top,def)
 check_floorplan_top = FLOW_SETTINGS=flow/top/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="$(TOP_LEFS)" \
-	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
+	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CHAINS=$(or $(2),$(TOP_BUILD)/place/scan_chains.txt) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan_top.tcl
 
 # The check must fail on a top with a cell inside the PLL ring

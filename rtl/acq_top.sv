@@ -207,7 +207,21 @@ module acq_top (
     .rec_ready_i    (rec_ready_i)
   );
 
-  // Partitions; scan chains are stitched in the layout flow
+  // Scan input registers
+  // Each main chain enters its partition through a top flop, so that the
+  // partition's chain input has the same driver in the RTL and the netlist,
+  // and the scan input port ends at a register on the top's own tree.
+  logic [7:0] scan_head_q;
+
+  always_ff @(posedge clk or negedge rst_main_n) begin
+    if (!rst_main_n) begin
+      scan_head_q <= '0;
+    end else begin
+      scan_head_q <= scan_in_i[7:0];
+    end
+  end
+
+  // Partitions; the rest of each chain is stitched in the layout flow
   acq_quad u_quad0 (
     .smp_data_i   (smp_data[47:0]),
     .smp_valid_i  (smp_valid[0]),
@@ -215,7 +229,7 @@ module acq_top (
     .rst_ni       (rst_main_n),
     .scan_mode_i  (scan_mode_i),
     .scan_en_i    (scan_en_i),
-    .scan_in_i    (2'b00),
+    .scan_in_i    (scan_head_q[1:0]),
     .scan_out_o   (),
     .shot_start_i (shot_start),
     .shot_first_i (shot_first),
@@ -240,7 +254,7 @@ module acq_top (
     .rst_ni       (rst_main_n),
     .scan_mode_i  (scan_mode_i),
     .scan_en_i    (scan_en_i),
-    .scan_in_i    (2'b00),
+    .scan_in_i    (scan_head_q[3:2]),
     .scan_out_o   (),
     .shot_start_i (shot_start),
     .shot_first_i (shot_first),
@@ -265,7 +279,7 @@ module acq_top (
     .rst_ni       (rst_main_n),
     .scan_mode_i  (scan_mode_i),
     .scan_en_i    (scan_en_i),
-    .scan_in_i    (2'b00),
+    .scan_in_i    (scan_head_q[5:4]),
     .scan_out_o   (),
     .shot_start_i (shot_start),
     .shot_first_i (shot_first),
@@ -290,7 +304,7 @@ module acq_top (
     .rst_ni       (rst_main_n),
     .scan_mode_i  (scan_mode_i),
     .scan_en_i    (scan_en_i),
-    .scan_in_i    (2'b00),
+    .scan_in_i    (scan_head_q[7:6]),
     .scan_out_o   (),
     .shot_start_i (shot_start),
     .shot_first_i (shot_first),

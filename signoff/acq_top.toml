@@ -50,7 +50,8 @@ name = ["reg_ack_o", "reg_rdata_o*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
-# Scan ports. In functional mode nothing outside uses them, so they are held only to the period.
+# Scan ports. In functional mode nothing outside uses them, so the limits ask for no budget;
+# the constraints still give the scan input registers the share that shift gives.
 [[timing.port]]
 name = ["scan_in_i*"]
 modes = ["func"]

@@ -122,8 +122,9 @@ set place_timing_driven 1
 set place_setup_margin  0.0
 
 # Scan
-# Chains 0 to 7 run on clk through partition q's chains 2q and 2q+1, chain 8
-# holds the reg_clk flops alone.
+# Chains 0 to 7 run on clk, each from its scan input register through
+# partition q's chain 0 or 1 (chains 2q and 2q+1), chain 8 holds the reg_clk
+# flops alone.
 set scan_enable_port   scan_en_i
 set scan_enable_buffer sg13g2_buf_8
 set scan_in_port       scan_in_i
@@ -134,6 +135,7 @@ set scan_register_clock_port reg_clk_i
 set partition_scan_in  scan_in_i
 set partition_scan_out scan_out_o
 set partition_chains   2
+set scan_head_pattern  {^scan_head_q\[([0-9]+)\]}
 set scan_swap_masters {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
