@@ -1,6 +1,7 @@
 # Top level acq_top: clock tree through GDS, picture and sign-off
 
-TOP_BACKEND_FLOW := $(TOP_FLOW) $(addprefix flow/top/,corner_views.tcl clock_delays.tcl reports.tcl) \
+TOP_BACKEND_FLOW := $(TOP_FLOW) $(addprefix flow/top/,corner_views.tcl clock_delays.tcl reports.tcl session.tcl) \
+                    $(addprefix flow/common/,kit_corners.tcl global_repair.tcl detail_route.tcl) \
                     $(PNR_HOOKS)
 TOP_BACKEND_ENV   = $(TOP_ENV) FLOW_HOOKS=$(PNR_HOOKS)
 KLAYOUT          ?= klayout

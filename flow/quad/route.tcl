@@ -40,60 +40,15 @@ puts "diodes: $diodes inputs"
 source $flow_common/supplies.tcl
 detailed_placement
 
-# Global route
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $stage/congestion.rpt -verbose
-
-# Repair on global routes
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-source $flow_common/supplies.tcl
-detailed_placement
-check_placement -verbose -report_file_name $stage/placement.rpt
-global_route -congestion_report_file $stage/congestion.rpt -verbose
-
-# Antennas
-repair_antennas $antenna_diode -ratio_margin $antenna_margin
-source $flow_common/supplies.tcl
-detailed_placement
-global_route -congestion_report_file $stage/congestion.rpt
-set global_antennas [check_antennas -report_file $stage/antenna_global.rpt]
-
-# Detailed routing starts only with timing near its target
-estimate_parasitics -global_routing
-set global_wns [worst_slack -max]
-set global_hold [worst_slack -min]
-puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns, %d antenna nets" \
-  $global_wns $global_hold $global_antennas]
-write_db $stage/$design.global.odb
-if {$global_wns < $route_wns_floor || $global_hold < $route_wns_floor} {
-  error "global route: timing misses by more than [expr {-$route_wns_floor}] ns, detailed routing not started"
-}
+# Global route, repair and antennas
+set route_repair_options {}
+set antenna_free_nets {}
+source $flow_common/global_repair.tcl
 
 # Detailed route
-detailed_route -output_drc $stage/drc.rpt -droute_end_iter $droute_iterations -verbose 1
-set antennas [check_antennas -report_file $stage/antenna.rpt]
-set markers 0
-if {[file exists $stage/drc.rpt]} {
-  set file [open $stage/drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
-
-# Extraction drops the router's patches, so the database is written first
-write_db  $stage/$design.odb
-write_def $stage/$design.def
+source $flow_common/detail_route.tcl
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage/$design.spef
 read_spef $stage/$design.spef
 set stage_figures [list "diodes at inputs" $diodes "antenna nets (global)" $global_antennas \
   "router DRC markers" $markers "antenna nets" $antennas]

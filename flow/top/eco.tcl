@@ -1,23 +1,7 @@
 # Top hold ECO on the routed database, on its own extracted parasitics at slow and fast
-source $::env(FLOW_SETTINGS)
-set flow_top    [file dirname [file normalize [info script]]]
-set flow_common [file dirname $flow_top]/common
-set design   $::env(FLOW_DESIGN)
-set stage    $::env(FLOW_DIR)/eco
-set sdc_file $::env(FLOW_SDC)
-set macro_masters {}
-file mkdir $stage
-
-source $flow_common/kit_corners.tcl
-source $flow_top/corner_views.tcl
-read_db $::env(FLOW_DIR)/route/$design.odb
-set clock_tree_built 1
-source $flow_common/constraints.tcl
-unset_case_analysis [get_ports $scan_enable_port]
-source $flow_common/parasitics.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-set_dont_use $repair_dont_use
-set block [ord::get_db_block]
+set stage_name  eco
+set input_stage route
+source [file dirname [file normalize [info script]]]/session.tcl
 
 # Parasitics at slow and fast
 # One nominal extraction, its capacitance unit scaled for each corner.
@@ -88,27 +72,10 @@ global_route -end_incremental -congestion_report_file $stage/congestion.rpt
 puts "eco: [llength $touched] nets laid again, hold WNS [format %.3f $hold_before] ns before"
 
 # Detailed route of the touched nets, antennas, checks
-detailed_route -output_drc $stage/drc.rpt -droute_end_iter $droute_iterations -verbose 1
-set antennas [check_antennas -report_file $stage/antenna.rpt]
-set markers 0
-if {[file exists $stage/drc.rpt]} {
-  set file [open $stage/drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
+source $flow_common/detail_route.tcl
 check_placement -verbose -report_file_name $stage/placement.rpt
 
-# Extraction drops the router's patches, so the database is written first
-write_db  $stage/$design.odb
-write_def $stage/$design.def
-
 # Reports on extracted wires at both corners
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage/$design.spef
 read_corner_spefs $stage/$design.spef
 set stage_figures [list "hold WNS before the ECO" [format "%.3f ns" $hold_before] \
   "setup WNS before the ECO" [format "%.3f ns" $setup_before] "nets laid again" [llength $touched] \

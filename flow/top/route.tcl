@@ -1,24 +1,7 @@
 # Top routing: diodes at the partitions and the trunk, global route, repair, antennas, detailed route
-source $::env(FLOW_SETTINGS)
-set flow_top    [file dirname [file normalize [info script]]]
-set flow_common [file dirname $flow_top]/common
-set design   $::env(FLOW_DESIGN)
-set stage    $::env(FLOW_DIR)/route
-set sdc_file $::env(FLOW_SDC)
-set macro_masters {}
-file mkdir $stage
-
-source $flow_common/kit_corners.tcl
-source $flow_top/corner_views.tcl
-read_db $::env(FLOW_DIR)/cts/$design.odb
-set clock_tree_built 1
-source $flow_common/constraints.tcl
-unset_case_analysis [get_ports $scan_enable_port]
-source $flow_common/parasitics.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-set_dont_use $repair_dont_use
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set stage_name  route
+set input_stage cts
+source [file dirname [file normalize [info script]]]/session.tcl
 
 # Diodes
 # The partitions' wires end at their pins, so each partition input gets a
@@ -73,64 +56,17 @@ source $flow_common/supplies.tcl
 detailed_placement
 set_dont_touch $trunk_nets
 
-# Global route
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $stage/congestion.rpt -verbose
-
-# Repair on global routes
-estimate_parasitics -global_routing
-repair_design
+# Global route, repair and antennas
 # Setup repair would take out port buffers, which every port needs, so it
 # removes no buffer.
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal
-source $flow_common/supplies.tcl
-detailed_placement
-check_placement -verbose -report_file_name $stage/placement.rpt
-global_route -congestion_report_file $stage/congestion.rpt -verbose
-
-# Antennas
-# The trunk's nets leave dont_touch here, so that repair may add diodes on them.
-unset_dont_touch $trunk_nets
-repair_antennas $antenna_diode -ratio_margin $antenna_margin
-source $flow_common/supplies.tcl
-detailed_placement
-global_route -congestion_report_file $stage/congestion.rpt
-set global_antennas [check_antennas -report_file $stage/antenna_global.rpt]
-
-# Detailed routing starts only with timing near its target
-estimate_parasitics -global_routing
-set global_wns [worst_slack -max]
-set global_hold [worst_slack -min]
-puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns, %d antenna nets" \
-  $global_wns $global_hold $global_antennas]
-write_db $stage/$design.global.odb
-if {$global_wns < $route_wns_floor || $global_hold < $route_wns_floor} {
-  error "global route: timing misses by more than [expr {-$route_wns_floor}] ns, detailed routing not started"
-}
+set route_repair_options -skip_buffer_removal
+set antenna_free_nets $trunk_nets
+source $flow_common/global_repair.tcl
 
 # Detailed route
-detailed_route -output_drc $stage/drc.rpt -droute_end_iter $droute_iterations -verbose 1
-set antennas [check_antennas -report_file $stage/antenna.rpt]
-set markers 0
-if {[file exists $stage/drc.rpt]} {
-  set file [open $stage/drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
-
-# Extraction drops the router's patches, so the database is written first
-write_db  $stage/$design.odb
-write_def $stage/$design.def
+source $flow_common/detail_route.tcl
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage/$design.spef
 read_spef $stage/$design.spef
 set stage_figures [list "diodes at partition inputs" [dict get $diodes partition] \
   "diodes at gates of partition outputs" [dict get $diodes driven] "diodes at the trunk" [dict get $diodes trunk] \
