@@ -97,6 +97,28 @@ def late_clock(text, args):
     return text.replace("endmodule", "\n".join(cells) + "\nendmodule", 1)
 
 
+def late_output(text, args):
+    # The port's driver feeds the chain, and the chain's last cell drives the port
+    port = re.escape(args.port)
+    pins = list(re.finditer(r"(\.\w+\s*\()\s*" + port + r"\s*\)", text))
+    if len(pins) != 1:
+        sys.exit(f"{args.port} has {len(pins)} cell pins, not exactly its driver")
+    if args.stages < 1:
+        sys.exit("at least one delay cell is needed")
+    pin = pins[0]
+    cells = []
+    previous = "fault_delay_in"
+    for index in range(args.stages):
+        output = args.port if index == args.stages - 1 else f"fault_delay_{index}"
+        if output != args.port:
+            cells.append(f" wire {output};")
+        cells.append(f" {args.cell} fault_delay_cell_{index} (.A({previous}), .X({output}));")
+        previous = output
+    print(f"{args.port} behind {args.stages} {args.cell}", file=sys.stderr)
+    text = text[:pin.start()] + pin.group(1) + "fault_delay_in)" + text[pin.end():]
+    return text.replace("endmodule", " wire fault_delay_in;\n" + "\n".join(cells) + "\nendmodule", 1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -111,10 +133,15 @@ def main():
     late.add_argument("pin")
     late.add_argument("--stages", type=int, default=10)
     late.add_argument("--cell", default="sg13g2_dlygate4sd3_1")
+    output = commands.add_parser("late-output")
+    output.add_argument("port")
+    output.add_argument("--stages", type=int, default=10)
+    output.add_argument("--cell", default="sg13g2_dlygate4sd3_1")
     args = parser.parse_args()
 
     text = sys.stdin.read()
-    change = {"bypass-flop": bypass_flop, "tie-output": tie_output, "late-clock": late_clock}[args.command]
+    change = {"bypass-flop": bypass_flop, "tie-output": tie_output, "late-clock": late_clock,
+              "late-output": late_output}[args.command]
     sys.stdout.write(change(text, args))
 
 

@@ -178,6 +178,16 @@ flat-timing-case: $(CHECKS)/cases/late_partition_clock/$(TOP).v $(CHECKS)/cases/
 	&& echo "case failed as planted: insertion and skew" \
 	&& grep -q '^FAIL  port reference' $(<D)/flat.log && echo "case failed as planted: port reference"
 
+# clk_adc_o leaves through ten delay cells, later than every sink of clk
+$(CHECKS)/cases/late_clock_output/$(TOP).v: $(CHECK_TOP_NETLIST) checks/netlist_faults.py
+	mkdir -p $(@D)
+	checks/netlist_faults.py late-output clk_adc_o < $< > $@
+
+flat-timing-output-case: $(CHECKS)/cases/late_clock_output/$(TOP).v $(call check_top_spef,slow)
+	@$(call flat_run,func,slow,$<,constraints/$(TOP).func.sdc,$(<D)/flat.log); \
+	status=$$?; $(call case_result,$(<D)/flat.log,$$status,^FAIL  output clk_adc_o slow) \
+	&& grep -q '^PASS  output clk_pulser_o slow' $(<D)/flat.log && echo "case failed as planted: clk_adc_o alone, clk_pulser_o passes"
+
 # Routed partition utilization
 quad-utilization: $(QUAD_BUILD)/final/$(QUAD).def
 	@mkdir -p $(CHECKS)/layout
@@ -284,7 +294,7 @@ avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
 # others, and the count comes last.
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
                     quad-utilization quad-floorplan-check top-floorplan-check avdd-current
-OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS))
+OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case
 
 # $(call check_lane,targets,folder,label)
 define check_lane
