@@ -102,16 +102,4 @@ doc-pictures: quad-finish top-finish
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/top_picture.tcl > $(TOP_BUILD)/final/doc_picture.log 2>&1
 
 # Hand-off views
-# The assembled GDS, the partition's abstract and timing views, both levels'
-# netlists and parasitics, the constraints by mode and the PLL's views, in
-# one folder for chip integration.
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: top-gds quad-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/acq_top $(HANDOFF)/acq_quad $(HANDOFF)/acq_pll $(HANDOFF)/constraints
-	cp $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/final/$(TOP)_*.spef $(HANDOFF)/acq_top/
-	cp $(QUAD_BUILD)/final/$(QUAD).gds $(QUAD_BUILD)/final/$(QUAD).v $(QUAD_BUILD)/final/$(QUAD)_*.spef \
-	   $(QUAD_BUILD)/views/$(QUAD).lef $(QUAD_BUILD)/views/$(QUAD)_*.lib $(HANDOFF)/acq_quad/
-	cp views/pll/acq_pll.lef views/pll/acq_pll_*.lib views/pll/acq_pll.sv $(HANDOFF)/acq_pll/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	find $(HANDOFF) -type f | sort
+include flow/handoff.mk
