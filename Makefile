@@ -101,5 +101,12 @@ doc-pictures: quad-finish top-finish
 	FLOW_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) FLOW_LEFS="$(TOP_LEFS)" \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/top_picture.tcl > $(TOP_BUILD)/final/doc_picture.log 2>&1
 
+# Pin list of the routed top, included by the integration notes
+.PHONY: doc-pins
+doc-pins: doc/acq_top_pins.rst
+
+doc/acq_top_pins.rst: $(TOP_BUILD)/final/$(TOP).def flow/pin_list.py
+	python3 flow/pin_list.py $< --lef $(TECH_LEF) --output $@
+
 # Hand-off views
 include flow/handoff.mk

@@ -3,17 +3,412 @@ Acquisition front end: integration notes
 
 The acquisition front end is handed to chip integration as one hard block,
 ``acq_top``, with four copies of the partition ``acq_quad`` and the analog
-team's PLL inside it. These notes give what the chip team needs around it:
-the PLL's datasheet, the clocks that the block sends to its neighbours, and
-the views that come with each level.
+team's PLL inside it. It takes the sixteen ADC streams on its west edge and
+sends the averaged records out of its east edge. It also sends the sample
+clock to the ADC capture block and the pulser. These notes are for the
+engineer who places it in the chip. Ports and registers are described in
+*Acquisition front end: interface*, and the logic behind them in *Acquisition
+front end: specification*.
+
+Unless a figure names another run, it comes from the layout of commit
+``1dee49f``, the last one that went through whole sign-off (run record
+*Whole sign-off, first pass*).
+
+Floorplan
+---------
+
+The block is a rectangle of 2,195 x 3,512 um (1:1.60, 7.709 mm2) with its
+origin at the lower left corner. The four partitions stand in a column against
+the west edge with ``u_quad0`` at the south. The top's own logic is in a
+column along the east edge, and the PLL is in the south-west corner. Every
+routing layer up to TopMetal2 is used inside the block (signals up to
+TopMetal1, supplies on TopMetal2), so chip routes go around it.
+
+===========  ============  ===============  ===========  ===========
+Instance     Master        Lower left (um)  Size (um)    Orientation
+===========  ============  ===============  ===========  ===========
+``u_quad0``  ``acq_quad``  55.2, 240.24     1,935 x 768  N
+``u_quad1``  ``acq_quad``  55.2, 1,068.06   1,935 x 768  N
+``u_quad2``  ``acq_quad``  55.2, 1,895.88   1,935 x 768  N
+``u_quad3``  ``acq_quad``  55.2, 2,723.7    1,935 x 768  N
+``u_pll``    ``acq_pll``   20.16, 20.16     160 x 160    N
+===========  ============  ===============  ===========  ===========
+
+The pins follow the data flow. Signal pins are on Metal3 on the west and east
+edges and on Metal2 on the north and south edges. The supplies are on
+TopMetal2.
+
+=============  ===========================================================  =========
+Side           Pins                                                         Layer
+=============  ===========================================================  =========
+West           ``adc_data_i`` in four groups of 48 bits, each level with    Metal3
+               its partition's sample pins, and ``adc_valid_i`` at
+               mid-edge
+North          register port, ``reg_clk_i``, ``rst_ni``, ``rst_reg_ni``     Metal2
+               and ``fire_i``, near the north-east corner
+East           record stream, at mid-height                                 Metal3
+South          ``pll_ref_i`` and the two clock outputs just east of the     Metal2
+               PLL's ring, the scan pins further east
+South          ``AVDD`` and ``AVSS``, under the PLL                         TopMetal2
+West and east  ends of the ``VDD`` and ``VSS`` straps                       TopMetal2
+=============  ===========================================================  =========
+
+The ADC capture block should sit to the west, level with the partitions, so
+that each group of sample bits has a short route to its pins. The imaging
+processor takes the record stream on the east side, and the pulser sequencer
+and the register master connect at the north-east corner.
+
+Pin list
+~~~~~~~~
+
+The list below is generated from the routed DEF of the top by
+``flow/pin_list.py`` (``make doc-pins``). Its first line names the DEF that it
+was made from. Positions are the centres of the pin shapes in um, from the
+block's origin.
+
+.. include:: acq_top_pins.rst
+
+Clocks
+------
+
+================  ==============  =========  ===============================================
+Port              Clock           Frequency  Use
+================  ==============  =========  ===============================================
+``pll_ref_i``     ``ref_clk``     20 MHz     PLL reference, and in ``shift`` the scan clock
+                                             of chains 0 to 7 (25 MHz)
+``reg_clk_i``     ``reg_clk``     25 MHz     register port and chain 8, asynchronous to
+                                             every other clock
+``clk_adc_o``     ``clk_adc``     120 MHz    main clock to the ADC capture block
+``clk_pulser_o``  ``clk_pulser``  120 MHz    main clock to the pulser
+================  ==============  =========  ===============================================
+
+The main clock ``clk`` starts at the PLL's output ``u_pll/CLK``, inside the
+block, at 6 times the reference with the reset dividers. The reference must
+run whenever ``rst_ni`` is released, because the PLL starts from it. The PLL's
+80 ps of output jitter is part of the 250 ps setup uncertainty of ``clk``.
+The specification sets no limit on the jitter of the reference itself.
+
+``reg_clk_i`` must run while either reset is low. The PLL control registers
+and the register port's reset synchronizer take their reset values on its
+edges, and the PLL can be set up and watched on it before ``clk`` runs.
+
+Clock outputs
+~~~~~~~~~~~~~
+
+``clk_adc_o`` and ``clk_pulser_o`` carry ``clk`` after the bypass mux. They give
+the PLL clock in ``func`` and the scan clock from ``pll_ref_i`` in
+``shift``. The ADC capture block launches ``adc_data_i`` and ``adc_valid_i`` on
+``clk_adc_o``, and the pulser sequencer launches ``fire_i`` on
+``clk_pulser_o``. Nothing that we send is captured on them.
+
+A neighbour's clock reaches our output pin ``P`` ns after ``u_pll/CLK``. Its
+tree should add the rest of our own insertion, so that its edge lands on the
+mean arrival ``M`` over every flop and SRAM clock pin of both levels:
+
+.. code-block:: none
+
+   insertion to add = M - P_late
+
+Our input budgets count from the port reference register, whose clock
+arrives at ``R``. A neighbour that uses its whole budget (its output changes
+no earlier than our reference edge and arrives within 3.3 ns, or 3.75 ns for
+``fire_i``) may put its edge earlier by the hold slack of those inputs and
+later by their setup slack. Its insertion must then lie within
+
+.. code-block:: none
+
+   R_early - hold slack - P_early  <=  insertion  <=  R_late + setup slack - P_late
+
+where late and early are the arrivals with the 5% derate. Any delay of the
+neighbour's own below its budget widens the range by as much. For example, if
+``M`` is 3.0 ns, ``R`` is 3.1 ns and ``clk_pulser_o`` arrives at 1.9 ns (late and
+early alike, for the example), the pulser's tree adds 1.1 ns, and with 0.1 ns
+of hold and 1.0 ns of setup slack at ``fire_i`` it may add from 1.1 to 2.2 ns.
+An output must reach its pin no later than our earliest sink, because a tree
+cannot add a negative delay. The flat timing check measures each of these
+figures.
+
+The figures below come from the flat timing check (both levels' netlists and
+parasitics linked flat, ``make own-checks``) on the layouts of commit
+``ba38ebd``. Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals with
+the 5% derate unless marked early.
+
+=========================================================  ================  ================
+Figure                                                     Slow              Fast
+=========================================================  ================  ================
+``M``, mean over the 21,432 flop and SRAM clock pins       3.123             1.294
+earliest to latest of those                                2.799 to 3.289    1.171 to 1.365
+mean over the top's 3,580 registers                        3.079             1.270
+``R``, port reference register, late and early             3.080, 2.786      1.270, 1.149
+``clk_adc_o``, late and early                              0.744, 0.673      0.293, 0.265
+insertion to add for the ADC capture block                 2.379             1.001
+range of that insertion                                    1.966 to 4.912    0.837 to 4.978
+``clk_pulser_o``, late and early                           0.844, 0.764      0.334, 0.302
+insertion to add for the pulser                            2.279             0.961
+range of that insertion                                    1.444 to 5.185    0.659 to 4.727
+setup and hold slack from ``adc_data_i``, ``adc_valid_i``  +2.577, +0.147    +4.001, +0.047
+setup and hold slack from ``fire_i``                       +2.950, +0.578    +3.791, +0.188
+=========================================================  ================  ================
+
+The neighbour's tree has its own delay at each corner, and each must lie in
+the range of its corner. For the ADC capture block that is 1.966 to 4.912 ns
+at the slow corner and 0.837 to 4.978 ns at the fast one. The tightest side is
+hold at the fast corner, where the edge may come only 0.165 ns before the
+target. The pulser's ranges are wider. Each output reaches its pin well
+before our earliest sink (0.744 against 2.799 ns at the slow corner), so the
+check passes at both corners.
+
+Port budgets
+------------
+
+Every port budget counts from the mean arrival of its clock at the top's own
+registers, as the specification's section Boundary budgets sets out. The
+constraints take the register nearest that mean as the reference, so an
+input delay of 3.3 ns means that the data may reach our pin up to 3.3 ns after
+the clock edge reaches that register, and must not change before it. An
+output delay of 4.2 ns on the record stream means that the receiver needs the
+data 4.2 ns before the next edge, so at 120 MHz our outputs settle within
+4.133 ns after the reference edge. Minimum delays are 0 ns throughout.
+
+=====================================================================  ====  ===========  =============  ==============
+Ports                                                                  Dir   Clock        ``func`` (ns)  ``shift`` (ns)
+=====================================================================  ====  ===========  =============  ==============
+``adc_data_i``, ``adc_valid_i``                                        in    ``clk``      3.3            3.3
+``fire_i``                                                             in    ``clk``      3.75           3.75
+``rec_ready_i``                                                        in    ``clk``      4.2            4.2
+``rec_data_o``, ``rec_valid_o``, ``rec_last_o``, ``rec_chan_o``        out   ``clk``      4.2            4.2
+``reg_req_i``, ``reg_we_i``, ``reg_addr_i``, ``reg_wdata_i``           in    ``reg_clk``  16             16
+``reg_ack_o``, ``reg_rdata_o``                                         out   ``reg_clk``  16             16
+``scan_in_i[7:0]``                                                     in    ``clk``      3.3            16
+``scan_out_o[7:0]``                                                    out   ``clk``      3.3            16
+``scan_in_i[8]``                                                       in    ``reg_clk``  16             16
+``scan_out_o[8]``                                                      out   ``reg_clk``  16             16
+=====================================================================  ====  ===========  =============  ==============
+
+``clk`` is 8.333 ns in ``func`` and 40 ns in ``shift``, and ``reg_clk`` is
+40 ns in both. The scan ports keep a budget in ``func`` although nothing uses
+them there, because a port without one is not timed at all.
+
+``rst_ni`` and ``rst_reg_ni`` are asynchronous. Their paths to the reset
+synchronizers and to the PLL's ``RST`` are bounded to 8.333 ns, with no hold
+requirement. Both are held high in ``shift``. ``scan_mode_i`` and
+``scan_en_i`` are static, low in ``func`` and high in ``shift``.
+
+The constraints drive every input with ``sg13g2_buf_4`` and load every output
+with 30 fF. A chip driver that is weaker, or a load that is heavier, must be
+timed again at the chip level. Setup is checked at the slow corner (1.08 V,
+125 C) with 5% on-chip variation, hold at the slow and fast corners.
+
+The table gives the mean arrival over the top's own registers (the midpoint
+of early and late) and the register nearest it, which the constraints take
+as the reference. The figures come from the same flat run as those of the
+clock outputs. ``clk`` counts from ``u_pll/CLK`` in ``func`` and from
+``pll_ref_i`` in ``shift``, and ``reg_clk`` from ``reg_clk_i``.
+
+===========  =========  =========  =========  ================================================================
+Clock        Mode       Slow (ns)  Fast (ns)  Reference register
+===========  =========  =========  =========  ================================================================
+``clk``      ``func``   2.933      1.209      ``u_readout.g_buffer[2].u_buffer.g_entry[4].high_q[19]`` at slow,
+                                              ``u_readout.g_lane[1].u_normalizer.g_stage[4].g_last.result_q[3]``
+                                              at fast
+``clk``      ``shift``  3.120      1.284      the same registers
+``reg_clk``  both       2.292      0.935      ``u_regport.hold_wdata_q[6]``
+===========  =========  =========  =========  ================================================================
+
+Power
+-----
+
+VDD and VSS
+~~~~~~~~~~~
+
+The block's ``VDD`` and ``VSS`` pins are its TopMetal2 straps. They run east
+to west, 4.8 um wide, with ``VSS`` and ``VDD`` alternating every 15 um, so each
+net repeats at a 30 um pitch. Above the south strip, 110 straps of each net
+cross the whole die (``VSS`` from y = 217.56 um, ``VDD`` from 232.56 um) and end
+at both the west and the east edge. In the south strip, six straps of each net
+run from x = 202.16 um to the east edge only, because the PLL and its ring
+hold the south-west corner. The pin list gives every group.
+
+The chip's grid joins the straps at their ends, on TopMetal2 at the die
+edge. The sign-off IR check fed every strap at both ends, since the
+specification names no pads. A chip grid that feeds only one side of the
+block must check the drop again.
+
+Sign-off's power check of the top on commit ``1dee49f`` gave 161.0 mW for the
+whole block, about 134 mA from ``VDD`` at 1.2 V.
+
+AVDD and AVSS
+~~~~~~~~~~~~~
+
+``AVDD`` and ``AVSS`` are 4 x 4 um TopMetal2 pins at the south edge, centred at
+x = 62.16 um and x = 132.16 um. From each pin a 4 um strap runs north into the
+PLL's own pin of the same width, 40.16 um in all. The PLL is the only load,
+3 mA from ``AVDD`` at 1.2 V nominal. TopMetal2 has 14.5 mohm per square, so the
+strap has at most 0.146 ohm and drops at most 0.44 mV. The technology LEF allows 16 mA per um of width
+on TopMetal2, so the 3 mA needs 0.19 um and the 4 um strap carries 64 mA. The
+chip's analog supply route to these pins is sized by the same rule.
+
+IR drop
+~~~~~~~
+
+The specification limits the static drop to 2% of 1.2 V (24 mV) on
+``VDD`` and ``VSS``, and to 2% on ``AVDD`` at the PLL's current. The drops of the
+levels add. On ``VDD`` and ``VSS`` the limit is shared out as 1% in the
+partition and 1% at the top, so by that split nothing is left for the chip's
+grid. On ``AVDD`` the top keeps 1%, and the other 1% (12 mV) is the chip's,
+for its route from the analog supply to our pin. The drops that sign-off
+measured are far below the split. The chip may use what they leave of the 2%
+only while a new run of ours stays at those figures, and only with the feeds
+described above.
+
+====================  ==================  =========  ======  ===============  ==================
+Supply                Share in the block  Partition  Top     Block, measured  Left of the 2%
+====================  ==================  =========  ======  ===============  ==================
+``VDD``               1% + 1%             0.047%     0.375%  0.422%           0% by the split,
+                                                                              1.578% measured
+``VSS``               1% + 1%             0.045%     0.097%  0.142%           0% by the split,
+                                                                              1.858% measured
+``AVDD``, ``AVSS``    1% at the top       --         0.026%  0.026%           1% by the split,
+                                                                              1.974% measured
+====================  ==================  =========  ======  ===============  ==================
+
+The figures are from sign-off's ``ir`` checks of both levels on commit
+``1dee49f``, the top's with the PLL's 3 mA on ``AVDD`` (run record *Whole
+sign-off, first pass*).
+
+PLL ring and keep-out
+~~~~~~~~~~~~~~~~~~~~~
+
+A ring 20 um wide around the PLL is kept free of cells, and no other net,
+signal or supply, runs over the macro. The ring spans (0.16, 0.16) to
+(200.16, 200.16) um, inside our outline. The PLL's LEF covers the macro with
+obstructions on every layer from Metal1 to TopMetal2. Only its own nets reach
+it, at the signal pins on its north edge and through the ``AVDD`` and ``AVSS``
+straps from the die edge. The chip needs no keep-out of its
+own for the PLL, since nothing of the chip enters our outline.
+
+Bring-up
+--------
+
+Resets
+~~~~~~
+
+At power-up both resets are held low, with ``pll_ref_i`` and ``reg_clk_i``
+running. The resets need no order. Each may be asserted and released alone,
+at any time, and a transfer cut by a reset either completes correctly or is
+left to be repeated.
+
+==============  ==========================================================  ============================
+Reset           Minimum length                                              Clears
+==============  ==========================================================  ============================
+``rst_ni``      200 ns and 4 ``reg_clk`` periods, whichever is longer       the PLL control and status
+                (200 ns at 25 MHz)                                          registers, the PLL and the
+                                                                            main clock domain
+``rst_reg_ni``  4 ``reg_clk`` periods (160 ns at 25 MHz)                    the register port's
+                                                                            handshake
+==============  ==========================================================  ============================
+
+The main reset has no pin. It follows ``rst_ni``, the PLL reset bit and the
+PLL's lock, and it always lasts until the PLL has locked and 64 cycles more.
+``reg_ack_o`` is low from the third ``reg_clk`` edge after ``rst_reg_ni``
+falls, and ``rec_valid_o`` is low during the main reset.
+
+PLL start
+~~~~~~~~~
+
+``PLL_CTRL`` resets to ``0x00000028`` (``RST`` 0, ``DIVR`` 0, ``DIVF`` 5,
+``DIVQ`` 0), so the PLL leaves reset as soon as ``rst_ni`` rises and runs at
+120 MHz from a 20 MHz reference. ``LOCK`` rises on the 100th reference edge
+(5 us, the lock time assumed in the PLL's views), and the main reset is
+released on ``clk`` after lock has been high for 64 cycles (533 ns). The main
+clock domain is therefore running about 5.6 us after ``rst_ni`` rises.
+
+Other dividers are set in three writes to ``PLL_CTRL`` (0x001):
+
+#. ``RST`` = 1 with the old dividers. The PLL and the main clock domain go
+   into reset.
+#. ``RST`` = 1 with the new dividers. The dividers take new values only while
+   ``RST`` is already set.
+#. ``RST`` = 0. The dividers keep their values, and the PLL starts again.
+
+For 60 MHz (``DIVR`` 1, ``DIVF`` 11, ``DIVQ`` 1) the second write is
+``0x0000045B`` and the third ``0x0000045A``. ``RST`` must stay set for at
+least 100 ns, the PLL's minimum pulse, before the third write.
+
+First accesses
+~~~~~~~~~~~~~~
+
+#. Read ``ID`` (0x000). It answers on ``reg_clk`` without the main clock and
+   gives ``0x41435131``.
+#. Read ``STATUS`` (0x002) until bit 0 (lock) is 1 and bit 1 (main reset
+   asserted) is 0.
+#. Write the channel settings (0x100 + 16c) and ``SHOTS`` (0x011).
+#. Write ``CTRL`` (0x010) = 1. From then on each ``fire_i`` starts a shot.
+
+An access to 0x010 or above made while the main reset is asserted waits
+unacknowledged until the reset ends. While the PLL reset bit is set it waits
+until ``rst_reg_ni`` clears it, so software reads ``STATUS`` first.
+
+Test
+----
+
+Every flop of both levels is a scan flop on a chain, and the block has one
+set of test pins for both levels. Scan mode is entered with the clocks stopped:
+``scan_mode_i`` high, then ``rst_ni`` and ``rst_reg_ni`` held high and
+``scan_en_i`` high to shift. In scan mode the PLL is held in reset, the
+bypass mux gives ``clk`` from ``pll_ref_i``, the reset synchronizers and the
+partitions' reset retiming flops are bypassed, and the clock gates are opened
+by their test pins. Chains 0 to 7 shift on ``pll_ref_i`` and chain 8 on
+``reg_clk_i``, both at 25 MHz, so no chain mixes clocks. ``clk_adc_o`` and
+``clk_pulser_o`` carry the scan clock.
+
+Each main chain k (0 to 7) runs on ``clk`` from ``scan_in_i[k]`` through one
+scan-input register of the top, then chain k mod 2 of partition k div 2, then
+the top's own flops of that group, to ``scan_out_o[k]``. Chain 8 holds the
+``reg_clk`` flops. Every chain ends on a flop with a reset, so each
+``scan_out_o`` bit is known once the resets end in ``func``.
+
+=====  ===========  ==================  ===========================  =========  =====
+Chain  Clock        First flop          Partition chain (flops)      Top flops  Flops
+=====  ===========  ==================  ===========================  =========  =====
+0      ``clk``      ``scan_head_q[0]``  ``u_quad0`` chain 0 (2,229)  446        2,676
+1      ``clk``      ``scan_head_q[1]``  ``u_quad0`` chain 1 (2,230)  447        2,678
+2      ``clk``      ``scan_head_q[2]``  ``u_quad1`` chain 0 (2,229)  446        2,676
+3      ``clk``      ``scan_head_q[3]``  ``u_quad1`` chain 1 (2,230)  447        2,678
+4      ``clk``      ``scan_head_q[4]``  ``u_quad2`` chain 0 (2,229)  446        2,676
+5      ``clk``      ``scan_head_q[5]``  ``u_quad2`` chain 1 (2,230)  447        2,678
+6      ``clk``      ``scan_head_q[6]``  ``u_quad3`` chain 0 (2,229)  446        2,676
+7      ``clk``      ``scan_head_q[7]``  ``u_quad3`` chain 1 (2,230)  447        2,678
+8      ``reg_clk``  --                  --                           88         88
+=====  ===========  ==================  ===========================  =========  =====
+
+The lengths come from the chain lists of the layouts of commit ``ba38ebd``
+(``scan_chains.txt`` of each level's placement stage), and the scan shift
+check on the same layouts shifted a pattern through every chain.
+
+The chains do not cover:
+
+* the SRAM arrays, whose BIST pins are tied low, so there is no memory test
+* the PLL, which is held in reset, and its lock path
+* the functional side of the bypass mux, of the reset synchronizers and of the
+  lock filter, and the enables of the clock gates, all of which scan mode
+  bypasses
+
+Only shift has been simulated, through every chain of the scan-inserted
+netlists. No capture cycle was simulated, and no test patterns or fault
+coverage come with the block. ``scan_in_i[7:0]`` should be held static in
+``func``, because the scan input registers sample it on every edge of
+``clk``.
 
 PLL
 ---
 
 The PLL ``acq_pll`` multiplies the 20 MHz reference on ``pll_ref_i`` up to
 the 120 MHz main clock. It is a black box to us, instantiated as ``u_pll``
-directly in ``acq_top`` and placed in the southwest corner of the die beside
-``pll_ref_i``. Its views are written by ``views/pll/make_views.tcl``.
+directly in ``acq_top`` and placed in the south-west corner of the die beside
+``pll_ref_i``. Its views are written by ``views/pll/make_views.tcl`` from the
+analog team's figures, and the rest of what they hold is assumed (see Figures
+that rest on estimates).
 
 Pins
 ~~~~
@@ -71,10 +466,6 @@ Power                           3.24, 3.6 and 3.96 mW at 1.08, 1.2
 Size                            160 x 160 um (25,600 um2)
 ==============================  ======================================
 
-The 80 ps of jitter is part of the 250 ps setup uncertainty on ``clk``.
-``rst_ni`` must be low for at least 200 ns, which covers the 100 ns minimum
-on ``RST``.
-
 Timing views
 ~~~~~~~~~~~~
 
@@ -99,8 +490,8 @@ File                                            Contents
 ``views/pll/acq_pll_fast_1p32V_m40C.lib``       fast corner
 ==============================================  =========================================
 
-Placement and supplies
-~~~~~~~~~~~~~~~~~~~~~~
+Pin placement
+~~~~~~~~~~~~~
 
 The signal pins are on Metal4 at the north edge, 0.2 um wide and 2 um deep.
 Their centres are multiples of 3.36 um from the macro's west edge. That is a
@@ -109,43 +500,67 @@ pitch that the kit's stock track set-up uses, so the pins stay on a track
 with either. The macro must be placed unrotated with its origin on a
 multiple of 3.36 um in x, or the pins leave the tracks. ``REF``,
 ``RST`` and ``LOCK`` are at the west end, ``CLK`` stands alone at 60.48 um,
-and the dividers follow at 6.72 um spacing towards the east.
+and the dividers follow at 6.72 um spacing towards the east. ``AVDD`` and
+``AVSS`` are TopMetal2 pins at the south edge, 4 um wide and 20 um deep, from
+x = 40 um and x = 110 um. The top's ``VDD`` and ``VSS`` straps on TopMetal2 stop
+east of the ring.
 
-A ring 20 um wide around the macro must stay free of cells. The LEF covers
-the whole macro with obstructions on every routing layer from Metal1 to
-TopMetal2, leaving only the pin shapes, so that no other net, signal or
-supply, passes over the PLL. The top's VDD and VSS straps on TopMetal2 stop
-at the macro's edge for the same reason.
+Figures that rest on estimates
+------------------------------
 
-``AVDD`` and ``AVSS`` are TopMetal2 pins at the south edge, 4 um wide and
-20 um deep (``AVDD`` from x = 40 um, ``AVSS`` from x = 110 um). Their straps
-arrive from the die's south pins. The technology LEF allows 16 mA per um of
-width on TopMetal2, so the 3 mA needs 0.19 um. We draw the straps 4 um wide,
-the width of the pins, which carries 64 mA. Being under 5 um wide, they also
-stay clear of the wide-line spacing rule on TopMetal2. A 4 um strap of 100 um
-length has 0.36 ohm, or about 1.1 mV at 3 mA, well inside the 1% (12 mV) of
-the ``AVDD`` drop that the top may use.
+* The PLL's views. The size, the pin sides and supply layer, the 20 MHz
+  input and 120 MHz output, the 80 ps of jitter, the 3 mA from ``AVDD``, the
+  asynchronous lock and the rule that dividers change only in reset are the
+  analog team's figures. The pin positions, the divider widths, the lock time
+  of 100 ``REF`` cycles, the 100 ns minimum ``RST`` pulse and the timing arcs
+  (0.3 ns setup and recovery, 0.1 ns hold and removal, 1.2 ns from ``REF`` to
+  ``LOCK`` at the slow corner) are ours. They give every pin a place and a
+  check, and must be held against the PLL's own layout and characterization.
+  The PLL's power is its 3 mA times the corner's supply.
+* The kit's SRAM view for the fast corner is characterized at -55 C, while
+  the cells' fast corner is at -40 C. Timing at the fast corner reads the two
+  together, so the SRAMs' part of it is an approximation.
+* The typical corner's views and parasitics are handed off, but no setup or
+  hold check of ours reads them.
 
-Clock outputs
--------------
+Hand-off views
+--------------
 
-``clk_adc_o`` and ``clk_pulser_o`` carry ``clk`` to the ADC capture block and
-the pulser. They are taken after the bypass mux, so they give the PLL clock in
-functional mode and the scan clock from ``pll_ref_i`` in shift mode. The
-constraints define each as a generated clock on its output port.
+``make handoff`` collects the views in ``build/handoff`` from the routed
+databases of both levels and the flat timing run, and ends with a manifest.
+``make handoff-reload`` then times the block flat from that folder alone, with
+the kit's cell and SRAM views, and compares the worst slacks with the flat
+run's.
 
-The neighbours balance their own trees to the insertion delay from
-``u_pll/CLK`` to our flops and SRAM clock pins. The specification's limit for
-that delay is 5.1 ns, and our trees are built to meet it. The measured figure
-for each corner will be given here after the first routed pass.
+=================  ====================================================================
+Folder             Contents
+=================  ====================================================================
+``acq_top``        ``acq_top.gds`` (the routed top with the four partitions merged in,
+                   on the kit's cell layouts), ``acq_top.lef``, ``acq_top_CORNER.lib``,
+                   ``acq_top.v``, ``acq_top_CORNER.spef`` and ``gds_notes.txt``
+``acq_quad``       ``acq_quad.gds``, ``acq_quad.lef``, ``acq_quad_CORNER.lib``,
+                   ``acq_quad.v``, ``acq_quad_CORNER.spef``
+``acq_pll``        ``acq_pll.lef``, ``acq_pll_CORNER.lib``, ``acq_pll.sv``
+``constraints``    ``acq_top.func.sdc``, ``acq_top.shift.sdc``, ``acq_quad.func.sdc`` and
+                   ``acq_quad.shift.sdc``
+``flat``           logs and setup, hold, slack and clock reports of the flat run in
+                   both modes at the slow and fast corners
+``MANIFEST.txt``   every file with the commit that built it and its corner or mode
+=================  ====================================================================
 
-Partition abstract and hand-off views
--------------------------------------
+``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The
+top's Liberty views are written from its functional constraints without their
+driving cell, one corner at a time, and its LEF abstract at the slow corner
+with every supply as a TopMetal2 pin. The standalone constraints resolve each
+port reference on the routed layout of their level, so they read without the
+sign-off command's Tcl file that the project's own constraints source. The netlists and SPEF of
+both levels are needed to time the block flat, the partitions' files under
+each ``u_quadN``.
 
-``acq_quad`` is hardened once. Its abstract (LEF) and one Liberty view for
-each corner are written from its routed database to ``build/acq_quad/abstract/``
-and its GDS to ``build/acq_quad/final/``. The top is built against these.
+The GDS still lacks what the chip must add, as ``gds_notes.txt`` says: the
+PLL's layout (``u_pll`` is a black box with the pins and obstructions of its
+LEF), metal fill, for which no density rule was checked, and the seal and pad
+rings.
 
-For ``acq_top`` the build gives the GDS, LEF, Liberty for each corner, the
-netlist, the SPEF and the SDC of both modes. Their paths and the figures that
-go with them will be listed here once the flow writes them.
+The figures in these notes were read from the layouts and runs that they
+name, not from a built hand-off folder.
