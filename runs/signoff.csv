@@ -13,16 +13,16 @@ acq_quad,synth_cells,17161
 acq_quad,timed_endpoints,22827
 acq_quad,wire_length_um,1.18028e+06
 acq_top,bench_frame_cycles,4174
-acq_top,cell_area_um2,384257
+acq_top,cell_area_um2,386293
 acq_top,core_area_um2,7.63803e+06
 acq_top,die_area_um2,7.70884e+06
 acq_top,excepted_endpoints,328
 acq_top,exceptions,21
-acq_top,hold_slack_ns,0.089868
+acq_top,hold_slack_ns,0.072399
 acq_top,max_delays_ns,8.333
 acq_top,period_ns,50
-acq_top,power_mw,160.979
-acq_top,setup_slack_ns,0.769799
-acq_top,synth_cells,10963
-acq_top,timed_endpoints,19109
-acq_top,wire_length_um,1.58437e+06
+acq_top,power_mw,160.971
+acq_top,setup_slack_ns,1.60081
+acq_top,synth_cells,10941
+acq_top,timed_endpoints,19149
+acq_top,wire_length_um,1.58755e+06
