@@ -11,7 +11,18 @@ Level                      All (26/30)  Control      Run
 ``acq_top``, first draw    25 of 30     16 of 20     before the tests below
 ``acq_top``                30 of 30     18 of 20     after them
 ``acq_quad``               28 of 30     19 of 20     after them
+``acq_top``                30 of 30     18 of 20     release run, ``3f242b5``
+``acq_quad``               29 of 30     19 of 20     release run, ``3f242b5``
+``acq_quad``, own bench    28 of 30     19 of 20     release run, as the release bars
+alone                                                count it
 =========================  ===========  ===========  ===================================
+
+The partition's extra bench (``tb/acq_quad_tb.sv``) counts for the mutant
+and coverage checks, but not at a release, where the partition is judged by
+the top's testbench alone. That bench leaves one more partition mutant
+alive, ``cfg_en_q && !cfg_we_q`` stuck at 1 in the read enable of the
+setting port (``acq_quad_ctrl``), which only the port-level bench sees. Both
+counts meet their bars.
 
 Tests added for the first draw's survivors: settings rewritten in every
 channel during a frame and during its readout (``test=settings``), a

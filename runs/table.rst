@@ -160,3 +160,33 @@ core.
      - --
      - --
      - --
+   * - signoff-closure
+     - 3f242b5
+     - ``acq_quad``
+     - ``make signoff --release`` from a fresh clone: PASS
+     - +1.100
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 440,796, 52.5%
+   * - signoff-closure
+     - 3f242b5
+     - ``acq_top``
+     - ``make signoff --release`` from a fresh clone: PASS
+     - +1.601
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0
+     - 386,293, 83.2%
+   * - signoff-closure
+     - 3f242b5
+     - both levels, flat
+     - own flat timing on extracted wires, skew 0.491 ns, hand-off reload equal
+     - +1.059
+     - 0
+     - +0.040 (``shift``, fast)
+     - --
+     - --
+     - --
