@@ -10,9 +10,8 @@ engineer who places it in the chip. Ports and registers are described in
 *Acquisition front end: interface*, and the logic behind them in *Acquisition
 front end: specification*.
 
-Unless a figure names another run, it comes from the layout of commit
-``1dee49f``, the last one that went through whole sign-off (run record
-*Whole sign-off, first pass*).
+Every figure comes from the layouts of release 1.0, commit ``3f242b5``, and
+from its release run (run record *Whole sign-off, closure and release 1.0*).
 
 Floorplan
 ---------
@@ -129,8 +128,8 @@ cannot add a negative delay. The flat timing check measures each of these
 figures.
 
 The figures below come from the flat timing check (both levels' netlists and
-parasitics linked flat, ``make own-checks``) on the layouts of commit
-``ba38ebd``. Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals with
+parasitics linked flat, ``make own-checks``) in the release run on commit
+``3f242b5``. Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals with
 the 5% derate unless marked early.
 
 =========================================================  ================  ================
@@ -234,8 +233,9 @@ edge. The sign-off IR check fed every strap at both ends, since the
 specification names no pads. A chip grid that feeds only one side of the
 block must check the drop again.
 
-Sign-off's power check of the top on commit ``1dee49f`` gave 161.0 mW for the
-whole block, about 134 mA from ``VDD`` at 1.2 V.
+Sign-off's power check of the top in the release run on commit ``3f242b5``
+gave 161.0 mW for the whole block on the workload at the typical corner,
+about 134 mA from ``VDD`` at 1.2 V.
 
 AVDD and AVSS
 ~~~~~~~~~~~~~
@@ -264,17 +264,17 @@ described above.
 ====================  ==================  =========  ======  ===============  ==================
 Supply                Share in the block  Partition  Top     Block, measured  Left of the 2%
 ====================  ==================  =========  ======  ===============  ==================
-``VDD``               1% + 1%             0.047%     0.375%  0.422%           0% by the split,
-                                                                              1.578% measured
-``VSS``               1% + 1%             0.045%     0.097%  0.142%           0% by the split,
-                                                                              1.858% measured
+``VDD``               1% + 1%             0.047%     0.369%  0.416%           0% by the split,
+                                                                              1.584% measured
+``VSS``               1% + 1%             0.045%     0.104%  0.149%           0% by the split,
+                                                                              1.851% measured
 ``AVDD``, ``AVSS``    1% at the top       --         0.026%  0.026%           1% by the split,
                                                                               1.974% measured
 ====================  ==================  =========  ======  ===============  ==================
 
-The figures are from sign-off's ``ir`` checks of both levels on commit
-``1dee49f``, the top's with the PLL's 3 mA on ``AVDD`` (run record *Whole
-sign-off, first pass*).
+The figures are from sign-off's ``ir`` checks of both levels in the release
+run on commit ``3f242b5``, the top's with the PLL's 3 mA on ``AVDD`` (run
+record *Whole sign-off, closure and release 1.0*).
 
 PLL ring and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -382,9 +382,9 @@ Chain  Clock        First flop          Partition chain (flops)      Top flops  
 8      ``reg_clk``  --                  --                           88         88
 =====  ===========  ==================  ===========================  =========  =====
 
-The lengths come from the chain lists of the layouts of commit ``ba38ebd``
+The lengths come from the chain lists of the release layouts
 (``scan_chains.txt`` of each level's placement stage), and the scan shift
-check on the same layouts shifted a pattern through every chain.
+check in the release run shifted a pattern through every chain.
 
 The chains do not cover:
 
@@ -520,8 +520,8 @@ Figures that rest on estimates
 * The kit's SRAM view for the fast corner is characterized at -55 C, while
   the cells' fast corner is at -40 C. Timing at the fast corner reads the two
   together, so the SRAMs' part of it is an approximation.
-* The typical corner's views and parasitics are handed off, but no setup or
-  hold check of ours reads them.
+* The typical corner is timed by the sign-off command at each level, but not
+  flat. The flat figures here are at the slow and fast corners only.
 
 Hand-off views
 --------------
@@ -562,5 +562,8 @@ PLL's layout (``u_pll`` is a black box with the pins and obstructions of its
 LEF), metal fill, for which no density rule was checked, and the seal and pad
 rings.
 
-The figures in these notes were read from the layouts and runs that they
-name, not from a built hand-off folder.
+In the release run the hand-off folder was built from a fresh clone and
+timed alone. Its worst slacks matched the flat run's within 2 ps in both
+modes at both corners (for example setup +1.059 ns and hold +0.145 against
++0.147 ns in ``func`` at the slow corner), and the check failed as planted on
+a hand-off whose record stream output budget was raised from 4.2 to 7.9 ns.
