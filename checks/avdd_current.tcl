@@ -7,14 +7,8 @@ read_def $::env(FLOW_DEF)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set failures 0
-
-proc result {ok item detail} {
-  puts [format "%-5s %-26s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
+set result_width 26
+source [file dirname [file normalize [info script]]]/results.tcl
 
 # Limits by layer
 # Routing layers give mA per um of width, cut layers mA per cut.

@@ -7,18 +7,8 @@ set corner $::env(CHECK_CORNER)
 set insertion_limit 5.1
 set skew_limit      0.8
 
-set failures 0
-
-proc result {ok item detail} {
-  puts [format "%-5s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
-
-proc note {item detail} {
-  puts [format "%-5s %-28s %s" note $item $detail]
-}
+set result_width 28
+source [file dirname [file normalize [info script]]]/results.tcl
 
 proc captured {command} {
   sta::redirect_string_begin

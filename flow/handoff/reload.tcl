@@ -11,18 +11,8 @@ set sdc     $::env(HANDOFF_SDC)
 # Largest difference from the flat run's worst slack, in ns
 set tolerance 0.005
 
-set failures 0
-
-proc result {ok item detail} {
-  puts [format "%-5s %-20s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
-
-proc note {item detail} {
-  puts [format "%-5s %-20s %s" note $item $detail]
-}
+set result_width 20
+source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/checks/results.tcl
 
 # Flat run's figures
 set flat {}
