@@ -83,9 +83,10 @@ The port uses a four-phase handshake on ``reg_clk``. The controller raises
 ``reg_ack_o`` is low. For a read, ``reg_rdata_o`` is valid while ``reg_ack_o``
 is high. During the acknowledge of a write, ``reg_rdata_o`` is undefined.
 Every address is acknowledged. Unlisted addresses read 0 and ignore writes:
-0x003 to 0x00F answer on ``reg_clk``, and 0x015 to 0x0FF and 0x200 to 0x3FF
+0x003 to 0x00F answer on ``reg_clk``, and 0x016 to 0x0FF and 0x200 to 0x3FF
 on the main clock, so they wait for the main reset like the other main-clock
-registers.
+registers. In release 1.0, which has no ``STALL_COUNT``, 0x015 is unlisted
+too and reads 0.
 
 A controller that lowers ``reg_req_i`` before the acknowledge withdraws the
 access. It then ends without an acknowledge, and a write may still have been
@@ -142,9 +143,14 @@ Address  Name              Type  Reset   Fields
 0x013    ``FIRE_IGNORED``  RC    0       [15:0] fires ignored while ``ARM`` was set, saturating;
                                          a write clears it
 0x014    ``SHOT_COUNT``    RC    0       [15:0] shots started, saturating; a write clears it
+0x015    ``STALL_COUNT``   RC    0       [15:0] main-clock cycles in which ``rec_valid_o`` was high and
+                                         ``rec_ready_i`` low, saturating at 0xFFFF; a write clears it
+                                         (from release 1.1)
 =======  ================  ====  ======  =====================================================================
 
-No register has a read side effect.
+No register has a read side effect. The main reset clears ``STALL_COUNT``.
+Its count lags the port by two cycles, which an access through the register
+port, many cycles long, cannot observe but at a clear.
 
 Channel registers (0x100 + 16c, main clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +196,12 @@ a channel setting written during a frame        register changes; the frame keep
 ``ARM`` cleared during readout                  the readout completes
 a write to ``FIRE_IGNORED`` in the cycle a      the counter reads 0 afterwards or 1; the order is free
 fire is ignored
-``rec_ready_i`` low                             the readout waits; no beat is lost or repeated
+``rec_ready_i`` low                             the readout waits; no beat is lost or repeated; from release 1.1
+                                                ``STALL_COUNT`` counts each cycle with ``rec_valid_o`` high
+a write to ``STALL_COUNT`` in a cycle that      the counter reads 0 afterwards or 1; the order is free
+counts a stall (release 1.1)
+main reset while ``STALL_COUNT`` counts         the counter is 0 after the reset; a first access after it
+(release 1.1)                                   waits for the main reset like every main-clock access
 main reset during a transfer on the register    the access completes after the main reset, or is acknowledged
 port                                            before it; read data is never taken from a cleared register
                                                 unless the read is repeated after the reset

@@ -286,6 +286,25 @@ held high it leaves in about 4,150 cycles from ``rd_start_i``, against the
 the cycle in which the last sample of the frame's last record enters at the
 west edge to the cycle in which the frame's last beat is accepted.
 
+Stall counter (from release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STALL_COUNT`` (0x015) counts the main-clock cycles in which ``rec_valid_o``
+was high and ``rec_ready_i`` low, so that software can size the imaging
+processor's input buffer from how long it holds the stream off. The stall is
+formed in ``acq_readout`` beside the output register slice, from the slice's
+valid and ``rec_ready_i``, and registered there, so that the ``rec_ready_i``
+input path gains one short branch to one flop. The registered bit goes to
+``acq_regbank`` as a flop-to-flop path with the whole period, is registered
+again there and counted by a 16-bit counter that saturates at 0xFFFF. The
+count therefore lags the port by two cycles. A write clears the counter; a
+write in a cycle that counts a stall leaves 0 or 1, and the order is free, as
+for ``FIRE_IGNORED``. A read has no side effect. The main reset clears the
+stall registers and the counter.
+
+Release 1.1 adds these 18 registers and their logic to release 1.0 as a
+functional change on the routed layout; nothing else changes.
+
 Clocks
 ------
 
@@ -313,7 +332,8 @@ Resets
 Reset         Source                            Clears                         Release
 ============  ================================  =============================  ===========================
 main          ``rst_ni``, PLL lock low, or the  every ``clk`` register at      on ``clk``, after lock has
-              PLL reset bit                     both levels                    been high for 64 cycles
+              PLL reset bit                     both levels, the stall         been high for 64 cycles
+                                                counter (release 1.1) too
 PLL control   ``rst_ni``                        PLL control and status         on ``reg_clk``
                                                 registers
 register      ``rst_reg_ni``                    request and acknowledge        on ``reg_clk``

@@ -1,0 +1,56 @@
+# ECO 1 (release 1.1): the stall counter on release 1.0's routed top
+#
+# Release 1.0's RTL, constraints and layout scripts are not changed here, and
+# none of its stages hashes a file of this one, so make still rebuilds the
+# 1.0 databases from the same stage inputs. The ECO has its own build folder.
+
+ECO         := acq_top_eco
+ECO_BUILD   := build/$(ECO)
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCH   := eco/stall_count.patch
+
+# Files that the patch changes, read from its headers
+ECO_CHANGED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH))
+ECO_COPIES  := $(addprefix $(ECO_SRC)/,$(ECO_CHANGED))
+
+# The top's RTL with the patched files from the copy
+ECO_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(ECO_CHANGED)),$(ECO_SRC)/$(file),$(file)))
+
+# Patched copy
+# The files that the patch touches are copied and patched afresh whenever
+# the patch or one of them changes.
+$(ECO_SRC)/inputs.sum: FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_CHANGED),$(ECO_CHANGED))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sum
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	for file in $(ECO_CHANGED); do mkdir -p $(ECO_SRC)/$$(dirname $$file) && cp $$file $(ECO_SRC)/$$file; done
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $@.log || { cat $@.log; exit 1; }
+	cp $@.log $@
+
+$(ECO_COPIES): $(ECO_SRC)/applied
+	@test -f $@
+
+# Synthesis of the patched copy, the reference for equivalence
+# Same script, constraints, libraries and black boxes as release 1.0's top.
+$(ECO_BUILD)/synth/inputs.sum: $(ECO_SRC)/inputs.sum FORCE | $(TOP_MADE_VIEWS)
+	$(call stamp,$< $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_SLOW_LIBS) $(filter-out $(ECO_SRC)/%,$(ECO_RTL)),$(ECO_RTL) $(TOP_SLOW_LIBS) $(SYNTH_DONT_USE) $(TOP_BOXES) $(value synth_run))
+
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.sum | $(ECO_COPIES)
+	rm -rf $(@D)/stages
+	SYNTH_TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(TOP_BOXES)" \
+	$(call synth_run,$(@D)/synth.log) || { tail -20 $(@D)/synth.log; exit 1; }
+	flow/common/count_cells.py $(@D)/cells.rpt > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+# Targets
+.PHONY: help-eco eco-src eco-synth
+
+help: help-eco
+help-eco:
+	@echo "make eco-src | eco-synth     ECO 1: the patched copy and its synthesis"
+
+eco-src:   $(ECO_COPIES)
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
