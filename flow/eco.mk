@@ -54,3 +54,49 @@ help-eco:
 
 eco-src:   $(ECO_COPIES)
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+
+# ECO stage on release 1.0's top after its hold ECO, before fill
+# The cones of the new registers come from the patched copy's netlist.
+ECO_REGISTERS := $(shell sed -n 's/^set eco_register_prefixes {\(.*\)}/\1/p' flow/eco/settings.tcl)
+ECO_FLOW      := $(TOP_BACKEND_FLOW) flow/top/session.tcl flow/top/finish.tcl \
+                 flow/eco/settings.tcl flow/eco/stall_count.tcl flow/eco/cones.py
+ECO_ENV        = $(TOP_BACKEND_ENV) FLOW_DIR=$(ECO_BUILD)
+
+$(ECO_BUILD)/eco/cones.tcl: $(ECO_BUILD)/synth/inputs.sum flow/eco/cones.py flow/eco/settings.tcl | $(ECO_BUILD)/synth/$(TOP).v
+	mkdir -p $(@D)
+	flow/eco/cones.py $(ECO_BUILD)/synth/$(TOP).v --registers $(addsuffix *,$(ECO_REGISTERS)) > $@
+
+$(ECO_BUILD)/eco/inputs.sum: $(TOP_BUILD)/eco/inputs.sum $(ECO_BUILD)/synth/inputs.sum FORCE
+	$(call stamp,$(TOP_BUILD)/eco/inputs.sum $(ECO_BUILD)/synth/inputs.sum $(ECO_FLOW) $(TOP_BUILD)/place/scan_chains.txt,$(value pnr_run))
+
+$(ECO_BUILD)/eco/$(TOP).odb: $(ECO_BUILD)/eco/inputs.sum $(ECO_BUILD)/eco/cones.tcl | $(TOP_BUILD)/eco/$(TOP).odb
+	$(ECO_ENV) FLOW_ECO_CONES=$(ECO_BUILD)/eco/cones.tcl FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
+	$(call pnr_run,flow/eco/stall_count.tcl,$(@D)/eco.log) > /dev/null \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+	cat $(@D)/summary.rpt
+
+# Fill, final database and netlist, parasitics at every corner, as in release 1.0
+$(ECO_BUILD)/final/inputs.sum: $(ECO_BUILD)/eco/inputs.sum FORCE
+	$(call stamp,$< $(ECO_FLOW),$(value pnr_run) $(QUAD_CORNERS))
+
+$(ECO_BUILD)/final/$(TOP).odb: $(ECO_BUILD)/final/inputs.sum | $(ECO_BUILD)/eco/$(TOP).odb
+	$(ECO_ENV) FLOW_CORNERS="$(QUAD_CORNERS)" \
+	$(call pnr_run,flow/top/finish.tcl,$(@D)/finish.log) > /dev/null \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
+	cat $(@D)/summary.rpt
+
+$(ECO_BUILD)/final/gds.sum: $(ECO_BUILD)/final/inputs.sum FORCE | $(TOP_GDS_BLOCKS)
+	$(call stamp,$< $(TOP_GDS_BLOCKS) flow/top/gds_merge.py,$(TOP_GDS_CELLS) $(TOP_LEFS) $(PLL))
+
+$(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/gds.sum | $(ECO_BUILD)/final/$(TOP).odb
+	$(KLAYOUT) -zz -r flow/top/gds_merge.py -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
+	  -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd blocks="$(TOP_GDS_BLOCKS)" \
+	  -rd boxes=$(PLL) -rd top=$(TOP) \
+	  -rd design_def=$(ECO_BUILD)/final/$(TOP).def -rd out=$@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -2 $(@D)/gds.log
+
+.PHONY: eco-layout eco-finish eco-gds
+eco-layout: $(ECO_BUILD)/eco/$(TOP).odb
+eco-finish: $(ECO_BUILD)/final/$(TOP).odb
+eco-gds:    $(ECO_BUILD)/final/$(TOP).gds
