@@ -100,3 +100,40 @@ $(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/gds.sum | $(ECO_BUILD)/final/$
 eco-layout: $(ECO_BUILD)/eco/$(TOP).odb
 eco-finish: $(ECO_BUILD)/final/$(TOP).odb
 eco-gds:    $(ECO_BUILD)/final/$(TOP).gds
+
+# A new flop forced onto a leaf behind the read data holding registers'
+# clock gate: the leaf trace must stop at the gate and refuse it
+ECO_GATED_LEAF := clknet_leaf_0__00251_
+ECO_CASE_BUILD := build/acq_top_eco_case
+
+eco-leaf-case: $(ECO_BUILD)/eco/cones.tcl | $(TOP_BUILD)/eco/$(TOP).odb
+	@mkdir -p $(ECO_CASE_BUILD)/eco
+	@$(TOP_BACKEND_ENV) FLOW_DIR=$(ECO_CASE_BUILD) FLOW_ECO_CONES=$< FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
+	  FLOW_ECO_FORCE_LEAF=$(ECO_GATED_LEAF) \
+	  $(call pnr_run,flow/eco/stall_count.tcl,$(ECO_CASE_BUILD)/eco/eco.log) > /dev/null 2>&1; \
+	status=$$?; grep -E '^eco: leaf|no leaf' $(ECO_CASE_BUILD)/eco/eco.log | head -3; \
+	test $$status -ne 0 && grep -q "^eco: leaf $(ECO_GATED_LEAF) refused, clock gate u_regport.u_rdata_hold_gate" \
+	  $(ECO_CASE_BUILD)/eco/eco.log && echo "case failed as planted: gated leaf refused"
+
+# Own checks on the ECO's layout: the top's checks with its build folder,
+# its RTL and its chain list
+ECO_OWN_CHECKS := scan-shift-top four-state-top decision-latency flat-timing top-floorplan-check avdd-current
+
+own-checks-eco: eco-gds
+	@$(MAKE) --no-print-directory own-checks CHECKS=build/checks/eco CHECK_TOP_BUILD=$(ECO_BUILD) \
+	  CHECK_TOP_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt CHECK_TOP_RTL="$(ECO_RTL)" \
+	  CHECK_TOP_FLOORPLAN_DEFS=$(ECO_BUILD)/final/$(TOP).def OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
+# Sign-off run of the ECO. Release 1.0's partition run must have passed on
+# the same GDS first.
+eco-signoff: eco-gds eco-src
+	$(SIGNOFF) run signoff/$(ECO).toml --out build/signoff/$(ECO) -j 6 $(SIGNOFF_FLAGS)
+
+# Continuous integration: the ECO's function checks on its patched copy
+ci-eco-function: eco-src
+	$(SIGNOFF) run signoff/$(ECO).toml --only lock,design,bench --out build/signoff/ci_eco -j 6
+
+CI_FUNCTION += ci-eco-function
+
+.PHONY: eco-leaf-case own-checks-eco eco-signoff ci-eco-function
+OWN_CHECK_CASES += eco-leaf-case

@@ -24,25 +24,31 @@ endef
 signoff_verdict = $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | tail -n 1 | cut -d ' ' -f 1-2)
 
 # Both levels are brought up to date through GDS, the partition first with
-# its views, then each level is judged and the own checks run on the result.
-# Only SIGNOFF PASS at both levels and every own check passing sign the
-# design off. SIGNOFF OPEN, which exits 0, does not.
+# its views, then the ECO on the top. Each of the three is judged, and the
+# own checks run on release 1.0's layouts and on the ECO's. Only SIGNOFF
+# PASS for all three and every own check passing sign the design off.
+# SIGNOFF OPEN, which exits 0, does not.
 signoff:
 	@rm -f $(SIGNOFF_LOGS)/results $(SIGNOFF_LOGS)/*.log; $(call signoff_step,quad-build,quad-gds quad-views,)
 	@$(call signoff_step,top-build,top-gds,quad-build)
+	@$(call signoff_step,eco-build,eco-gds eco-src,top-build)
 	@$(call signoff_step,$(QUAD),quad-signoff,quad-build)
 	@$(call signoff_step,$(TOP),top-signoff,top-build)
+	@$(call signoff_step,$(ECO),eco-signoff,eco-build)
 	@$(call signoff_step,own-checks,own-checks,top-build)
-	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; \
+	@$(call signoff_step,own-checks-eco,own-checks-eco,eco-build)
+	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; eco="$(call signoff_verdict,$(ECO))"; \
 	own=$$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/own-checks.log 2>/dev/null | tail -n 1); \
+	own_eco=$$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/own-checks-eco.log 2>/dev/null | tail -n 1); \
 	failed=$$(grep -vc '^pass ' $(SIGNOFF_LOGS)/results); \
-	if [ "$$quad" = "SIGNOFF PASS" ] && [ "$$top" = "SIGNOFF PASS" ] && [ $$failed -eq 0 ]; then state="signed off"; \
-	else state="not signed off"; fi; \
-	echo "signoff: $$state ($(QUAD) $${quad:-not judged}, $(TOP) $${top:-not judged}, own checks $${own:-not run})"; \
+	if [ "$$quad" = "SIGNOFF PASS" ] && [ "$$top" = "SIGNOFF PASS" ] && [ "$$eco" = "SIGNOFF PASS" ] && [ $$failed -eq 0 ]; then \
+	  state="signed off"; else state="not signed off"; fi; \
+	echo "signoff: $$state ($(QUAD) $${quad:-not judged}, $(TOP) $${top:-not judged}, $(ECO) $${eco:-not judged}," \
+	  "own checks $${own:-not run}, on the ECO $${own_eco:-not run})"; \
 	test "$$state" = "signed off"
 
 .PHONY: signoff help-signoff
 
 help: help-signoff
 help-signoff:
-	@echo "make signoff           both levels to GDS, the sign-off command on each, then the own checks (outside CI)"
+	@echo "make signoff           both levels and the ECO to GDS, the sign-off command on each, then the own checks (outside CI)"

@@ -94,7 +94,7 @@ $(TOP_BUILD)/picture/$(TOP).png: $(TOP_BUILD)/place/inputs.sum flow/common/top_p
 # Floorplan, grid and scan targets of the placed top
 # $(call check_floorplan_top,def)
 check_floorplan_top = FLOW_SETTINGS=flow/top/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="$(TOP_LEFS)" \
-	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CHAINS=$(or $(2),$(TOP_BUILD)/place/scan_chains.txt) \
+	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CHAINS=$(or $(2),$(CHECK_TOP_CHAINS),$(TOP_BUILD)/place/scan_chains.txt) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan_top.tcl
 
 # The check must fail on a top with a cell inside the PLL ring

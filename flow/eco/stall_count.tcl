@@ -518,22 +518,26 @@ foreach line [split [string trimright [read $file] "\n"] "\n"] {
   }
 }
 close $file
+# The load of a chain's scan-out path that the appended flops take over: the
+# path runs from the tail back through buffers, and only its part that
+# serves the scan output alone moves. A buffer that also feeds the tail's
+# functional loads stays.
 proc scan_out_sink {k tail} {
-  set net [[$::block findBTerm "$::scan_out_port\[$k\]"] getNet]
-  set sink [lindex [$net getBTerms] 0]
+  set sink [$::block findBTerm "$::scan_out_port\[$k\]"]
+  set net [$sink getNet]
   set q_net [[$tail findITerm Q] getNet]
-  for {set depth 0} {$depth < 64 && $net ne $q_net} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $q_net || [loads $net] > 1} {
+      return $sink
+    }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "eco: scan output $k does not reach its tail"
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      error "eco: scan output $k does not reach its tail through buffers"
     }
     set sink [[$driver getInst] findITerm A]
     set net [$sink getNet]
   }
-  if {$net ne $q_net} {
-    error "eco: scan output $k does not reach its tail within 64 buffers"
-  }
-  return $sink
+  error "eco: scan output $k does not reach its tail within 64 buffers"
 }
 
 set appended [dict create]
