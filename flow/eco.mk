@@ -59,8 +59,8 @@ eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 # The cones of the new registers come from the patched copy's netlist.
 ECO_REGISTERS := $(shell sed -n 's/^set eco_register_prefixes {\(.*\)}/\1/p' flow/eco/settings.tcl)
 ECO_FLOW      := $(TOP_BACKEND_FLOW) flow/top/session.tcl flow/top/finish.tcl \
-                 flow/eco/settings.tcl flow/eco/stall_count.tcl flow/eco/cones.py
-ECO_ENV        = $(TOP_BACKEND_ENV) FLOW_DIR=$(ECO_BUILD)
+                 flow/eco/settings.tcl flow/eco/stall_count.tcl flow/eco/cones.py $(ECO_HOOKS)
+ECO_ENV        = $(TOP_BACKEND_ENV) FLOW_DIR=$(ECO_BUILD) FLOW_ECO_HOOKS=$(ECO_HOOKS)
 
 $(ECO_BUILD)/eco/cones.tcl: $(ECO_BUILD)/synth/inputs.sum flow/eco/cones.py flow/eco/settings.tcl | $(ECO_BUILD)/synth/$(TOP).v
 	mkdir -p $(@D)
@@ -108,7 +108,7 @@ ECO_CASE_BUILD := build/acq_top_eco_case
 
 eco-leaf-case: $(ECO_BUILD)/eco/cones.tcl | $(TOP_BUILD)/eco/$(TOP).odb
 	@mkdir -p $(ECO_CASE_BUILD)/eco
-	@$(TOP_BACKEND_ENV) FLOW_DIR=$(ECO_CASE_BUILD) FLOW_ECO_CONES=$< FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
+	@$(TOP_BACKEND_ENV) FLOW_DIR=$(ECO_CASE_BUILD) FLOW_ECO_HOOKS=$(ECO_HOOKS) FLOW_ECO_CONES=$< FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
 	  FLOW_ECO_FORCE_LEAF=$(ECO_GATED_LEAF) \
 	  $(call pnr_run,flow/eco/stall_count.tcl,$(ECO_CASE_BUILD)/eco/eco.log) > /dev/null 2>&1; \
 	status=$$?; grep -E '^eco: leaf|no leaf' $(ECO_CASE_BUILD)/eco/eco.log | head -3; \
@@ -119,10 +119,22 @@ eco-leaf-case: $(ECO_BUILD)/eco/cones.tcl | $(TOP_BUILD)/eco/$(TOP).odb
 # its RTL and its chain list
 ECO_OWN_CHECKS := scan-shift-top four-state-top decision-latency flat-timing top-floorplan-check avdd-current
 
+ECO_CHECKS     := build/checks/eco
+ECO_CHECK_VARS  = CHECKS=$(ECO_CHECKS) CHECK_TOP_BUILD=$(ECO_BUILD) \
+                  CHECK_TOP_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt CHECK_TOP_RTL="$(ECO_RTL)" \
+                  CHECK_TOP_FLOORPLAN_DEFS=$(ECO_BUILD)/final/$(TOP).def
+
 own-checks-eco: eco-gds
-	@$(MAKE) --no-print-directory own-checks CHECKS=build/checks/eco CHECK_TOP_BUILD=$(ECO_BUILD) \
-	  CHECK_TOP_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt CHECK_TOP_RTL="$(ECO_RTL)" \
-	  CHECK_TOP_FLOORPLAN_DEFS=$(ECO_BUILD)/final/$(TOP).def OWN_CHECKS="$(ECO_OWN_CHECKS)"
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
+# Hand-off of release 1.1: the views from the ECO's database, the reload
+# check against the ECO's flat timing
+ECO_HANDOFF_VARS = HANDOFF=build/handoff-1.1 HANDOFF_WORK=build/handoff-1.1_work \
+                   HANDOFF_TOP_FINAL=$(ECO_BUILD)/final HANDOFF_FLAT=$(ECO_CHECKS)/flat
+
+handoff-eco: eco-gds
+	@$(MAKE) --no-print-directory flat-timing $(ECO_CHECK_VARS)
+	@$(MAKE) --no-print-directory handoff-reload $(ECO_HANDOFF_VARS)
 
 # Sign-off run of the ECO. Release 1.0's partition run must have passed on
 # the same GDS first.
@@ -135,5 +147,5 @@ ci-eco-function: eco-src
 
 CI_FUNCTION += ci-eco-function
 
-.PHONY: eco-leaf-case own-checks-eco eco-signoff ci-eco-function
+.PHONY: eco-leaf-case own-checks-eco handoff-eco eco-signoff ci-eco-function
 OWN_CHECK_CASES += eco-leaf-case

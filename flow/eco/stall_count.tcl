@@ -664,7 +664,8 @@ foreach inst [$block getInsts] {
 }
 set touched [dict create]
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again -skip_size_down
+source $::env(FLOW_ECO_HOOKS)
+repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down {*}[eco_hold_repair_options]
 set hold_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
