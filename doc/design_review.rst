@@ -238,3 +238,91 @@ Points from the reading, each taken into the design or its checks:
   because the RTL ties the scan outputs low.
 * ``scan_in_i[7:0]`` should be held static in functional operation, or the
   head registers toggle every cycle.
+
+Review of ECO 1 (stall counter, release 1.1)
+--------------------------------------------
+
+The plan for the stall counter was read against the requirements and the
+released design before the ECO was made. Each fault below was shown with a
+case. The figures come from the ECO stage's own reports and from the sign-off
+runs named in ``runs/eco-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The ECO would have been judged against release 1.0's RTL, where 0x015
+       reads 0. After a 1,000-cycle stall the netlist reads 0x3E8 and the RTL
+       0, and the 18 new registers have no match, so ``rtl`` fails, while the
+       1.0 testbench's write-then-read of 0x015 gives 0 either way.
+     - high
+     - The ECO has its own sign-off configuration and design file. The
+       design file lists the unchanged RTL where it is and the patched files
+       and testbench from the patched copy. The copy is synthesized in its
+       own folder as the reference for equivalence, never over 1.0's netlist.
+     - ECO sign-off ``equiv``, ``rtl`` and ``bench``; ``test=stall_count``
+       reads 0x3E8 after a 1,000-cycle stall with no register traffic, and
+       fails on the 1.0 RTL at that read.
+   * - 15
+     - The nearest clock leaf can be behind a clock gate. The read data
+       holding registers beside the register bank sit behind
+       ``u_rdata_hold_gate``. A counter flop on that leaf counts only in
+       access cycles, so a 1,000-cycle stall with no access adds nothing.
+     - medium
+     - New flops join an ungated leaf. The ECO script traces each candidate
+       leaf to the root, stops at a clock-gate cell and refuses that leaf.
+     - ECO sign-off ``equiv``; ``test=stall_count``; ``make eco-leaf-case``
+       forces a flop onto ``clknet_leaf_0__00251_`` and the trace stops at
+       ``u_regport.u_rdata_hold_gate.u_cell``.
+   * - 16
+     - A stall flop beside the register bank stands 1.3 to 1.9 mm from the
+       east pins. ``rec_ready_i`` and ``rec_valid_o`` would gain 0.23 to
+       0.33 pF branches, the top's worst path (``rec_ready_i`` into the
+       output slice, +1.601 ns) would lose 0.26 to 0.72 ns, and a buf_1 goes
+       over its load limit.
+     - medium
+     - The stall is formed and registered in ``u_readout`` beside the output
+       slice, on the nearest net of the ``rec_ready_i`` tree with a load to
+       spare. The registered bit goes north flop to flop, with five
+       repeaters on its 2.2 mm.
+     - ECO sign-off ``slack`` and ``electrical``; the ``rec_ready_i`` path
+       before and after the ECO (``rec_ready_before.rpt`` and
+       ``rec_ready_after.rpt`` of the ECO stage: +1.594 and +1.515 ns at the
+       router's extraction).
+   * - 17
+     - Antennas "as in the 1.0 flow" would reroute the whole top: the 1.0
+       repair starts with a full global route, repairs every net and
+       legalizes with no cell locked, so ``nets_rerouted`` counts the whole
+       top and 1.0 cells move. The start database was also unnamed; the
+       routed stage lacks the hold ECO and the final stage is full of fill.
+     - medium
+     - The ECO starts from the top after its hold ECO and before fill, in a
+       stage folder of its own, which is also the ``[frozen]`` start. Only
+       the touched nets are checked for antennas and routed again, diodes go
+       only on those nets, and every 1.0 cell is locked in each
+       legalization.
+     - ECO sign-off ``frozen`` (ports, pins, outline, placement, clock tree
+       and TopMetal2 kept) and ``antenna``; the figures ``cells_moved`` 0
+       and ``nets_rerouted`` against their goals.
+
+Points taken into the ECO:
+
+* The counter is cleared by a write, not by a read, as ``FIRE_IGNORED`` is.
+* The new flops' scan-enable and reset pins join the buffer outputs of the
+  anchor registers' nets nearest to them that have a load to spare.
+* New sinks of the clock tree and the replaced read-mux gates are listed
+  under the ``[frozen]`` exceptions with their reason.
+* Found while the ECO was built: the first stitching moved the whole
+  scan-out path of chain 7, whose first buffer also fed the register port's
+  request synchronizer, so that synchronizer lost its functional loads. The
+  sign-off crossings check failed on it. The script now takes over only the
+  part of the path that serves the scan output alone.
+* Found while the ECO was built: looking through the patched copy's buffers
+  left two copied gates with 13 and 11 loads (sign-off ``electrical``). The
+  copied cones keep their buffers now.

@@ -149,3 +149,11 @@ CI_FUNCTION += ci-eco-function
 
 .PHONY: eco-leaf-case own-checks-eco handoff-eco eco-signoff ci-eco-function
 OWN_CHECK_CASES += eco-leaf-case
+
+# Picture of the ECO's cells in the east column, from the routed DEF
+doc/images/acq_top_eco_cells.svg: $(ECO_BUILD)/final/$(TOP).def flow/eco/placement_svg.py | $(ECO_BUILD)/eco/$(TOP).odb
+	flow/eco/placement_svg.py $< $(ECO_BUILD)/eco/eco_cells.txt --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --area 1995 960 2195 3512 --scale 1.0 --output $@
+
+.PHONY: eco-picture
+eco-picture: doc/images/acq_top_eco_cells.svg

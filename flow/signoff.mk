@@ -24,8 +24,10 @@ endef
 signoff_verdict = $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | tail -n 1 | cut -d ' ' -f 1-2)
 
 # Both levels are brought up to date through GDS, the partition first with
-# its views, then the ECO on the top. Each of the three is judged, and the
-# own checks run on release 1.0's layouts and on the ECO's. Only SIGNOFF
+# its views, then the ECO on the top. Each of the three is judged, the
+# partition first, since the others' levels check reads its run, and the
+# own checks run on release 1.0's layouts and on the ECO's. The top and the
+# ECO are judged side by side, as are the two sets of own checks. Only SIGNOFF
 # PASS for all three and every own check passing sign the design off.
 # SIGNOFF OPEN, which exits 0, does not.
 signoff:
@@ -33,10 +35,8 @@ signoff:
 	@$(call signoff_step,top-build,top-gds,quad-build)
 	@$(call signoff_step,eco-build,eco-gds eco-src,top-build)
 	@$(call signoff_step,$(QUAD),quad-signoff,quad-build)
-	@$(call signoff_step,$(TOP),top-signoff,top-build)
-	@$(call signoff_step,$(ECO),eco-signoff,eco-build)
-	@$(call signoff_step,own-checks,own-checks,top-build)
-	@$(call signoff_step,own-checks-eco,own-checks-eco,eco-build)
+	@( $(call signoff_step,$(TOP),top-signoff,top-build) ) & ( $(call signoff_step,$(ECO),eco-signoff,eco-build) ); wait
+	@( $(call signoff_step,own-checks,own-checks,top-build) ) & ( $(call signoff_step,own-checks-eco,own-checks-eco,eco-build) ); wait
 	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; eco="$(call signoff_verdict,$(ECO))"; \
 	own=$$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/own-checks.log 2>/dev/null | tail -n 1); \
 	own_eco=$$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/own-checks-eco.log 2>/dev/null | tail -n 1); \

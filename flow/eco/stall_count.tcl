@@ -655,8 +655,24 @@ set laid [dict size $touched]
 route_touched
 
 # Hold on the new paths
-# Repair inserts cells only: it moves, resizes and removes none.
+# Repair inserts cells only: it moves, resizes and removes none. Every cell
+# of release 1.0 and every net that the ECO has not touched is held, since
+# the router's repair also pads 1.0 paths that meet hold narrowly.
 read_corner_spefs $stage/$design.spef
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $ever_touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
 set hold_before_repair [worst_slack -min]
 set before_repair [dict create]
 foreach inst [$block getInsts] {
@@ -666,6 +682,12 @@ set touched [dict create]
 global_route -start_incremental
 source $::env(FLOW_ECO_HOOKS)
 repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down {*}[eco_hold_repair_options]
+foreach net $held {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 set hold_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
