@@ -26,3 +26,17 @@ acq_top,setup_slack_ns,1.60081
 acq_top,synth_cells,10941
 acq_top,timed_endpoints,19149
 acq_top,wire_length_um,1.58755e+06
+acq_top_eco,bench_frame_cycles,4174
+acq_top_eco,cell_area_um2,388496
+acq_top_eco,core_area_um2,7.63803e+06
+acq_top_eco,die_area_um2,7.70884e+06
+acq_top_eco,excepted_endpoints,328
+acq_top_eco,exceptions,21
+acq_top_eco,hold_slack_ns,0.07063
+acq_top_eco,max_delays_ns,8.333
+acq_top_eco,period_ns,50
+acq_top_eco,power_mw,161.087
+acq_top_eco,setup_slack_ns,1.08465
+acq_top_eco,synth_cells,11105
+acq_top_eco,timed_endpoints,19239
+acq_top_eco,wire_length_um,1.60241e+06
