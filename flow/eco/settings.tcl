@@ -51,7 +51,7 @@ set eco_repeater_distance 400.0
 set eco_clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # Hold and antennas
-# Release 1.0 meets hold by 0.072 ns or more after its own ECO, so repair
-# at this margin touches only the new paths.
+# The margin of release 1.0's own hold ECO. Repair runs with the cells and
+# untouched nets of 1.0 held, so it pads only the new paths.
 set eco_hold_margin   0.05
 set eco_antenna_rounds 3
