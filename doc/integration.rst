@@ -13,6 +13,18 @@ front end: specification*.
 Every figure comes from the layouts of release 1.0, commit ``3f242b5``, and
 from its release run (run record *Whole sign-off, closure and release 1.0*).
 
+Release 1.1 (commit ``1fa4c48``) adds the ``STALL_COUNT`` register by a
+functional ECO on the routed top, and the block looks the same from outside.
+Its outline, pins, supplies, clocks, port budgets, partition views and PLL
+are those of release 1.0, so the figures below hold for both releases but
+the few that the ECO moves. In release 1.1 the flat setup slack in ``func``
+at the slow corner is +0.977 ns, the flat skew 0.490 ns, chain 1 holds
+2,679 flops and chain 7 2,695, and the register port answers at 0x015 as
+the interface description gives (run record *ECO 1: readout stall counter,
+release 1.1*). Its hand-off is built from the ECO's database by ``make
+handoff-eco`` into ``build/handoff-1.1``, with the same files as release
+1.0's.
+
 Floorplan
 ---------
 

@@ -15,6 +15,7 @@ Level                      All (26/30)  Control      Run
 ``acq_quad``               29 of 30     19 of 20     release run, ``3f242b5``
 ``acq_quad``, own bench    28 of 30     19 of 20     release run, as the release bars
 alone                                                count it
+``acq_top_eco``            29 of 30     17 of 20     ECO record run, ``e016381``
 =========================  ===========  ===========  ===================================
 
 The partition's extra bench (``tb/acq_quad_tb.sv``) counts for the mutant
@@ -45,3 +46,18 @@ them in legal operation:
   used while the gate is seeking.
 - partition, ``!word_q[9]``: it adds SRAM reads for the result words, whose
   data is not used.
+
+The ECO's configuration draws from its own design files, in which the
+patched ``acq_regbank``, ``acq_readout`` and ``acq_top`` replace release
+1.0's, so its draw differs a little from the top's. Besides the two control
+survivors above, two more mutants survive there:
+
+- ``acq_regbank`` ``stall_q`` never reset (control): like ``valid_o`` of the
+  gain stage, the flop clears within the 64 or more clock cycles of every
+  main reset, because it samples the readout's stall flop, which the reset
+  clears at once.
+- ``sram_512x32`` ``we_i`` stuck at 0 in the read enable (all): a write then
+  reads as well, and the SRAM's output changes after the write edge. The
+  accumulator takes that output into its read data register one cycle
+  later, after the sum of the word read before it has gone to the SRAM, and
+  no sum uses it. We read this from the RTL's schedule and did not prove it.

@@ -190,3 +190,33 @@ core.
      - --
      - --
      - --
+   * - eco-1
+     - 9d8dc9c
+     - ``acq_top_eco``
+     - ECO stage on the 1.0 top, routed, the router's own extraction
+     - +0.977
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0
+     - 388,496, 83.3%
+   * - eco-1
+     - 1fa4c48
+     - ``acq_quad``, ``acq_top``, ``acq_top_eco``
+     - ``make signoff --release`` from a fresh clone: PASS for all three
+     - +1.085 (ECO)
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - 388,496, 83.3%
+   * - eco-1
+     - 1fa4c48
+     - ECO, flat
+     - own flat timing on extracted wires, skew 0.490 ns, hand-off reload equal
+     - +0.977
+     - 0
+     - +0.040 (``shift``, fast)
+     - --
+     - --
+     - --
