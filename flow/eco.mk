@@ -50,7 +50,8 @@ $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.sum | $(ECO_COPIES)
 
 help: help-eco
 help-eco:
-	@echo "make eco-src | eco-synth     ECO 1: the patched copy and its synthesis"
+	@echo "make eco-src | eco-synth | eco-layout | eco-finish | eco-gds | eco-picture   ECO 1, stage by stage"
+	@echo "make eco-signoff | own-checks-eco | handoff-eco | eco-leaf-case                ECO 1, its checks and hand-off"
 
 eco-src:   $(ECO_COPIES)
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
