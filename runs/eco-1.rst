@@ -160,6 +160,15 @@ which moved with the mean clock arrival once the 18 new sinks joined the
 tree. The longest clock-pin slew rose to 107 ps, on a leaf that now drives
 eight sinks, under the 150 ps limit.
 
+Stricter antenna deck
+---------------------
+
+The stricter copy of the kit's antenna deck (the kit notes' form, made by
+``sed`` into a file under the build folder and never committed) was run once
+by hand on the ECO's GDS from the release run, partitions merged. It ran
+rules Ant.a to Ant.i in 11 minutes and reported no marker. It is not a make
+target, so it is not part of ``make signoff``.
+
 What failed on the way
 ----------------------
 
@@ -179,7 +188,6 @@ What failed on the way
 Not checked
 -----------
 
-* The stricter antenna deck of the kit notes was not run on the ECO's GDS.
 * ``u_regbank.stall_q`` never reset survives as a control mutant (the
   mutant list gives the reason). A write that drops the up to two stalls
   still on their way to the counter would pass the testbench, since the
