@@ -37,13 +37,7 @@ $(ECO_BUILD)/synth/inputs.sum: $(ECO_SRC)/inputs.sum FORCE | $(TOP_MADE_VIEWS)
 	$(call stamp,$< $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_SLOW_LIBS) $(filter-out $(ECO_SRC)/%,$(ECO_RTL)),$(ECO_RTL) $(TOP_SLOW_LIBS) $(SYNTH_DONT_USE) $(TOP_BOXES) $(value synth_run))
 
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.sum | $(ECO_COPIES)
-	rm -rf $(@D)/stages
-	SYNTH_TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(TOP_BOXES)" \
-	$(call synth_run,$(@D)/synth.log) || { tail -20 $(@D)/synth.log; exit 1; }
-	flow/common/count_cells.py $(@D)/cells.rpt > $(@D)/counts.txt
-	cat $(@D)/counts.txt
+	$(call top_synth,$(ECO_RTL))
 
 # Targets
 .PHONY: help-eco eco-src eco-synth
@@ -90,12 +84,7 @@ $(ECO_BUILD)/final/gds.sum: $(ECO_BUILD)/final/inputs.sum FORCE | $(TOP_GDS_BLOC
 	$(call stamp,$< $(TOP_GDS_BLOCKS) flow/top/gds_merge.py,$(TOP_GDS_CELLS) $(TOP_LEFS) $(PLL))
 
 $(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/gds.sum | $(ECO_BUILD)/final/$(TOP).odb
-	$(KLAYOUT) -zz -r flow/top/gds_merge.py -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
-	  -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd blocks="$(TOP_GDS_BLOCKS)" \
-	  -rd boxes=$(PLL) -rd top=$(TOP) \
-	  -rd design_def=$(ECO_BUILD)/final/$(TOP).def -rd out=$@ > $(@D)/gds.log 2>&1 \
-	  || { tail -20 $(@D)/gds.log; exit 1; }
-	tail -2 $(@D)/gds.log
+	$(call top_gds_merge,$(ECO_BUILD)/final/$(TOP).def)
 
 .PHONY: eco-layout eco-finish eco-gds
 eco-layout: $(ECO_BUILD)/eco/$(TOP).odb
@@ -109,7 +98,7 @@ ECO_CASE_BUILD := build/acq_top_eco_case
 
 eco-leaf-case: $(ECO_BUILD)/eco/cones.tcl | $(TOP_BUILD)/eco/$(TOP).odb
 	@mkdir -p $(ECO_CASE_BUILD)/eco
-	@$(TOP_BACKEND_ENV) FLOW_DIR=$(ECO_CASE_BUILD) FLOW_ECO_HOOKS=$(ECO_HOOKS) FLOW_ECO_CONES=$< FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
+	@$(ECO_ENV) FLOW_DIR=$(ECO_CASE_BUILD) FLOW_ECO_CONES=$< FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
 	  FLOW_ECO_FORCE_LEAF=$(ECO_GATED_LEAF) \
 	  $(call pnr_run,flow/eco/stall_count.tcl,$(ECO_CASE_BUILD)/eco/eco.log) > /dev/null 2>&1; \
 	status=$$?; grep -E '^eco: leaf|no leaf' $(ECO_CASE_BUILD)/eco/eco.log | head -3; \

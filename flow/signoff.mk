@@ -23,6 +23,9 @@ endef
 # The last verdict line of a level's sign-off run, such as SIGNOFF OPEN
 signoff_verdict = $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | tail -n 1 | cut -d ' ' -f 1-2)
 
+# The count line of an own-checks step, such as 9 passed and 0 failed
+own_check_count = $$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | tail -n 1)
+
 # Both levels are brought up to date through GDS, the partition first with
 # its views, then the ECO on the top. Each of the three is judged, the
 # partition first, since the others' levels check reads its run, and the
@@ -38,8 +41,7 @@ signoff:
 	@( $(call signoff_step,$(TOP),top-signoff,top-build) ) & ( $(call signoff_step,$(ECO),eco-signoff,eco-build) ); wait
 	@( $(call signoff_step,own-checks,own-checks,top-build) ) & ( $(call signoff_step,own-checks-eco,own-checks-eco,eco-build) ); wait
 	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; eco="$(call signoff_verdict,$(ECO))"; \
-	own=$$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/own-checks.log 2>/dev/null | tail -n 1); \
-	own_eco=$$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/own-checks-eco.log 2>/dev/null | tail -n 1); \
+	own="$(call own_check_count,own-checks)"; own_eco="$(call own_check_count,own-checks-eco)"; \
 	failed=$$(grep -vc '^pass ' $(SIGNOFF_LOGS)/results); \
 	if [ "$$quad" = "SIGNOFF PASS" ] && [ "$$top" = "SIGNOFF PASS" ] && [ "$$eco" = "SIGNOFF PASS" ] && [ $$failed -eq 0 ]; then \
 	  state="signed off"; else state="not signed off"; fi; \

@@ -48,14 +48,20 @@ $(TOP_BUILD)/quad_placeholder/$(QUAD)_%.lib: $(TOP_BUILD)/quad_placeholder/$(QUA
 $(TOP_BUILD)/synth/inputs.sum: FORCE | $(TOP_MADE_VIEWS)
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_SLOW_LIBS),$(TOP_RTL) $(TOP_SLOW_LIBS) $(SYNTH_DONT_USE) $(TOP_BOXES) $(value synth_run))
 
+# $(call top_synth,rtl): the top's synthesis into the target's folder, also
+# for the ECO's patched copy
+define top_synth
+rm -rf $(@D)/stages
+SYNTH_TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_RTL="$(1)" SYNTH_SDC=$(TOP_SDC) \
+SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(TOP_BOXES)" \
+$(call synth_run,$(@D)/synth.log) || { tail -20 $(@D)/synth.log; exit 1; }
+flow/common/count_cells.py $(@D)/cells.rpt > $(@D)/counts.txt
+cat $(@D)/counts.txt
+endef
+
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sum
-	rm -rf $(@D)/stages
-	SYNTH_TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(TOP_BOXES)" \
-	$(call synth_run,$(@D)/synth.log) || { tail -20 $(@D)/synth.log; exit 1; }
-	flow/common/count_cells.py $(@D)/cells.rpt > $(@D)/counts.txt
-	cat $(@D)/counts.txt
+	$(call top_synth,$(TOP_RTL))
 
 # Layout stages
 TOP_ENV = FLOW_DESIGN=$(TOP) FLOW_DIR=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
@@ -94,7 +100,7 @@ $(TOP_BUILD)/picture/$(TOP).png: $(TOP_BUILD)/place/inputs.sum flow/common/top_p
 # Floorplan, grid and scan targets of the placed top
 # $(call check_floorplan_top,def)
 check_floorplan_top = FLOW_SETTINGS=flow/top/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="$(TOP_LEFS)" \
-	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CHAINS=$(or $(2),$(CHECK_TOP_CHAINS),$(TOP_BUILD)/place/scan_chains.txt) \
+	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CHAINS=$(or $(2),$(CHECK_TOP_CHAINS)) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan_top.tcl
 
 # The check must fail on a top with a cell inside the PLL ring

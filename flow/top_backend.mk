@@ -51,13 +51,18 @@ TOP_GDS_BLOCKS := $(QUAD_BUILD)/final/$(QUAD).gds
 $(TOP_BUILD)/final/gds.sum: $(TOP_BUILD)/final/inputs.sum FORCE | $(TOP_GDS_BLOCKS)
 	$(call stamp,$< $(TOP_GDS_BLOCKS) flow/top/gds_merge.py,$(TOP_GDS_CELLS) $(TOP_LEFS) $(PLL))
 
+# $(call top_gds_merge,def): the merge into the target, also for the ECO
+define top_gds_merge
+$(KLAYOUT) -zz -r flow/top/gds_merge.py -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
+  -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd blocks="$(TOP_GDS_BLOCKS)" \
+  -rd boxes=$(PLL) -rd top=$(TOP) \
+  -rd design_def=$(1) -rd out=$@ > $(@D)/gds.log 2>&1 \
+  || { tail -20 $(@D)/gds.log; exit 1; }
+tail -2 $(@D)/gds.log
+endef
+
 $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/gds.sum | $(TOP_BUILD)/final/$(TOP).odb
-	$(KLAYOUT) -zz -r flow/top/gds_merge.py -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
-	  -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd blocks="$(TOP_GDS_BLOCKS)" \
-	  -rd boxes=$(PLL) -rd top=$(TOP) \
-	  -rd design_def=$(TOP_BUILD)/final/$(TOP).def -rd out=$@ > $(@D)/gds.log 2>&1 \
-	  || { tail -20 $(@D)/gds.log; exit 1; }
-	tail -2 $(@D)/gds.log
+	$(call top_gds_merge,$(TOP_BUILD)/final/$(TOP).def)
 
 # Picture of the routed top
 $(TOP_BUILD)/picture/$(TOP)_routed.png: $(TOP_BUILD)/final/inputs.sum flow/common/top_picture.tcl | $(TOP_BUILD)/final/$(TOP).odb

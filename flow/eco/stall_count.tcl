@@ -28,15 +28,10 @@ report_checks -from [get_ports rec_ready_i] -path_delay max -corner slow -fields
   -digits 3 > $stage/rec_ready_before.rpt
 set rec_ready_before [get_property [lindex [find_timing_paths -from [get_ports rec_ready_i] -path_delay max] 0] slack]
 
-# Release 1.0 as it stands
-set start_places [dict create]
-set start_masters [dict create]
-set start_status [dict create]
+# Cells of release 1.0
+set start_cells [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set start_places $name [$inst getLocation]
-  dict set start_masters $name [[$inst getMaster] getName]
-  dict set start_status $name [$inst getPlacementStatus]
+  dict set start_cells [$inst getName] 1
 }
 global_route -start_incremental
 
@@ -359,7 +354,7 @@ proc legalize {{locked {}}} {
   set status [dict create]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {([dict exists $::start_places $name] || [dict exists $locked $name]) && ![[$inst getMaster] isBlock]} {
+    if {([dict exists $::start_cells $name] || [dict exists $locked $name]) && ![[$inst getMaster] isBlock]} {
       dict set status $name [list [$inst getPlacementStatus] [$inst getLocation]]
       $inst setPlacementStatus LOCKED
     }
@@ -508,7 +503,6 @@ puts "eco: [dict size $refused] gated leaves refused on the way"
 # by nearest neighbour from that tail. The chain still ends on a flop with
 # a reset, since every new flop has one.
 set chain_lines {}
-set chain_heads [dict create]
 set chain_tails [dict create]
 set file [open $::env(FLOW_CHAINS)]
 foreach line [split [string trimright [read $file] "\n"] "\n"] {
@@ -668,7 +662,7 @@ foreach net [$block getNets] {
 }
 set held_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_cells $inst
   }
