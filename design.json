@@ -73,7 +73,8 @@
       "+test=regs",
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=pll"
+      "+test=pll",
+      "+test=stall_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,7 @@ SHOTS = 0x011
 SEQ_STATUS = 0x012
 FIRE_IGNORED = 0x013
 SHOT_COUNT = 0x014
+STALL_COUNT = 0x015  # from release 1.1
 
 # Channel registers, offsets from 0x100 + 16c
 CH_CTRL = 0
@@ -198,6 +199,7 @@ class AcqModel:
         self.frame_number = 0
         self.fire_ignored = 0
         self.shot_count = 0
+        self.stall_count = 0
         self.idle_confirmed = True
         self.shot = None
         self.release_pending = False
@@ -230,6 +232,8 @@ class AcqModel:
             self.fire_ignored = 0
         elif address == SHOT_COUNT:
             self.shot_count = 0
+        elif address == STALL_COUNT:
+            self.stall_count = 0
         elif 0x100 <= address < 0x200:
             channel = (address - 0x100) // 16
             offset = address % 16
@@ -258,6 +262,8 @@ class AcqModel:
             return self.fire_ignored, 0xFFFFFFFF
         if address == SHOT_COUNT:
             return self.shot_count, 0xFFFFFFFF
+        if address == STALL_COUNT:
+            return self.stall_count, 0xFFFFFFFF
         if 0x100 <= address < 0x200:
             channel = (address - 0x100) // 16
             offset = address % 16
@@ -266,6 +272,12 @@ class AcqModel:
             if offset == IFACE:
                 return self.iface[channel], 0xFFFFFFFF
         return 0, 0xFFFFFFFF
+
+    def stall(self, cycles):
+        """Cycles in which rec_valid_o was high and rec_ready_i low. The model
+        has no cycle timing of the record stream, so whoever drives rec_ready_i
+        tells it how many; the count saturates at 0xFFFF."""
+        self.stall_count = min(self.stall_count + cycles, 0xFFFF)
 
     # Sequencer
 

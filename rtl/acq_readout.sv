@@ -5,7 +5,9 @@
 // sums in a six-stage pipeline and hands it to a two-entry output slice. The
 // result beat goes through unchanged, with the frame number and the record's
 // beat count added. The pipeline advances on a registered enable that holds
-// it whenever the output slice could not take one more beat.
+// it whenever the output slice could not take one more beat. Beside the slice,
+// a register notes each cycle in which the stream stalls, for the register
+// bank's stall counter (from release 1.1).
 module acq_readout (
   input  logic         clk_i,
   input  logic         rst_ni,
@@ -30,7 +32,10 @@ module acq_readout (
   output logic         rec_valid_o,
   output logic         rec_last_o,
   output logic [3:0]   rec_chan_o,
-  input  logic         rec_ready_i
+  input  logic         rec_ready_i,
+
+  // Stall of the record stream, registered
+  output logic         stall_o
 );
 
   localparam int unsigned NORM_LATENCY = 6;
@@ -281,6 +286,21 @@ module acq_readout (
   assign rec_data_o  = head_data_q;
   assign rec_last_o  = head_last_q;
   assign rec_chan_o  = head_chan_q;
+
+  // Stall: a cycle in which rec_valid_o is high and rec_ready_i low. It is
+  // registered here, beside the slice, so that rec_ready_i gains one short
+  // branch to one flop, and travels to the register bank from this flop.
+  logic stall_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= rec_valid_o && !rec_ready_i;
+    end
+  end
+
+  assign stall_o = stall_q;
 
   // Frame end: the sixteenth result beat is accepted
   logic [3:0] result_count_q;

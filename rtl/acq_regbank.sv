@@ -4,7 +4,9 @@
 // write flag and write data held until the next access. Top registers answer
 // in the start cycle. A channel register is reached over the partition's
 // setting bus, whose read data returns three cycles after cfg_en_o at the pin
-// and is registered here before the access is done.
+// and is registered here before the access is done. The stall counter
+// (from release 1.1) counts the record stream's stalls that the readout
+// registers beside its output slice.
 module acq_regbank (
   input  logic        clk_i,
   input  logic        rst_ni,
@@ -26,6 +28,9 @@ module acq_regbank (
   input  logic [15:0] fire_ignored_i,
   input  logic [15:0] shot_count_i,
 
+  // Readout: a registered stall of the record stream
+  input  logic        stall_i,
+
   // Partition setting bus
   output logic [3:0]  cfg_en_o,
   output logic        cfg_we_o,
@@ -39,6 +44,7 @@ module acq_regbank (
   localparam logic [7:0] ADDR_SEQ_STATUS   = 8'h12;
   localparam logic [7:0] ADDR_FIRE_IGNORED = 8'h13;
   localparam logic [7:0] ADDR_SHOT_COUNT   = 8'h14;
+  localparam logic [7:0] ADDR_STALL_COUNT  = 8'h15;
 
   // Address decode
   logic top_region;
@@ -72,6 +78,32 @@ module acq_regbank (
   assign fire_ignored_clear_o = top_write && (acc_addr_i[7:0] == ADDR_FIRE_IGNORED);
   assign shot_count_clear_o   = top_write && (acc_addr_i[7:0] == ADDR_SHOT_COUNT);
 
+  // Stall counter
+  // The stall bit comes from the readout's register beside the output slice
+  // and is registered again here, so the long way north is a flop-to-flop
+  // path with the whole period. The count lags the port by two cycles. A
+  // write clears it, also in a cycle that would count; it saturates at
+  // 0xFFFF.
+  logic        stall_q;
+  logic [15:0] stall_count_q;
+  logic        stall_count_clear;
+
+  assign stall_count_clear = top_write && (acc_addr_i[7:0] == ADDR_STALL_COUNT);
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      stall_q       <= 1'b0;
+      stall_count_q <= 16'd0;
+    end else begin
+      stall_q <= stall_i;
+      if (stall_count_clear) begin
+        stall_count_q <= 16'd0;
+      end else if (stall_q && (stall_count_q != 16'hFFFF)) begin
+        stall_count_q <= stall_count_q + 16'd1;
+      end
+    end
+  end
+
   logic [31:0] top_rdata;
 
   always_comb begin
@@ -81,6 +113,7 @@ module acq_regbank (
       ADDR_SEQ_STATUS:   top_rdata = {16'd0, seq_status_i};
       ADDR_FIRE_IGNORED: top_rdata = {16'd0, fire_ignored_i};
       ADDR_SHOT_COUNT:   top_rdata = {16'd0, shot_count_i};
+      ADDR_STALL_COUNT:  top_rdata = {16'd0, stall_count_q};
       default:           top_rdata = 32'd0;
     endcase
   end

@@ -126,6 +126,7 @@ module acq_top (
   logic [5:0]  cfg_addr;
   logic [15:0] cfg_wdata;
   logic [63:0] cfg_rdata;
+  logic        stall;
 
   acq_regbank u_regbank (
     .clk_i                (clk),
@@ -143,6 +144,7 @@ module acq_top (
     .seq_status_i         (seq_status),
     .fire_ignored_i       (fire_ignored),
     .shot_count_i         (shot_count),
+    .stall_i              (stall),
     .cfg_en_o             (cfg_en),
     .cfg_we_o             (cfg_we),
     .cfg_addr_o           (cfg_addr),
@@ -204,7 +206,8 @@ module acq_top (
     .rec_valid_o    (rec_valid_o),
     .rec_last_o     (rec_last_o),
     .rec_chan_o     (rec_chan_o),
-    .rec_ready_i    (rec_ready_i)
+    .rec_ready_i    (rec_ready_i),
+    .stall_o        (stall)
   );
 
   // Scan input registers

@@ -12,6 +12,8 @@ module acq_tb;
   localparam logic [9:0] SEQ_STATUS   = 10'h012;
   localparam logic [9:0] FIRE_IGNORED = 10'h013;
   localparam logic [9:0] SHOT_COUNT   = 10'h014;
+  localparam logic [9:0] STALL_COUNT  = 10'h015;
+  localparam logic [9:0] TOP_UNLISTED = 10'h016;
 
   localparam logic [31:0] ID_VALUE       = 32'h4143_5131;
   localparam logic [31:0] PLL_CTRL_RESET = 32'h0000_0028;
@@ -118,6 +120,8 @@ module acq_tb;
   bit      monitor_on = 1'b0;
   bit      stall_mode = 1'b0;
   int      stall_left = 0;
+  bit      ready_off = 1'b0;
+  longint  stall_seen = 0;
   int      frames_expected = 0;
   int      frames_done = 0;
   int      frame_beats = 0;
@@ -376,6 +380,9 @@ module acq_tb;
   // Record stream monitor
 
   function automatic bit next_ready();
+    if (ready_off) begin
+      return 1'b0;
+    end
     if (!stall_mode) begin
       return 1'b1;
     end
@@ -435,6 +442,9 @@ module acq_tb;
       rec_ready_i = ready;
       if (rec_valid_o === 1'b1 && ready) begin
         take_beat();
+      end
+      if (rec_valid_o === 1'b1 && !ready) begin
+        stall_seen++;
       end
       held = rec_valid_o === 1'b1 && !ready;
       held_data = rec_data_o;
@@ -1097,6 +1107,204 @@ module acq_tb;
     reg_check(STATUS, 32'h1);
   endtask
 
+  // Stall counter
+
+  longint stall_base = 0;
+
+  // The register's value from the bench's own count of stalled cycles
+  function automatic logic [31:0] stall_expected();
+    longint count;
+    count = stall_seen - stall_base;
+    return count > 65535 ? 32'h0000_FFFF : 32'(count);
+  endfunction
+
+  task automatic check_stall_count(input string step);
+    logic [31:0] rdata;
+    reg_read(STALL_COUNT, rdata);
+    if (rdata !== stall_expected()) begin
+      fail($sformatf("%s: STALL_COUNT reads %08h, expected %08h from %0d stalled cycles", step, rdata,
+                     stall_expected(), stall_seen - stall_base));
+    end
+  endtask
+
+  // ready_off changes only on the rising edge, so the monitor always finds
+  // it settled on the falling edge
+  task automatic wait_stalls(input longint stalls);
+    longint target;
+    target = stall_seen + stalls;
+    while (stall_seen < target) begin
+      @(posedge clk_adc_o);
+    end
+  endtask
+
+  task automatic hold_ready(input longint stalls);
+    @(posedge clk_adc_o);
+    ready_off = 1'b1;
+    wait_stalls(stalls);
+    ready_off = 1'b0;
+  endtask
+
+  // Waits for a falling edge of reg_clk_i that comes delay ns after a rising
+  // edge of the reference, which also fixes its phase to the main clock
+  task automatic align_port(input realtime delay);
+    realtime rise;
+    for (int n = 0; n < 100; n++) begin
+      @(posedge pll_ref_i);
+      rise = $realtime;
+      @(negedge reg_clk_i);
+      if ($realtime - rise > delay - 0.5 && $realtime - rise < delay + 0.5) begin
+        return;
+      end
+    end
+    fail("reg_clk_i never returns to the same phase as the reference");
+  endtask
+
+  // Write in a stall. Every step raises the request at the same phase of
+  // both clocks and ends the stall one cycle later than the step before, so
+  // the count read back must start at 0 and grow by at most 1 per step.
+  task automatic stall_write_sweep();
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    realtime rise;
+    realtime delay;
+    longint mark;
+    string trace;
+
+    @(posedge pll_ref_i);
+    rise = $realtime;
+    @(negedge reg_clk_i);
+    delay = $realtime - rise;
+    previous = 0;
+    trace = "";
+    for (int after = 0; after < 40; after++) begin
+      @(posedge clk_adc_o);
+      ready_off = 1'b1;
+      wait_stalls(50);
+      align_port(delay);
+      fork
+        reg_write(STALL_COUNT, 32'hFFFF_FFFF);
+        begin
+          @(posedge reg_req_i);
+          mark = stall_seen;
+          wait_stalls(after);
+          ready_off = 1'b0;
+        end
+      join
+      if (stall_seen - mark != after) begin
+        fail($sformatf("rec_valid_o fell during a stall (%0d stalled cycles, %0d expected)", stall_seen - mark,
+                       after));
+        return;
+      end
+      reg_read(STALL_COUNT, rdata);
+      trace = $sformatf("%s %0d", trace, rdata);
+      if (rdata > after) begin
+        fail($sformatf("write in a stall: STALL_COUNT reads %08h after %0d stalls from the request", rdata, after));
+      end
+      if (rdata < previous || rdata > previous + 1) begin
+        fail($sformatf("write in a stall: STALL_COUNT reads %08h with the stall %0d cycles after the request, %08h one cycle shorter",
+                       rdata, after, previous));
+      end
+      previous = rdata;
+      if (previous >= 3) begin
+        break;
+      end
+    end
+    $display("STALL_COUNT after a write in a stall, one step per cycle:%s", trace);
+    if (previous < 3) begin
+      fail("write in a stall: the count does not go on after the write");
+    end
+    stall_base = stall_seen - longint'(previous);
+  endtask
+
+  task automatic test_stall_count();
+    logic [31:0] first;
+    logic [31:0] second;
+
+    check_stall_count("reset value");
+    reg_check(TOP_UNLISTED, 32'h0);
+
+    // Known stalls, clears and random stalls in one frame
+    fork
+      play_case("average", 1);
+      begin
+        wait_beats(300);
+        hold_ready(1000);
+        reg_read(STALL_COUNT, first);
+        reg_read(STALL_COUNT, second);
+        if (first !== stall_expected() || second !== first) begin
+          fail($sformatf("STALL_COUNT reads %08h then %08h after %0d stalled cycles", first, second,
+                         stall_seen - stall_base));
+        end
+
+        reg_check(TOP_UNLISTED, 32'h0);
+        reg_write(TOP_UNLISTED, 32'hFFFF_FFFF);
+        reg_check(TOP_UNLISTED, 32'h0);
+        check_stall_count("after a write to 016");
+
+        reg_write(STALL_COUNT, 32'hFFFF_FFFF);
+        stall_base = stall_seen;
+        check_stall_count("after a clear");
+        hold_ready(200);
+        check_stall_count("200 stalls after a clear");
+
+        stall_write_sweep();
+        hold_ready(500);
+        check_stall_count("500 stalls after a write in a stall");
+        stall_mode = 1'b1;
+      end
+    join
+    stall_mode = 1'b0;
+    check_stall_count("random stalls to the end of the frame");
+    check_stall_count("second read");
+    reg_check(SHOT_COUNT, 32'h1);
+    reg_check(FIRE_IGNORED, 32'h0);
+
+    // Both resets together clear a nonzero count
+    bring_up();
+    stall_base = stall_seen;
+    check_stall_count("after both resets");
+
+    // Saturation. The stall outlasts the case player's frame limit, so the
+    // player stops here and the monitor alone takes the beats.
+    fork
+      play_case("average", 1);
+      wait_beats(200);
+    join_any
+    disable fork;
+    hold_ready(65534);
+    check_stall_count("65534 stalls");
+    hold_ready(10);
+    check_stall_count("65544 stalls");
+    check_stall_count("saturated, second read");
+    reg_write(STALL_COUNT, 32'h0000_0001);
+    stall_base = stall_seen;
+    check_stall_count("clear when saturated");
+    hold_ready(3);
+    check_stall_count("3 stalls after the clear");
+
+    // rst_ni alone while counting, then an access at once
+    @(posedge clk_adc_o);
+    ready_off = 1'b1;
+    wait_stalls(100);
+    rst_ni = 1'b0;
+    expect_quiet = 1'b1;
+    stop_traffic();
+    ready_off = 1'b0;
+    #(RST_MIN_NS);
+    rst_ni = 1'b1;
+    expect_quiet = 1'b0;
+    stall_base = stall_seen;
+    check_stall_count("first access after rst_ni in a stall");
+    wait_main_ready();
+    reg_check(TOP_UNLISTED, 32'h0);
+
+    // Counting goes on after the reset
+    stall_mode = 1'b1;
+    play_case("average", 1);
+    stall_mode = 1'b0;
+    check_stall_count("random stalls after rst_ni");
+  endtask
+
   // Watchdog
   initial begin
     realtime limit;
@@ -1156,6 +1364,7 @@ module acq_tb;
       "resets": test_resets();
       "reset_min": test_reset_min();
       "pll": test_pll();
+      "stall_count": test_stall_count();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -62,7 +62,8 @@
       "+test=regs +period_of=clk",
       "+test=resets +period_of=clk",
       "+test=reset_min +period_of=clk +verilator+rand+reset+2",
-      "+test=pll +period_of=clk"
+      "+test=pll +period_of=clk",
+      "+test=stall_count +period_of=clk"
     ]
   },
   "spec": "doc/specification.rst",
