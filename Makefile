@@ -111,5 +111,3 @@ doc/acq_top_pins.rst: $(TOP_BUILD)/final/$(TOP).def flow/pin_list.py
 # Hand-off views
 include flow/handoff.mk
 
-# ECO 1 (release 1.1)
-include flow/eco.mk

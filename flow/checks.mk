@@ -4,18 +4,16 @@ CHECKS := build/checks
 
 # Latest netlist and layout of each level
 # The final files once the back end has made them, else the placed ones. A
-# level with neither fails at its first check, naming the final file. The
-# top's checks run on another build folder, RTL and chain list where these
-# are given on the command line, as for the ECO.
-CHECK_TOP_BUILD  ?= $(TOP_BUILD)
-CHECK_TOP_RTL    ?= $(TOP_RTL)
+# level with neither fails at its first check, naming the final file.
+CHECK_TOP_BUILD  := $(TOP_BUILD)
+CHECK_TOP_RTL    := $(TOP_RTL)
 CHECK_QUAD_STAGE := $(firstword $(foreach stage,final place,$(if $(wildcard $(QUAD_BUILD)/$(stage)/$(QUAD).v),$(stage))) final)
 CHECK_TOP_STAGE  := $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(CHECK_TOP_BUILD)/$(stage)/$(TOP).v),$(stage))) final)
 CHECK_QUAD_NETLIST := $(QUAD_BUILD)/$(CHECK_QUAD_STAGE)/$(QUAD).v
 CHECK_TOP_NETLIST  := $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE)/$(TOP).v
 CHECK_TOP_DEF      := $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE)/$(TOP).def
 CHECK_QUAD_CHAINS  := $(QUAD_BUILD)/place/scan_chains.txt
-CHECK_TOP_CHAINS   ?= $(TOP_BUILD)/place/scan_chains.txt
+CHECK_TOP_CHAINS   := $(TOP_BUILD)/place/scan_chains.txt
 
 # Kit models for simulation
 CHECK_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -215,7 +213,7 @@ quad-utilization-case: $(CHECKS)/cases/small_core/$(QUAD).def
 # layers at both levels, and the nets over the PLL at the top.
 CHECK_QUAD_DEF := $(QUAD_BUILD)/$(CHECK_QUAD_STAGE)/$(QUAD).def
 CHECK_QUAD_FLOORPLAN_DEFS := $(QUAD_BUILD)/place/$(QUAD).def $(filter-out %/place/$(QUAD).def,$(CHECK_QUAD_DEF))
-CHECK_TOP_FLOORPLAN_DEFS  ?= $(TOP_BUILD)/place/$(TOP).def $(filter-out %/place/$(TOP).def,$(CHECK_TOP_DEF))
+CHECK_TOP_FLOORPLAN_DEFS  := $(TOP_BUILD)/place/$(TOP).def $(filter-out %/place/$(TOP).def,$(CHECK_TOP_DEF))
 
 # $(call floorplan_checks,check,defs,label): check is also the script's name
 define floorplan_checks
@@ -293,31 +291,11 @@ avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
 	$(call pnr_run,checks/avdd_current.tcl,$(<D)/avdd.log) > /dev/null 2>&1; \
 	status=$$?; $(call case_result,$(<D)/avdd.log,$$status,^FAIL  AVDD wire TopMetal2)
 
-# Release 1.0 rebuilt unchanged
-# The routed DEFs and netlists of both levels, and the top's database after
-# its hold ECO, from which the ECO starts, equal those of the release run of
-# commit 3f242b5 (runs/release-1.0.sha256).
-RELEASE_1_0_SUMS := runs/release-1.0.sha256
-
-release-1.0-rebuild: $(QUAD_BUILD)/final/$(QUAD).def $(TOP_BUILD)/final/$(TOP).def
-	@sha256sum --check --strict $(RELEASE_1_0_SUMS) | sed 's/^/PASS  /; s/^PASS  \(.*FAILED.*\)/FAIL  \1/'; \
-	status=$${PIPESTATUS[0]}; test $$status -eq 0 && echo "RESULT PASS" || { echo "RESULT FAIL"; exit 1; }
-
-# The top's routed DEF with one line changed
-$(CHECKS)/cases/changed_def/release-1.0.sha256: $(RELEASE_1_0_SUMS) $(TOP_BUILD)/final/$(TOP).def
-	mkdir -p $(@D)
-	sed '0,/^COMPONENTS/s/^COMPONENTS/# changed\nCOMPONENTS/' $(TOP_BUILD)/final/$(TOP).def > $(@D)/$(TOP).def
-	sed 's|$(TOP_BUILD)/final/$(TOP).def|$(@D)/$(TOP).def|' $< > $@
-
-release-1.0-rebuild-case: $(CHECKS)/cases/changed_def/release-1.0.sha256
-	@sha256sum --check --strict $< > $(<D)/check.log 2>&1; status=$$?; grep FAILED $(<D)/check.log; \
-	test $$status -ne 0 && grep -q '$(TOP).def: FAILED' $(<D)/check.log && echo "case failed as planted: changed DEF"
-
 # All checks and all failing cases
 # Each runs in a make of its own, so that one failure stops none of the
 # others, and the count comes last.
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
-                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current release-1.0-rebuild
+                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case
 
 # $(call check_lane,targets,folder,label)

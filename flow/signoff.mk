@@ -27,30 +27,26 @@ signoff_verdict = $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | 
 own_check_count = $$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | tail -n 1)
 
 # Both levels are brought up to date through GDS, the partition first with
-# its views, then the ECO on the top. Each of the three is judged, the
-# partition first, since the others' levels check reads its run, and the
-# own checks run on release 1.0's layouts and on the ECO's. The top and the
-# ECO are judged side by side, as are the two sets of own checks. Only SIGNOFF
-# PASS for all three and every own check passing sign the design off.
+# its views. The partition is judged first, since the top's levels check
+# reads its run, and the own checks run on both layouts last. Only SIGNOFF
+# PASS for both levels and every own check passing sign the design off.
 # SIGNOFF OPEN, which exits 0, does not.
 signoff:
 	@rm -f $(SIGNOFF_LOGS)/results $(SIGNOFF_LOGS)/*.log; $(call signoff_step,quad-build,quad-gds quad-views,)
 	@$(call signoff_step,top-build,top-gds,quad-build)
-	@$(call signoff_step,eco-build,eco-gds eco-src,top-build)
 	@$(call signoff_step,$(QUAD),quad-signoff,quad-build)
-	@( $(call signoff_step,$(TOP),top-signoff,top-build) ) & ( $(call signoff_step,$(ECO),eco-signoff,eco-build) ); wait
-	@( $(call signoff_step,own-checks,own-checks,top-build) ) & ( $(call signoff_step,own-checks-eco,own-checks-eco,eco-build) ); wait
-	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; eco="$(call signoff_verdict,$(ECO))"; \
-	own="$(call own_check_count,own-checks)"; own_eco="$(call own_check_count,own-checks-eco)"; \
+	@$(call signoff_step,$(TOP),top-signoff,top-build)
+	@$(call signoff_step,own-checks,own-checks,top-build)
+	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; \
+	own="$(call own_check_count,own-checks)"; \
 	failed=$$(grep -vc '^pass ' $(SIGNOFF_LOGS)/results); \
-	if [ "$$quad" = "SIGNOFF PASS" ] && [ "$$top" = "SIGNOFF PASS" ] && [ "$$eco" = "SIGNOFF PASS" ] && [ $$failed -eq 0 ]; then \
+	if [ "$$quad" = "SIGNOFF PASS" ] && [ "$$top" = "SIGNOFF PASS" ] && [ $$failed -eq 0 ]; then \
 	  state="signed off"; else state="not signed off"; fi; \
-	echo "signoff: $$state ($(QUAD) $${quad:-not judged}, $(TOP) $${top:-not judged}, $(ECO) $${eco:-not judged}," \
-	  "own checks $${own:-not run}, on the ECO $${own_eco:-not run})"; \
+	echo "signoff: $$state ($(QUAD) $${quad:-not judged}, $(TOP) $${top:-not judged}, own checks $${own:-not run})"; \
 	test "$$state" = "signed off"
 
 .PHONY: signoff help-signoff
 
 help: help-signoff
 help-signoff:
-	@echo "make signoff           both levels and the ECO to GDS, the sign-off command on each, then the own checks (outside CI)"
+	@echo "make signoff           both levels to GDS, the sign-off command on each, then the own checks (outside CI)"

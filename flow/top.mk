@@ -48,8 +48,7 @@ $(TOP_BUILD)/quad_placeholder/$(QUAD)_%.lib: $(TOP_BUILD)/quad_placeholder/$(QUA
 $(TOP_BUILD)/synth/inputs.sum: FORCE | $(TOP_MADE_VIEWS)
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_SLOW_LIBS),$(TOP_RTL) $(TOP_SLOW_LIBS) $(SYNTH_DONT_USE) $(TOP_BOXES) $(value synth_run))
 
-# $(call top_synth,rtl): the top's synthesis into the target's folder, also
-# for the ECO's patched copy
+# $(call top_synth,rtl): the top's synthesis into the target's folder
 define top_synth
 rm -rf $(@D)/stages
 SYNTH_TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_RTL="$(1)" SYNTH_SDC=$(TOP_SDC) \

@@ -51,7 +51,7 @@ TOP_GDS_BLOCKS := $(QUAD_BUILD)/final/$(QUAD).gds
 $(TOP_BUILD)/final/gds.sum: $(TOP_BUILD)/final/inputs.sum FORCE | $(TOP_GDS_BLOCKS)
 	$(call stamp,$< $(TOP_GDS_BLOCKS) flow/top/gds_merge.py,$(TOP_GDS_CELLS) $(TOP_LEFS) $(PLL))
 
-# $(call top_gds_merge,def): the merge into the target, also for the ECO
+# $(call top_gds_merge,def): the merge into the target
 define top_gds_merge
 $(KLAYOUT) -zz -r flow/top/gds_merge.py -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
   -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" -rd blocks="$(TOP_GDS_BLOCKS)" \
