@@ -88,3 +88,9 @@ reason = "the setting bus is 16 bits wide and the partition's widest setting is 
 top = "acq_quad_tb"
 files = ["tb/acq_quad_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Share of the top's 125 mW: four partitions beside about 14 mW of the top's
+# own logic and 3.6 mW of PLL, with some margin
+[[goal]]
+figure = "power_mw"
+max = 26.5

@@ -292,3 +292,8 @@ names = ["reg_wdata_i[16]", "reg_wdata_i[17]", "reg_wdata_i[18]", "reg_wdata_i[1
          "reg_wdata_i[24]", "reg_wdata_i[25]", "reg_wdata_i[26]", "reg_wdata_i[27]",
          "reg_wdata_i[28]", "reg_wdata_i[29]", "reg_wdata_i[30]", "reg_wdata_i[31]"]
 reason = "no writable field of the register map lies above bit 15 of the 32-bit write data"
+
+# Release 2.0 power target at the typical corner on the workload, from 161.1 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 125
