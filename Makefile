@@ -37,6 +37,7 @@ include flow/quad.mk
 -include flow/top_backend.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+include flow/power_table.mk
 
 .PHONY: help ci ci-flow ci-quad-function ci-top-function
 
