@@ -28,6 +28,7 @@ SIM = poppy
 sim_run = $(SIM) sim --threads $(THREADS) --top $(1) $(2) > $(3) 2>&1
 sim_define  = -D$(1)
 sim_include = -I$(1)
+sim_top     = --top $(1)
 
 # The kit's cell and SRAM models run with their specify blocks off. Their
 # delays are all zero, and the SRAM's hold checks then fire on every access.
