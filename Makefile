@@ -38,6 +38,7 @@ include flow/quad.mk
 -include flow/checks.mk
 -include flow/signoff.mk
 include flow/power_table.mk
+include flow/power.mk
 
 .PHONY: help ci ci-flow ci-quad-function ci-top-function
 

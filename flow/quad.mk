@@ -6,7 +6,9 @@ ifndef QUAD_RTL
 QUAD_RTL   := $(shell flow/common/rtl_files.py $(QUAD) $(wildcard rtl/*.sv))
 endif
 QUAD_SDC   ?= constraints/$(QUAD).func.sdc
-QUAD_FLOW  := $(wildcard flow/common/*.tcl flow/common/*.py) flow/quad/settings.tcl
+# The power estimate's scripts share the folder and feed no layout stage
+QUAD_FLOW  := $(filter-out $(addprefix flow/common/,power_estimate.tcl power_groups.py enable_shares.py), \
+                $(wildcard flow/common/*.tcl flow/common/*.py)) flow/quad/settings.tcl
 
 QUAD_SRAM  := RM_IHPSG13_1P_512x32_c2_bm_bist
 QUAD_LIBS    := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
