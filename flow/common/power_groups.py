@@ -16,7 +16,8 @@ MACROS = [(re.compile(r"^RM_IHPSG13_"), "SRAMs"), (re.compile(r"^acq_pll$"), "PL
 
 # Flops by instance name. Synthesis names a flop with a hold mux $_DFFE_...
 # and its kin.
-LINE_FLOP = re.compile(r"(^|\.)u_ch\d+\.u_line\.line_q\[")
+# The shift register of release 1.1 and the ring of rows of release 2.0
+LINE_FLOP = re.compile(r"(^|\.)u_ch\d+\.u_line\.(line_q\[|g_row\[\d+\]\.row_q\[)")
 ENABLE_FLOP = re.compile(r"\$_[A-Z]*DFF[A-Z]*E_")
 
 # Clock pins of flops, gates and SRAMs, and outputs of logic cells
@@ -149,7 +150,7 @@ def main():
             kind = next((label for pattern, label in MACROS if pattern.match(cell)), "other macros and blocks")
             label = kind
         elif FLOP_CELL.match(cell) and LINE_FLOP.search(instance):
-            kind, label = "pre-trigger line flops", "pre-trigger line flops (u_chN.u_line.line_q)"
+            kind, label = "pre-trigger line flops", "pre-trigger line flops (u_chN.u_line)"
         elif FLOP_CELL.match(cell) and ENABLE_FLOP.search(instance):
             register = register_of(instance)
             share = shares.get(register, math.nan)
