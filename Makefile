@@ -39,6 +39,7 @@ include flow/quad.mk
 -include flow/signoff.mk
 include flow/power_table.mk
 include flow/power.mk
+include flow/proofs.mk
 
 .PHONY: help ci ci-flow ci-quad-function ci-top-function
 

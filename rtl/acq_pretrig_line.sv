@@ -1,9 +1,11 @@
 // Pre-trigger line with a moving read tap.
-// The line shifts in every valid gained sample. A decision sets the tap on the
-// oldest entry, which then holds the record's first sample, and from there a
-// record sample is taken in every cycle in which one is in the line. The tap
-// holds still while samples shift in and steps towards the input in cycles
-// without one, so the line drains as soon as valid samples stop.
+// Valid gained samples are written in turn into a ring of rows at a write
+// pointer, and each row is clocked only in the cycle that writes it. A
+// decision sets the tap on the oldest sample, and from there a record sample
+// is taken in every cycle in which one is in the line. The tap counts back
+// from the newest sample, holds still while samples arrive and steps towards
+// the newest in cycles without one, so the line drains as soon as valid
+// samples stop.
 module acq_pretrig_line #(
   parameter int PRETRIG_DEPTH = 32
 ) (
@@ -26,37 +28,54 @@ module acq_pretrig_line #(
   localparam logic [COUNT_BITS-1:0] COUNT_FULL = COUNT_BITS'(PRETRIG_DEPTH);
   localparam logic [9:0] ARRIVE_AFTER_START = 10'(1024 - PRETRIG_DEPTH);
 
-  // Shift register, clocked only on valid samples
-  logic line_clk;
+  // The ring has a power of two rows, so that both pointers wrap by
+  // overflow. At a depth between two powers of two, the oldest rows of the
+  // ring are written but never read.
+  localparam int ROWS = 2**TAP_BITS;
 
-  // Open during reset, so that these flops also clear on a clock edge when
-  // a simulation starts with the reset already low and sees no reset edge
-  clock_gate u_line_gate (
-    .clk_i     (clk_i),
-    .en_i      (valid_i || !rst_ni),
-    .test_en_i (scan_en_i),
-    .clk_o     (line_clk)
-  );
+  // Write pointer
+  logic [TAP_BITS-1:0] write_q;
 
-  logic signed [11:0] line_q [PRETRIG_DEPTH];
-
-  always_ff @(posedge line_clk or negedge rst_ni) begin
+  always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      for (int i = 0; i < PRETRIG_DEPTH; i++) begin
-        line_q[i] <= '0;
-      end
-    end else begin
-      line_q[0] <= sample_i;
-      for (int i = 1; i < PRETRIG_DEPTH; i++) begin
-        line_q[i] <= line_q[i-1];
+      write_q <= '0;
+    end else if (valid_i) begin
+      write_q <= write_q + 1'b1;
+    end
+  end
+
+  // Rows
+  logic signed [11:0] row_data [ROWS];
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic               row_clk;
+    logic signed [11:0] row_q;
+
+    // Open during reset, so that the row also clears on a clock edge when a
+    // simulation starts with the reset already low and sees no reset edge
+    clock_gate u_gate (
+      .clk_i     (clk_i),
+      .en_i      ((valid_i && write_q == TAP_BITS'(r)) || !rst_ni),
+      .test_en_i (scan_en_i),
+      .clk_o     (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_ni) begin
+      if (!rst_ni) begin
+        row_q <= '0;
+      end else begin
+        row_q <= sample_i;
       end
     end
+
+    assign row_data[r] = row_q;
   end
 
   // Tap state
   // count_q counts the record samples in the line that are still to be taken,
-  // and tap_q points at the oldest of them. With none left, the tap waits on
-  // the input entry for the next record sample.
+  // and tap_q points at the oldest of them, counted back from the newest
+  // sample. With none left, the tap waits on the newest for the next record
+  // sample.
   logic [TAP_BITS-1:0]   tap_q;
   logic [COUNT_BITS-1:0] count_q;
   logic [9:0]            arrive_q;
@@ -101,15 +120,13 @@ module acq_pretrig_line #(
   assign take_index_o = index_q;
 
   // Taken sample
-  // Entries past the oldest are never selected, and repeat it so that the
-  // mux has a defined value for every tap code.
-  logic signed [11:0] tap_entry [2**TAP_BITS];
+  // The newest sample sits in the row behind the write pointer, so the tap
+  // reads row write_q - 1 - tap_q, which is write_q + ~tap_q. A start leaves
+  // the tap on the row that the next valid sample overwrites, and the edge
+  // that writes it still reads the old sample.
+  logic [TAP_BITS-1:0] read_row;
 
-  always_comb begin
-    for (int i = 0; i < 2**TAP_BITS; i++) begin
-      tap_entry[i] = line_q[i < PRETRIG_DEPTH ? i : P];
-    end
-  end
+  assign read_row = write_q + ~tap_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -117,7 +134,7 @@ module acq_pretrig_line #(
       index_o  <= '0;
       valid_o  <= 1'b0;
     end else begin
-      sample_o <= tap_entry[tap_q];
+      sample_o <= row_data[read_row];
       index_o  <= index_q;
       valid_o  <= take;
     end
