@@ -4,12 +4,12 @@
 // constant, so n = floor(y / m) with y = s * 2^(4-a) + (m-1)/2, and the
 // caller gives the shift 4-a and the divisor m. The sign is folded out by
 // inversion (floor(y/m) = ~floor(~y/m) for negative y), and the quotient is
-// found by restoring division in five stages, six enabled cycles in all.
-// Shift 0 with m = 1 passes the sample through.
+// found by restoring division in five stages, six register ranks in all.
+// Shift 0 with m = 1 passes the sample through. Each rank has its own clock,
+// which the caller gates, and the ranks have no enable of their own.
 module acq_normalizer (
-  input  logic        clk_i,
+  input  logic [5:0]  rank_clk_i,
   input  logic        rst_ni,
-  input  logic        enable_i,
   input  logic [15:0] sample_i,
   input  logic [2:0]  shift_i,
   input  logic [3:0]  divisor_i,
@@ -56,12 +56,12 @@ module acq_normalizer (
 
   assign scaled = ($signed({{4{sample_i[15]}}, sample_i}) <<< shift_i) + $signed({17'd0, divisor_i[3:1]});
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge rank_clk_i[0] or negedge rst_ni) begin
     if (!rst_ni) begin
       folded_q  <= 19'd0;
       sign_q    <= 1'b0;
       divisor_q <= 4'd1;
-    end else if (enable_i) begin
+    end else begin
       folded_q  <= scaled[18:0] ^ {19{scaled[19]}};
       sign_q    <= scaled[19];
       divisor_q <= divisor_i;
@@ -99,14 +99,14 @@ module acq_normalizer (
       logic            stage_sign_q;
       logic [3:0]      stage_divisor_q;
 
-      always_ff @(posedge clk_i or negedge rst_ni) begin
+      always_ff @(posedge rank_clk_i[stage+1] or negedge rst_ni) begin
         if (!rst_ni) begin
           remainder_q     <= 4'd0;
           dividend_q      <= '0;
           quotient_q      <= '0;
           stage_sign_q    <= 1'b0;
           stage_divisor_q <= 4'd1;
-        end else if (enable_i) begin
+        end else begin
           remainder_q     <= next.remainder;
           dividend_q      <= next.dividend[18 -: LEFT];
           quotient_q      <= next.quotient[KEPT-1:0];
@@ -123,10 +123,10 @@ module acq_normalizer (
     end else begin : g_last
       logic [15:0] result_q;
 
-      always_ff @(posedge clk_i or negedge rst_ni) begin
+      always_ff @(posedge rank_clk_i[stage+1] or negedge rst_ni) begin
         if (!rst_ni) begin
           result_q <= 16'd0;
-        end else if (enable_i) begin
+        end else begin
           result_q <= next.quotient ^ {16{next.sign}};
         end
       end

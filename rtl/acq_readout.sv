@@ -5,7 +5,8 @@
 // sums in a six-stage pipeline and hands it to a two-entry output slice. The
 // result beat goes through unchanged, with the frame number and the record's
 // beat count added. The pipeline advances on a registered enable that holds
-// it whenever the output slice could not take one more beat. Beside the slice,
+// it whenever the output slice could not take one more beat, and each of its
+// ranks is clocked only when a valid beat moves into it. Beside the slice,
 // a register notes each cycle in which the stream stalls, for the register
 // bank's stall counter (from release 1.1).
 module acq_readout (
@@ -116,28 +117,42 @@ module acq_readout (
     end
   end
 
+  logic grant_load;
+
+  assign grant_load = advance_q && grant_valid;
+
   always_comb begin
     beat_pop = 4'd0;
-    if (advance_q && grant_valid) begin
+    if (grant_load) begin
       beat_pop[grant] = 1'b1;
     end
   end
 
   // Sample beats sent for each partition's current record
-  logic [9:0] beat_count_q [4];
+  logic [9:0] beat_count [4];
 
   for (genvar part = 0; part < 4; part++) begin : g_beat_count
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    logic       count_clk;
+    logic [9:0] beat_count_q;
+
+    clock_gate u_count_gate (
+      .clk_i     (clk_i),
+      .en_i      (beat_pop[part]),
+      .test_en_i (scan_en_i),
+      .clk_o     (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_ni) begin
       if (!rst_ni) begin
-        beat_count_q[part] <= 10'd0;
-      end else if (beat_pop[part]) begin
-        if (beat_last[part]) begin
-          beat_count_q[part] <= 10'd0;
-        end else begin
-          beat_count_q[part] <= beat_count_q[part] + 10'd1;
-        end
+        beat_count_q <= 10'd0;
+      end else if (beat_last[part]) begin
+        beat_count_q <= 10'd0;
+      end else begin
+        beat_count_q <= beat_count_q + 10'd1;
       end
     end
+
+    assign beat_count[part] = beat_count_q;
   end
 
   // Arbiter stage
@@ -145,7 +160,7 @@ module acq_readout (
   logic [63:0] result_beat;
 
   assign granted_data = beat_data[grant];
-  assign result_beat  = {beat_count_q[grant],
+  assign result_beat  = {beat_count[grant],
                          frame_number_i,
                          granted_data[23],
                          granted_data[22],
@@ -159,27 +174,94 @@ module acq_readout (
   logic [2:0]  stage0_shift_q;
   logic [3:0]  stage0_divisor_q;
 
+  logic grant_clk;
+
+  clock_gate u_grant_gate (
+    .clk_i     (clk_i),
+    .en_i      (grant_load),
+    .test_en_i (scan_en_i),
+    .clk_o     (grant_clk)
+  );
+
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      last_grant_q   <= 2'd3;
       stage0_valid_q <= 1'b0;
-      stage0_last_q  <= 1'b0;
-      stage0_chan_q  <= 4'd0;
-      stage0_data_q  <= 64'd0;
-      stage0_shift_q   <= 3'd0;
-      stage0_divisor_q <= 4'd1;
     end else if (advance_q) begin
       stage0_valid_q <= grant_valid;
-      if (grant_valid) begin
-        last_grant_q  <= grant;
-        stage0_last_q <= beat_last[grant];
-        stage0_chan_q <= {grant, beat_chan[grant]};
-        stage0_data_q <= beat_last[grant] ? result_beat : granted_data;
-        // A result beat is passed through as N = 16
-        stage0_shift_q   <= beat_last[grant] ? 3'd0 : norm_shift_q;
-        stage0_divisor_q <= beat_last[grant] ? 4'd1 : norm_divisor_q;
+    end
+  end
+
+  always_ff @(posedge grant_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      last_grant_q     <= 2'd3;
+      stage0_last_q    <= 1'b0;
+      stage0_chan_q    <= 4'd0;
+      stage0_data_q    <= 64'd0;
+      stage0_shift_q   <= 3'd0;
+      stage0_divisor_q <= 4'd1;
+    end else begin
+      last_grant_q  <= grant;
+      stage0_last_q <= beat_last[grant];
+      stage0_chan_q <= {grant, beat_chan[grant]};
+      stage0_data_q <= beat_last[grant] ? result_beat : granted_data;
+      // A result beat is passed through as N = 16
+      stage0_shift_q   <= beat_last[grant] ? 3'd0 : norm_shift_q;
+      stage0_divisor_q <= beat_last[grant] ? 4'd1 : norm_divisor_q;
+    end
+  end
+
+  // Beat valid through the normalizer ranks
+  logic [NORM_LATENCY-1:0] tag_valid_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      tag_valid_q <= '0;
+    end else if (advance_q) begin
+      tag_valid_q <= {tag_valid_q[NORM_LATENCY-2:0], stage0_valid_q};
+    end
+  end
+
+  // Rank clocks and beat tags
+  // rank_clk[s] clocks the registers that take their beat from stage s
+  // (stage 0 is the arbiter stage), and only when an advance moves a valid
+  // beat out of stage s. A stage without a valid beat has already passed its
+  // contents on, so the next rank would only load the same values again. The
+  // ranks and the stream are therefore the same as with the pipeline enable
+  // alone, in every cycle.
+  logic [NORM_LATENCY:0]   stage_valid;
+  logic [NORM_LATENCY:0]   stage_load;
+  logic [NORM_LATENCY:0]   stage_last;
+  logic [3:0]              stage_chan [NORM_LATENCY+1];
+  logic [NORM_LATENCY-1:0] rank_clk;
+
+  assign stage_valid   = {tag_valid_q, stage0_valid_q};
+  assign stage_load    = stage_valid & {(NORM_LATENCY+1){advance_q}};
+  assign stage_last[0] = stage0_last_q;
+  assign stage_chan[0] = stage0_chan_q;
+
+  for (genvar rank = 0; rank < NORM_LATENCY; rank++) begin : g_rank
+    logic       tag_last_q;
+    logic [3:0] tag_chan_q;
+
+    clock_gate u_rank_gate (
+      .clk_i     (clk_i),
+      .en_i      (stage_load[rank]),
+      .test_en_i (scan_en_i),
+      .clk_o     (rank_clk[rank])
+    );
+
+    always_ff @(posedge rank_clk[rank] or negedge rst_ni) begin
+      if (!rst_ni) begin
+        tag_last_q <= 1'b0;
+        tag_chan_q <= 4'd0;
+      end else begin
+        tag_last_q <= stage_last[rank];
+        tag_chan_q <= stage_chan[rank];
       end
     end
+
+    assign stage_last[rank+1] = tag_last_q;
+    assign stage_chan[rank+1] = tag_chan_q;
   end
 
   // Normalizers
@@ -187,36 +269,13 @@ module acq_readout (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     acq_normalizer u_normalizer (
-      .clk_i     (clk_i),
-      .rst_ni    (rst_ni),
-      .enable_i  (advance_q),
-      .sample_i  (stage0_data_q[16*lane +: 16]),
-      .shift_i   (stage0_shift_q),
-      .divisor_i (stage0_divisor_q),
-      .result_o  (normalized[16*lane +: 16])
+      .rank_clk_i (rank_clk),
+      .rst_ni     (rst_ni),
+      .sample_i   (stage0_data_q[16*lane +: 16]),
+      .shift_i    (stage0_shift_q),
+      .divisor_i  (stage0_divisor_q),
+      .result_o   (normalized[16*lane +: 16])
     );
-  end
-
-  // Beat tags alongside the normalizers
-  logic [NORM_LATENCY-1:0] tag_valid_q;
-  logic [NORM_LATENCY-1:0] tag_last_q;
-  logic [3:0]              tag_chan_q [NORM_LATENCY];
-
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      tag_valid_q <= '0;
-      tag_last_q  <= '0;
-      for (int stage = 0; stage < NORM_LATENCY; stage++) begin
-        tag_chan_q[stage] <= 4'd0;
-      end
-    end else if (advance_q) begin
-      tag_valid_q   <= {tag_valid_q[NORM_LATENCY-2:0], stage0_valid_q};
-      tag_last_q    <= {tag_last_q[NORM_LATENCY-2:0], stage0_last_q};
-      tag_chan_q[0] <= stage0_chan_q;
-      for (int stage = 1; stage < NORM_LATENCY; stage++) begin
-        tag_chan_q[stage] <= tag_chan_q[stage-1];
-      end
-    end
   end
 
   // Output slice: the head drives the record stream, the spare catches the
@@ -236,7 +295,7 @@ module acq_readout (
   logic [3:0]  spare_chan_q;
   logic [1:0]  fill_next;
 
-  assign push      = advance_q && tag_valid_q[NORM_LATENCY-1];
+  assign push      = stage_load[NORM_LATENCY];
   assign pop       = head_valid_q && rec_ready_i;
   assign head_load = rec_ready_i || !head_valid_q;
 
@@ -247,24 +306,37 @@ module acq_readout (
       head_last_q   <= 1'b0;
       head_chan_q   <= 4'd0;
       spare_valid_q <= 1'b0;
-      spare_data_q  <= 64'd0;
-      spare_last_q  <= 1'b0;
-      spare_chan_q  <= 4'd0;
     end else begin
       if (head_load) begin
         head_valid_q  <= spare_valid_q || push;
         head_data_q   <= spare_valid_q ? spare_data_q : normalized;
-        head_last_q   <= spare_valid_q ? spare_last_q : tag_last_q[NORM_LATENCY-1];
-        head_chan_q   <= spare_valid_q ? spare_chan_q : tag_chan_q[NORM_LATENCY-1];
+        head_last_q   <= spare_valid_q ? spare_last_q : stage_last[NORM_LATENCY];
+        head_chan_q   <= spare_valid_q ? spare_chan_q : stage_chan[NORM_LATENCY];
         spare_valid_q <= spare_valid_q && push;
       end else if (push) begin
         spare_valid_q <= 1'b1;
       end
-      if (push) begin
-        spare_data_q <= normalized;
-        spare_last_q <= tag_last_q[NORM_LATENCY-1];
-        spare_chan_q <= tag_chan_q[NORM_LATENCY-1];
-      end
+    end
+  end
+
+  logic spare_clk;
+
+  clock_gate u_spare_gate (
+    .clk_i     (clk_i),
+    .en_i      (push),
+    .test_en_i (scan_en_i),
+    .clk_o     (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      spare_data_q <= 64'd0;
+      spare_last_q <= 1'b0;
+      spare_chan_q <= 4'd0;
+    end else begin
+      spare_data_q <= normalized;
+      spare_last_q <= stage_last[NORM_LATENCY];
+      spare_chan_q <= stage_chan[NORM_LATENCY];
     end
   end
 

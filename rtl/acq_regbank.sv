@@ -10,6 +10,7 @@
 module acq_regbank (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        scan_en_i,
 
   // Register port
   input  logic        acc_start_i,
@@ -142,10 +143,19 @@ module acq_regbank (
 
   assign partition_rdata = cfg_rdata_i[16*acc_addr_i[7:6] +: 16];
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  logic channel_rdata_clk;
+
+  clock_gate u_channel_rdata_gate (
+    .clk_i     (clk_i),
+    .en_i      (read_pipe_q[2]),
+    .test_en_i (scan_en_i),
+    .clk_o     (channel_rdata_clk)
+  );
+
+  always_ff @(posedge channel_rdata_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       channel_rdata_q <= 16'd0;
-    end else if (read_pipe_q[2]) begin
+    end else begin
       channel_rdata_q <= partition_rdata;
     end
   end

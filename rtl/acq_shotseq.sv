@@ -9,6 +9,7 @@
 module acq_shotseq (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        scan_en_i,
   input  logic        fire_i,
   input  logic        arm_i,
   input  logic [3:0]  shots_i,
@@ -53,7 +54,6 @@ module acq_shotseq (
   logic [4:0] shots_completed_q;
   logic [3:0] shots_latched_q;
   logic [3:0] done_seen_q;
-  logic [7:0] frame_number_q;
   logic       shot_start_q;
   logic       shot_first_q;
   logic       rd_start_q;
@@ -64,6 +64,7 @@ module acq_shotseq (
   logic       shot_end;
   logic       last_shot;
   logic       abandon;
+  logic       frame_end;
 
   assign fire_accept  = fire_q && arm_i && (state_q == SEQ_IDLE);
   assign fire_ignored = fire_q && arm_i && (state_q != SEQ_IDLE);
@@ -71,6 +72,7 @@ module acq_shotseq (
   assign shot_end     = (state_q == SEQ_SHOT) && (done_all == 4'hF);
   assign last_shot    = (shots_completed_q == {1'b0, shots_latched_q});
   assign abandon      = (state_q == SEQ_IDLE) && frame_active_q && !arm_i;
+  assign frame_end    = (state_q == SEQ_READOUT) && frame_done_i;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -79,7 +81,6 @@ module acq_shotseq (
       shots_completed_q <= 5'd0;
       shots_latched_q   <= 4'd0;
       done_seen_q       <= 4'd0;
-      frame_number_q    <= 8'd0;
       shot_start_q      <= 1'b0;
       shot_first_q      <= 1'b0;
       rd_start_q        <= 1'b0;
@@ -123,7 +124,6 @@ module acq_shotseq (
             state_q           <= SEQ_IDLE;
             frame_active_q    <= 1'b0;
             shots_completed_q <= 5'd0;
-            frame_number_q    <= frame_number_q + 8'd1;
           end
         end
         SEQ_RELEASE: begin
@@ -138,25 +138,67 @@ module acq_shotseq (
     end
   end
 
+  // Frame number
+  logic [7:0] frame_number_q;
+  logic       frame_number_clk;
+
+  clock_gate u_frame_number_gate (
+    .clk_i     (clk_i),
+    .en_i      (frame_end),
+    .test_en_i (scan_en_i),
+    .clk_o     (frame_number_clk)
+  );
+
+  always_ff @(posedge frame_number_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      frame_number_q <= 8'd0;
+    end else begin
+      frame_number_q <= frame_number_q + 8'd1;
+    end
+  end
+
   // Saturating event counters; a write clears them
   logic [15:0] fire_ignored_q;
   logic [15:0] shot_count_q;
+  logic        fire_ignored_load;
+  logic        shot_count_load;
+  logic        fire_ignored_clk;
+  logic        shot_count_clk;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  assign fire_ignored_load = fire_ignored_clear_i || (fire_ignored && (fire_ignored_q != 16'hFFFF));
+  assign shot_count_load   = shot_count_clear_i || (fire_accept && (shot_count_q != 16'hFFFF));
+
+  clock_gate u_fire_ignored_gate (
+    .clk_i     (clk_i),
+    .en_i      (fire_ignored_load),
+    .test_en_i (scan_en_i),
+    .clk_o     (fire_ignored_clk)
+  );
+
+  clock_gate u_shot_count_gate (
+    .clk_i     (clk_i),
+    .en_i      (shot_count_load),
+    .test_en_i (scan_en_i),
+    .clk_o     (shot_count_clk)
+  );
+
+  always_ff @(posedge fire_ignored_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       fire_ignored_q <= 16'd0;
-      shot_count_q   <= 16'd0;
+    end else if (fire_ignored_clear_i) begin
+      fire_ignored_q <= 16'd0;
     end else begin
-      if (fire_ignored_clear_i) begin
-        fire_ignored_q <= 16'd0;
-      end else if (fire_ignored && (fire_ignored_q != 16'hFFFF)) begin
-        fire_ignored_q <= fire_ignored_q + 16'd1;
-      end
-      if (shot_count_clear_i) begin
-        shot_count_q <= 16'd0;
-      end else if (fire_accept && (shot_count_q != 16'hFFFF)) begin
-        shot_count_q <= shot_count_q + 16'd1;
-      end
+      fire_ignored_q <= fire_ignored_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge shot_count_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      shot_count_q <= 16'd0;
+    end else if (shot_count_clear_i) begin
+      shot_count_q <= 16'd0;
+    end else begin
+      shot_count_q <= shot_count_q + 16'd1;
     end
   end
 

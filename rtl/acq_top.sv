@@ -131,6 +131,7 @@ module acq_top (
   acq_regbank u_regbank (
     .clk_i                (clk),
     .rst_ni               (rst_main_n),
+    .scan_en_i            (scan_en_i),
     .acc_start_i          (acc_start),
     .acc_addr_i           (acc_addr),
     .acc_we_i             (acc_we),
@@ -164,6 +165,7 @@ module acq_top (
   acq_shotseq u_shotseq (
     .clk_i                (clk),
     .rst_ni               (rst_main_n),
+    .scan_en_i            (scan_en_i),
     .fire_i               (fire_i),
     .arm_i                (arm),
     .shots_i              (shots),
