@@ -160,13 +160,25 @@ module acq_chan_settings (
   end
 
   // Working copies
+  logic stale_q;
   logic work_clk;
+
+  // The copies are clocked only after a register write, because until then
+  // they already equal the registers. A write during a frame stays pending
+  // until the frame releases them.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      stale_q <= 1'b0;
+    end else begin
+      stale_q <= write_i || (stale_q && frozen_i);
+    end
+  end
 
   // Open during reset, so that these flops also clear on a clock edge when
   // a simulation starts with the reset already low and sees no reset edge
   clock_gate u_work_gate (
     .clk_i     (clk_i),
-    .en_i      (!frozen_i || !rst_ni),
+    .en_i      ((stale_q && !frozen_i) || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (work_clk)
   );
@@ -198,5 +210,12 @@ module acq_chan_settings (
       gb_width_o  <= gb_width_q;
     end
   end
+
+  // Copies without a pending write equal the registers
+  copies_settled: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    !stale_q |-> {dc_shift_o, track_o} == ch_ctrl_q && gain_o == gain_q && thresh_o == thresh_q
+      && win_start_o == win_start_q && win_width_o == win_width_q && rec_start_o == rec_start_q
+      && ga_start_o == ga_start_q && ga_width_o == ga_width_q && gb_start_o == gb_start_q
+      && gb_width_o == gb_width_q);
 
 endmodule

@@ -94,6 +94,7 @@ module acq_channel #(
   ) u_iface (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
+    .scan_en_i     (scan_en_i),
     .mark_i        (mark_i),
     .first_i       (first_q),
     .valid3_i      (valid3),
@@ -148,6 +149,7 @@ module acq_channel #(
   ) u_gate_a (
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
+    .scan_en_i    (scan_en_i),
     .start_i      (ga_start_i),
     .width_i      (ga_width_i),
     .clear_i      (gate_clear),
@@ -165,6 +167,7 @@ module acq_channel #(
   ) u_gate_b (
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
+    .scan_en_i    (scan_en_i),
     .start_i      (gb_start_i),
     .width_i      (gb_width_i),
     .clear_i      (gate_clear),

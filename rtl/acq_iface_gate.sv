@@ -9,6 +9,7 @@ module acq_iface_gate #(
 ) (
   input  logic               clk_i,
   input  logic               rst_ni,
+  input  logic               scan_en_i,
   input  logic               mark_i,
   input  logic               first_i,
   input  logic               valid3_i,
@@ -115,17 +116,33 @@ module acq_iface_gate #(
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      seek_q       <= 1'b0;
-      decide_o     <= 1'b0;
-      frame_miss_o <= 1'b0;
-      iface_o      <= '0;
+      seek_q   <= 1'b0;
+      decide_o <= 1'b0;
     end else begin
       seek_q   <= seeking && !decide_next_o;
       decide_o <= decide_next_o;
-      if (decide_next_o) begin
-        iface_o      <= {track_i && !crossing, 1'b0, pos5_q};
-        frame_miss_o <= (frame_miss_o && !first_i) || (track_i && !crossing);
-      end
+    end
+  end
+
+  // Decision result, clocked only by a decision. The gate is also open
+  // during reset, so that the result clears when a simulation starts with
+  // the reset already low.
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk_i     (clk_i),
+    .en_i      (decide_next_o || !rst_ni),
+    .test_en_i (scan_en_i),
+    .clk_o     (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      frame_miss_o <= 1'b0;
+      iface_o      <= '0;
+    end else begin
+      iface_o      <= {track_i && !crossing, 1'b0, pos5_q};
+      frame_miss_o <= (frame_miss_o && !first_i) || (track_i && !crossing);
     end
   end
 

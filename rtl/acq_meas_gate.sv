@@ -8,6 +8,7 @@ module acq_meas_gate #(
 ) (
   input  logic               clk_i,
   input  logic               rst_ni,
+  input  logic               scan_en_i,
   input  logic        [9:0]  start_i,
   input  logic        [9:0]  width_i,
   input  logic               clear_i,
@@ -54,18 +55,32 @@ module acq_meas_gate #(
   // Peak and time of flight
   logic [10:0] magnitude;
   logic [9:0]  offset;
+  logic        larger;
 
   assign magnitude = sample_i[11] ? 11'(-sample_i) : sample_i[10:0];
   assign offset    = index_i - 10'(P);
+  assign larger    = valid_i && inside_q && magnitude > peak_o;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // The result is clocked only at the clear and on a larger peak. The gate
+  // is also open during reset, so that the result clears when a simulation
+  // starts with the reset already low.
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk_i     (clk_i),
+    .en_i      (clear_i || larger || !rst_ni),
+    .test_en_i (scan_en_i),
+    .clk_o     (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       peak_o   <= '0;
       flight_o <= '0;
     end else if (clear_i) begin
       peak_o   <= '0;
       flight_o <= empty_o ? 10'd0 : start_i;
-    end else if (valid_i && inside_q && magnitude > peak_o) begin
+    end else begin
       peak_o   <= magnitude;
       flight_o <= offset;
     end

@@ -246,13 +246,28 @@ module acq_quad_ctrl (
     if (!rst_n) begin
       read_q      <= 1'b0;
       read_addr_q <= '0;
-      cfg_rdata_o <= '0;
     end else begin
       read_q      <= cfg_en_q && !cfg_we_q;
       read_addr_q <= cfg_addr_q;
-      if (read_q) begin
-        cfg_rdata_o <= set_rdata[read_addr_q[5:4]];
-      end
+    end
+  end
+
+  // The gated registers below keep their gate open during reset, so that
+  // they clear when a simulation starts with the reset already low.
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk_i     (clk_i),
+    .en_i      (read_q || !rst_n),
+    .test_en_i (scan_en_i),
+    .clk_o     (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata_o <= '0;
+    end else begin
+      cfg_rdata_o <= set_rdata[read_addr_q[5:4]];
     end
   end
 
@@ -269,20 +284,34 @@ module acq_quad_ctrl (
   always_ff @(posedge clk_i or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
-      chan_q   <= '0;
-      word_q   <= '0;
     end else if (!active_q) begin
       active_q <= rd_start_q;
-      chan_q   <= '0;
-      word_q   <= '0;
-    end else if (issue) begin
-      if (word_q == WORD_B) begin
-        word_q   <= '0;
-        chan_q   <= chan_q + 2'd1;
-        active_q <= chan_q != 2'd3;
-      end else begin
-        word_q <= word_q + 10'd1;
-      end
+    end else if (issue && word_q == WORD_B) begin
+      active_q <= chan_q != 2'd3;
+    end
+  end
+
+  // Word and channel step only on an issue. A readout ends on channel 3's
+  // last word, which wraps both to zero, so they already hold the start
+  // position while the readout is idle.
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk_i     (clk_i),
+    .en_i      (issue || !rst_n),
+    .test_en_i (scan_en_i),
+    .clk_o     (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_q <= '0;
+      word_q <= '0;
+    end else if (word_q == WORD_B) begin
+      chan_q <= chan_q + 2'd1;
+      word_q <= '0;
+    end else begin
+      word_q <= word_q + 10'd1;
     end
   end
 
@@ -335,16 +364,29 @@ module acq_quad_ctrl (
   always_ff @(posedge clk_i or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid_o <= 1'b0;
-      rd_last_o  <= 1'b0;
-      rd_chan_o  <= '0;
-      rd_data_o  <= '0;
     end else begin
       rd_valid_o <= flight_valid_q[2];
-      if (flight_valid_q[2]) begin
-        rd_last_o <= flight_last_q[2];
-        rd_chan_o <= out_chan;
-        rd_data_o <= out_word;
-      end
+    end
+  end
+
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk_i     (clk_i),
+    .en_i      (flight_valid_q[2] || !rst_n),
+    .test_en_i (scan_en_i),
+    .clk_o     (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_last_o <= 1'b0;
+      rd_chan_o <= '0;
+      rd_data_o <= '0;
+    end else begin
+      rd_last_o <= flight_last_q[2];
+      rd_chan_o <= out_chan;
+      rd_data_o <= out_word;
     end
   end
 
@@ -353,5 +395,9 @@ module acq_quad_ctrl (
     rd_start_q |-> !active_q && flight_valid_q == '0);
   shot_outside_readout: assert property (@(posedge clk_i) disable iff (!rst_n)
     shot_start_q |-> !active_q && flight_valid_q == '0);
+
+  // Idle readout rests at channel 0, word 0
+  idle_at_start: assert property (@(posedge clk_i) disable iff (!rst_n)
+    !active_q |-> chan_q == '0 && word_q == '0);
 
 endmodule
