@@ -40,6 +40,7 @@ include flow/quad.mk
 include flow/power_table.mk
 include flow/power.mk
 include flow/proofs.mk
+include flow/acc_proof.mk
 
 .PHONY: help ci ci-flow ci-quad-function ci-top-function
 

@@ -1,13 +1,15 @@
 // Shot accumulator on the channel's SRAM.
 // Taken samples are paired into words, and each word is read in an even
 // cycle, registered at the SRAM in the odd cycle after, summed or replaced in
-// the next even cycle and written back in the odd cycle three cycles after its
-// read. The SRAM inputs all come from one set of registers loaded with a read
-// at the end of odd cycles and with a write at the end of even ones, so a read
-// and a write never meet. Readout reads take the port in any cycle.
+// the next even cycle and written back three cycles after its read. The SRAM
+// inputs come from one set of registers, loaded with a read at the end of odd
+// cycles and with a write at the end of even ones, while readout reads take
+// the port in any cycle. Each stage is clocked only in the cycles that load
+// it, and a frame's first shot skips the reads, since it replaces the words.
 module acq_accumulator (
   input  logic               clk_i,
   input  logic               rst_ni,
+  input  logic               scan_en_i,
   input  logic               first_i,
   input  logic signed [11:0] sample_i,
   input  logic        [9:0]  index_i,
@@ -47,32 +49,88 @@ module acq_accumulator (
     end
   end
 
+  // Stage clocks
+  // Each gate opens on its registers' load condition, so they need no hold
+  // mux. The gates are also open during reset, so that the registers clear
+  // when a simulation starts with the reset already low.
+  logic low_clk;
+  logic pair_clk;
+  logic stage_clk;
+  logic write_clk;
+  logic rdata_clk;
+  logic pair_done;
+  logic read_q;
+
+  assign pair_done = valid_i && index_i[0];
+
+  clock_gate u_low_gate (
+    .clk_i     (clk_i),
+    .en_i      ((valid_i && !index_i[0]) || !rst_ni),
+    .test_en_i (scan_en_i),
+    .clk_o     (low_clk)
+  );
+
+  clock_gate u_pair_gate (
+    .clk_i     (clk_i),
+    .en_i      (pair_done || !rst_ni),
+    .test_en_i (scan_en_i),
+    .clk_o     (pair_clk)
+  );
+
+  clock_gate u_stage_gate (
+    .clk_i     (clk_i),
+    .en_i      (odd_q || !rst_ni),
+    .test_en_i (scan_en_i),
+    .clk_o     (stage_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk_i     (clk_i),
+    .en_i      ((!odd_q && !read_en_i) || !rst_ni),
+    .test_en_i (scan_en_i),
+    .clk_o     (write_clk)
+  );
+
+  // The SRAM output changes only after a read, so the read data register is
+  // clocked only in the cycle after one.
+  clock_gate u_rdata_gate (
+    .clk_i     (clk_i),
+    .en_i      (read_q || !rst_ni),
+    .test_en_i (scan_en_i),
+    .clk_o     (rdata_clk)
+  );
+
   // Pair assembly
   logic signed [11:0] low_q;
   logic               pend_q;
   logic        [8:0]  pend_word_q;
   logic        [23:0] pend_pair_q;
-  logic               pair_done;
 
-  assign pair_done = valid_i && index_i[0];
-
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge low_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      low_q       <= '0;
-      pend_q      <= 1'b0;
+      low_q <= '0;
+    end else begin
+      low_q <= sample_i;
+    end
+  end
+
+  always_ff @(posedge pair_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       pend_word_q <= '0;
       pend_pair_q <= '0;
     end else begin
-      if (valid_i && !index_i[0]) begin
-        low_q <= sample_i;
-      end
-      if (pair_done) begin
-        pend_q      <= 1'b1;
-        pend_word_q <= index_i[9:1];
-        pend_pair_q <= {sample_i, low_q};
-      end else if (odd_q) begin
-        pend_q <= 1'b0;
-      end
+      pend_word_q <= index_i[9:1];
+      pend_pair_q <= {sample_i, low_q};
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      pend_q <= 1'b0;
+    end else if (pair_done) begin
+      pend_q <= 1'b1;
+    end else if (odd_q) begin
+      pend_q <= 1'b0;
     end
   end
 
@@ -84,7 +142,7 @@ module acq_accumulator (
   logic [8:0]  add_word_q;
   logic [23:0] add_pair_q;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge stage_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       issue_q      <= 1'b0;
       issue_word_q <= '0;
@@ -92,7 +150,7 @@ module acq_accumulator (
       add_q        <= 1'b0;
       add_word_q   <= '0;
       add_pair_q   <= '0;
-    end else if (odd_q) begin
+    end else begin
       issue_q      <= pend_q;
       issue_word_q <= pend_word_q;
       issue_pair_q <= pend_pair_q;
@@ -102,8 +160,17 @@ module acq_accumulator (
     end
   end
 
-  // Read data register, straight from the SRAM outputs
+  // SRAM read in the last cycle
   always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= mem_en_q && !mem_we_q;
+    end
+  end
+
+  // Read data register, straight from the SRAM outputs
+  always_ff @(posedge rdata_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       rdata_q <= '0;
     end else begin
@@ -126,24 +193,32 @@ module acq_accumulator (
   end
 
   // SRAM input registers
+  // On a frame's first shot the read slot leaves the SRAM idle, because the
+  // add stage replaces the word. The flag must then hold until the add.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      mem_en_q    <= 1'b0;
-      mem_we_q    <= 1'b0;
-      mem_addr_q  <= '0;
-      mem_wdata_q <= '0;
+      mem_en_q   <= 1'b0;
+      mem_we_q   <= 1'b0;
+      mem_addr_q <= '0;
     end else if (read_en_i) begin
       mem_en_q   <= 1'b1;
       mem_we_q   <= 1'b0;
       mem_addr_q <= read_addr_i;
     end else if (odd_q) begin
-      mem_en_q   <= pend_q;
+      mem_en_q   <= pend_q && !first_i;
       mem_we_q   <= 1'b0;
       mem_addr_q <= pend_word_q;
     end else begin
-      mem_en_q    <= add_q;
-      mem_we_q    <= add_q;
-      mem_addr_q  <= add_word_q;
+      mem_en_q   <= add_q;
+      mem_we_q   <= add_q;
+      mem_addr_q <= add_word_q;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      mem_wdata_q <= '0;
+    end else begin
       mem_wdata_q <= {sum_high, sum_low};
     end
   end
@@ -166,5 +241,9 @@ module acq_accumulator (
     pair_done |-> !pend_q || odd_q);
   no_read_during_shot: assert property (@(posedge clk_i) disable iff (!rst_ni)
     read_en_i |-> !pend_q && !issue_q && !add_q);
+
+  // First-shot flag steady while words are in flight
+  first_between_records: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    first_i != $past(first_i) |-> !pend_q && !issue_q && !add_q);
 
 endmodule

@@ -193,6 +193,7 @@ module acq_channel #(
   acq_accumulator u_acc (
     .clk_i       (clk_i),
     .rst_ni      (rst_ni),
+    .scan_en_i   (scan_en_i),
     .first_i     (first_q),
     .sample_i    (record_sample),
     .index_i     (record_index),
