@@ -245,7 +245,9 @@ Review of ECO 1 (stall counter, release 1.1)
 The plan for the stall counter was read against the requirements and the
 released design before the ECO was made. Each fault below was shown with a
 case. The figures come from the ECO stage's own reports and from the sign-off
-runs named in ``runs/eco-1.rst``.
+runs named in ``runs/eco-1.rst``. Release 2.0 folded the counter into the RTL
+and retired the ECO's stage and configuration, so the checks named in these
+rows are those of release 1.1 (commit ``1fa4c48``).
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +328,63 @@ Points taken into the ECO:
 * Found while the ECO was built: looking through the patched copy's buffers
   left two copied gates with 13 and 11 loads (sign-off ``electrical``). The
   copied cones keep their buffers now.
+
+Review of the release 2.0 plan (power recovery)
+-----------------------------------------------
+
+The plan for release 2.0 was read against the requirements and release 1.1
+before any RTL changed. The reader worked the ring of the pre-trigger line
+against the shift register cycle by cycle, with the tap stepping in gaps and
+a start in a valid cycle, and found them equal. Reset, utilization, scan,
+the decision latency and the power figures' source were found sound. Three
+faults were shown with a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - Gating the enable registers was put at 15 to 20 mW. Of a partition's
+       1,174 hold-mux flops, the accumulator's stages (146 a channel) load
+       in every second cycle, ``mean_q`` and ``pos4_q`` on every valid
+       sample, and ``first_q``, ``last_q`` and ``pos5_q`` in every cycle.
+       Only about 1,130 flops qualify in all, at about 2.5 uW a clock pin,
+       which gives 8 to 11 mW.
+     - high
+     - Registers are chosen one by one from the per-instance power table
+       and their measured load shares. The accumulator's stages are gated
+       on their slot.
+     - The load shares and power by group of release 1.1
+       (``runs/power-1.1.rst``, ``make power-table``), the estimate at
+       placement after each measure and the sign-off ``power`` run
+       (``runs/release-2.0.rst``). A flop's clock pin was measured at
+       4.7 uW, not 2.5.
+   * - 19
+     - The ring of the pre-trigger line was put at 0.4 mW a channel. Every
+       row's D pin still sees every sample (about 0.47 mW a channel) and the
+       32 gates' clock pins run free, so about 0.6 mW a channel remains and
+       the saving is about 24 mW, not 27. With faults 18 and 19 the target
+       of 120 mW held only if the trees, which had no estimate, gave 6 to
+       9 mW.
+     - high
+     - The ring is estimated at about 0.6 mW a channel, the trees from the
+       first placement, and the target is 125 mW at the top.
+     - Sign-off ``power_mw`` at ``acq_top`` under a goal of 125 mW; the
+       line's group in the power tables at placement and at sign-off.
+   * - 20
+     - The idle read slot on a first shot was to be taken on "a testbench
+       case or a proof", but the testbench is locked, and a mutant that
+       restores the read is set aside by the sign-off command without a
+       proof, because it changes only reads that no output uses.
+     - low
+     - Taken only with a formal proof: the first-shot flag is stable from a
+       word's read slot to its write, and the sums do not use the read
+       word while it is set.
+     - ``make acc-proof`` (equality with release 1.1's accumulator at the
+       SRAM writes and the readout, with a skipped read's data left free,
+       and the flag rule in a channel); ``make acc-proof-case``.

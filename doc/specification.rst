@@ -142,10 +142,23 @@ start, so a channel set this way never holds up its shot.
 Pre-trigger line and record start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pre-trigger line is a shift register of ``PRETRIG_DEPTH`` gained samples
-(``PRETRIG_DEPTH = 32``; see Size) that shifts in the edge-5 sample on each
-valid cycle. It is cleared by the main reset, so a record that reaches back
-before the first samples after reset reads zeros there.
+The pre-trigger line holds the last ``PRETRIG_DEPTH`` gained samples
+(``PRETRIG_DEPTH = 32``; see Size). It is cleared by the main reset, so a
+record that reaches back before the first samples after reset reads zeros
+there.
+
+Since release 2.0 the line is a ring of 32 rows of 12 bits, not a shift
+register. Each valid edge-5 sample is written into the row at a write
+pointer, which then advances, and each row has a clock gate of its own that
+opens only in the cycle that writes it. A row's flops therefore clock once
+in 32 valid samples, where the shift register clocked all 384 flops on every
+valid sample. Entry ``e`` of the line (0 for the newest sample) is the row
+``write - 1 - e``, modulo 32, so the line gives the same samples on the same
+cycles as the shift register did. A start in a valid cycle reads the oldest
+entry from the row that the same cycle overwrites, and the read comes first.
+``make line-proof`` proves the ring equal to the shift register of release
+1.1 at every output, from reset, for every input sequence (run record
+*Release 2.0: power recovery*).
 
 The line's input is one edge ahead of the decision register, so ``L = 1`` and
 the pre-trigger count is ``P = PRETRIG_DEPTH - 1 = 31``. The record is the
@@ -156,7 +169,7 @@ starts at ``REC_START``.
 
 The accumulator takes the record's samples from the line through a read tap,
 one sample per cycle while a sample of the record is in the line. The tap
-starts at the oldest entry. In a cycle in which a valid sample shifts in and
+counts entries back from the newest and starts at the oldest. In a cycle in which a valid sample shifts in and
 none is taken, the tap moves one entry towards the oldest; in a cycle in which
 one is taken and none shifts in, it moves one entry towards the input. Because
 a sample is taken in every cycle in which one is there, the tap never passes
@@ -207,6 +220,14 @@ meet. Once a read is issued, the steps move in every cycle. Only the pair
 assembly waits for samples. A pair that completes in an odd cycle waits one
 cycle for the next read slot, while the assembly goes on with the next pair,
 so the accumulator keeps up with one sample per cycle.
+
+On the first shot of a frame the read slot of each word stays idle, with the
+SRAM not enabled, because the select writes the pair and never uses the read
+word. The first-shot flag changes only between records, while no pair is
+pending or in flight, so every word of a record sees one value of it from
+its read slot to its write (assertion ``first_between_records``). ``make
+acc-proof`` proves that the SRAM writes and the readout's data are those of
+release 1.1's accumulator, which read in every slot.
 
 A channel's record is complete when the write of word 511 has been issued and
 its gates have their results. The partition pulses ``shot_done_o`` for one
@@ -302,8 +323,9 @@ write in a cycle that counts a stall leaves 0 or 1, and the order is free, as
 for ``FIRE_IGNORED``. A read has no side effect. The main reset clears the
 stall registers and the counter.
 
-Release 1.1 adds these 18 registers and their logic to release 1.0 as a
-functional change on the routed layout; nothing else changes.
+Release 1.1 added these 18 registers and their logic to release 1.0 as a
+functional change on the routed layout, and nothing else changed. From
+release 2.0 on they are part of the RTL and are laid out with the rest.
 
 Clocks
 ------
@@ -424,6 +446,54 @@ be held static there. Chain 8 holds the ``reg_clk`` flops and shifts on
 levels, ends on a flop with a reset, because its last flop drives the scan
 output in ``func`` as well. Each ``scan_out_o`` bit is therefore known once
 the resets end.
+
+Power
+-----
+
+Most of the power goes into clock pins: at the typical corner a flop's clock
+pin costs about 5 uW at 120 MHz whether or not the flop takes a new value.
+Registers that load in a small share of cycles therefore sit behind clock
+gates (``clock_gate``, test enable on ``scan_en_i``) and have no hold mux.
+A gate opens in the cycles in which its registers load, and also while the
+main reset is asserted, so that its registers clear on a clock edge in a
+simulation that starts with the reset already low. Registers that load on
+every valid sample or in every cycle keep the plain clock.
+
+=====================  ======================================  ==========================  =====
+Unit                   Registers                               Gate opens                  Share
+=====================  ======================================  ==========================  =====
+``acq_pretrig_line``   ring rows, 12 bits each, 32 a channel   a valid sample to the row   2%
+``acq_iface_gate``     interface result and frame miss         decision                    0.05%
+``acq_meas_gate``      peak and time of flight, gates A and B  clear or a larger peak      0.03%
+``acq_accumulator``    low sample of the pair                  even sample                 26%
+``acq_accumulator``    pending word and pair                   pair complete               26%
+``acq_accumulator``    issue and add stages                    odd cycle                   49%
+``acq_accumulator``    SRAM write data                         even cycle, no readout      48%
+``acq_accumulator``    read data register                      cycle after a read          26%
+``acq_quad_ctrl``      setting read-back                       setting read                0%
+``acq_quad_ctrl``      readout word, channel and last          word leaves                 6.4%
+``acq_quad_ctrl``      readout word and channel counters       word issued                 6.4%
+``acq_chan_settings``  working copies                          write pending, no frame     0.03%
+``acq_readout``        normalizer ranks and their tags         a valid beat moves in       12.9%
+``acq_readout``        arbiter stage, spare slice              a beat is granted, pushed   12.9%
+``acq_readout``        beat counts, one gate a partition       word taken from the buffer  3.2%
+``acq_regbank``        channel read data                       channel read                0%
+``acq_shotseq``        fire-ignored, shot and frame counters   count or clear              0.05%
+=====================  ======================================  ==========================  =====
+
+The share is that of the workload run (``+test=workload``). The readout's
+normalizer ranks used to load whenever the output slice had room (98% of
+cycles), which wrote the same value again in a stage that held no beat; they
+now load only when a valid beat moves in. The channel settings' working
+copies used to follow the registers in every cycle without a frame (18%) and
+now load only after a register write, which gives them the same values.
+After a scan test the main reset must be asserted before functional
+operation, as after power-up, so that the copies equal their registers
+again.
+
+Release 2.0 brought the top's power from 161.1 mW to the figure in the README
+with these gates, the ring of the pre-trigger line and the idle first-shot
+read slot (run record *Release 2.0: power recovery*).
 
 Size
 ----
