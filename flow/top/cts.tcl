@@ -216,14 +216,118 @@ clock_tree_synthesis -clk_nets $tree_nets \
 detailed_placement
 estimate_parasitics -placement
 
+# Gated branches
+# The builder balances no gate's tree against the other gates of its tap, so
+# a gate with ten registers led one with a hundred by 0.9 ns. Behind each
+# gate tap, every gate's registers are brought to the mean of all of them: a
+# late gate's clock pin moves up its branch one buffer at a time, and an
+# early gate gets pad buffers ahead of its clock pin. A buffer left with no
+# load goes.
+source $flow_top/clock_delays.tcl
+set slow_corner [lindex $corner_names 0]
+
+proc gate_tap {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  for {set level 0} {$level < 20 && $net ne "NULL"} {incr level} {
+    if {[string match clock_tap_*_gates [$net getName]]} {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set gate_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set tap [gate_tap $inst]
+    if {$tap ne ""} {
+      dict lappend gate_groups $tap $inst
+    }
+  }
+}
+
+proc gate_mean {gate} {
+  mean_arrival [[[$gate findITerm GCLK] getNet] getName] $::slow_corner
+}
+
+dict for {tap gates} $gate_groups {
+  set total 0.0
+  set count 0
+  foreach gate $gates {
+    set sinks [llength [clock_sinks [[[$gate findITerm GCLK] getNet] getName]]]
+    set total [expr {$total + [gate_mean $gate] * $sinks}]
+    incr count $sinks
+  }
+  set gate_target [expr {$total / $count}]
+
+  foreach gate $gates {
+    set name [$gate getName]
+    set clock_iterm [$gate findITerm CLK]
+    set mean [gate_mean $gate]
+    set start $mean
+    set moves 0
+    while {$mean > $gate_target + $pad_stage_delay} {
+      set leaf_net [$clock_iterm getNet]
+      if {[$leaf_net getName] eq $tap} {
+        break
+      }
+      set driver [[$leaf_net getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set upper_net [[$driver findITerm A] getNet]
+      set upper_loads [expr {[$upper_net getITermCount] - 1}]
+      if {$upper_loads >= $cts_cluster_size && [$leaf_net getITermCount] > 2} {
+        break
+      }
+      $clock_iterm disconnect
+      $clock_iterm connect $upper_net
+      while {[$leaf_net getITermCount] == 1} {
+        set buffer [[$leaf_net getFirstOutput] getInst]
+        set upper_net [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf_net
+        set leaf_net $upper_net
+      }
+      estimate_parasitics -placement
+      set mean [gate_mean $gate]
+      incr moves
+    }
+
+    # Pads go in one at a time, each at the delay that the last one added
+    lassign [$gate getLocation] x y
+    set pads 0
+    set stage_delay $pad_stage_delay
+    while {$mean < $gate_target - $stage_delay / 2 && $pads < $gate_pad_limit} {
+      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $name/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_gate_pad -net_name clock_gate_pad
+      estimate_parasitics -placement
+      set padded [gate_mean $gate]
+      if {$padded - $mean > 0.01} {
+        set stage_delay [expr {$padded - $mean}]
+      }
+      set mean $padded
+      incr pads
+    }
+    puts [format "gate %-56s %.3f to %.3f ns against %.3f, up %d, %d pads" \
+      $name $start $mean $gate_target $moves $pads]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Padding of early taps
 # Buffers go ahead of a tap's buffer until its sinks arrive with the latest
 # tap's. A partition counts by the middle of its registers, half their
 # spread before the latest one that its view gives. Each round learns the
 # delay that one buffer added at each tap, and takes buffers out again where
 # a tap came out late.
-source $flow_top/clock_delays.tcl
-set slow_corner [lindex $corner_names 0]
 proc tap_arrival {name corner} {
   set arrival [mean_arrival $name $corner]
   if {[string match *_clock $name]} {

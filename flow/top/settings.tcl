@@ -212,6 +212,11 @@ set pad_buffer      sg13g2_buf_4
 set pad_stage_delay 0.08
 set pad_rounds      4
 
+# Gate pads
+# A gate's registers are padded to the mean of their tap's gated registers,
+# one buffer at a time, and never by more than this many buffers.
+set gate_pad_limit  8
+
 # Repair after the tree
 set setup_margin 0.10
 set hold_margin  0.10
