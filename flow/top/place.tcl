@@ -14,6 +14,14 @@ source $flow_common/constraints.tcl
 source $flow_common/parasitics.tcl
 set block [ord::get_db_block]
 
+# Tie cells
+# Synthesis gives every flop of the top without a reset one tie cell, from
+# the register port at the north end to the clock logic beside the PLL.
+# Placement and repair had buffered that constant across 2.2 mm, with a
+# buf_2 on the last 2.2 mm (3.3 ns of slew). Each load gets a tie cell of its
+# own before the first placement, which then puts it beside its load.
+repair_tie_fanout -separation $tie_separation
+
 # First placement
 if {$place_timing_driven} {
   global_placement -timing_driven -density $place_density

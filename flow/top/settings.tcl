@@ -121,6 +121,9 @@ set place_density       0.70
 set place_timing_driven 1
 set place_setup_margin  0.0
 
+# Each tie cell stands this far from its one load
+set tie_separation      1.0
+
 # Scan
 # Chains 0 to 7 run on clk, each from its scan input register through
 # partition q's chain 0 or 1 (chains 2q and 2q+1), chain 8 holds the reg_clk
