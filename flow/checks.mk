@@ -291,11 +291,33 @@ avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
 	$(call pnr_run,checks/avdd_current.tcl,$(<D)/avdd.log) > /dev/null 2>&1; \
 	status=$$?; $(call case_result,$(<D)/avdd.log,$$status,^FAIL  AVDD wire TopMetal2)
 
+# Clock gate enables
+# Setup and hold at the enable pin of every clock gate of both levels, in
+# both modes at every corner, as the sign-off runs of the layouts timed them.
+GATE_TIMING_QUAD := build/signoff/$(QUAD)/timing
+GATE_TIMING_TOP  := build/signoff/$(TOP)/timing
+
+gate-timing:
+	@mkdir -p $(CHECKS)/gates
+	@checks/gate_timing.py --level $(QUAD) $(CHECK_QUAD_NETLIST) $(GATE_TIMING_QUAD) \
+	  --level $(TOP) $(CHECK_TOP_NETLIST) $(GATE_TIMING_TOP) > $(CHECKS)/gates/gates.log 2>&1; \
+	status=$$?; $(call check_result,$(CHECKS)/gates/gates.log,$$status)
+
+# One gate's hold slack at the fast corner turned negative
+gate-timing-case:
+	@rm -rf $(CHECKS)/cases/gate_hold && mkdir -p $(CHECKS)/cases/gate_hold
+	@cp -r $(GATE_TIMING_QUAD) $(CHECKS)/cases/gate_hold/timing
+	@awk -F'\t' -v OFS='\t' '!done && $$1 == "slack" && $$3 == "hold" && $$6 ~ /\/GATE$$/ {$$5 = -0.012; done = 1} 1' \
+	  $(GATE_TIMING_QUAD)/func/fast_1p32V_m40C/sta.tsv > $(CHECKS)/cases/gate_hold/timing/func/fast_1p32V_m40C/sta.tsv
+	@checks/gate_timing.py --level $(QUAD) $(CHECK_QUAD_NETLIST) $(CHECKS)/cases/gate_hold/timing \
+	  > $(CHECKS)/cases/gate_hold/gates.log 2>&1; \
+	status=$$?; $(call case_result,$(CHECKS)/cases/gate_hold/gates.log,$$status,^FAIL  $(QUAD) func fast_1p32V_m40C hold: worst -0.012)
+
 # All checks and all failing cases
 # Each runs in a make of its own, so that one failure stops none of the
 # others, and the count comes last.
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
-                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current
+                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case
 
 # $(call check_lane,targets,folder,label)
@@ -320,7 +342,7 @@ own-check-cases:
 
 help: help-checks
 help-checks:
-	@echo "make own-checks        scan shift, four states, decision latency, flat timing and layout targets"
+	@echo "make own-checks        scan shift, four states, decision latency, flat timing, layout targets and clock gate timing"
 	@echo "make own-check-cases   each of those on its failing case, which must fail"
 	@echo "make scan-shift-quad | scan-shift-top | four-state-top | decision-latency | flat-timing"
-	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current, and each with -case"
+	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current | gate-timing, and each with -case"

@@ -83,6 +83,13 @@ What each check measures
        the technology LEF's DC current density. Each carries the whole 3 mA,
        since the PLL is the only load.
      - 3 mA
+   * - ``gate-timing``
+     - The setup and hold slack at the enable pin of every clock gate in each
+       level's latest netlist, read from the sign-off command's per-endpoint
+       timing tables of that level (``func`` and ``shift``, slow, typical and
+       fast). A gate without both checks in a table fails, as does a missing
+       table. Added in release 2.0, which put most of the gates in.
+     - not negative
 
 The clock-tree slew is read only where an SDC sets ``set_max_transition
 -clock_path``. Neither SDC does today, so each flat run prints that it was not
@@ -318,6 +325,12 @@ Each case is generated into ``build/checks/cases/`` from the check's own input.
    * - ``avdd-current-case``
      - the AVDD strap narrowed to 0.1 um (``narrow-strap``)
      - ``FAIL  AVDD wire TopMetal2 0.100 um carries 1.60 mA``
+   * - ``gate-timing-case``
+     - the first clock gate's hold slack in the partition's ``func`` table at
+       the fast corner set to -0.012 ns (an ``awk`` line in
+       ``flow/checks.mk``), release 2.0
+     - ``FAIL  acq_quad func fast_1p32V_m40C hold: worst -0.012 ns at
+       u_ch1.u_acc.u_rdata_gate.u_cell/GATE over 207 gates``
 
 In RTL a register without its reset may not show at the outputs at all. With
 ``last_grant_q`` of the readout arbiter left unreset, the RTL run kept every
