@@ -34,7 +34,7 @@ QUAD_ENV = FLOW_DESIGN=$(QUAD) FLOW_DIR=$(QUAD_BUILD) FLOW_SDC=$(QUAD_SDC) \
            FLOW_SETTINGS=flow/quad/settings.tcl
 
 $(QUAD_BUILD)/floorplan/inputs.sum: $(QUAD_BUILD)/synth/inputs.sum FORCE
-	$(call stamp,$< $(QUAD_FLOW) flow/quad/floorplan.tcl,$(value pnr_run))
+	$(call stamp,$< $(QUAD_FLOW) flow/quad/floorplan.tcl flow/quad/pins.tsv,$(value pnr_run))
 
 $(QUAD_BUILD)/floorplan/$(QUAD).odb: $(QUAD_BUILD)/floorplan/inputs.sum | $(QUAD_BUILD)/synth/$(QUAD).v
 	$(QUAD_ENV) $(call pnr_run,flow/quad/floorplan.tcl,$(@D)/floorplan.log) > /dev/null \

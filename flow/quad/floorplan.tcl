@@ -98,6 +98,11 @@ place_pin -pin_name $clock_port -layer $pin_layer_horizontal \
   -location [list $die_width [expr {($core_lly + $logic_top) / 2}]] -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Every signal pin then goes back to its place in release 1.1, so that the
+# top's channels and routes keep theirs.
+source $flow_common/pin_table.tcl
+place_pin_table [file join [file dirname [file normalize [info script]]] pins.tsv]
+
 # Scan flops
 source $flow_common/scan_swap.tcl
 

@@ -261,5 +261,10 @@ foreach name $clock_output_ports {
 set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:%.2f-%.2f" {*}$south_scan_span]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Every signal pin then goes back to its place in release 1.1, so that a
+# chip built around that release takes this one unchanged.
+source $flow_common/pin_table.tcl
+place_pin_table [file join [file dirname [file normalize [info script]]] pins.tsv]
+
 write_db  $stage/$design.odb
 write_def $stage/$design.def
