@@ -70,6 +70,22 @@ def add_wire(text, args):
     sys.exit("no net to add a wire to")
 
 
+def move_pin(text, args):
+    # The named pin's placement shifts along the edge by the given distance
+    start = text.index("\nPINS")
+    end = text.index("\nEND PINS", start)
+    section = text[start:end]
+    entry = re.compile(r"(- " + re.escape(args.pin) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)", re.S)
+    match = entry.search(section)
+    if not match:
+        sys.exit(f"no placed pin {args.pin}")
+    x, y = int(match.group(2)), int(match.group(3))
+    moved = f"{match.group(1)}{x} {y + args.distance}"
+    print(f"pin {args.pin} moved by {args.distance} units", file=sys.stderr)
+    section = section[:match.start()] + moved + section[match.end():]
+    return text[:start] + section + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -82,10 +98,14 @@ def main():
     wire = commands.add_parser("add-wire")
     wire.add_argument("layer")
     wire.add_argument("--over", metavar="MASTER", help="place the wire over this macro")
+    pin = commands.add_parser("move-pin")
+    pin.add_argument("pin")
+    pin.add_argument("distance", type=int, help="in DEF units, along y")
     args = parser.parse_args()
 
     text = sys.stdin.read()
-    change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap, "add-wire": add_wire}[args.command]
+    change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap, "add-wire": add_wire,
+              "move-pin": move_pin}[args.command]
     sys.stdout.write(change(text, args))
 
 

@@ -291,6 +291,24 @@ avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
 	$(call pnr_run,checks/avdd_current.tcl,$(<D)/avdd.log) > /dev/null 2>&1; \
 	status=$$?; $(call case_result,$(<D)/avdd.log,$$status,^FAIL  AVDD wire TopMetal2)
 
+# Pins of release 1.1
+# Every signal pin of both levels' latest layouts stands where the pin
+# tables of release 1.1 put it.
+pins-kept: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECKS)/pins
+	@{ flow/pin_positions.py compare $(CHECK_QUAD_DEF) flow/quad/pins.tsv; \
+	   flow/pin_positions.py compare $(CHECK_TOP_DEF) flow/top/pins.tsv; } > $(CHECKS)/pins/pins.log 2>&1; \
+	status=$$?; $(call check_result,$(CHECKS)/pins/pins.log,$$status)
+
+# The top's rec_valid_o one track up the east edge
+$(CHECKS)/cases/moved_pin/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py move-pin rec_valid_o 840 < $< > $@
+
+pins-kept-case: $(CHECKS)/cases/moved_pin/$(TOP).def
+	@flow/pin_positions.py compare $< flow/top/pins.tsv > $(<D)/pins.log 2>&1; \
+	status=$$?; $(call case_result,$(<D)/pins.log,$$status,^FAIL  rec_valid_o)
+
 # Clock gate enables
 # Setup and hold at the enable pin of every clock gate of both levels, in
 # both modes at every corner, as the sign-off runs of the layouts timed them.
@@ -317,7 +335,7 @@ gate-timing-case:
 # Each runs in a make of its own, so that one failure stops none of the
 # others, and the count comes last.
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
-                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing
+                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case
 
 # $(call check_lane,targets,folder,label)
@@ -345,4 +363,4 @@ help-checks:
 	@echo "make own-checks        scan shift, four states, decision latency, flat timing, layout targets and clock gate timing"
 	@echo "make own-check-cases   each of those on its failing case, which must fail"
 	@echo "make scan-shift-quad | scan-shift-top | four-state-top | decision-latency | flat-timing"
-	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current | gate-timing, and each with -case"
+	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current | gate-timing | pins-kept, and each with -case"

@@ -90,6 +90,11 @@ What each check measures
        fast). A gate without both checks in a table fails, as does a missing
        table. Added in release 2.0, which put most of the gates in.
      - not negative
+   * - ``pins-kept``
+     - Every signal pin of both levels' latest DEFs against the pin tables
+       of release 1.1 (``flow/quad/pins.tsv``, ``flow/top/pins.tsv``):
+       layer, centre and size. Added in release 2.0.
+     - equal within 0.5 nm, no pin missing or added
 
 The clock-tree slew is read only where an SDC sets ``set_max_transition
 -clock_path``. Neither SDC does today, so each flat run prints that it was not
@@ -331,6 +336,11 @@ Each case is generated into ``build/checks/cases/`` from the check's own input.
        ``flow/checks.mk``), release 2.0
      - ``FAIL  acq_quad func fast_1p32V_m40C hold: worst -0.012 ns at
        u_ch1.u_acc.u_rdata_gate.u_cell/GATE over 207 gates``
+   * - ``pins-kept-case``
+     - the top's ``rec_valid_o`` moved one track north
+       (``checks/def_faults.py move-pin``), release 2.0
+     - ``FAIL  rec_valid_o: ('Metal3', 2194.64, 1696.38, 0.72, 0.2) against
+       ('Metal3', 2194.64, 1695.54, 0.72, 0.2)``
 
 In RTL a register without its reset may not show at the outputs at all. With
 ``last_grant_q`` of the readout arbiter left unreset, the RTL run kept every
