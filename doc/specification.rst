@@ -532,6 +532,11 @@ stream pins. The PLL sits in the south-west corner beside ``pll_ref_i`` with
 its 20 um cell-free ring, in a south strip 240 um tall that also holds the
 clock root, the clock outputs and the scan pins.
 
+Every signal pin of both levels stands where release 1.1 put it, so that a
+chip built around that release takes a later one unchanged. The pin tables
+``flow/quad/pins.tsv`` and ``flow/top/pins.tsv`` hold those places, and the
+floorplans read them after placing the pins in their bands.
+
 Partition
 ~~~~~~~~~
 
