@@ -16,6 +16,8 @@ Level                      All (26/30)  Control      Run
 ``acq_quad``, own bench    28 of 30     19 of 20     release run, as the release bars
 alone                                                count it
 ``acq_top_eco``            29 of 30     17 of 20     ECO record run, ``e016381``
+``acq_top``, release 2.0   29 of 30     16 of 20     main testbench alone
+``acq_top``, release 2.0   30 of 30     17 of 20     with ``acq_top_extra_tb``
 =========================  ===========  ===========  ===================================
 
 The partition's extra bench (``tb/acq_quad_tb.sv``) counts for the mutant
@@ -61,3 +63,53 @@ survivors above, two more mutants survive there:
   accumulator takes that output into its read data register one cycle
   later, after the sum of the word read before it has gone to the SRAM, and
   no sum uses it. We read this from the RTL's schedule and did not prove it.
+
+Release 2.0
+-----------
+
+Release 2.0 gated the clocks of many registers, and its draw at the top left
+five survivors of the main testbench. Three are the control survivors
+answered above (``valid_o`` of the gain stage, ``stall_q`` of the register
+bank and ``arrive_q`` of the pre-trigger line). The other two were new:
+
+- ``acq_iface_gate``, line 145, ``!first_i`` stuck at 0 in the frame miss
+  flag of channel 2 (all). The flag then tells only of the frame's last
+  shot. No case of the main testbench has a frame in which an earlier shot
+  misses the interface window and the last one finds it.
+- ``acq_iface_gate`` ``mark_wait_q`` never reset, in channel 5 (control).
+  The mutant runs start every flop at 1, so the first valid sample after
+  the reset takes the stray mark and the gate makes a decision without a
+  shot. The main testbench fires early in every case, and a real mark then
+  restarts the positions, so nothing shows at the ports.
+
+We added a second testbench of the top, ``tests/acq_top_extra_tb.sv``, as an
+``[[extra_bench]]`` of the top's sign-off configuration (runs ``seed=1`` and
+``seed=6``, under 5 s each). After the reset it sends 1,300 samples with
+echoes but no fire, and checks that ``IFACE`` of every channel still reads 0.
+It then runs a frame of two shots and one of three with tracking on. In each
+shot a channel's echo lies either inside the window or before or after it,
+so that the sixteen channels between them cover every order of hit and miss,
+and channels that missed in the first frame find the echo in every shot of
+the second. After each shot it checks every channel's ``IFACE`` position and
+miss flag, and after each frame bit 44 of every result beat, together with
+bits 45 to 63. It fails on a copy of ``acq_iface_gate`` with either mutant
+written in by hand.
+
+With it, both mutants are caught by the run ``seed=1`` and the draw does not
+move (same 30 and 20 mutants, with 1, 11, 20 and 21 set aside and redrawn as
+before):
+
+.. code-block:: none
+
+   30,all,caught,acq_top_extra_tb.seed=1,"rtl/acq_iface_gate.sv:145: '!first_i' stuck at 0, ..."
+   107,control,caught,acq_top_extra_tb.seed=1,rtl/acq_iface_gate.sv:59: u_quad1.u_ch1.u_iface.mark_wait_q is never reset
+   PASS  mutants      2 of 2 items passed, 964 s
+
+The run was ``signoff run --only lock,design,bench,coverage,mutants``, and
+design, bench, coverage and mutants passed. Coverage stays at 100% of lines
+and branches. The extra bench counts for the mutant check but not at a
+release, where the main testbench alone gives 29 of 30 and 16 of 20, both
+above the bars. A first version of the extra bench passed
+``+verilator+rand+reset+2`` itself, which overrode the all-ones start of
+the mutant runs, so ``mark_wait_q`` survived there. Its runs now pass only a
+seed.

@@ -293,6 +293,13 @@ names = ["reg_wdata_i[16]", "reg_wdata_i[17]", "reg_wdata_i[18]", "reg_wdata_i[1
          "reg_wdata_i[28]", "reg_wdata_i[29]", "reg_wdata_i[30]", "reg_wdata_i[31]"]
 reason = "no writable field of the register map lies above bit 15 of the 32-bit write data"
 
+# Frames whose shots miss the interface window in some shots and not in
+# others, and samples without a fire after a reset, which the main bench lacks
+[[extra_bench]]
+top = "acq_top_extra_tb"
+files = ["tests/acq_top_extra_tb.sv"]
+plusargs = ["+seed=1", "+seed=6"]
+
 # Release 2.0 power target at the typical corner on the workload, from 161.1 mW in release 1.1
 [[goal]]
 figure = "power_mw"
