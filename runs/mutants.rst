@@ -18,6 +18,8 @@ alone                                                count it
 ``acq_top_eco``            29 of 30     17 of 20     ECO record run, ``e016381``
 ``acq_top``, release 2.0   29 of 30     16 of 20     main testbench alone
 ``acq_top``, release 2.0   30 of 30     17 of 20     with ``acq_top_extra_tb``
+``acq_quad``, release 2.0  27 of 30     18 of 20     record run, ``180b5fc``, the top's
+                                                     testbench alone as at a release
 =========================  ===========  ===========  ===================================
 
 The partition's extra bench (``tb/acq_quad_tb.sv``) counts for the mutant
@@ -113,3 +115,18 @@ above the bars. A first version of the extra bench passed
 ``+verilator+rand+reset+2`` itself, which overrode the all-ones start of
 the mutant runs, so ``mark_wait_q`` survived there. Its runs now pass only a
 seed.
+
+The partition's draw of release 2.0 (record run at ``180b5fc``, ``signoff
+run signoff/acq_quad.toml --record``) leaves four survivors. Two are those
+of release 1.x above, the compare of ``pos4_q[12]`` and ``!word_q[9]``. The
+other two change the same line of ``acq_accumulator``, the enable of the
+read data register's clock gate, ``read_q <= mem_en_q && !mem_we_q``: one
+makes it ``!mem_we_q`` (survivor 1, all), the other 1 (survivor 94,
+control). The register then also loads in cycles after no read. The SRAM's
+output changes only after a read, because the wrapper ``sram_512x32``
+enables reading only when it does not write, so the register loads the word
+it already holds, and the sums, the SRAM writes and
+the readout are the same in every cycle. The mutants change only how often
+that register is clocked, which is the power that the gate saves, and no
+port shows it. We read this from the RTL and the SRAM's model and did not
+prove it.
