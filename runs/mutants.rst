@@ -18,7 +18,7 @@ alone                                                count it
 ``acq_top_eco``            29 of 30     17 of 20     ECO record run, ``e016381``
 ``acq_top``, release 2.0   29 of 30     16 of 20     main testbench alone
 ``acq_top``, release 2.0   30 of 30     17 of 20     with ``acq_top_extra_tb``
-``acq_quad``, release 2.0  27 of 30     18 of 20     record run, ``180b5fc``, the top's
+``acq_quad``, release 2.0  27 of 30     18 of 20     record run on ``ab5c0a0``'s layout, the top's
                                                      testbench alone as at a release
 =========================  ===========  ===========  ===================================
 
@@ -116,7 +116,7 @@ above the bars. A first version of the extra bench passed
 the mutant runs, so ``mark_wait_q`` survived there. Its runs now pass only a
 seed.
 
-The partition's draw of release 2.0 (record run at ``180b5fc``, ``signoff
+The partition's draw of release 2.0 (record run on ``ab5c0a0``'s layout, ``signoff
 run signoff/acq_quad.toml --record``) leaves four survivors. Two are those
 of release 1.x above, the compare of ``pos4_q[12]`` and ``!word_q[9]``. The
 other two change the same line of ``acq_accumulator``, the enable of the
