@@ -18,15 +18,15 @@ def no_reset(text, args):
 def late_decision(text, args):
     # The decision passes two more registers; the reset branch clears them too.
     edits = [
-        ("  logic        seek_q;\n", "  logic        seek_q;\n  logic [1:0]  decide_late_q;\n"),
-        ("      decide_o     <= 1'b0;\n", "      decide_o     <= 1'b0;\n      decide_late_q <= '0;\n"),
-        ("      decide_o <= decide_next_o;\n",
+        (r"(?m)^  logic\s+seek_q;\n", "  logic        seek_q;\n  logic [1:0]  decide_late_q;\n"),
+        (r"(?m)^      decide_o\s+<= 1'b0;\n", "      decide_o <= 1'b0;\n      decide_late_q <= '0;\n"),
+        (r"(?m)^      decide_o\s+<= decide_next_o;\n",
          "      decide_late_q <= {decide_late_q[0], decide_next_o};\n      decide_o <= decide_late_q[1];\n"),
     ]
     for old, new in edits:
-        if text.count(old) != 1:
-            sys.exit(f"expected one '{old.strip()}' in the interface gate")
-        text = text.replace(old, new)
+        text, count = re.subn(old, lambda found: new, text)
+        if count != 1:
+            sys.exit(f"expected one match of '{old}' in the interface gate")
     print("decide_o registered two edges later", file=sys.stderr)
     return text
 
