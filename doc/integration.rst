@@ -10,20 +10,17 @@ engineer who places it in the chip. Ports and registers are described in
 *Acquisition front end: interface*, and the logic behind them in *Acquisition
 front end: specification*.
 
-Every figure comes from the layouts of release 1.0, commit ``3f242b5``, and
-from its release run (run record *Whole sign-off, closure and release 1.0*).
+Every figure comes from the layouts of release 2.0, commit ``7e8fef4``, and
+from its release run (run record *Release 2.0: power recovery*).
 
-Release 1.1 (commit ``1fa4c48``) adds the ``STALL_COUNT`` register by a
-functional ECO on the routed top, and the block looks the same from outside.
-Its outline, pins, supplies, clocks, port budgets, partition views and PLL
-are those of release 1.0, so the figures below hold for both releases but
-the few that the ECO moves. In release 1.1 the flat setup slack in ``func``
-at the slow corner is +0.977 ns, the flat skew 0.490 ns, chain 1 holds
-2,679 flops and chain 7 2,695, and the register port answers at 0x015 as
-the interface description gives (run record *ECO 1: readout stall counter,
-release 1.1*). Its hand-off is built from the ECO's database by ``make
-handoff-eco`` into ``build/handoff-1.1``, with the same files as release
-1.0's.
+Release 2.0 draws less power than releases 1.0 and 1.1 and looks the same
+from outside. Its outline, pins, supplies, clocks, port budgets, PLL and
+register map, ``STALL_COUNT`` at 0x015 from release 1.1 included, are those
+of release 1.1, and every signal pin stands where release 1.1 put it. Both
+levels were laid out again, so the clock arrivals, the slacks and the scan
+chains' lengths below are new. A chip that was built around release 1.1
+needs its neighbours' clock insertion checked against the ranges below and
+its power budget lowered.
 
 Floorplan
 ---------
@@ -141,32 +138,32 @@ figures.
 
 The figures below come from the flat timing check (both levels' netlists and
 parasitics linked flat, ``make own-checks``) in the release run on commit
-``3f242b5``. Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals with
+``7e8fef4``. Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals with
 the 5% derate unless marked early.
 
 =========================================================  ================  ================
 Figure                                                     Slow              Fast
 =========================================================  ================  ================
-``M``, mean over the 21,432 flop and SRAM clock pins       3.123             1.294
-earliest to latest of those                                2.799 to 3.289    1.171 to 1.365
-mean over the top's 3,580 registers                        3.079             1.270
-``R``, port reference register, late and early             3.080, 2.786      1.270, 1.149
-``clk_adc_o``, late and early                              0.744, 0.673      0.293, 0.265
-insertion to add for the ADC capture block                 2.379             1.001
-range of that insertion                                    1.966 to 4.912    0.837 to 4.978
-``clk_pulser_o``, late and early                           0.844, 0.764      0.334, 0.302
-insertion to add for the pulser                            2.279             0.961
-range of that insertion                                    1.444 to 5.185    0.659 to 4.727
-setup and hold slack from ``adc_data_i``, ``adc_valid_i``  +2.577, +0.147    +4.001, +0.047
-setup and hold slack from ``fire_i``                       +2.950, +0.578    +3.791, +0.188
+``M``, mean over the 21,562 flop and SRAM clock pins       3.235             1.350
+earliest to latest of those                                2.976 to 3.364    1.236 to 1.407
+mean over the top's 3,598 registers                        3.156             1.294
+``R``, port reference register, late and early             3.156, 2.855      1.294, 1.171
+``clk_adc_o``, late and early                              0.764, 0.692      0.299, 0.271
+insertion to add for the ADC capture block                 2.470             1.051
+range of that insertion                                    2.052 to 5.256    0.876 to 5.098
+``clk_pulser_o``, late and early                           0.865, 0.783      0.340, 0.308
+insertion to add for the pulser                            2.369             1.010
+range of that insertion                                    1.269 to 4.967    0.604 to 4.655
+setup and hold slack from ``adc_data_i``, ``adc_valid_i``  +2.865, +0.111    +4.103, +0.024
+setup and hold slack from ``fire_i``                       +2.676, +0.803    +3.701, +0.259
 =========================================================  ================  ================
 
 The neighbour's tree has its own delay at each corner, and each must lie in
-the range of its corner. For the ADC capture block that is 1.966 to 4.912 ns
-at the slow corner and 0.837 to 4.978 ns at the fast one. The tightest side is
-hold at the fast corner, where the edge may come only 0.165 ns before the
+the range of its corner. For the ADC capture block that is 2.052 to 5.256 ns
+at the slow corner and 0.876 to 5.098 ns at the fast one. The tightest side is
+hold at the fast corner, where the edge may come only 0.175 ns before the
 target. The pulser's ranges are wider. Each output reaches its pin well
-before our earliest sink (0.744 against 2.799 ns at the slow corner), so the
+before our earliest sink (0.764 against 2.976 ns at the slow corner), so the
 check passes at both corners.
 
 Port budgets
@@ -219,11 +216,11 @@ clock outputs. ``clk`` counts from ``u_pll/CLK`` in ``func`` and from
 ===========  =========  =========  =========  ================================================================
 Clock        Mode       Slow (ns)  Fast (ns)  Reference register
 ===========  =========  =========  =========  ================================================================
-``clk``      ``func``   2.933      1.209      ``u_readout.g_buffer[2].u_buffer.g_entry[4].high_q[19]`` at slow,
-                                              ``u_readout.g_lane[1].u_normalizer.g_stage[4].g_last.result_q[3]``
+``clk``      ``func``   3.005      1.233      ``u_readout.g_buffer[1].u_buffer.g_entry[5].low_q[22]`` at slow,
+                                              ``u_readout.g_buffer[0].u_buffer.g_entry[5].high_q[20]``
                                               at fast
-``clk``      ``shift``  3.120      1.284      the same registers
-``reg_clk``  both       2.292      0.935      ``u_regport.hold_wdata_q[6]``
+``clk``      ``shift``  3.190      1.306      the same registers
+``reg_clk``  both       2.137      0.885      ``u_regport.reg_rdata_q[29]``
 ===========  =========  =========  =========  ================================================================
 
 Power
@@ -245,9 +242,10 @@ edge. The sign-off IR check fed every strap at both ends, since the
 specification names no pads. A chip grid that feeds only one side of the
 block must check the drop again.
 
-Sign-off's power check of the top in the release run on commit ``3f242b5``
-gave 161.0 mW for the whole block on the workload at the typical corner,
-about 134 mA from ``VDD`` at 1.2 V.
+Sign-off's power check of the top in the release run on commit ``7e8fef4``
+gave 117.5 mW for the whole block on the workload at the typical corner.
+That is about 95 mA from ``VDD`` at 1.2 V and the PLL's 3 mA from ``AVDD``.
+Release 1.1 drew 161.1 mW.
 
 AVDD and AVSS
 ~~~~~~~~~~~~~
@@ -276,17 +274,17 @@ described above.
 ====================  ==================  =========  ======  ===============  ==================
 Supply                Share in the block  Partition  Top     Block, measured  Left of the 2%
 ====================  ==================  =========  ======  ===============  ==================
-``VDD``               1% + 1%             0.047%     0.369%  0.416%           0% by the split,
-                                                                              1.584% measured
-``VSS``               1% + 1%             0.045%     0.104%  0.149%           0% by the split,
-                                                                              1.851% measured
+``VDD``               1% + 1%             0.037%     0.299%  0.336%           0% by the split,
+                                                                              1.664% measured
+``VSS``               1% + 1%             0.029%     0.102%  0.131%           0% by the split,
+                                                                              1.869% measured
 ``AVDD``, ``AVSS``    1% at the top       --         0.026%  0.026%           1% by the split,
                                                                               1.974% measured
 ====================  ==================  =========  ======  ===============  ==================
 
 The figures are from sign-off's ``ir`` checks of both levels in the release
-run on commit ``3f242b5``, the top's with the PLL's 3 mA on ``AVDD`` (run
-record *Whole sign-off, closure and release 1.0*).
+run on commit ``7e8fef4``, the top's with the PLL's 3 mA on ``AVDD`` (run
+record *Release 2.0: power recovery*).
 
 PLL ring and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -383,14 +381,14 @@ the top's own flops of that group, to ``scan_out_o[k]``. Chain 8 holds the
 =====  ===========  ==================  ===========================  =========  =====
 Chain  Clock        First flop          Partition chain (flops)      Top flops  Flops
 =====  ===========  ==================  ===========================  =========  =====
-0      ``clk``      ``scan_head_q[0]``  ``u_quad0`` chain 0 (2,229)  446        2,676
-1      ``clk``      ``scan_head_q[1]``  ``u_quad0`` chain 1 (2,230)  447        2,678
-2      ``clk``      ``scan_head_q[2]``  ``u_quad1`` chain 0 (2,229)  446        2,676
-3      ``clk``      ``scan_head_q[3]``  ``u_quad1`` chain 1 (2,230)  447        2,678
-4      ``clk``      ``scan_head_q[4]``  ``u_quad2`` chain 0 (2,229)  446        2,676
-5      ``clk``      ``scan_head_q[5]``  ``u_quad2`` chain 1 (2,230)  447        2,678
-6      ``clk``      ``scan_head_q[6]``  ``u_quad3`` chain 0 (2,229)  446        2,676
-7      ``clk``      ``scan_head_q[7]``  ``u_quad3`` chain 1 (2,230)  447        2,678
+0      ``clk``      ``scan_head_q[0]``  ``u_quad0`` chain 0 (2,243)  449        2,692
+1      ``clk``      ``scan_head_q[1]``  ``u_quad0`` chain 1 (2,244)  450        2,694
+2      ``clk``      ``scan_head_q[2]``  ``u_quad1`` chain 0 (2,243)  450        2,693
+3      ``clk``      ``scan_head_q[3]``  ``u_quad1`` chain 1 (2,244)  450        2,694
+4      ``clk``      ``scan_head_q[4]``  ``u_quad2`` chain 0 (2,243)  449        2,692
+5      ``clk``      ``scan_head_q[5]``  ``u_quad2`` chain 1 (2,244)  450        2,694
+6      ``clk``      ``scan_head_q[6]``  ``u_quad3`` chain 0 (2,243)  450        2,693
+7      ``clk``      ``scan_head_q[7]``  ``u_quad3`` chain 1 (2,244)  450        2,694
 8      ``reg_clk``  --                  --                           88         88
 =====  ===========  ==================  ===========================  =========  =====
 
@@ -575,7 +573,8 @@ LEF), metal fill, for which no density rule was checked, and the seal and pad
 rings.
 
 In the release run the hand-off folder was built from a fresh clone and
-timed alone. Its worst slacks matched the flat run's within 2 ps in both
-modes at both corners (for example setup +1.059 ns and hold +0.145 against
-+0.147 ns in ``func`` at the slow corner), and the check failed as planted on
-a hand-off whose record stream output budget was raised from 4.2 to 7.9 ns.
+timed alone. Its worst slacks matched the flat run's within 1 ps in both
+modes at both corners (for example setup +1.093 ns and hold +0.111 ns in
+``func`` at the slow corner, and hold +0.016 against +0.017 ns in ``shift``
+at the fast one), and the check failed as planted on a hand-off whose record
+stream output budget was raised from 4.2 to 7.9 ns.

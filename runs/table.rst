@@ -220,3 +220,53 @@ core.
      - --
      - --
      - --
+   * - release-2.0
+     - 15753f0
+     - ``acq_quad``
+     - whole sign-off with ``--record``: PASS (pins not yet kept)
+     - +0.815
+     - 0
+     - +0.088 (fast)
+     - 0
+     - 0
+     - 451,581, 53.2%
+   * - release-2.0
+     - 15753f0
+     - ``acq_top``
+     - whole sign-off with ``--record``: PASS (pins not yet kept)
+     - +1.246
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 380,746
+   * - release-2.0
+     - 7e8fef4
+     - ``acq_quad``
+     - ``make signoff --release`` from a fresh clone: PASS, 26.12 mW
+     - +1.117
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0
+     - 456,583, 53.6%
+   * - release-2.0
+     - 7e8fef4
+     - ``acq_top``
+     - ``make signoff --release`` from a fresh clone: PASS, 117.53 mW
+     - +1.510
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 378,477, 83.1%
+   * - release-2.0
+     - 7e8fef4
+     - both levels, flat
+     - own flat timing on extracted wires, skew 0.388 ns
+     - +1.093
+     - 0
+     - +0.017 (``shift``, fast)
+     - --
+     - --
+     - --
