@@ -1,8 +1,11 @@
 # Pins from a pin table (flow/pin_positions.py)
 
 proc place_pin_table {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
   set count 0
-  foreach line [split [read [open $path]] \n] {
+  foreach line $lines {
     if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] eq "pin"} {
       continue
     }

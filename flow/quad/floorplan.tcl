@@ -24,7 +24,6 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
 set core_llx [expr {[$core xMin] / double($dbu)}]
-set core_lly [expr {[$core yMin] / double($dbu)}]
 set core_ury [expr {[$core yMax] / double($dbu)}]
 
 # SRAM row
@@ -76,30 +75,8 @@ foreach entry $srams {
 }
 
 # Pins
-# Samples enter on the west edge in channel order, everything else on the
-# east edge, and the clock at mid-height of the logic band.
-set logic_top [expr {$sram_bottom - $macro_halo_y}]
-set west_names {}
-foreach pattern $west_pins {
-  set names [lmap port [get_ports $pattern] {get_property $port full_name}]
-  lappend west_names {*}[lsort -dictionary $names]
-}
-set east_names {}
-foreach port [get_ports *] {
-  set name [get_property $port full_name]
-  if {[lsearch -exact $west_names $name] < 0 && $name ne $clock_port} {
-    lappend east_names $name
-  }
-}
-set band [format "%.2f-%.2f" [expr {$core_lly + 10}] [expr {$logic_top - 10}]]
-set_io_pin_constraint -pin_names $west_names -region left:$band -group -order
-set_io_pin_constraint -pin_names $east_names -region right:$band
-place_pin -pin_name $clock_port -layer $pin_layer_horizontal \
-  -location [list $die_width [expr {($core_lly + $logic_top) / 2}]] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-
-# Every signal pin then goes back to its place in release 1.1, so that the
-# top's channels and routes keep theirs.
+# Every signal pin keeps its place in release 1.1, so that the top's
+# channels and routes keep theirs.
 source $flow_common/pin_table.tcl
 place_pin_table [file join [file dirname [file normalize [info script]]] pins.tsv]
 

@@ -23,8 +23,6 @@ set sram_mouth_density 50
 # Pins
 set west_pins      {smp_data_i smp_valid_i}
 set clock_port     clk_i
-set pin_layer_horizontal Metal3
-set pin_layer_vertical   Metal2
 
 # Routing layers
 # Metal1 carries the rails and pin access, so global routing starts on Metal2.

@@ -25,7 +25,6 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 proc snap {value grid direction} {
@@ -204,65 +203,8 @@ create_blockage -region [list $west_margin $column_bottom $east_column_x $core_u
 create_blockage -region [list [expr {[lindex $ring_box 2] + $clock_logic_width}] 0 $east_column_x $column_bottom]
 
 # Pins
-# Each sample bit leaves its west pin at the height of the partition pin
-# that its input register feeds. The valid bit enters at mid-edge.
-proc port_bits {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {$name eq $pattern || [string match "$pattern\\\[*" $name]} {
-        lappend names $name
-      }
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-set data_port [lindex $west_pins 0]
-set valid_port [lindex $west_pins 1]
-foreach name [port_bits $data_port] {
-  set height ""
-  foreach load [[[$block findBTerm $name] getNet] getITerms] {
-    set q [[$load getInst] findITerm Q]
-    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
-      continue
-    }
-    foreach target [[$q getNet] getITerms] {
-      if {[[[$target getInst] getMaster] getName] eq $partition_master} {
-        set height [expr {[lindex [$target getAvgXY] 2] / double($dbu)}]
-      }
-    }
-  }
-  if {$height eq ""} {
-    error "$name reaches no partition pin through its input register"
-  }
-  place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $height] -force_to_die_boundary
-}
-place_pin -pin_name $valid_port -layer $pin_layer_horizontal \
-  -location [list 0 [snap [expr {$die_height / 2}] $macro_grid_y down]] -force_to_die_boundary
-
-# The reference enters beside the PLL ring, the clock outputs next to it
-set south_x [expr {[lindex $ring_box 2] + 5.0}]
-foreach name [concat $pll_reference_port $clock_output_ports] {
-  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $south_x 0] -force_to_die_boundary
-  set south_x [expr {$south_x + 5.0}]
-}
-
-set middle [expr {$die_height / 2}]
-set east_band [format "%.2f-%.2f" [expr {$middle - $east_pin_span / 2}] [expr {$middle + $east_pin_span / 2}]]
-set_io_pin_constraint -pin_names [port_bits $east_pins] -region right:$east_band
-set_io_pin_constraint -pin_names [port_bits $north_pins] \
-  -region [format "top:%.2f-%.2f" $east_column_x $core_ux]
-set scan_pins [lsearch -all -inline -not -exact [port_bits $south_pins] $pll_reference_port]
-foreach name $clock_output_ports {
-  set scan_pins [lsearch -all -inline -not -exact $scan_pins $name]
-}
-set_io_pin_constraint -pin_names $scan_pins -region [format "bottom:%.2f-%.2f" {*}$south_scan_span]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-
-# Every signal pin then goes back to its place in release 1.1, so that a
-# chip built around that release takes this one unchanged.
+# Every signal pin keeps its place in release 1.1, so that a chip built
+# around that release takes this one unchanged.
 source $flow_common/pin_table.tcl
 place_pin_table [file join [file dirname [file normalize [info script]]] pins.tsv]
 

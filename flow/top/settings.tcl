@@ -69,18 +69,14 @@ set north_unit_height   400.0
 set input_register_reach 200.0
 
 # Pins
-# The samples face the partition pins that they feed, at the same height.
+# Their places come from flow/top/pins.tsv. The groups here are for the
+# floorplan checks.
 set west_pins  {adc_data_i adc_valid_i}
 set east_pins  {rec_data_o rec_valid_o rec_last_o rec_chan_o rec_ready_i}
 set north_pins {fire_i rst_ni rst_reg_ni reg_clk_i reg_req_i reg_we_i reg_addr_i reg_wdata_i
                 reg_ack_o reg_rdata_o}
 set south_pins {pll_ref_i clk_adc_o clk_pulser_o scan_mode_i scan_en_i scan_in_i scan_out_o}
-set pll_reference_port pll_ref_i
-set clock_output_ports {clk_adc_o clk_pulser_o}
-set east_pin_span   240.0
-set south_scan_span {1500.0 1980.0}
 set pin_layer_horizontal Metal3
-set pin_layer_vertical   Metal2
 
 # Routing layers
 # Metal1 carries the rails and pin access, so global routing starts on Metal2.
