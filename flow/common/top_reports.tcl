@@ -225,8 +225,12 @@ while {[llength $nets] > 0} {
   }
   set tree_fanout [expr {max($tree_fanout, $loads)}]
 }
+# Spare flops keep their shift enable tied low
 set enable_pins 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   foreach name [list SCE $scan_enable_port] {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL" && ($name eq "SCE" || [[$inst getMaster] isBlock])} {

@@ -25,6 +25,35 @@ set chain_list $stage/scan_chains.txt
 source $flow_common/scan_stitch.tcl
 global_placement -incremental -density $place_density
 
+# Spare groups
+# They spread over the logic below the SRAMs, from the west edge to the port
+# registers at the east end, on the partition's clock. The mouth band under
+# the SRAMs is left to the routes into their pins.
+source $flow_common/spares.tcl
+set keepouts [spare_keepouts $macro_halo_x $macro_halo_y $strap_layer]
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set logic_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set logic_top [expr {min($logic_top, [[$inst getBBox] yMin])}]
+  }
+}
+set x0 [expr {[$core xMin] / double($dbu)}]
+set x1 [expr {[$core xMax] / double($dbu)}]
+set y0 [expr {[$core yMin] / double($dbu)}]
+set y1 [expr {$logic_top / double($dbu) - $macro_halo_y - $sram_mouth_depth}]
+set spare_clock [[$block findBTerm $clock_port] getNet]
+set index 0
+for {set row 0} {$row < $spare_group_rows} {incr row} {
+  for {set column 0} {$column < $spare_group_columns} {incr column} {
+    set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $spare_group_columns}]
+    set y [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $spare_group_rows}]
+    spare_group [format spare_%02d $index] $x $y $spare_clock keepouts
+    incr index
+  }
+}
+
 # Buffer trees
 # The shift enable reaches every scan flop. Its port is under case analysis
 # in the functional constraints, so it gets a root buffer by hand, and the

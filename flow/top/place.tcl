@@ -20,6 +20,13 @@ set block [ord::get_db_block]
 # Placement and repair had buffered that constant across 2.2 mm, with a
 # buf_2 on the last 2.2 mm (3.3 ns of slew). Each load gets a tie cell of its
 # own before the first placement, which then puts it beside its load.
+# The revision pairs are left out, since each bit's tie-low must stay beside
+# its tie-high for a metal-only change.
+foreach inst [$block getInsts] {
+  if {[string match $revision_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 repair_tie_fanout -separation $tie_separation
 
 # First placement
@@ -83,6 +90,139 @@ puts "placement: [move_into_areas] cells moved into their areas"
 # west margin would pull its input registers away from their pins.
 set chain_list $stage/scan_chains.txt
 source $flow_common/top_scan_stitch.tcl
+
+# Metal revision
+# The tie pairs of the revision bits stand in two rows beside the register
+# port's read multiplexer, each bit's tie-high abutting its tie-low.
+source $flow_common/spares.tcl
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[string match $revision_pattern [$inst getName]]
+      && [regexp {g_bit\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    dict lappend pairs $bit $inst
+  }
+}
+set load_x 0.0
+set load_y 0.0
+set loads 0
+dict for {bit cells} $pairs {
+  foreach inst $cells {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          set load_x [expr {$load_x + $x}]
+          set load_y [expr {$load_y + $y}]
+          incr loads
+        }
+      }
+    }
+  }
+}
+if {[dict size $pairs] != $revision_bits || $loads == 0} {
+  error "found [dict size $pairs] revision pairs with $loads loads, expected $revision_bits pairs"
+}
+set pair_rows {}
+for {set row 0} {$row < $revision_bits / $revision_pairs_per_row} {incr row} {
+  set cells {}
+  for {set bit [expr {$row * $revision_pairs_per_row}]} {$bit < ($row + 1) * $revision_pairs_per_row} {incr bit} {
+    foreach name [lsort [lmap inst [dict get $pairs $bit] {$inst getName}]] {
+      lappend cells [$block findInst $name]
+    }
+  }
+  lappend pair_rows $cells
+}
+set widths [lmap cells $pair_rows {tcl::mathop::+ {*}[lmap inst $cells {[$inst getMaster] getWidth}]}]
+set keepouts [spare_keepouts $macro_halo_x $macro_halo_y $strap_layer]
+lassign [spare_site [expr {$load_x / $loads / $dbu}] [expr {$load_y / $loads / $dbu}] $widths $keepouts] x y
+foreach cells $pair_rows row [spare_site_rows $x $y $widths] {
+  set cell_x $x
+  foreach inst $cells {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $cell_x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr cell_x [[$inst getMaster] getWidth]
+  }
+}
+puts [format "revision pairs at %.2f %.2f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+# Spare groups
+# One every so often up the east column, one in the west margin at each
+# partition's input band, two in the clock logic beside the PLL control
+# fence (clk and reg_clk), and one on reg_clk beside the register port's
+# registers in the north end.
+set keepouts [spare_keepouts $macro_halo_x $macro_halo_y $strap_layer]
+set pll [$block findInst $pll_instance]
+foreach iterm [[[$pll findITerm $pll_clock_pin] getNet] getITerms] {
+  if {[$iterm getInst] ne $pll && [$iterm isInputSignal]} {
+    set clock_root [$iterm getInst]
+  }
+}
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set main_clock [$iterm getNet]
+  }
+}
+set register_clock [[$block findBTerm $scan_register_clock_port] getNet]
+set targets {}
+
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set x [expr {$die_width - $east_column_width / 2}]
+for {set y [expr {$core_y0 + $spare_east_pitch / 2}]} {$y <= $core_y1 - $spare_east_pitch / 2} \
+    {set y [expr {$y + $spare_east_pitch}]} {
+  lappend targets $x $y $main_clock
+}
+
+set west_targets {}
+set x [expr {([$core xMin] / double($dbu) + $west_margin) / 2}]
+foreach name $partition_instances {
+  set heights {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    foreach pattern $partition_sample_pins {
+      if {[string match "$pattern*" [[$iterm getMTerm] getName]]} {
+        lappend heights [expr {[lindex [$iterm getAvgXY] 2] / double($dbu)}]
+      }
+    }
+  }
+  lappend west_targets $x [expr {[tcl::mathop::+ {*}$heights] / [llength $heights] + $spare_west_offset}] $main_clock
+}
+
+set fence [lindex [[$block findRegion pll_control] getBoundaries] 0]
+set x [expr {[$fence xMax] / double($dbu) + $spare_fence_offset}]
+set y [expr {([$fence yMin] + [$fence yMax]) / 2.0 / $dbu}]
+lappend targets $x [expr {$y + $spare_fence_pitch / 2}] $main_clock
+lappend targets $x [expr {$y - $spare_fence_pitch / 2}] $register_clock
+
+set north {}
+foreach iterm [$register_clock getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  if {[$iterm isInputSignal] && $y > [$core yMax] / 2} {
+    lappend north [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+set middle [expr {[llength $north] / 2}]
+lappend targets [lindex [lsort -real -index 0 $north] $middle 0] \
+  [lindex [lsort -real -index 1 $north] $middle 1] $register_clock
+
+set index 0
+foreach {x y clock} $targets {
+  spare_group [format spare_%02d $index] $x $y $clock keepouts
+  incr index
+}
+
+# The west margin is 30 um wide with a strap at 17.9 um, and a spare flop
+# (16.8 um) fits on neither side of it, so its groups stand across the strap.
+set west_keepouts [spare_keepouts $macro_halo_x $macro_halo_y ""]
+foreach {x y clock} $west_targets {
+  spare_group [format spare_%02d $index] $x $y $clock west_keepouts
+  incr index
+}
 
 # Shift enable tree
 # The port is under case analysis in the functional constraints, so it gets
