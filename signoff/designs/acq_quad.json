@@ -36,6 +36,7 @@
       "rtl/sync_2ff.sv",
       "rtl/acq_clocks.sv",
       "rtl/acq_sample_in.sv",
+      "rtl/metal_revision.sv",
       "rtl/acq_regport.sv",
       "rtl/acq_regbank.sv",
       "rtl/acq_shotseq.sv",
