@@ -38,7 +38,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && ![[$inst getMaster] isBlock]} {
+      && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
   }
 }
