@@ -86,6 +86,106 @@ def move_pin(text, args):
     return text[:start] + section + text[end:]
 
 
+# Names and connections
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def recount(text, section, change):
+    return re.sub(r"(?m)^(%s )(\d+)( ;)" % section, lambda m: f"{m.group(1)}{int(m.group(2)) + change}{m.group(3)}",
+                  text, count=1)
+
+
+def component(text, name):
+    match = re.search(r"(?m)^\s*- %s \S+ .*?;\n" % re.escape(def_name(name)), text)
+    if not match:
+        sys.exit(f"no component {name}")
+    return match
+
+
+def pin_term(inst, pin):
+    return re.compile(r" \( %s %s \)" % (re.escape(def_name(inst)), re.escape(pin)))
+
+
+def net_at(text, position):
+    # The name of the net whose statement holds this position
+    return text[text.rindex(";", 0, position) + 1:position].split()[1]
+
+
+def disconnect(text, inst, pin):
+    # Takes the pin off its net and gives the net's name
+    start = text.index("\nNETS")
+    term = pin_term(inst, pin)
+    match = term.search(text, start)
+    if not match:
+        sys.exit(f"{inst}/{pin} is on no net")
+    return text[:match.start()] + text[match.end():], net_at(text, match.start())
+
+
+def connect(text, net, inst, pin):
+    start = text.index("\nNETS")
+    head = re.compile(r"(?m)^(\s*- %s)( )" % re.escape(net))
+    match = head.search(text, start)
+    if not match:
+        sys.exit(f"no net {net}")
+    return text[:match.end(1)] + f" ( {def_name(inst)} {pin} )" + text[match.end(1):]
+
+
+def add_net(text, net, terms):
+    end = text.index("\nEND NETS")
+    statement = f"\n    - {net}" + "".join(f" ( {def_name(inst)} {pin} )" for inst, pin in terms) + " + USE SIGNAL ;"
+    return recount(text[:end] + statement + text[end:], "NETS", 1)
+
+
+def remove_cell(text, args):
+    match = component(text, args.cell)
+    text = recount(text[:match.start()] + text[match.end():], "COMPONENTS", -1)
+    start = text.index("\nNETS")
+    term = re.compile(r" \( %s \S+ \)" % re.escape(def_name(args.cell)))
+    count = len(term.findall(text, start))
+    print(f"{args.cell} removed with {count} connections", file=sys.stderr)
+    return text[:start] + term.sub("", text[start:])
+
+
+def connect_output(text, args):
+    # The load leaves its net for a new one that the spare's output drives
+    text, old = disconnect(text, args.load, args.load_pin)
+    net = f"{args.cell}_{args.pin.lower()}"
+    print(f"{args.load}/{args.load_pin} moved from {old} to {net}, driven by {args.cell}/{args.pin}", file=sys.stderr)
+    return add_net(text, net, [(args.cell, args.pin), (args.load, args.load_pin)])
+
+
+def stitch_spare(text, args):
+    # The spare flop joins a chain between two neighbours of the chain list
+    chain = [line.split()[2] for line in open(args.chains)
+             if len(line.split()) == 4 and line.split()[0] == args.chain]
+    if args.position + 1 >= len(chain):
+        sys.exit(f"chain {args.chain} has no flop after position {args.position}")
+    previous, following = chain[args.position], chain[args.position + 1]
+    text, _ = disconnect(text, following, "SCD")
+    text, tie = disconnect(text, args.spare, "SCD")
+    start = text.index("\nNETS")
+    match = pin_term(previous, "Q").search(text, start)
+    if not match:
+        sys.exit(f"{previous}/Q is on no net")
+    text = connect(text, net_at(text, match.start()), args.spare, "SCD")
+    print(f"{args.spare} stitched between {previous} and {following}, its SCD taken off {tie}", file=sys.stderr)
+    return add_net(text, f"{args.spare}_q", [(args.spare, "Q"), (following, "SCD")])
+
+
+def move_cell(text, args):
+    units = int(re.search(r"(?m)^UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    match = component(text, args.cell)
+    statement = match.group(0)
+    place = re.search(r"\( (-?\d+) (-?\d+) \)", statement)
+    x, y = round(args.x * units), round(args.y * units)
+    if args.by:
+        x, y = int(place.group(1)) + x, int(place.group(2)) + y
+    print(f"{args.cell} moved to {x / units:.2f} {y / units:.2f} um", file=sys.stderr)
+    statement = statement[:place.start()] + f"( {x} {y} )" + statement[place.end():]
+    return text[:match.start()] + statement + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -101,11 +201,29 @@ def main():
     pin = commands.add_parser("move-pin")
     pin.add_argument("pin")
     pin.add_argument("distance", type=int, help="in DEF units, along y")
+    remove = commands.add_parser("remove-cell")
+    remove.add_argument("cell")
+    output = commands.add_parser("connect-output")
+    output.add_argument("cell")
+    output.add_argument("pin")
+    output.add_argument("load")
+    output.add_argument("load_pin")
+    stitch = commands.add_parser("stitch-spare")
+    stitch.add_argument("spare")
+    stitch.add_argument("chains", help="the level's scan chain list")
+    stitch.add_argument("chain")
+    stitch.add_argument("position", type=int, help="of the flop that the spare follows")
+    move = commands.add_parser("move-cell")
+    move.add_argument("cell")
+    move.add_argument("x", type=float, help="um")
+    move.add_argument("y", type=float, help="um")
+    move.add_argument("--by", action="store_true", help="move by x and y, not to them")
     args = parser.parse_args()
 
     text = sys.stdin.read()
     change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap, "add-wire": add_wire,
-              "move-pin": move_pin}[args.command]
+              "move-pin": move_pin, "remove-cell": remove_cell, "connect-output": connect_output,
+              "stitch-spare": stitch_spare, "move-cell": move_cell}[args.command]
     sys.stdout.write(change(text, args))
 
 

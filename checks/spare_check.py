@@ -324,7 +324,8 @@ class Report:
                 print(f"FAIL  {name}: {fault}")
             if len(faults) > SHOWN:
                 print(f"note  {name}: {len(faults) - SHOWN} more")
-            print(f"FAIL  {name}: {len(faults)} faults, {detail}")
+            count = f"{len(faults)} fault" + ("s" if len(faults) > 1 else "")
+            print(f"FAIL  {name}: {count} against {detail}")
         else:
             print(f"PASS  {name}: {detail}")
 
@@ -450,7 +451,8 @@ def check(args):
                 loads = level.loads.get(net, []) if net else []
                 if loads:
                     owner, load = loads[0]
-                    faults.append(f"{name}/{pin} drives {len(loads)} loads on {net}, first {owner}/{load}")
+                    count = f"{len(loads)} load" + ("s" if len(loads) > 1 else "")
+                    faults.append(f"{name}/{pin} drives {count} on {net}, first {owner}/{load}")
     report.item("outputs", faults, f"{outputs} outputs unconnected or without a load")
 
     # Scan chains
@@ -572,7 +574,7 @@ def check(args):
     else:
         print("note  revision pairs: none at this level, none planned")
 
-    print("RESULT PASS" if report.failed == 0 else f"RESULT FAIL ({report.failed} items failed)")
+    print("RESULT PASS" if report.failed == 0 else f"RESULT FAIL ({report.failed} failed)")
     return 1 if report.failed else 0
 
 

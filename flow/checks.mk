@@ -309,6 +309,88 @@ pins-kept-case: $(CHECKS)/cases/moved_pin/$(TOP).def
 	@flow/pin_positions.py compare $< flow/top/pins.tsv > $(<D)/pins.log 2>&1; \
 	status=$$?; $(call case_result,$(<D)/pins.log,$$status,^FAIL  rec_valid_o)
 
+# Spare groups and revision pairs
+# Each level's placed layout, and its latest one after it, against the
+# level's settings. The kit's cell views are read with the macros' views
+# that the level's flow names.
+# $(call spare_options,level,words): words with the level's settings in them
+spare_options = $(shell echo 'source flow/$(1)/settings.tcl; puts "$(2)"' | tclsh)
+
+SPARE_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SPARE_QUAD_LEFS = $(filter-out %/sg13g2_stdcell.lef,$(QUAD_LEFS)) $(SPARE_CELL_LEF)
+SPARE_TOP_LEFS  = $(filter-out %/sg13g2_stdcell.lef,$(TOP_LEFS)) $(SPARE_CELL_LEF)
+
+SPARE_QUAD_OPTIONS = $(call spare_options,quad,--halo $$macro_halo_x $$macro_halo_y --strap-layer $$strap_layer \
+	--groups [expr {$$spare_group_rows * $$spare_group_columns}])
+
+# The top's east column takes a group every spare_east_pitch of core height,
+# each partition one in the west margin, and the clock logic and the register
+# port three more.
+SPARE_TOP_OPTIONS = $(call spare_options,top,--halo $$macro_halo_x $$macro_halo_y --strap-layer $$strap_layer \
+	--groups [expr {int(($$die_height - 2 * $$core_margin) / $$spare_east_pitch) + [llength $$partition_instances] + 3}] \
+	--revision-bits $$revision_bits)
+
+# $(call spare_run,def,chains,level,log[,more options])
+spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) > $(4) 2>&1
+
+# Group 05 of the placed partition loses its XOR
+$(CHECKS)/cases/spare_missing_cell/$(QUAD).def: $(QUAD_BUILD)/place/$(QUAD).def checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py remove-cell spare_05_xor < $< > $@
+
+quad-spare-check-case: $(CHECKS)/cases/spare_missing_cell/$(QUAD).def
+	@$(call spare_run,$<,$(CHECK_QUAD_CHAINS),QUAD,$(<D)/spares.log); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  group cells: spare_05 lacks spare_05_xor)
+
+# The NAND of group 07 drives the group's buffer, as a metal change would
+# wire it. Listed as used spares, the same connections pass.
+$(CHECKS)/cases/spare_output/$(QUAD).def: $(QUAD_BUILD)/place/$(QUAD).def checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py connect-output spare_07_nand_0 Y spare_07_buf A < $< > $@
+
+quad-spare-check-output-case: $(CHECKS)/cases/spare_output/$(QUAD).def
+	@$(call spare_run,$<,$(CHECK_QUAD_CHAINS),QUAD,$(<D)/spares.log); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  outputs: spare_07_nand_0/Y drives 1 load on)
+	@printf '%s\n' 'spare_07_nand_0 Y=spare_07_nand_0_y' 'spare_07_buf A=spare_07_nand_0_y' > $(<D)/used.txt
+	@$(call spare_run,$<,$(CHECK_QUAD_CHAINS),QUAD,$(<D)/used.log,--used $(<D)/used.txt); \
+	status=$$?; $(call check_result,$(<D)/used.log,$$status) && echo "used spares pass: $(<D)/used.txt"
+
+# Flop 1 of group 03 is stitched into chain 0 after its 100th flop, in the
+# layout and in the chain list
+$(CHECKS)/cases/spare_in_chain/$(QUAD).def: $(QUAD_BUILD)/place/$(QUAD).def $(CHECK_QUAD_CHAINS) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py stitch-spare spare_03_flop_1 $(CHECK_QUAD_CHAINS) 0 100 < $< > $@
+
+$(CHECKS)/cases/spare_in_chain/scan_chains.txt: $(CHECK_QUAD_CHAINS) checks/chain_faults.py
+	mkdir -p $(@D)
+	checks/chain_faults.py insert-flop spare_03_flop_1 0 100 < $< > $@
+
+quad-spare-check-chain-case: $(CHECKS)/cases/spare_in_chain/$(QUAD).def $(CHECKS)/cases/spare_in_chain/scan_chains.txt
+	@$(call spare_run,$<,$(word 2,$^),QUAD,$(<D)/spares.log); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  chains: spare_03_flop_1 is in the chain list) \
+	&& grep -q '^FAIL  chains: spare_03_flop_1/Q reaches .*/SCD' $(<D)/spares.log \
+	&& grep -q '^FAIL  chains: spare_03_flop_1/SCD on .*, not tied' $(<D)/spares.log \
+	&& echo "case failed as planted: Q into the next scan input, SCD from the previous flop"
+
+# The first register of chain 0 moves to the partition's north-west corner,
+# under the SRAMs, where no group is near
+$(CHECKS)/cases/spare_far_register/$(QUAD).def: $(QUAD_BUILD)/place/$(QUAD).def $(CHECK_QUAD_CHAINS) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py move-cell "$$(awk '$$1 == "0" && $$2 == "0" {print $$3}' $(CHECK_QUAD_CHAINS))" 10 750 < $< > $@
+
+quad-spare-check-distance-case: $(CHECKS)/cases/spare_far_register/$(QUAD).def
+	@$(call spare_run,$<,$(CHECK_QUAD_CHAINS),QUAD,$(<D)/spares.log); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  register distance: [^ ]+ at [0-9.]+ um from spare_[0-9]+ on clk_i$$)
+
+# The tie-high of revision bit 3 moves two rows up, away from its tie-low
+$(CHECKS)/cases/split_revision_pair/$(TOP).def: $(TOP_BUILD)/place/$(TOP).def checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py move-cell 'u_regport.u_revision.g_bit[3].u_high' 0 7.56 --by < $< > $@
+
+top-spare-check-case: $(CHECKS)/cases/split_revision_pair/$(TOP).def
+	@$(call spare_run,$<,$(CHECK_TOP_CHAINS),TOP,$(<D)/spares.log); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  revision pairs: bit 3 cells do not abut in one row)
+
 # Clock gate enables
 # Setup and hold at the enable pin of every clock gate of both levels, in
 # both modes at every corner, as the sign-off runs of the layouts timed them.

@@ -61,6 +61,13 @@ set scan_swap_masters {
 set sync_first_stage_pattern {*meta_q*}
 set scan_band_height  40.0
 
+# Spares
+# Two rows of six groups keep every register within 300 um of one. Three
+# rows of four left registers between the columns 306 um from the nearest
+# group on release 2.0's placement.
+set spare_group_rows    2
+set spare_group_columns 6
+
 # Checks
 # The plan's 52% holds at RTL freeze; until then only a layout outside this
 # band fails.

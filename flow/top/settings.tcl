@@ -124,6 +124,20 @@ set place_setup_margin  0.0
 # Each tie cell stands this far from its one load
 set tie_separation      1.0
 
+# Metal revision: tie pairs of the REVISION bits
+set revision_pattern       {u_regport.u_revision.*}
+set revision_bits          8
+set revision_pairs_per_row 4
+
+# Spares
+# Groups every 200 um up the east column keep its registers within about
+# 150 um of one. A west margin group stands above the spine's node at its
+# partition's input band, so that the node keeps its site.
+set spare_east_pitch   200.0
+set spare_west_offset  20.0
+set spare_fence_offset 15.0
+set spare_fence_pitch  24.0
+
 # Scan
 # Chains 0 to 7 run on clk, each from its scan input register through
 # partition q's chain 0 or 1 (chains 2q and 2q+1), chain 8 holds the reg_clk
