@@ -333,6 +333,25 @@ SPARE_TOP_OPTIONS = $(call spare_options,top,--halo $$macro_halo_x $$macro_halo_
 # $(call spare_run,def,chains,level,log[,more options])
 spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) > $(4) 2>&1
 
+# $(call spare_checks,defs,chains,level)
+define spare_checks
+mkdir -p $(CHECKS)/spares; \
+failed=0; \
+$(foreach def,$(1), \
+  log=$(CHECKS)/spares/$(notdir $(basename $(def)))_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
+  echo "spare check: $(def)"; \
+  $(call spare_run,$(def),$(2),$(3),$$log); \
+  status=$$?; grep -Ev '^(PASS|FAIL|note|RESULT)' $$log; \
+  $(call check_result,$$log,$$status) || failed=1;) \
+test $$failed -eq 0
+endef
+
+quad-spare-check: $(CHECK_QUAD_FLOORPLAN_DEFS) $(CHECK_QUAD_CHAINS)
+	@$(call spare_checks,$(CHECK_QUAD_FLOORPLAN_DEFS),$(CHECK_QUAD_CHAINS),QUAD)
+
+top-spare-check: $(CHECK_TOP_FLOORPLAN_DEFS) $(CHECK_TOP_CHAINS)
+	@$(call spare_checks,$(CHECK_TOP_FLOORPLAN_DEFS),$(CHECK_TOP_CHAINS),TOP)
+
 # Group 05 of the placed partition loses its XOR
 $(CHECKS)/cases/spare_missing_cell/$(QUAD).def: $(QUAD_BUILD)/place/$(QUAD).def checks/def_faults.py
 	mkdir -p $(@D)
@@ -391,6 +410,9 @@ top-spare-check-case: $(CHECKS)/cases/split_revision_pair/$(TOP).def
 	@$(call spare_run,$<,$(CHECK_TOP_CHAINS),TOP,$(<D)/spares.log); \
 	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  revision pairs: bit 3 cells do not abut in one row)
 
+CI_TARGETS += quad-spare-check quad-spare-check-case quad-spare-check-output-case quad-spare-check-chain-case \
+              quad-spare-check-distance-case
+
 # Clock gate enables
 # Setup and hold at the enable pin of every clock gate of both levels, in
 # both modes at every corner, as the sign-off runs of the layouts timed them.
@@ -417,15 +439,17 @@ gate-timing-case:
 # Each runs in a make of its own, so that one failure stops none of the
 # others, and the count comes last.
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
-                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept
-OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case
+                    quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept \
+                    quad-spare-check top-spare-check
+OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case \
+                    quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case
 
 # $(call check_lane,targets,folder,label)
 define check_lane
 mkdir -p $(2) && rm -f $(2)/results; \
 for step in $(1); do \
   if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan|partition floorplan|top floorplan|scan shift|four states|flat timing|analog supply)' $(2)/$$step.log; \
+  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan|partition floorplan|top floorplan|scan shift|four states|flat timing|analog supply|spare check|used spares)' $(2)/$$step.log; \
   echo "$$result $$step" >> $(2)/results; \
 done; \
 passed=$$(grep -c '^pass ' $(2)/results); failed=$$(grep -c '^FAIL ' $(2)/results); \
@@ -442,7 +466,9 @@ own-check-cases:
 
 help: help-checks
 help-checks:
-	@echo "make own-checks        scan shift, four states, decision latency, flat timing, layout targets and clock gate timing"
+	@echo "make own-checks        scan shift, four states, decision latency, flat timing, layout targets, clock gate timing and spares"
 	@echo "make own-check-cases   each of those on its failing case, which must fail"
 	@echo "make scan-shift-quad | scan-shift-top | four-state-top | decision-latency | flat-timing"
 	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current | gate-timing | pins-kept, and each with -case"
+	@echo "make quad-spare-check | top-spare-check   spare groups and revision pairs of both layouts of a level, and each with -case"
+	@echo "make quad-spare-check-output-case | quad-spare-check-chain-case | quad-spare-check-distance-case"
