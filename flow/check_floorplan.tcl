@@ -245,14 +245,21 @@ foreach chain [dict keys $clocks] {
   result [expr {[dict size [dict get $clocks $chain]] == 1}] "chain $chain clock" [dict keys [dict get $clocks $chain]]
 }
 
+# Spare flops stay out of the chains, and the spare check counts them
+set spare_pattern {spare_*}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match $spare_pattern [$inst getName]]} {
     incr scan_flops
   }
 }
+set listed_spares {}
+dict for {chain names} $chains {
+  lappend listed_spares {*}[lsearch -all -inline -glob $names $spare_pattern]
+}
 set listed [tcl::mathop::+ {*}$lengths]
-result [expr {$listed == $scan_flops}] "chain coverage" "$listed listed, $scan_flops scan flops placed"
+result [expr {$listed == $scan_flops && [llength $listed_spares] == 0}] "chain coverage" \
+  "$listed listed, $scan_flops scan flops placed, [llength $listed_spares] spares listed [lrange $listed_spares 0 2]"
 
 # Source of a net through buffers and pairs of inverters
 # Timing repair in a routed partition rebuffers scan paths with inverter

@@ -646,13 +646,24 @@ foreach k [lsort -integer [dict keys $chains]] {
   result [expr {[llength $broken] == 0}] "chain $k" "[llength $entries] entries [lrange $broken 0 2]"
 }
 
+# Spare flops stay out of the chains, and the spare check counts them
+set spare_pattern {spare_*}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match $spare_pattern [$inst getName]]} {
     incr scan_flops
   }
 }
-result [expr {$listed == $scan_flops}] "chain coverage" "$listed listed, $scan_flops top scan flops placed"
+set listed_spares {}
+dict for {k entries} $chains {
+  foreach entry $entries {
+    if {[string match $spare_pattern [lindex $entry 0]]} {
+      lappend listed_spares [lindex $entry 0]
+    }
+  }
+}
+result [expr {$listed == $scan_flops && [llength $listed_spares] == 0}] "chain coverage" \
+  "$listed listed, $scan_flops top scan flops placed, [llength $listed_spares] spares listed [lrange $listed_spares 0 2]"
 
 if {$failures > 0} {
   puts "check_floorplan_top: $failures failed"

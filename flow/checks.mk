@@ -410,6 +410,13 @@ top-spare-check-case: $(CHECKS)/cases/split_revision_pair/$(TOP).def
 	@$(call spare_run,$<,$(CHECK_TOP_CHAINS),TOP,$(<D)/spares.log); \
 	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  revision pairs: bit 3 cells do not abut in one row)
 
+# The stitched spare of the chain case fails the partition's chain coverage
+quad-floorplan-check-spare-case: $(CHECKS)/cases/spare_in_chain/$(QUAD).def $(CHECKS)/cases/spare_in_chain/scan_chains.txt
+	@$(call check_floorplan,$<,$(word 2,$^)) > $(<D)/floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
+	test $$status -ne 0 && grep -q '^FAIL  chain coverage .* 1 spares listed spare_03_flop_1' $(<D)/floorplan.log \
+	&& echo "case failed as planted: chain coverage"
+
 CI_TARGETS += quad-spare-check quad-spare-check-case quad-spare-check-output-case quad-spare-check-chain-case \
               quad-spare-check-distance-case
 
@@ -441,7 +448,7 @@ gate-timing-case:
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
                     quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept \
                     quad-spare-check top-spare-check
-OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case \
+OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case quad-floorplan-check-spare-case \
                     quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case
 
 # $(call check_lane,targets,folder,label)
@@ -471,4 +478,4 @@ help-checks:
 	@echo "make scan-shift-quad | scan-shift-top | four-state-top | decision-latency | flat-timing"
 	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current | gate-timing | pins-kept, and each with -case"
 	@echo "make quad-spare-check | top-spare-check   spare groups and revision pairs of both layouts of a level, and each with -case"
-	@echo "make quad-spare-check-output-case | quad-spare-check-chain-case | quad-spare-check-distance-case"
+	@echo "make quad-spare-check-output-case | quad-spare-check-chain-case | quad-spare-check-distance-case | quad-floorplan-check-spare-case"

@@ -100,9 +100,9 @@ $(QUAD_EQUIV)/report.json: $(QUAD_EQUIV)/inputs.sum $(QUAD_EQUIV)/in/ref.v | $(Q
 	tail -1 $(@D)/equiv.log
 
 # Floorplan and scan targets of the placed partition
-# $(call check_floorplan,def)
+# $(call check_floorplan,def[,chain list])
 check_floorplan = FLOW_SETTINGS=flow/quad/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="$(QUAD_LEFS)" \
-	FLOW_CHAINS=$(QUAD_BUILD)/place/scan_chains.txt \
+	FLOW_CHAINS=$(or $(2),$(QUAD_BUILD)/place/scan_chains.txt) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
 
 # The check must fail on a partition whose first SRAM is turned over
