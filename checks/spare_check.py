@@ -152,8 +152,9 @@ def read_def(path, strap_layer):
         for rect in RECT.finditer(statement):
             layout["blockages"].append((kind, tuple(int(v) for v in rect.groups())))
 
+    # A region without a type is a fence to the placer, as the flow makes them
     for statement in statements(section(text, "REGIONS")):
-        if not re.search(r"\+\s+TYPE\s+FENCE", statement):
+        if re.search(r"\+\s+TYPE\s+GUIDE", statement):
             continue
         name = unescape(statement.split()[1])
         for rect in RECT.finditer(statement.split("+")[0]):
@@ -526,9 +527,9 @@ def check(args):
                 if overlaps(box, area):
                     faults.append(f"{name} lies under a {net} strap on {args.strap_layer} at x "
                                   f"{level.um(area[0]):.2f}")
-    report.item("keep-outs", faults, f"{spare_count} cells in rows, clear of {len(macros)} macros "
-                f"(halo {args.halo[0]:g} x {args.halo[1]:g} um), {len(layout['blockages'])} placement blockages, "
-                f"{len(layout['fences'])} fences and {len(layout['straps'])} {args.strap_layer} strap segments")
+    report.item("keep-outs", faults, f"{spare_count} cells in rows and clear of macros ({len(macros)}, "
+                f"halo {args.halo[0]:g} x {args.halo[1]:g} um), placement blockages ({len(layout['blockages'])}), "
+                f"fences ({len(layout['fences'])}) and {args.strap_layer} straps ({len(layout['straps'])} segments)")
 
     # Register distance
     origins = defaultdict(list)
