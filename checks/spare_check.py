@@ -506,6 +506,7 @@ def check(args):
             x0, y0, x1, y1 = level.box(name)
             macros.append((name, (x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y)))
     faults = []
+    crossing = set()
     spare_count = 0
     for group in sorted(groups):
         for name in sorted(groups[group].values()):
@@ -524,12 +525,19 @@ def check(args):
                 if overlaps(box, area):
                     faults.append(f"{name} lies in fence {fence}")
             for net, area in layout["straps"]:
-                if overlaps(box, area):
+                if not overlaps(box, area):
+                    continue
+                if args.straps_allowed_west_of is not None and level.um(box[2]) <= args.straps_allowed_west_of:
+                    crossing.add(group)
+                else:
                     faults.append(f"{name} lies under a {net} strap on {args.strap_layer} at x "
                                   f"{level.um(area[0]):.2f}")
     report.item("keep-outs", faults, f"{spare_count} cells in rows and clear of macros ({len(macros)}, "
                 f"halo {args.halo[0]:g} x {args.halo[1]:g} um), placement blockages ({len(layout['blockages'])}), "
                 f"fences ({len(layout['fences'])}) and {args.strap_layer} straps ({len(layout['straps'])} segments)")
+    if crossing:
+        print(f"note  keep-outs: groups west of x {args.straps_allowed_west_of:g} um stand across a strap, as allowed there: "
+              + " ".join(f"spare_{group}" for group in sorted(crossing)))
 
     # Register distance
     origins = defaultdict(list)
@@ -629,6 +637,8 @@ def main():
     parser.add_argument("--strap-layer", required=True)
     parser.add_argument("--groups", type=int, required=True, help="groups planned")
     parser.add_argument("--revision-bits", type=int, default=0)
+    parser.add_argument("--straps-allowed-west-of", type=float, metavar="X_UM",
+                        help="cells wholly west of this x may stand under a strap")
     parser.add_argument("--reach", type=float, default=300.0, help="um from a register to a group on its clock")
     parser.add_argument("--used", help="spares used by a metal change: instance and pin=net pairs a line")
     args = parser.parse_args()

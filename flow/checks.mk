@@ -325,10 +325,11 @@ SPARE_QUAD_OPTIONS = $(call spare_options,quad,--halo $$macro_halo_x $$macro_hal
 
 # The top's east column takes a group every spare_east_pitch of core height,
 # each partition one in the west margin, and the clock logic and the register
-# port three more.
+# port three more. The west margin's groups may stand across its strap, since
+# a spare flop fits on neither side of it.
 SPARE_TOP_OPTIONS = $(call spare_options,top,--halo $$macro_halo_x $$macro_halo_y --strap-layer $$strap_layer \
 	--groups [expr {int(($$die_height - 2 * $$core_margin) / $$spare_east_pitch) + [llength $$partition_instances] + 3}] \
-	--revision-bits $$revision_bits)
+	--revision-bits $$revision_bits --straps-allowed-west-of $$west_margin)
 
 # $(call spare_run,def,chains,level,log[,more options])
 spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) > $(4) 2>&1

@@ -127,10 +127,11 @@ set revision_pairs_per_row 4
 
 # Spares
 # Groups every 200 um up the east column keep its registers within about
-# 150 um of one. A west margin group stands above the spine's node at its
-# partition's input band, so that the node keeps its site.
+# 150 um of one. A west margin group stands just above its partition's input
+# band, which takes one input register a row, so that no input register
+# loses its row to it.
 set spare_east_pitch   200.0
-set spare_west_offset  20.0
+set spare_west_offset  [expr {$input_register_reach / 2 + 10.0}]
 set spare_fence_offset 15.0
 set spare_fence_pitch  24.0
 
