@@ -535,7 +535,7 @@ clock root, the clock outputs and the scan pins.
 Every signal pin of both levels stands where release 1.1 put it, so that a
 chip built around that release takes a later one unchanged. The pin tables
 ``flow/quad/pins.tsv`` and ``flow/top/pins.tsv`` hold those places, and the
-floorplans read them after placing the pins in their bands.
+floorplans place every signal pin from them.
 
 Partition
 ~~~~~~~~~
@@ -627,6 +627,61 @@ over 50 um, straps and rings included. No other net crosses the PLL.
 The static IR-drop limit of 2% is shared out as 1% in the partition and 1% at
 the top on VDD and VSS, because the drops of the two levels add. AVDD is held
 to 1% at the top.
+
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare cells, so that a later change of
+function can be made on the metal layers alone. They stand in groups of 16
+cells in four abutting rows, 20.64 um wide and 15.12 um tall, of 270 um2 of
+cells:
+
+=====================  ======  ==========================================================
+Cell                   Count   Kit cell
+=====================  ======  ==========================================================
+scan flop with reset   2       ``sg13g2_sdfrbpq_1``
+NAND2, NOR2, inverter  2 each  ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``
+AOI21, MUX2, XOR2      1 each  ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+buffer                 1       ``sg13g2_buf_4``
+tie-low                4       ``sg13g2_tielo``
+=====================  ======  ==========================================================
+
+Each of a group's 27 inputs is tied to one of its own four tie-low cells,
+eight at most on one tie, so the flops sit in reset and nothing in the group
+switches. Every output is left open. The flops' clock pins join an ungated
+clock net before the tree is built, so the tree builder balances them like
+any register and a used spare flop needs no new clock wiring. They are in no
+scan chain, and the chains keep their count, ends and lengths. A group's
+cells are fixed, and its gates, ties and tie nets are kept from repair. The
+flops carry no such mark, because the tree builder must connect them.
+
+The groups are built after global placement (``flow/common/spares.tcl``),
+each at the free site nearest its target point. A free site lies on the
+rows, clear of the macros and their halos, of every placement blockage (the
+PLL's ring, the channels and the plain areas among them), of the fences and
+of the TopMetal1 straps. Every register must lie within 300 um of a group on
+its own clock, measured from the register's origin to the group's nearest
+cell along x plus y.
+
+=============  ======  ============================================================  ===========
+Level          Groups  Targets                                                       Clock
+=============  ======  ============================================================  ===========
+``acq_quad``   12      two rows of six over the logic below the SRAMs, from the      ``clk_i``
+                       west edge to the port registers at the east end
+``acq_top``    17      the east column, one every 200 um                             ``clk``
+``acq_top``    4       the west margin, just above each partition's input band       ``clk``
+``acq_top``    2       beside the PLL control fence, in the clock logic              ``clk``,
+                                                                                     ``reg_clk``
+``acq_top``    1       the median of the register port's ``reg_clk`` registers in    ``reg_clk``
+                       the north end
+=============  ======  ============================================================  ===========
+
+The partition's groups take 3,245 um2, or 0.22% of its core. Three rows of
+four groups left registers between the columns 306 um from the nearest group
+on release 2.0's placement, so the partition has two rows of six. The top's
+west margin is 30 um of rows with a TopMetal1 strap at x = 17.9 um, and a
+spare flop (16.8 um) fits on neither side of it, so the west margin groups
+stand across that strap, the only groups that do.
 
 Boundary budgets
 ----------------
