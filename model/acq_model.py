@@ -22,8 +22,10 @@ FROZEN_READOUT_BEATS = BEATS_PER_FRAME - 512
 ID = 0x000
 PLL_CTRL = 0x001
 STATUS = 0x002
+REVISION = 0x003  # from release 2.1
 ID_VALUE = 0x41435131
 PLL_CTRL_RESET = 0x00000028
+REVISION_VALUE = 0x00
 
 # Top registers
 CTRL = 0x010
@@ -250,6 +252,8 @@ class AcqModel:
             return PLL_CTRL_RESET, 0xFFFFFFFF
         if address == STATUS:
             raise ProgramError("STATUS depends on the PLL's timing")
+        if address == REVISION:
+            return REVISION_VALUE, 0xFFFFFFFF
         if address in TOP_MASK:
             return self.top[address], 0xFFFFFFFF
         if address == SEQ_STATUS:

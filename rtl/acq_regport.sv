@@ -1,7 +1,7 @@
 // Register port: reg_clk front end, request/acknowledge crossing, PLL control
 //
 // The reg_clk side holds each request and serves it locally (ID, PLL_CTRL,
-// STATUS) or passes it to clk with a four-phase request/acknowledge pair. The
+// STATUS, REVISION) or passes it to clk with a four-phase request/acknowledge pair. The
 // clk side copies the held request, runs it in the register bank and raises
 // its acknowledge once the read data holding register is loaded. Each request
 // carries a one-bit tag and is acknowledged on that tag's line, so that an
@@ -236,6 +236,13 @@ module acq_regport (
     .q_o    (main_reset_status)
   );
 
+  // Metal revision
+  logic [7:0] revision;
+
+  metal_revision u_revision (
+    .revision_o (revision)
+  );
+
   // Local read data
   logic [31:0] local_rdata;
 
@@ -244,6 +251,7 @@ module acq_regport (
       4'h0:    local_rdata = ID_VALUE;
       4'h1:    local_rdata = {20'd0, divq_q, divf_q, divr_q, pll_rst_q};
       4'h2:    local_rdata = {30'd0, main_reset_status, lock_status};
+      4'h3:    local_rdata = {24'd0, revision};
       default: local_rdata = 32'd0;
     endcase
   end

@@ -22,6 +22,7 @@ rtl/acq_quad_ctrl.sv
 rtl/acq_quad.sv
 rtl/acq_clocks.sv
 rtl/acq_sample_in.sv
+rtl/metal_revision.sv
 rtl/acq_regport.sv
 rtl/acq_regbank.sv
 rtl/acq_shotseq.sv
