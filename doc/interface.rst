@@ -83,10 +83,11 @@ The port uses a four-phase handshake on ``reg_clk``. The controller raises
 ``reg_ack_o`` is low. For a read, ``reg_rdata_o`` is valid while ``reg_ack_o``
 is high. During the acknowledge of a write, ``reg_rdata_o`` is undefined.
 Every address is acknowledged. Unlisted addresses read 0 and ignore writes:
-0x003 to 0x00F answer on ``reg_clk``, and 0x016 to 0x0FF and 0x200 to 0x3FF
+0x004 to 0x00F answer on ``reg_clk``, and 0x016 to 0x0FF and 0x200 to 0x3FF
 on the main clock, so they wait for the main reset like the other main-clock
 registers. In release 1.0, which has no ``STALL_COUNT``, 0x015 is unlisted
-too and reads 0.
+too and reads 0. Releases before 2.1 have no ``REVISION``, and 0x003 reads 0
+there as well.
 
 A controller that lowers ``reg_req_i`` before the acknowledge withdraws the
 access. It then ends without an acknowledge, and a write may still have been
@@ -120,6 +121,7 @@ Address  Name          Type  Reset      Fields
 0x001    ``PLL_CTRL``  RW    00000028   [0] ``RST`` PLL reset bit; [2:1] ``DIVR``; [9:3] ``DIVF``;
                                         [11:10] ``DIVQ``
 0x002    ``STATUS``    RO    --         [0] PLL lock; [1] main reset asserted
+0x003    ``REVISION``  RO    00000000   [7:0] metal revision, 0x00 in release 2.1
 =======  ============  ====  =========  ===============================================================
 
 The PLL output is ``f_ref * (DIVF + 1) / ((DIVR + 1) * 2^DIVQ)``. The reset
@@ -128,6 +130,11 @@ divider fields take the written value only while ``RST`` is already 1 and the
 write keeps it 1. A write that clears ``RST`` leaves the dividers unchanged,
 and a write while ``RST`` is 0 changes only ``RST``. Setting ``RST`` holds the
 PLL and the main clock domain in reset.
+
+``REVISION`` tells software which metal revision of the layout it is talking
+to. Its value is wired in the metal layers, so no reset or write changes it,
+and the reset column gives the value of release 2.1. Each change made on the
+metal layers alone sets a new value.
 
 Top registers (0x010 to 0x0FF, main clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,7 +29,7 @@ Level             Unit                 Contents
 ``acq_top``       ``acq_clocks``       bypass mux, clock outputs, reset synchronizers, lock filter
 ``acq_top``       ``acq_sample_in``    input registers for the 193 west-edge bits
 ``acq_top``       ``acq_regport``      register-clock front end, request/acknowledge crossing,
-                                       PLL control and status
+                                       PLL control and status, metal revision
 ``acq_top``       ``acq_regbank``      main-clock registers, setting bus to the partitions
 ``acq_top``       ``acq_shotseq``      fire input, shot and frame counting, readout start
 ``acq_top``       ``acq_readout``      receive buffers, beat assembly, normalizers, arbiter,
@@ -39,9 +39,10 @@ Level             Unit                 Contents
 The PLL macro ``acq_pll`` is instantiated as ``u_pll`` directly in
 ``acq_top``, beside ``acq_clocks``, so that its pins keep the names
 ``u_pll/REF``, ``u_pll/CLK`` and so on in the flat netlist that the
-constraints name. Memories, clock gates, clock muxes, synchronizers and reset
-synchronizers are instantiated only through the wrappers ``sram_512x32``,
-``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+constraints name. Memories, clock gates, clock muxes, synchronizers, reset
+synchronizers and the tie cells of the metal revision are instantiated only
+through the wrappers ``sram_512x32``, ``clock_gate``, ``clock_mux``,
+``sync_2ff``, ``reset_sync`` and ``metal_revision``.
 
 Sample format
 -------------
@@ -420,6 +421,28 @@ least one ``reg_clk`` period therefore lies between the last divider change
 and the release. The divider registers take their reset values on ``reg_clk``
 edges while the PLL control reset is asserted, after the PLL is already in
 reset.
+
+Metal revision (from release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once masks exist for the base layers, a change of function can only be made
+on the metal layers, and software must still be able to tell which version of
+the logic it talks to. ``REVISION`` (0x003) therefore gives an 8-bit metal
+revision that is itself wired in metal. It is 0x00 in release 2.1.
+
+Each bit comes from a pair of kit cells placed side by side, a tie-high
+(``u_high``) and a tie-low (``u_low``), in the wrapper ``metal_revision``
+(``u_regport.u_revision.g_bit[N]``). The bit's net is joined to one cell of
+its pair, and the other cell drives a net of its own that nothing reads. A bit
+is changed by moving that one wire on the metal layers from one cell to the
+other, with nothing below Metal1 touched. For example, a first metal-only
+change that sets the value to 0x01 joins bit 0 to its tie-high. Both cells
+carry a keep attribute, because synthesis would remove the unloaded one, and
+the layout must keep each pair intact and side by side, next to the local read
+multiplexer in ``acq_regport``.
+
+The field is read on ``reg_clk`` like ``ID`` and ignores writes. It has no
+flop, so no reset or scan chain reaches it.
 
 Modes
 -----
