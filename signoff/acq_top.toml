@@ -304,3 +304,10 @@ plusargs = ["+seed=1", "+seed=6"]
 [[goal]]
 figure = "power_mw"
 max = 125
+
+# The metal revision register by name, read-only, and its unlisted neighbours
+[[extra_bench]]
+top = "revision_tb"
+files = ["tests/revision_tb.sv"]
+inc = ["checks"]
+plusargs = ["+verilator+rand+reset+2"]
