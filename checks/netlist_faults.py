@@ -119,6 +119,27 @@ def late_output(text, args):
     return text.replace("endmodule", " wire fault_delay_in;\n" + "\n".join(cells) + "\nendmodule", 1)
 
 
+def revision_high(text, args):
+    prefix = f"u_regport.u_revision.g_bit[{args.bit}]."
+    low, _, _ = connection(text, prefix + "u_low", "L_LO")
+    high, _, _ = connection(text, prefix + "u_high", "L_HI")
+    begin, end = instance_span(text, prefix + "u_low")
+    pin = re.compile(r"(\.\w+\s*\()\s*" + re.escape(low) + r"(\s*\))")
+    loads = 0
+    position = 0
+    result = []
+    for match in pin.finditer(text):
+        if begin <= match.start() < end:
+            continue
+        result.append(text[position:match.start()] + match.group(1) + high + match.group(2))
+        position = match.end()
+        loads += 1
+    if loads == 0:
+        sys.exit(f"revision bit {args.bit} has no load")
+    print(f"revision bit {args.bit}: {loads} loads moved from {low} to {high}", file=sys.stderr)
+    return "".join(result) + text[position:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -137,11 +158,13 @@ def main():
     output.add_argument("port")
     output.add_argument("--stages", type=int, default=10)
     output.add_argument("--cell", default="sg13g2_dlygate4sd3_1")
+    revision = commands.add_parser("revision-high")
+    revision.add_argument("bit", type=int)
     args = parser.parse_args()
 
     text = sys.stdin.read()
     change = {"bypass-flop": bypass_flop, "tie-output": tie_output, "late-clock": late_clock,
-              "late-output": late_output}[args.command]
+              "late-output": late_output, "revision-high": revision_high}[args.command]
     sys.stdout.write(change(text, args))
 
 

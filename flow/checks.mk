@@ -98,6 +98,37 @@ four-state-top-case: $(CHECKS)/cases/ack_without_reset/acq_regport.sv
 	@$(call sim_run,four_state_tb,$(CHECK_SIM) $(call rtl_with,rtl/acq_regport.sv,$<) checks/four_state_tb.sv,$(<D)/sim.log); \
 	status=$$?; $(call case_result,$(<D)/sim.log,$$status,^FAIL  reg_ack_o)
 
+# Metal revision on the netlists
+# Sign-off runs the extra testbenches on the RTL alone, so the one that reads
+# REVISION by name also runs here on the synthesized and the final top.
+CHECK_TOP_SYNTH := $(TOP_BUILD)/synth/$(TOP).v
+
+# $(call revision_run,netlist,log)
+revision_run = $(call sim_run,revision_tb,$(CHECK_SIM) $(PLL_VIEWS)/$(PLL).sv $(CHECK_QUAD_NETLIST) $(1) \
+	tests/revision_tb.sv,$(2)); \
+	status=$$?; grep -E '^BENCH' $(2); \
+	if test $$status -eq 0 && grep -q '^BENCH PASS' $(2); then echo "PASS  REVISION read on $(1)"; \
+	else echo "FAIL  REVISION read on $(1)"; fi
+
+revision-netlist: $(CHECK_TOP_SYNTH) $(CHECK_TOP_NETLIST) $(CHECK_QUAD_NETLIST)
+	@mkdir -p $(CHECKS)/revision
+	@{ $(call revision_run,$(CHECK_TOP_SYNTH),$(CHECKS)/revision/synth.log); \
+	   $(call revision_run,$(CHECK_TOP_NETLIST),$(CHECKS)/revision/final.log); } > $(CHECKS)/revision/revision.log; \
+	cat $(CHECKS)/revision/revision.log; \
+	grep -q '^FAIL' $(CHECKS)/revision/revision.log || echo "RESULT PASS"; \
+	! grep -q '^FAIL' $(CHECKS)/revision/revision.log
+
+# Bit 3 read from its tie-high, as a metal change would join it
+$(CHECKS)/cases/revision_high/$(TOP).v: $(CHECK_TOP_NETLIST) checks/netlist_faults.py
+	mkdir -p $(@D)
+	checks/netlist_faults.py revision-high 3 < $< > $@
+
+revision-netlist-case: $(CHECKS)/cases/revision_high/$(TOP).v $(CHECK_QUAD_NETLIST)
+	@$(call revision_run,$<,$(<D)/sim.log) > $(<D)/revision.log; \
+	cat $(<D)/revision.log; \
+	grep -q '^FAIL  REVISION' $(<D)/revision.log && grep -q 'expected 00' $(<D)/sim.log \
+	  && echo "case failed as planted: REVISION reads bit 3 set"
+
 # Interface decision latency, in the top's RTL
 decision-latency: $(CHECK_TOP_RTL)
 	@mkdir -p $(CHECKS)/latency
@@ -448,7 +479,7 @@ gate-timing-case:
 # others, and the count comes last.
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
                     quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept \
-                    quad-spare-check top-spare-check
+                    quad-spare-check top-spare-check revision-netlist
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case quad-floorplan-check-spare-case \
                     quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case
 
@@ -457,7 +488,7 @@ define check_lane
 mkdir -p $(2) && rm -f $(2)/results; \
 for step in $(1); do \
   if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan|partition floorplan|top floorplan|scan shift|four states|flat timing|analog supply|spare check|used spares)' $(2)/$$step.log; \
+  echo "--- $$step: $$result"; grep -E '^(PASS|FAIL|note|RESULT|Error|case failed|check_floorplan|partition floorplan|top floorplan|scan shift|four states|flat timing|analog supply|spare check|used spares|BENCH)' $(2)/$$step.log; \
   echo "$$result $$step" >> $(2)/results; \
 done; \
 passed=$$(grep -c '^pass ' $(2)/results); failed=$$(grep -c '^FAIL ' $(2)/results); \
