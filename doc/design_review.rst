@@ -388,3 +388,78 @@ faults were shown with a case.
      - ``make acc-proof`` (equality with release 1.1's accumulator at the
        SRAM writes and the readout, with a skipped read's data left free,
        and the flag rule in a channel); ``make acc-proof-case``.
+
+Review of the release 2.1 plan (spare cells and a metal revision)
+-----------------------------------------------------------------
+
+The plan for release 2.1 was read against the requirements, release 2.0's
+layouts and the locked testbench before any cell was added. Four faults were
+shown with a case. The covering figures come from the release 2.1 layouts
+(run record *Release 2.1: spare cells and a metal revision*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The plan said the locked testbench does not read 0x003. It writes all
+       ones to 0x003 to 0x00F and expects 0 (``test_registers``), and the
+       fire case clears ``ARM`` during a shot and reads ``SEQ_STATUS`` under
+       a mask that compares bit 3, expecting 0x100. Under the planned metal
+       change the testbench would read 0x01 and 0x108 and fail on RTL and
+       netlist.
+     - high
+     - ``REVISION`` reads 0x00 in release 2.1, which the locked testbench
+       expects, and a testbench of its own reads it by name. The metal
+       change's own release must change the testbench's copy with it.
+     - Sign-off ``bench`` with the locked testbench; ``tests/revision_tb.sv``
+       in sign-off's coverage and mutant runs on the RTL and, by own check
+       revision-netlist, on the synthesized and final netlists, where
+       revision-netlist-case reads 0x08 with bit 3 joined to its tie-high.
+   * - 22
+     - The revision pairs would not survive the top's placement.
+       ``repair_tie_fanout`` rebuilds every tie cell beside its load before
+       the first placement, so each bit's tie-low would be replaced and its
+       tie-high left wherever the placer put it, and the metal change would
+       become a long new wire.
+     - medium
+     - The pairs are kept out of the tie rebuild (don't-touch before it) and
+       fixed in two abutting rows beside their loads after global placement.
+     - Own check top-spare-check: 8 pairs, each bit driven by one cell of an
+       abutting pair, on the placed and routed top; top-spare-check-case
+       (a split pair) fails.
+   * - 23
+     - All top groups were in the east column. The input registers in the
+       west margin stood about 1,965 um from the nearest group, the lock
+       synchronizers beside the PLL about 1,750 um, and the partition's east
+       end port registers about 436 um from groups under the SRAMs. Nothing
+       served a ``reg_clk`` change.
+     - medium
+     - The top has a group above each partition's input band in the west
+       margin, one on ``clk`` and one on ``reg_clk`` beside the PLL control
+       fence (the fence holds ``reg_clk`` registers too), and one on
+       ``reg_clk`` beside the register port. The partition's 12 groups reach
+       its east end. Distance is taken along x plus y from a register's
+       origin to the group's nearest cell, at most 300 um, on the register's
+       own clock.
+     - Own checks quad-spare-check and top-spare-check, which print the
+       worst register; quad-spare-check-distance-case fails.
+   * - 24
+     - The floorplan checks counted every cell with a scan input for chain
+       coverage, so 4,487 chained flops and 24 spare flops made 4,511 in the
+       partition, and the top failed the same way. CI would have failed from
+       the first landing. A used spare would also break a check that expects
+       every spare tied.
+     - medium
+     - Chain coverage leaves the spare flops out, and the spare check counts
+       them. The spare check takes a list of the spares that a metal change
+       uses and holds those to their listed connections.
+     - quad-floorplan-check and top-floorplan-check on the placed and routed
+       layouts (4,487 of 4,487 and 3,686 of 3,686 flops);
+       quad-floorplan-check-spare-case (a spare stitched into a chain) fails;
+       quad-spare-check-output-case passes with the used spares listed.

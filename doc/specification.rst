@@ -699,7 +699,11 @@ Level          Groups  Targets                                                  
                        the north end
 =============  ======  ============================================================  ===========
 
-The partition's groups take 3,245 um2, or 0.22% of its core. Three rows of
+The revision pairs (section Metal revision (from release 2.1)) are kept out
+of the top's tie cell rebuild and fixed after global placement in two rows
+of four abutting pairs, beside the loads of their bits.
+
+The partition's groups take 3,244 um2, or 0.22% of its core. Three rows of
 four groups left registers between the columns 306 um from the nearest group
 on release 2.0's placement, so the partition has two rows of six. The top's
 west margin is 30 um of rows with a TopMetal1 strap at x = 17.9 um, and a

@@ -130,3 +130,25 @@ the readout are the same in every cycle. The mutants change only how often
 that register is clocked, which is the power that the gate saves, and no
 port shows it. We read this from the RTL and the SRAM's model and did not
 prove it.
+
+Release 2.1
+-----------
+
+Release 2.1's RTL change (the ``REVISION`` register and its wrapper) left
+both draws as they were in release 2.0: the same mutants were set aside and
+redrawn, and the same ones survive. The record runs on the 2.1 layouts
+(``signoff run ... --record``) gave:
+
+.. code-block:: none
+
+   acq_top   all 30 of 30 (29 of 30 by the main testbench alone), control 17 of 20 (16 of 20)
+             survivors 91, 98, 101: valid_o of the gain stage, stall_q of the register bank,
+             arrive_q of the pre-trigger line, each never reset
+   acq_quad  all 28 of 30 (27 of 30 by the top's testbench alone), control 18 of 20
+             survivors 1 and 94 (the read data register's gate enable), 30 (pos4_q[12]),
+             93 (!word_q[9])
+
+No mutant falls in ``metal_revision`` or the read of 0x003, so the new
+testbench ``tests/revision_tb.sv`` catches none. It fails on a copy of the
+RTL with one bit joined to its tie-high, and on a copy of the final netlist
+with bit 3 so joined (own check revision-netlist's case).
