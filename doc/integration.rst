@@ -10,17 +10,18 @@ engineer who places it in the chip. Ports and registers are described in
 *Acquisition front end: interface*, and the logic behind them in *Acquisition
 front end: specification*.
 
-Every figure comes from the layouts of release 2.0, commit ``7e8fef4``, and
-from its release run (run record *Release 2.0: power recovery*).
+Every figure comes from the layouts of release 2.1, commit
+``RELEASE_COMMIT``, and from its release run.
 
-Release 2.0 draws less power than releases 1.0 and 1.1 and looks the same
-from outside. Its outline, pins, supplies, clocks, port budgets, PLL and
-register map, ``STALL_COUNT`` at 0x015 from release 1.1 included, are those
-of release 1.1, and every signal pin stands where release 1.1 put it. Both
-levels were laid out again, so the clock arrivals, the slacks and the scan
-chains' lengths below are new. A chip that was built around release 1.1
-needs its neighbours' clock insertion checked against the ranges below and
-its power budget lowered.
+Release 2.1 adds spare cells to both levels for later changes on the metal
+layers, and looks the same from outside as release 2.0. Its outline, pins,
+supplies, clocks, port budgets and PLL are those of release 2.0, and every
+signal pin stands where release 2.0 put it. The register map gains one
+register, the read-only ``REVISION`` at 0x003, which reads 0x00 in release 2.1
+(see Metal revision and spare cells). Both levels were laid out again, so the
+clock arrivals, the slacks, the power and the IR drop below are new, while the
+scan chains keep their lengths. A chip that was built around release 2.0
+needs its neighbours' clock insertion checked against the new ranges below.
 
 Floorplan
 ---------
@@ -138,33 +139,38 @@ figures.
 
 The figures below come from the flat timing check (both levels' netlists and
 parasitics linked flat, ``make own-checks``) in the release run on commit
-``7e8fef4``. Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals with
-the 5% derate unless marked early.
+``RELEASE_COMMIT``. Times are in ns from ``u_pll/CLK`` in ``func``, late
+arrivals with the 5% derate unless marked early.
 
 =========================================================  ================  ================
 Figure                                                     Slow              Fast
 =========================================================  ================  ================
-``M``, mean over the 21,562 flop and SRAM clock pins       3.235             1.350
-earliest to latest of those                                2.976 to 3.364    1.236 to 1.407
-mean over the top's 3,598 registers                        3.156             1.294
-``R``, port reference register, late and early             3.156, 2.855      1.294, 1.171
-``clk_adc_o``, late and early                              0.764, 0.692      0.299, 0.271
-insertion to add for the ADC capture block                 2.470             1.051
-range of that insertion                                    2.052 to 5.256    0.876 to 5.098
-``clk_pulser_o``, late and early                           0.865, 0.783      0.340, 0.308
-insertion to add for the pulser                            2.369             1.010
-range of that insertion                                    1.269 to 4.967    0.604 to 4.655
-setup and hold slack from ``adc_data_i``, ``adc_valid_i``  +2.865, +0.111    +4.103, +0.024
-setup and hold slack from ``fire_i``                       +2.676, +0.803    +3.701, +0.259
+``M``, mean over the 21,702 flop and SRAM clock pins       3.109             1.292
+earliest to latest of those                                2.809 to 3.259    1.178 to 1.352
+mean over the top's 3,642 registers                        3.031             1.245
+``R``, port reference register, late and early             3.031, 2.742      1.245, 1.127
+``clk_adc_o``, late and early                              0.754, 0.682      0.296, 0.267
+insertion to add for the ADC capture block                 2.355             0.996
+range of that insertion                                    1.971 to 5.305    0.838 to 5.075
+``clk_pulser_o``, late and early                           0.855, 0.774      0.337, 0.305
+insertion to add for the pulser                            2.253             0.955
+range of that insertion                                    1.209 to 4.937    0.567 to 4.631
+setup and hold slack from ``adc_data_i``, ``adc_valid_i``  +3.028, +0.089    +4.125, +0.021
+setup and hold slack from ``fire_i``                       +2.762, +0.759    +3.722, +0.255
 =========================================================  ================  ================
 
+The sinks include the spare flops (see Metal revision and spare cells),
+which sit in reset on ungated leaves of ``clk``. There are 24 in each
+partition and 44 in the top, so the count of sinks is 140 higher than in
+release 2.0, and that of the top's registers 44 higher.
+
 The neighbour's tree has its own delay at each corner, and each must lie in
-the range of its corner. For the ADC capture block that is 2.052 to 5.256 ns
-at the slow corner and 0.876 to 5.098 ns at the fast one. The tightest side is
-hold at the fast corner, where the edge may come only 0.175 ns before the
-target. The pulser's ranges are wider. Each output reaches its pin well
-before our earliest sink (0.764 against 2.976 ns at the slow corner), so the
-check passes at both corners.
+the range of its corner. For the ADC capture block that is 1.971 to 5.305 ns
+at the slow corner and 0.838 to 5.075 ns at the fast one. The tightest side is
+hold at the fast corner, where the edge may come only 0.158 ns before the
+target. The pulser's ranges leave more room before the target. Each output
+reaches its pin well before our earliest sink (0.754 against 2.809 ns at the
+slow corner), so the check passes at both corners.
 
 Port budgets
 ------------
@@ -216,11 +222,12 @@ clock outputs. ``clk`` counts from ``u_pll/CLK`` in ``func`` and from
 ===========  =========  =========  =========  ================================================================
 Clock        Mode       Slow (ns)  Fast (ns)  Reference register
 ===========  =========  =========  =========  ================================================================
-``clk``      ``func``   3.005      1.233      ``u_readout.g_buffer[1].u_buffer.g_entry[5].low_q[22]`` at slow,
-                                              ``u_readout.g_buffer[0].u_buffer.g_entry[5].high_q[20]``
+``clk``      ``func``   2.886      1.186      ``u_readout.g_buffer[0].u_buffer.g_entry[6].high_q[30]`` at slow,
+                                              ``u_readout.g_buffer[3].u_buffer.g_entry[6].high_q[21]``
                                               at fast
-``clk``      ``shift``  3.190      1.306      the same registers
-``reg_clk``  both       2.137      0.885      ``u_regport.reg_rdata_q[29]``
+``clk``      ``shift``  3.079      1.262      the same registers
+``reg_clk``  both       2.186      0.893      ``u_regport.hold_wdata_q[4]`` at slow,
+                                              ``u_regport.hold_addr_q[6]`` at fast
 ===========  =========  =========  =========  ================================================================
 
 Power
@@ -242,10 +249,10 @@ edge. The sign-off IR check fed every strap at both ends, since the
 specification names no pads. A chip grid that feeds only one side of the
 block must check the drop again.
 
-Sign-off's power check of the top in the release run on commit ``7e8fef4``
-gave 117.5 mW for the whole block on the workload at the typical corner.
-That is about 95 mA from ``VDD`` at 1.2 V and the PLL's 3 mA from ``AVDD``.
-Release 1.1 drew 161.1 mW.
+Sign-off's power check of the top in the release run on commit
+``RELEASE_COMMIT`` gave 119.0 mW for the whole block on the workload at the
+typical corner. That is about 96 mA from ``VDD`` at 1.2 V and the PLL's 3 mA
+from ``AVDD``. Release 2.0 drew 117.5 mW, and release 1.1 161.1 mW.
 
 AVDD and AVSS
 ~~~~~~~~~~~~~
@@ -274,17 +281,17 @@ described above.
 ====================  ==================  =========  ======  ===============  ==================
 Supply                Share in the block  Partition  Top     Block, measured  Left of the 2%
 ====================  ==================  =========  ======  ===============  ==================
-``VDD``               1% + 1%             0.037%     0.299%  0.336%           0% by the split,
+``VDD``               1% + 1%             0.045%     0.291%  0.336%           0% by the split,
                                                                               1.664% measured
-``VSS``               1% + 1%             0.029%     0.102%  0.131%           0% by the split,
-                                                                              1.869% measured
+``VSS``               1% + 1%             0.045%     0.107%  0.152%           0% by the split,
+                                                                              1.848% measured
 ``AVDD``, ``AVSS``    1% at the top       --         0.026%  0.026%           1% by the split,
                                                                               1.974% measured
 ====================  ==================  =========  ======  ===============  ==================
 
 The figures are from sign-off's ``ir`` checks of both levels in the release
-run on commit ``7e8fef4``, the top's with the PLL's 3 mA on ``AVDD`` (run
-record *Release 2.0: power recovery*).
+run on commit ``RELEASE_COMMIT``, the top's with the PLL's 3 mA on
+``AVDD``.
 
 PLL ring and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -359,18 +366,43 @@ An access to 0x010 or above made while the main reset is asserted waits
 unacknowledged until the reset ends. While the PLL reset bit is set it waits
 until ``rst_reg_ni`` clears it, so software reads ``STATUS`` first.
 
+Metal revision and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Later changes of function are made on the metal layers alone, with the base
+layers of release 2.1 kept, and ``ID`` stays the same through them. Software
+reads ``REVISION`` (0x003) to tell these metal revisions apart. It answers on
+``reg_clk`` like ``ID``, ignores writes and reads 0x00 in release 2.1, and each
+metal-only change sets a new value. The value is wired in metal beside the
+register port, so no reset or write changes it. Release 2.0 has no
+``REVISION`` and reads 0 at 0x003 too, so its registers do not tell it from
+release 2.1.
+
+For such changes both levels carry spare groups, 12 in each partition and 24
+at the top, whose cells and places the specification's section Spare cells
+sets out. A group holds 16 cells, two of them scan flops with reset. The
+groups are placed fixed, with every input tied low and every output left open,
+so nothing in them switches. The spare flops sit in reset, but their clock
+pins are on ungated leaves of the trees (22 of the top's groups on ``clk``
+and 2 on ``reg_clk``). They are therefore clock sinks like any other register
+and count in the flat figures under Clock outputs, and they are on no scan
+chain. The spare check (``make quad-spare-check`` and
+``make top-spare-check``, both part of ``make own-checks``) lists every group
+and every revision bit's tie cell pair with its place and cells, on the placed
+and the routed layout of each level.
+
 Test
 ----
 
-Every flop of both levels is a scan flop on a chain, and the block has one
-set of test pins for both levels. Scan mode is entered with the clocks stopped:
-``scan_mode_i`` high, then ``rst_ni`` and ``rst_reg_ni`` held high and
-``scan_en_i`` high to shift. In scan mode the PLL is held in reset, the
-bypass mux gives ``clk`` from ``pll_ref_i``, the reset synchronizers and the
-partitions' reset retiming flops are bypassed, and the clock gates are opened
-by their test pins. Chains 0 to 7 shift on ``pll_ref_i`` and chain 8 on
-``reg_clk_i``, both at 25 MHz, so no chain mixes clocks. ``clk_adc_o`` and
-``clk_pulser_o`` carry the scan clock.
+Every flop of both levels is a scan flop on a chain, apart from the spare
+flops, and the block has one set of test pins for both levels. Scan mode is
+entered with the clocks stopped: ``scan_mode_i`` high, then ``rst_ni`` and
+``rst_reg_ni`` held high and ``scan_en_i`` high to shift. In scan mode the PLL
+is held in reset, the bypass mux gives ``clk`` from ``pll_ref_i``, the reset
+synchronizers and the partitions' reset retiming flops are bypassed, and the
+clock gates are opened by their test pins. Chains 0 to 7 shift on
+``pll_ref_i`` and chain 8 on ``reg_clk_i``, both at 25 MHz, so no chain mixes
+clocks. ``clk_adc_o`` and ``clk_pulser_o`` carry the scan clock.
 
 Each main chain k (0 to 7) runs on ``clk`` from ``scan_in_i[k]`` through one
 scan-input register of the top, then chain k mod 2 of partition k div 2, then
@@ -403,6 +435,7 @@ The chains do not cover:
 * the functional side of the bypass mux, of the reset synchronizers and of the
   lock filter, and the enables of the clock gates, all of which scan mode
   bypasses
+* the spare groups, whose inputs are tied low and whose outputs are open
 
 Only shift has been simulated, through every chain of the scan-inserted
 netlists. No capture cycle was simulated, and no test patterns or fault
@@ -572,9 +605,10 @@ PLL's layout (``u_pll`` is a black box with the pins and obstructions of its
 LEF), metal fill, for which no density rule was checked, and the seal and pad
 rings.
 
-In the release run the hand-off folder was built from a fresh clone and
-timed alone. Its worst slacks matched the flat run's within 1 ps in both
-modes at both corners (for example setup +1.093 ns and hold +0.111 ns in
-``func`` at the slow corner, and hold +0.016 against +0.017 ns in ``shift``
-at the fast one), and the check failed as planted on a hand-off whose record
+In the release run the hand-off folder was built and then timed alone. Its
+worst slacks matched the flat run's within 4 ps, where the check allows 5 ps,
+in both modes at both corners (for example setup +1.093 ns on both and hold
++0.092 against +0.089 ns in ``func`` at the slow corner, and hold +0.017
+against +0.013 ns in ``shift`` at the fast one). The check was last seen to
+fail as planted in the release run of release 2.0, on a hand-off whose record
 stream output budget was raised from 4.2 to 7.9 ns.
