@@ -10,8 +10,8 @@ engineer who places it in the chip. Ports and registers are described in
 *Acquisition front end: interface*, and the logic behind them in *Acquisition
 front end: specification*.
 
-Every figure comes from the layouts of release 2.1, commit
-``RELEASE_COMMIT``, and from its release run.
+Every figure comes from the layouts of release 2.1 and from its release run
+(run record *Release 2.1: spare cells and a metal revision*).
 
 Release 2.1 adds spare cells to both levels for later changes on the metal
 layers, and looks the same from outside as release 2.0. Its outline, pins,
@@ -138,8 +138,8 @@ cannot add a negative delay. The flat timing check measures each of these
 figures.
 
 The figures below come from the flat timing check (both levels' netlists and
-parasitics linked flat, ``make own-checks``) in the release run on commit
-``RELEASE_COMMIT``. Times are in ns from ``u_pll/CLK`` in ``func``, late
+parasitics linked flat, ``make own-checks``) in the release run of release
+2.1. Times are in ns from ``u_pll/CLK`` in ``func``, late
 arrivals with the 5% derate unless marked early.
 
 =========================================================  ================  ================
@@ -249,8 +249,8 @@ edge. The sign-off IR check fed every strap at both ends, since the
 specification names no pads. A chip grid that feeds only one side of the
 block must check the drop again.
 
-Sign-off's power check of the top in the release run on commit
-``RELEASE_COMMIT`` gave 119.0 mW for the whole block on the workload at the
+Sign-off's power check of the top in the release run of release 2.1 gave
+119.0 mW for the whole block on the workload at the
 typical corner. That is about 96 mA from ``VDD`` at 1.2 V and the PLL's 3 mA
 from ``AVDD``. Release 2.0 drew 117.5 mW, and release 1.1 161.1 mW.
 
@@ -290,7 +290,7 @@ Supply                Share in the block  Partition  Top     Block, measured  Le
 ====================  ==================  =========  ======  ===============  ==================
 
 The figures are from sign-off's ``ir`` checks of both levels in the release
-run on commit ``RELEASE_COMMIT``, the top's with the PLL's 3 mA on
+run of release 2.1, the top's with the PLL's 3 mA on
 ``AVDD``.
 
 PLL ring and keep-out
