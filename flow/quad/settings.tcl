@@ -21,8 +21,11 @@ set sram_mouth_depth   15.0
 set sram_mouth_density 50
 
 # Pins
+# Their places come from flow/quad/pins.tsv. The side pins' layer also
+# shapes the top's stand-in of the partition.
 set west_pins      {smp_data_i smp_valid_i}
 set clock_port     clk_i
+set pin_layer_horizontal Metal3
 
 # Routing layers
 # Metal1 carries the rails and pin access, so global routing starts on Metal2.
