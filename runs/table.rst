@@ -270,3 +270,54 @@ core.
      - --
      - --
      - --
+   * - spares-first
+     - de02e86
+     - ``acq_quad``
+     - GDS with 12 spare groups; worst register 281 um from a group
+     - +1.093 (flow)
+     - 0
+     - +0.081 (fast, flow)
+     - 0
+     - --
+     - 456,614, 53.6%
+   * - spares-first
+     - de02e86
+     - ``acq_top``
+     - GDS with 24 spare groups; two input registers pushed out of the west
+       margin (top floorplan check)
+     - +1.535 (flow)
+     - 0
+     - +0.070 (fast, flow)
+     - 0
+     - --
+     - 389,437
+   * - release-2.1
+     - 404500a
+     - ``acq_quad``
+     - whole sign-off with ``--record``: PASS, 26.39 mW
+     - +1.087
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 456,614, 53.6%
+   * - release-2.1
+     - 85e7dc6
+     - ``acq_top``
+     - whole sign-off with ``--record``: PASS, 119.02 mW
+     - +1.258
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 386,725, 83.2%
+   * - release-2.1
+     - 85e7dc6
+     - both levels, flat
+     - own flat timing on extracted wires, skew 0.450 ns
+     - +1.093
+     - 0
+     - +0.013 (``shift``, fast)
+     - --
+     - --
+     - --
