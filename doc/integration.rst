@@ -10,8 +10,9 @@ engineer who places it in the chip. Ports and registers are described in
 *Acquisition front end: interface*, and the logic behind them in *Acquisition
 front end: specification*.
 
-Every figure comes from the layouts of release 2.1 and from its release run
-(run record *Release 2.1: spare cells and a metal revision*).
+Every figure comes from the layouts of release 2.1, commit ``7c6210f``, and
+from its release run (run record *Release 2.1: spare cells and a metal
+revision*).
 
 Release 2.1 adds spare cells to both levels for later changes on the metal
 layers, and looks the same from outside as release 2.0. Its outline, pins,
@@ -609,6 +610,6 @@ In the release run the hand-off folder was built and then timed alone. Its
 worst slacks matched the flat run's within 4 ps, where the check allows 5 ps,
 in both modes at both corners (for example setup +1.093 ns on both and hold
 +0.092 against +0.089 ns in ``func`` at the slow corner, and hold +0.017
-against +0.013 ns in ``shift`` at the fast one). The check was last seen to
-fail as planted in the release run of release 2.0, on a hand-off whose record
-stream output budget was raised from 4.2 to 7.9 ns.
+against +0.013 ns in ``shift`` at the fast one). In the same clone it failed
+as planted on a hand-off whose record stream output budget was raised from
+4.2 to 7.9 ns (setup -1.592 ns against +1.093 ns).

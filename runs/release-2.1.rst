@@ -118,3 +118,50 @@ buffered its fanout for the fanout limit alone, with two ``buf_1``. Hold
 repair at global routing also put a delay cell on the port's input. The
 slack stays more than 1 ns above the repair's setup margin of 0.10 ns, so no
 step of the flow takes it back, and we left it.
+
+Release run
+-----------
+
+The release run is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a
+fresh clone of ``7c6210f`` with the locked limits beside it, followed there
+by ``make own-check-cases``, ``make handoff handoff-reload`` and ``make
+handoff-reload-case``.
+
+.. code-block:: none
+
+   SIGNOFF PASS acq_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: signed off (acq_quad SIGNOFF PASS, acq_top SIGNOFF PASS, own checks 14 passed and 0 failed)
+   failing cases: 19 passed, 0 failed
+
+The first command took 59 minutes. Its layouts are those of the record runs,
+DEF and netlist byte for byte, so the figures above recur and the record
+check passed at both levels. At a release the mutants count with the main
+testbench alone: top 29 of 30 and 16 of 20, partition 27 of 30 and 18 of
+20. The hand-off's reload matched the flat run within 4 ps in both modes at
+both corners (the check allows 5 ps), and failed as planted on a raised
+output budget. The stricter antenna deck of the kit notes, run by hand for
+19 minutes on a top GDS that ``strmcmp`` finds equal to the release run's,
+gave no marker. CI (``bash .ci/run`` in a fresh clone of ``7c6210f`` with an
+empty environment) gave ``ci: 23 passed, 0 failed``.
+
+Not checked
+-----------
+
+* Sign-off runs the extra testbenches on the RTL only, so ``REVISION`` on
+  the netlists rests on the own check revision-netlist, which runs
+  ``tests/revision_tb.sv`` in the simulator on the synthesized and the final
+  top.
+* No mutant falls in ``metal_revision`` or the read of 0x003, so the
+  revision testbench is seen to fail only on the planted copies.
+* The spare check measures a register's distance to the origin of the
+  nearest group cell, which is never shorter than to the cell itself. Its
+  list of used spares is tried only on the connected-output case, since no
+  metal change is made in this release.
+* The top's four west margin groups stand across the margin's TopMetal1
+  strap. The spare check allows that west of the margin's edge alone.
+* Flat timing reports 903 drivers without parasitics, against 31 in release
+  2.0. The 872 more are the spare cells' open outputs and the unloaded
+  tie-highs of the revision pairs.
+* What release 2.0 left unchecked stays unchecked (README, Release 2.0 and
+  Release 1.0).
