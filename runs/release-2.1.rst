@@ -79,6 +79,7 @@ partition standard-cell area           456,583 um2     456,614 um2
 partition utilization                  53.57%          53.57%
 top cells placed                       16,607          17,134
 top standard-cell area                 378,477 um2     386,725 um2
+top utilization (cells and macros)     83.12%          83.22%
 top own logic (synthesized)            9,322           9,334
 =====================================  ==============  ==============
 
