@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from scan_lengths import read_chains
+
 
 def shrink_core(text, args):
     # The same cells then stand on a smaller core
@@ -157,8 +159,7 @@ def connect_output(text, args):
 
 def stitch_spare(text, args):
     # The spare flop joins a chain between two neighbours of the chain list
-    chain = [line.split()[2] for line in open(args.chains)
-             if len(line.split()) == 4 and line.split()[0] == args.chain]
+    chain = [name for name, _clock in read_chains(args.chains).get(int(args.chain), [])]
     if args.position + 1 >= len(chain):
         sys.exit(f"chain {args.chain} has no flop after position {args.position}")
     previous, following = chain[args.position], chain[args.position + 1]

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from scan_lengths import read_chains
+
 GROUP_CELLS = {
     "flop_0": "sg13g2_sdfrbpq_1", "flop_1": "sg13g2_sdfrbpq_1",
     "inv_0": "sg13g2_inv_2", "inv_1": "sg13g2_inv_2",
@@ -289,15 +291,6 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def read_chains(path):
-    names = set()
-    for line in open(path):
-        words = line.split()
-        if len(words) == 4 and not words[0].startswith("#") and words[0] != "chain":
-            names.add(words[2])
-    return names
-
-
 def read_used(path):
     used = {}
     for number, line in enumerate(open(path), 1):
@@ -336,7 +329,9 @@ def check(args):
     layout = read_def(args.def_file, args.strap_layer)
     level = Level(layout, masters, sites)
     cells = layout["cells"]
-    chained = read_chains(args.chains) if args.chains else None
+    chained = None
+    if args.chains:
+        chained = {name for entries in read_chains(args.chains).values() for name, _clock in entries}
     used = read_used(args.used) if args.used else {}
     report = Report()
 
