@@ -11,6 +11,7 @@ file mkdir $stage
 
 source $flow_common/kit_corners.tcl
 source $flow_top/corner_views.tcl
+source $flow_common/top_queries.tcl
 read_db $::env(FLOW_DIR)/place/$design.odb
 source $flow_common/constraints.tcl
 source $flow_common/parasitics.tcl
@@ -45,17 +46,8 @@ detailed_placement
 # Clock root
 # The bypass mux is the only cell that takes the PLL's clock pin.
 set pll [$block findInst $pll_instance]
-set root ""
-foreach iterm [[[$pll findITerm $pll_clock_pin] getNet] getITerms] {
-  if {[$iterm getInst] ne $pll && [$iterm isInputSignal]} {
-    set root [$iterm getInst]
-  }
-}
-foreach iterm [$root getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set root_net [$iterm getNet]
-  }
-}
+set root [clock_root_cell $pll $pll_clock_pin]
+set root_net [output_net $root]
 lassign [$root getLocation] root_x root_y
 
 # Sinks of the main clock: register and gate clock pins, and the partitions
@@ -87,15 +79,7 @@ foreach name $partition_instances {
   set inst [$block findInst $name]
   set clock_y [expr {[lindex [[$inst findITerm $partition_clock_pin] getAvgXY] 2] / double($dbu)}]
   lappend east_nodes [list $name $east_x $clock_y $name]
-  set heights {}
-  foreach iterm [$inst getITerms] {
-    foreach pattern $partition_sample_pins {
-      if {[string match "$pattern*" [[$iterm getMTerm] getName]]} {
-        lappend heights [expr {[lindex [$iterm getAvgXY] 2] / double($dbu)}]
-      }
-    }
-  }
-  set west_y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  set west_y [pin_height $inst $partition_sample_pins]
   lappend west_nodes [list ${name}_inputs $west_x $west_y ""]
 }
 lappend east_nodes [list north $east_x [expr {$die_height - $north_unit_height / 2}] ""]

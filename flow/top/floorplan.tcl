@@ -9,6 +9,7 @@ file mkdir $stage
 
 source $flow_common/kit.tcl
 source $flow_common/top_views.tcl
+source $flow_common/top_queries.tcl
 read_verilog $::env(FLOW_DIR)/synth/$design.v
 link_design $design
 
@@ -115,16 +116,7 @@ foreach row [$block getRows] {
 # Clock root
 # The bypass mux takes the PLL output, so it stands in the first row above
 # the ring, straight above the PLL's clock pin.
-set clock_net [[$pll findITerm $pll_clock_pin] getNet]
-set clock_root ""
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm getInst] ne $pll && [$iterm isInputSignal]} {
-    set clock_root [$iterm getInst]
-  }
-}
-if {$clock_root eq ""} {
-  error "no cell takes the PLL's $pll_clock_pin"
-}
+set clock_root [clock_root_cell $pll $pll_clock_pin]
 set clock_pin_x [expr {[lindex [[$pll findITerm $pll_clock_pin] getAvgXY] 1] / double($dbu)}]
 set root_row ""
 foreach row [$block getRows] {

@@ -95,6 +95,7 @@ source $flow_common/top_scan_stitch.tcl
 # The tie pairs of the revision bits stand in two rows beside the register
 # port's read multiplexer, each bit's tie-high abutting its tie-low.
 source $flow_common/spares.tcl
+source $flow_common/top_queries.tcl
 set dbu  [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pairs [dict create]
@@ -157,17 +158,7 @@ puts [format "revision pairs at %.2f %.2f" [expr {$x / double($dbu)}] [expr {$y 
 # fence (clk and reg_clk), and one on reg_clk beside the register port's
 # registers in the north end.
 set keepouts [spare_keepouts $macro_halo_x $macro_halo_y $strap_layer]
-set pll [$block findInst $pll_instance]
-foreach iterm [[[$pll findITerm $pll_clock_pin] getNet] getITerms] {
-  if {[$iterm getInst] ne $pll && [$iterm isInputSignal]} {
-    set clock_root [$iterm getInst]
-  }
-}
-foreach iterm [$clock_root getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set main_clock [$iterm getNet]
-  }
-}
+set main_clock [output_net [clock_root_cell [$block findInst $pll_instance] $pll_clock_pin]]
 set register_clock [[$block findBTerm $scan_register_clock_port] getNet]
 set targets {}
 
@@ -182,15 +173,8 @@ for {set y [expr {$core_y0 + $spare_east_pitch / 2}]} {$y <= $core_y1 - $spare_e
 set west_targets {}
 set x [expr {([$core xMin] / double($dbu) + $west_margin) / 2}]
 foreach name $partition_instances {
-  set heights {}
-  foreach iterm [[$block findInst $name] getITerms] {
-    foreach pattern $partition_sample_pins {
-      if {[string match "$pattern*" [[$iterm getMTerm] getName]]} {
-        lappend heights [expr {[lindex [$iterm getAvgXY] 2] / double($dbu)}]
-      }
-    }
-  }
-  lappend west_targets $x [expr {[tcl::mathop::+ {*}$heights] / [llength $heights] + $spare_west_offset}] $main_clock
+  set height [pin_height [$block findInst $name] $partition_sample_pins]
+  lappend west_targets $x [expr {$height + $spare_west_offset}] $main_clock
 }
 
 set fence [lindex [[$block findRegion pll_control] getBoundaries] 0]
