@@ -152,3 +152,10 @@ No mutant falls in ``metal_revision`` or the read of 0x003, so the new
 testbench ``tests/revision_tb.sv`` catches none. It fails on a copy of the
 RTL with one bit joined to its tie-high, and on a copy of the final netlist
 with bit 3 so joined (own check revision-netlist's case).
+
+After the release, the revision testbench's own ``+verilator+rand+reset+2``
+was taken out of its ``[[extra_bench]]`` entry, for the reason given under
+Release 2.0: it overrode the mutant runs' all-ones start. The run ``signoff
+run signoff/acq_top.toml --only lock,design,coverage,mutants`` then gave the
+same figures (lines and branches 100%, mutants 30 of 30 and 17 of 20, the
+same three survivors), and the testbench passes from that start.

@@ -310,4 +310,3 @@ max = 125
 top = "revision_tb"
 files = ["tests/revision_tb.sv"]
 inc = ["checks"]
-plusargs = ["+verilator+rand+reset+2"]
