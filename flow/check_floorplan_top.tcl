@@ -646,24 +646,75 @@ foreach k [lsort -integer [dict keys $chains]] {
   result [expr {[llength $broken] == 0}] "chain $k" "[llength $entries] entries [lrange $broken 0 2]"
 }
 
-# Spare flops stay out of the chains, and the spare check counts them
+# Spares used by a metal change
+# The list is the spare check's, a cell a line with its pin=net pairs.
 set spare_pattern {spare_*}
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && ![string match $spare_pattern [$inst getName]]} {
-    incr scan_flops
+set used_spares {}
+set with_used [info exists ::env(FLOW_USED_SPARES)]
+if {$with_used} {
+  set path $::env(FLOW_USED_SPARES)
+  set unread {}
+  if {[catch {open $path} file]} {
+    lappend unread "cannot open $path"
+  } else {
+    set number 0
+    while {[gets $file line] >= 0} {
+      incr number
+      set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+      if {[llength $words] == 0} {
+        continue
+      }
+      set name [lindex $words 0]
+      set pins [lrange $words 1 end]
+      if {[llength $pins] == 0 || [lsearch -not -regexp $pins {^[^=]+=.+$}] >= 0} {
+        lappend unread "line $number not instance pin=net ...: $line"
+      } elseif {![string match $spare_pattern $name] || [find_inst $name] eq "NULL"} {
+        lappend unread "line $number: $name is no spare cell of the layout"
+      } else {
+        lappend used_spares $name
+      }
+    }
+    close $file
   }
+  result [expr {[llength $unread] == 0}] "used spares" \
+    [join [linsert [lrange $unread 0 2] 0 "[llength $used_spares] cells read from $path"] {; }]
+}
+
+# Spare flops stay out of the chains, and the spare check counts them. Used
+# spare flops count as chain flops.
+set scan_flops 0
+set used_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match $spare_pattern $name]} {
+    if {$name ni $used_spares} {
+      continue
+    }
+    lappend used_flops $name
+  }
+  incr scan_flops
 }
 set listed_spares {}
+set unchained $used_flops
 dict for {k entries} $chains {
   foreach entry $entries {
-    if {[string match $spare_pattern [lindex $entry 0]]} {
-      lappend listed_spares [lindex $entry 0]
+    set name [lindex $entry 0]
+    if {$name in $used_flops} {
+      set unchained [lsearch -all -inline -not -exact $unchained $name]
+    } elseif {[string match $spare_pattern $name]} {
+      lappend listed_spares $name
     }
   }
 }
-result [expr {$listed == $scan_flops && [llength $listed_spares] == 0}] "chain coverage" \
-  "$listed listed, $scan_flops top scan flops placed, [llength $listed_spares] spares listed [lrange $listed_spares 0 2]"
+set used_detail ""
+if {$with_used} {
+  set used_detail " with [llength $used_flops] used spares ([concat [llength $unchained] in no chain [lrange $unchained 0 2]])"
+}
+result [expr {$listed == $scan_flops && [llength $listed_spares] == 0 && [llength $unchained] == 0}] "chain coverage" \
+  "$listed listed, $scan_flops top scan flops placed$used_detail, [llength $listed_spares] spares listed [lrange $listed_spares 0 2]"
 
 if {$failures > 0} {
   puts "check_floorplan_top: $failures failed"

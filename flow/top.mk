@@ -97,9 +97,9 @@ $(TOP_BUILD)/picture/$(TOP).png: $(TOP_BUILD)/place/inputs.sum flow/common/top_p
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
 # Floorplan, grid and scan targets of the placed top
-# $(call check_floorplan_top,def)
+# $(call check_floorplan_top,def[,chain list[,used spares]])
 check_floorplan_top = FLOW_SETTINGS=flow/top/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="$(TOP_LEFS)" \
-	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CHAINS=$(or $(2),$(CHECK_TOP_CHAINS)) \
+	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CHAINS=$(or $(2),$(CHECK_TOP_CHAINS)) $(if $(3),FLOW_USED_SPARES=$(3)) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan_top.tcl
 
 # The check must fail on a top with a cell inside the PLL ring
