@@ -293,10 +293,16 @@ def overlaps(a, b):
 
 def read_used(path):
     used = {}
-    for number, line in enumerate(open(path), 1):
+    try:
+        lines = open(path).readlines()
+    except OSError as error:
+        raise SystemExit(f"FAIL  used spares: {error}")
+    for number, line in enumerate(lines, 1):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
+        if len(words) == 1:
+            raise SystemExit(f"FAIL  used spares: {path}:{number}: {words[0]} has no pin=net")
         connections = {}
         for word in words[1:]:
             if "=" not in word:
