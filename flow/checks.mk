@@ -15,6 +15,13 @@ CHECK_TOP_DEF      := $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE)/$(TOP).def
 CHECK_QUAD_CHAINS  := $(QUAD_BUILD)/place/scan_chains.txt
 CHECK_TOP_CHAINS   := $(TOP_BUILD)/place/scan_chains.txt
 
+# Spares used by a metal change
+# Empty for a release's own layouts. An ECO's layout is checked with its own
+# chain list and its list of used spares, as in
+#   make top-floorplan-check top-spare-check CHECK_TOP_FLOORPLAN_DEFS=ECO_DEF \
+#     CHECK_TOP_CHAINS=ECO_CHAINS CHECK_TOP_USED_SPARES=USED_SPARES
+CHECK_TOP_USED_SPARES :=
+
 # Kit models for simulation
 CHECK_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -246,14 +253,14 @@ CHECK_QUAD_DEF := $(QUAD_BUILD)/$(CHECK_QUAD_STAGE)/$(QUAD).def
 CHECK_QUAD_FLOORPLAN_DEFS := $(QUAD_BUILD)/place/$(QUAD).def $(filter-out %/place/$(QUAD).def,$(CHECK_QUAD_DEF))
 CHECK_TOP_FLOORPLAN_DEFS  := $(TOP_BUILD)/place/$(TOP).def $(filter-out %/place/$(TOP).def,$(CHECK_TOP_DEF))
 
-# $(call floorplan_checks,check,defs,label): check is also the script's name
+# $(call floorplan_checks,check,defs,label[,used spares]): check is also the script's name
 define floorplan_checks
 mkdir -p $(CHECKS)/layout; \
 failed=0; \
 $(foreach def,$(2), \
   log=$(CHECKS)/layout/$(1)_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
   echo "$(3): $(def)"; \
-  $(call $(1),$(def)) > $$log 2>&1; \
+  $(call $(1),$(def),,$(4)) > $$log 2>&1; \
   status=$$?; grep -E '^(pass|FAIL|Error|$(1):)' $$log; \
   test $$status -eq 0 && grep -q '^$(1): all passed' $$log || failed=1;) \
 test $$failed -eq 0
@@ -263,7 +270,7 @@ quad-floorplan-check: $(CHECK_QUAD_FLOORPLAN_DEFS)
 	@$(call floorplan_checks,check_floorplan,$^,partition floorplan)
 
 top-floorplan-check: $(CHECK_TOP_FLOORPLAN_DEFS)
-	@$(call floorplan_checks,check_floorplan_top,$^,top floorplan)
+	@$(call floorplan_checks,check_floorplan_top,$^,top floorplan,$(CHECK_TOP_USED_SPARES))
 
 # A signal wire on TopMetal1 in the partition's latest layout
 $(CHECKS)/cases/high_wire/$(QUAD).def: $(CHECK_QUAD_DEF) checks/def_faults.py
@@ -362,17 +369,18 @@ SPARE_TOP_OPTIONS = $(call spare_options,top,--halo $$macro_halo_x $$macro_halo_
 	--groups [expr {int(($$die_height - 2 * $$core_margin) / $$spare_east_pitch) + [llength $$partition_instances] + 3}] \
 	--revision-bits $$revision_bits --straps-allowed-west-of $$west_margin)
 
-# $(call spare_run,def,chains,level,log[,more options])
-spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) > $(4) 2>&1
+# $(call spare_run,def,chains,level,log[,more options[,used spares]])
+spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) \
+	$(if $(6),--used $(6)) > $(4) 2>&1
 
-# $(call spare_checks,defs,chains,level)
+# $(call spare_checks,defs,chains,level[,used spares])
 define spare_checks
 mkdir -p $(CHECKS)/spares; \
 failed=0; \
 $(foreach def,$(1), \
   log=$(CHECKS)/spares/$(notdir $(basename $(def)))_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
   echo "spare check: $(def)"; \
-  $(call spare_run,$(def),$(2),$(3),$$log); \
+  $(call spare_run,$(def),$(2),$(3),$$log,,$(4)); \
   status=$$?; grep -Ev '^(PASS|FAIL|note|RESULT)' $$log; \
   $(call check_result,$$log,$$status) || failed=1;) \
 test $$failed -eq 0
@@ -382,7 +390,7 @@ quad-spare-check: $(CHECK_QUAD_FLOORPLAN_DEFS) $(CHECK_QUAD_CHAINS)
 	@$(call spare_checks,$(CHECK_QUAD_FLOORPLAN_DEFS),$(CHECK_QUAD_CHAINS),QUAD)
 
 top-spare-check: $(CHECK_TOP_FLOORPLAN_DEFS) $(CHECK_TOP_CHAINS)
-	@$(call spare_checks,$(CHECK_TOP_FLOORPLAN_DEFS),$(CHECK_TOP_CHAINS),TOP)
+	@$(call spare_checks,$(CHECK_TOP_FLOORPLAN_DEFS),$(CHECK_TOP_CHAINS),TOP,$(CHECK_TOP_USED_SPARES))
 
 # Group 05 of the placed partition loses its XOR
 $(CHECKS)/cases/spare_missing_cell/$(QUAD).def: $(QUAD_BUILD)/place/$(QUAD).def checks/def_faults.py
