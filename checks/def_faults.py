@@ -93,6 +93,10 @@ def def_name(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def recount(text, section, change):
     return re.sub(r"(?m)^(%s )(\d+)( ;)" % section, lambda m: f"{m.group(1)}{int(m.group(2)) + change}{m.group(3)}",
                   text, count=1)
@@ -157,6 +161,14 @@ def connect_output(text, args):
     return add_net(text, net, [(args.cell, args.pin), (args.load, args.load_pin)])
 
 
+def net_of(text, inst, pin):
+    start = text.index("\nNETS")
+    match = pin_term(inst, pin).search(text, start)
+    if not match:
+        sys.exit(f"{inst}/{pin} is on no net")
+    return net_at(text, match.start())
+
+
 def stitch_spare(text, args):
     # The spare flop joins a chain between two neighbours of the chain list
     chain = [name for name, _clock in read_chains(args.chains).get(int(args.chain), [])]
@@ -165,13 +177,24 @@ def stitch_spare(text, args):
     previous, following = chain[args.position], chain[args.position + 1]
     text, _ = disconnect(text, following, "SCD")
     text, tie = disconnect(text, args.spare, "SCD")
-    start = text.index("\nNETS")
-    match = pin_term(previous, "Q").search(text, start)
-    if not match:
-        sys.exit(f"{previous}/Q is on no net")
-    text = connect(text, net_at(text, match.start()), args.spare, "SCD")
+    text = connect(text, net_of(text, previous, "Q"), args.spare, "SCD")
     print(f"{args.spare} stitched between {previous} and {following}, its SCD taken off {tie}", file=sys.stderr)
-    return add_net(text, f"{args.spare}_q", [(args.spare, "Q"), (following, "SCD")])
+    for pin in args.join:
+        text, tie = disconnect(text, args.spare, pin)
+        net = net_of(text, previous, pin)
+        text = connect(text, net, args.spare, pin)
+        print(f"{args.spare}/{pin} moved from {tie} to {net}, as {previous}/{pin}", file=sys.stderr)
+    text = add_net(text, f"{args.spare}_q", [(args.spare, "Q"), (following, "SCD")])
+    if args.used:
+        # Every pin of the spare on a net, in the spare check's pin=net form
+        start = text.index("\nNETS")
+        term = re.compile(r" \( %s (\S+) \)" % re.escape(def_name(args.spare)))
+        pins = sorted(f"{match.group(1)}={unescape(net_at(text, match.start()))}"
+                      for match in term.finditer(text, start))
+        with open(args.used, "w") as file:
+            file.write(" ".join([args.spare] + pins) + "\n")
+        print(f"{args.spare} listed as used in {args.used}", file=sys.stderr)
+    return text
 
 
 def move_cell(text, args):
@@ -214,6 +237,9 @@ def main():
     stitch.add_argument("chains", help="the level's scan chain list")
     stitch.add_argument("chain")
     stitch.add_argument("position", type=int, help="of the flop that the spare follows")
+    stitch.add_argument("--join", nargs="+", default=[], metavar="PIN",
+                        help="spare pins that leave their tie for the previous flop's net on the same pin")
+    stitch.add_argument("--used", metavar="FILE", help="write the spare's line of a used-spares list")
     move = commands.add_parser("move-cell")
     move.add_argument("cell")
     move.add_argument("x", type=float, help="um")

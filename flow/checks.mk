@@ -457,6 +457,54 @@ quad-floorplan-check-spare-case: $(CHECKS)/cases/spare_in_chain/$(QUAD).def $(CH
 	test $$status -ne 0 && grep -q '^FAIL  chain coverage .* 1 spares listed spare_03_flop_1' $(<D)/floorplan.log \
 	&& echo "case failed as planted: chain coverage"
 
+# Flop 0 of group 16 joins chain 7 between bits 9 and 11 of the sequencer's
+# shot counter beside it, takes their scan enable and reset, and is listed as
+# used, as a metal change would wire it. Flop 1 of group 15 then joins the
+# same chain between two readout registers, listed as used nowhere.
+$(CHECKS)/cases/used_spare/$(TOP).def: $(CHECK_TOP_DEF) $(CHECK_TOP_CHAINS) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py stitch-spare spare_16_flop_0 $(CHECK_TOP_CHAINS) 7 294 --join SCE RESET_B \
+	  --used $(@D)/used.txt < $< > $@
+
+$(CHECKS)/cases/used_spare/used.txt: $(CHECKS)/cases/used_spare/$(TOP).def
+	@test -f $@
+
+$(CHECKS)/cases/used_spare/scan_chains.txt: $(CHECK_TOP_CHAINS) checks/chain_faults.py
+	mkdir -p $(@D)
+	checks/chain_faults.py insert-flop spare_16_flop_0 7 294 < $< > $@
+
+$(CHECKS)/cases/unused_spare/$(TOP).def: $(CHECKS)/cases/used_spare/$(TOP).def $(CHECKS)/cases/used_spare/scan_chains.txt \
+    checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py stitch-spare spare_15_flop_1 $(word 2,$^) 7 238 < $< > $@
+
+$(CHECKS)/cases/unused_spare/scan_chains.txt: $(CHECKS)/cases/used_spare/scan_chains.txt checks/chain_faults.py
+	mkdir -p $(@D)
+	checks/chain_faults.py insert-flop spare_15_flop_1 7 238 < $< > $@
+
+# Unused layout and chains first, then the used ones and the used list
+CHECK_USED_SPARE_CASE := $(addprefix $(CHECKS)/cases/,unused_spare/$(TOP).def unused_spare/scan_chains.txt \
+	used_spare/$(TOP).def used_spare/scan_chains.txt used_spare/used.txt)
+
+# Given the used list, both checks must fail on the unlisted flop alone and
+# pass the layout without it
+top-floorplan-check-used-case: $(CHECK_USED_SPARE_CASE)
+	@$(call check_floorplan_top,$<,$(word 2,$^),$(word 5,$^)) > $(<D)/floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
+	test $$status -ne 0 && grep -q '^FAIL  chain coverage .* 1 spares listed spare_15_flop_1$$' $(<D)/floorplan.log \
+	&& test $$(grep -c '^FAIL' $(<D)/floorplan.log) -eq 1 && echo "case failed as planted: chain coverage on spare_15_flop_1 alone"
+	@$(call check_floorplan_top,$(word 3,$^),$(word 4,$^),$(word 5,$^)) > $(dir $(word 3,$^))floorplan.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|pass  (used spares|chain 7 |chain coverage))' $(dir $(word 3,$^))floorplan.log; \
+	test $$status -eq 0 && grep -q '^check_floorplan_top: all passed' $(dir $(word 3,$^))floorplan.log \
+	&& echo "used spares pass: $(word 5,$^)"
+
+top-spare-check-used-case: $(CHECK_USED_SPARE_CASE)
+	@$(call spare_run,$<,$(word 2,$^),TOP,$(<D)/spares.log,,$(word 5,$^)); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  chains: spare_15_flop_1 is in the chain list) \
+	&& ! grep -q '^FAIL .*spare_16_flop_0' $(<D)/spares.log && echo "case failed as planted: spare_15_flop_1 alone"
+	@$(call spare_run,$(word 3,$^),$(word 4,$^),TOP,$(dir $(word 3,$^))spares.log,,$(word 5,$^)); \
+	status=$$?; $(call check_result,$(dir $(word 3,$^))spares.log,$$status) && echo "used spares pass: $(word 5,$^)"
+
 CI_TARGETS += quad-spare-check quad-spare-check-case quad-spare-check-output-case quad-spare-check-chain-case \
               quad-spare-check-distance-case
 
@@ -489,7 +537,8 @@ OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-laten
                     quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept \
                     quad-spare-check top-spare-check revision-netlist
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case quad-floorplan-check-spare-case \
-                    quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case
+                    quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case \
+                    top-floorplan-check-used-case top-spare-check-used-case
 
 # $(call check_lane,targets,folder,label)
 define check_lane
@@ -519,3 +568,4 @@ help-checks:
 	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current | gate-timing | pins-kept, and each with -case"
 	@echo "make quad-spare-check | top-spare-check   spare groups and revision pairs of both layouts of a level, and each with -case"
 	@echo "make quad-spare-check-output-case | quad-spare-check-chain-case | quad-spare-check-distance-case | quad-floorplan-check-spare-case"
+	@echo "make top-floorplan-check-used-case | top-spare-check-used-case   a used spare flop in a chain passes, an unlisted one fails"
