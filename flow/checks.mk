@@ -15,6 +15,13 @@ CHECK_TOP_DEF      := $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE)/$(TOP).def
 CHECK_QUAD_CHAINS  := $(QUAD_BUILD)/place/scan_chains.txt
 CHECK_TOP_CHAINS   := $(TOP_BUILD)/place/scan_chains.txt
 
+# Spares used by a metal change
+# Empty for a release's own layouts. An ECO's layout is checked with its own
+# chain list and its list of used spares, as in
+#   make top-floorplan-check top-spare-check CHECK_TOP_FLOORPLAN_DEFS=ECO_DEF \
+#     CHECK_TOP_CHAINS=ECO_CHAINS CHECK_TOP_USED_SPARES=USED_SPARES
+CHECK_TOP_USED_SPARES :=
+
 # Kit models for simulation
 CHECK_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -246,14 +253,14 @@ CHECK_QUAD_DEF := $(QUAD_BUILD)/$(CHECK_QUAD_STAGE)/$(QUAD).def
 CHECK_QUAD_FLOORPLAN_DEFS := $(QUAD_BUILD)/place/$(QUAD).def $(filter-out %/place/$(QUAD).def,$(CHECK_QUAD_DEF))
 CHECK_TOP_FLOORPLAN_DEFS  := $(TOP_BUILD)/place/$(TOP).def $(filter-out %/place/$(TOP).def,$(CHECK_TOP_DEF))
 
-# $(call floorplan_checks,check,defs,label): check is also the script's name
+# $(call floorplan_checks,check,defs,label[,used spares]): check is also the script's name
 define floorplan_checks
 mkdir -p $(CHECKS)/layout; \
 failed=0; \
 $(foreach def,$(2), \
   log=$(CHECKS)/layout/$(1)_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
   echo "$(3): $(def)"; \
-  $(call $(1),$(def)) > $$log 2>&1; \
+  $(call $(1),$(def),,$(4)) > $$log 2>&1; \
   status=$$?; grep -E '^(pass|FAIL|Error|$(1):)' $$log; \
   test $$status -eq 0 && grep -q '^$(1): all passed' $$log || failed=1;) \
 test $$failed -eq 0
@@ -263,7 +270,7 @@ quad-floorplan-check: $(CHECK_QUAD_FLOORPLAN_DEFS)
 	@$(call floorplan_checks,check_floorplan,$^,partition floorplan)
 
 top-floorplan-check: $(CHECK_TOP_FLOORPLAN_DEFS)
-	@$(call floorplan_checks,check_floorplan_top,$^,top floorplan)
+	@$(call floorplan_checks,check_floorplan_top,$^,top floorplan,$(CHECK_TOP_USED_SPARES))
 
 # A signal wire on TopMetal1 in the partition's latest layout
 $(CHECKS)/cases/high_wire/$(QUAD).def: $(CHECK_QUAD_DEF) checks/def_faults.py
@@ -362,17 +369,18 @@ SPARE_TOP_OPTIONS = $(call spare_options,top,--halo $$macro_halo_x $$macro_halo_
 	--groups [expr {int(($$die_height - 2 * $$core_margin) / $$spare_east_pitch) + [llength $$partition_instances] + 3}] \
 	--revision-bits $$revision_bits --straps-allowed-west-of $$west_margin)
 
-# $(call spare_run,def,chains,level,log[,more options])
-spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) > $(4) 2>&1
+# $(call spare_run,def,chains,level,log[,more options[,used spares]])
+spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) \
+	$(if $(6),--used $(6)) > $(4) 2>&1
 
-# $(call spare_checks,defs,chains,level)
+# $(call spare_checks,defs,chains,level[,used spares])
 define spare_checks
 mkdir -p $(CHECKS)/spares; \
 failed=0; \
 $(foreach def,$(1), \
   log=$(CHECKS)/spares/$(notdir $(basename $(def)))_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
   echo "spare check: $(def)"; \
-  $(call spare_run,$(def),$(2),$(3),$$log); \
+  $(call spare_run,$(def),$(2),$(3),$$log,,$(4)); \
   status=$$?; grep -Ev '^(PASS|FAIL|note|RESULT)' $$log; \
   $(call check_result,$$log,$$status) || failed=1;) \
 test $$failed -eq 0
@@ -382,7 +390,7 @@ quad-spare-check: $(CHECK_QUAD_FLOORPLAN_DEFS) $(CHECK_QUAD_CHAINS)
 	@$(call spare_checks,$(CHECK_QUAD_FLOORPLAN_DEFS),$(CHECK_QUAD_CHAINS),QUAD)
 
 top-spare-check: $(CHECK_TOP_FLOORPLAN_DEFS) $(CHECK_TOP_CHAINS)
-	@$(call spare_checks,$(CHECK_TOP_FLOORPLAN_DEFS),$(CHECK_TOP_CHAINS),TOP)
+	@$(call spare_checks,$(CHECK_TOP_FLOORPLAN_DEFS),$(CHECK_TOP_CHAINS),TOP,$(CHECK_TOP_USED_SPARES))
 
 # Group 05 of the placed partition loses its XOR
 $(CHECKS)/cases/spare_missing_cell/$(QUAD).def: $(QUAD_BUILD)/place/$(QUAD).def checks/def_faults.py
@@ -449,6 +457,54 @@ quad-floorplan-check-spare-case: $(CHECKS)/cases/spare_in_chain/$(QUAD).def $(CH
 	test $$status -ne 0 && grep -q '^FAIL  chain coverage .* 1 spares listed spare_03_flop_1' $(<D)/floorplan.log \
 	&& echo "case failed as planted: chain coverage"
 
+# Flop 0 of group 16 joins chain 7 between bits 9 and 11 of the sequencer's
+# shot counter beside it, takes their scan enable and reset, and is listed as
+# used, as a metal change would wire it. Flop 1 of group 15 then joins the
+# same chain between two readout registers, listed as used nowhere.
+$(CHECKS)/cases/used_spare/$(TOP).def: $(CHECK_TOP_DEF) $(CHECK_TOP_CHAINS) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py stitch-spare spare_16_flop_0 $(CHECK_TOP_CHAINS) 7 294 --join SCE RESET_B \
+	  --used $(@D)/used.txt < $< > $@
+
+$(CHECKS)/cases/used_spare/used.txt: $(CHECKS)/cases/used_spare/$(TOP).def
+	@test -f $@
+
+$(CHECKS)/cases/used_spare/scan_chains.txt: $(CHECK_TOP_CHAINS) checks/chain_faults.py
+	mkdir -p $(@D)
+	checks/chain_faults.py insert-flop spare_16_flop_0 7 294 < $< > $@
+
+$(CHECKS)/cases/unused_spare/$(TOP).def: $(CHECKS)/cases/used_spare/$(TOP).def $(CHECKS)/cases/used_spare/scan_chains.txt \
+    checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py stitch-spare spare_15_flop_1 $(word 2,$^) 7 238 < $< > $@
+
+$(CHECKS)/cases/unused_spare/scan_chains.txt: $(CHECKS)/cases/used_spare/scan_chains.txt checks/chain_faults.py
+	mkdir -p $(@D)
+	checks/chain_faults.py insert-flop spare_15_flop_1 7 238 < $< > $@
+
+# Unused layout and chains first, then the used ones and the used list
+CHECK_USED_SPARE_CASE := $(addprefix $(CHECKS)/cases/,unused_spare/$(TOP).def unused_spare/scan_chains.txt \
+	used_spare/$(TOP).def used_spare/scan_chains.txt used_spare/used.txt)
+
+# Given the used list, both checks must fail on the unlisted flop alone and
+# pass the layout without it
+top-floorplan-check-used-case: $(CHECK_USED_SPARE_CASE)
+	@$(call check_floorplan_top,$<,$(word 2,$^),$(word 5,$^)) > $(<D)/floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
+	test $$status -ne 0 && grep -q '^FAIL  chain coverage .* 1 spares listed spare_15_flop_1$$' $(<D)/floorplan.log \
+	&& test $$(grep -c '^FAIL' $(<D)/floorplan.log) -eq 1 && echo "case failed as planted: chain coverage on spare_15_flop_1 alone"
+	@$(call check_floorplan_top,$(word 3,$^),$(word 4,$^),$(word 5,$^)) > $(dir $(word 3,$^))floorplan.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|pass  (used spares|chain 7 |chain coverage))' $(dir $(word 3,$^))floorplan.log; \
+	test $$status -eq 0 && grep -q '^check_floorplan_top: all passed' $(dir $(word 3,$^))floorplan.log \
+	&& echo "used spares pass: $(word 5,$^)"
+
+top-spare-check-used-case: $(CHECK_USED_SPARE_CASE)
+	@$(call spare_run,$<,$(word 2,$^),TOP,$(<D)/spares.log,,$(word 5,$^)); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  chains: spare_15_flop_1 is in the chain list) \
+	&& ! grep -q '^FAIL .*spare_16_flop_0' $(<D)/spares.log && echo "case failed as planted: spare_15_flop_1 alone"
+	@$(call spare_run,$(word 3,$^),$(word 4,$^),TOP,$(dir $(word 3,$^))spares.log,,$(word 5,$^)); \
+	status=$$?; $(call check_result,$(dir $(word 3,$^))spares.log,$$status) && echo "used spares pass: $(word 5,$^)"
+
 CI_TARGETS += quad-spare-check quad-spare-check-case quad-spare-check-output-case quad-spare-check-chain-case \
               quad-spare-check-distance-case
 
@@ -481,7 +537,8 @@ OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-laten
                     quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept \
                     quad-spare-check top-spare-check revision-netlist
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case quad-floorplan-check-spare-case \
-                    quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case
+                    quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case \
+                    top-floorplan-check-used-case top-spare-check-used-case
 
 # $(call check_lane,targets,folder,label)
 define check_lane
@@ -511,3 +568,4 @@ help-checks:
 	@echo "make quad-utilization | quad-floorplan-check | top-floorplan-check | avdd-current | gate-timing | pins-kept, and each with -case"
 	@echo "make quad-spare-check | top-spare-check   spare groups and revision pairs of both layouts of a level, and each with -case"
 	@echo "make quad-spare-check-output-case | quad-spare-check-chain-case | quad-spare-check-distance-case | quad-floorplan-check-spare-case"
+	@echo "make top-floorplan-check-used-case | top-spare-check-used-case   a used spare flop in a chain passes, an unlisted one fails"
