@@ -35,6 +35,7 @@ include flow/quad.mk
 -include flow/top.mk
 -include flow/quad_backend.mk
 -include flow/top_backend.mk
+-include flow/eco2.mk
 -include flow/checks.mk
 -include flow/signoff.mk
 include flow/power_table.mk

@@ -1,0 +1,23 @@
+ECO 2: frame-abandoned flag and metal revision 0x01
+===================================================
+
+Release 2.2 adds bit 3 of ``SEQ_STATUS`` at 0x012, set when the sequencer
+gives a frame up because ``ARM`` is clear, and reads 0x01 from ``REVISION``
+at 0x003 (see the specification's sections "Shot sequencer" and "Metal
+revision", and the interface description's register table). It is made as a
+metal-only change on release 2.1's final top: the spare cells that release
+2.1 placed are wired into the function on Metal1 to Metal3, and no cell is
+added, moved or removed.
+
+``frame_abandoned.patch`` holds the change to the RTL, the reference model,
+the case generator, the testbench and the revision testbench. Release 2.1's
+files are not changed, so release 2.1 rebuilds from them and its locked
+testbench still passes on it. ``make eco2-src`` copies the model and the
+files that the patch touches to ``build/acq_top_eco2/src``, applies the
+patch there and runs the patched generator, which writes every case into
+``build/acq_top_eco2/src/tests/cases``. The patched testbench reads its
+cases from that folder, since the locked fire case expects bit 3 clear.
+
+The copy is synthesized in ``build/acq_top_eco2/synth`` as the reference
+for equivalence. The layout change is made by ``flow/eco2/`` on release
+2.1's final top, and is judged by ``signoff/acq_top_eco2.toml``.
