@@ -213,7 +213,7 @@ index 91249ff..3220120 100644
  
  endmodule
 diff --git a/tb/acq_tb.sv b/tb/acq_tb.sv
-index 018fb4b..415a7e9 100644
+index 018fb4b..80d7a1e 100644
 --- a/tb/acq_tb.sv
 +++ b/tb/acq_tb.sv
 @@ -7,6 +7,7 @@ module acq_tb;
@@ -252,11 +252,17 @@ index 018fb4b..415a7e9 100644
      end
      reg_check(PLL_CTRL, PLL_CTRL_RESET);
  
-@@ -1354,6 +1356,7 @@ module acq_tb;
+@@ -1354,6 +1356,13 @@ module acq_tb;
        "fire": play_case("fire");
        "limits": play_case("limits");
        "settings": play_case("settings");
-+      "abandon": play_case("abandon");
++      // The fire case also abandons a frame, and shares this run, since
++      // a configuration runs at most twelve
++      "abandon": begin
++        play_case("fire");
++        bring_up();
++        play_case("abandon");
++      end
        "stall": begin
          stall_mode = 1'b1;
          play_case("average");

@@ -108,11 +108,12 @@ four-state-top-case: $(CHECKS)/cases/ack_without_reset/acq_regport.sv
 # Metal revision on the netlists
 # Sign-off runs the extra testbenches on the RTL alone, so the one that reads
 # REVISION by name also runs here on the synthesized and the final top.
-CHECK_TOP_SYNTH := $(TOP_BUILD)/synth/$(TOP).v
+CHECK_TOP_SYNTH    := $(TOP_BUILD)/synth/$(TOP).v
+CHECK_REVISION_TB  := tests/revision_tb.sv
 
 # $(call revision_run,netlist,log)
 revision_run = $(call sim_run,revision_tb,$(CHECK_SIM) $(PLL_VIEWS)/$(PLL).sv $(CHECK_QUAD_NETLIST) $(1) \
-	tests/revision_tb.sv,$(2)); \
+	$(CHECK_REVISION_TB),$(2)); \
 	status=$$?; grep -E '^BENCH' $(2); \
 	if test $$status -eq 0 && grep -q '^BENCH PASS' $(2); then echo "PASS  REVISION read on $(1)"; \
 	else echo "FAIL  REVISION read on $(1)"; fi

@@ -116,3 +116,37 @@ eco2-gds:    $(ECO2_BUILD)/final/$(TOP).gds
 # GDS first (make quad-signoff).
 eco2-signoff: eco2-gds eco2-src eco2-synth
 	$(SIGNOFF) run signoff/$(ECO2).toml --out build/signoff/$(ECO2) -j 6 $(SIGNOFF_FLAGS)
+
+# Own checks on the ECO's layout
+# The top's checks with the ECO's build folder, RTL, chain list and used
+# spares, and the revision bench's copy that expects 0x01. The floorplan and
+# spare checks read the ECO's final layout alone, since its placed layout is
+# release 2.1's.
+ECO2_OWN_CHECKS := scan-shift-top four-state-top decision-latency flat-timing top-floorplan-check top-spare-check \
+                   avdd-current gate-timing pins-kept revision-netlist mask-compare
+
+ECO2_CHECKS     := build/checks/eco2
+ECO2_CHECK_VARS  = CHECKS=$(ECO2_CHECKS) CHECK_TOP_BUILD=$(ECO2_BUILD) CHECK_TOP_RTL="$(ECO2_RTL)" \
+                   CHECK_TOP_CHAINS=$(ECO2_BUILD)/eco/scan_chains.txt CHECK_TOP_USED_SPARES=$(ECO2_BUILD)/eco/used_spares.txt \
+                   CHECK_TOP_FLOORPLAN_DEFS=$(ECO2_BUILD)/final/$(TOP).def CHECK_TOP_SYNTH=$(ECO2_BUILD)/synth/$(TOP).v \
+                   CHECK_REVISION_TB=$(ECO2_SRC)/tests/revision_tb.sv GATE_TIMING_TOP=build/signoff/$(ECO2)/timing
+
+own-checks-eco2: eco2-gds eco2-src eco2-synth
+	@$(MAKE) --no-print-directory own-checks $(ECO2_CHECK_VARS) OWN_CHECKS="$(ECO2_OWN_CHECKS)"
+
+# Hand-off of release 2.2: the views from the ECO's database, the reload
+# check against the ECO's flat timing, and the changed masks in the manifest
+ECO2_HANDOFF_VARS = HANDOFF=build/handoff-2.2 HANDOFF_WORK=build/handoff-2.2_work \
+                    HANDOFF_TOP_FINAL=$(ECO2_BUILD)/final HANDOFF_FLAT=$(ECO2_CHECKS)/flat
+
+handoff-eco2: eco2-gds
+	@$(MAKE) --no-print-directory flat-timing $(ECO2_CHECK_VARS)
+	@$(MAKE) --no-print-directory handoff-reload $(ECO2_HANDOFF_VARS)
+
+# Continuous integration: the ECO's function checks on its patched copy
+ci-eco2-function: eco2-src
+	$(SIGNOFF) run signoff/$(ECO2).toml --only lock,design,bench --out build/signoff/ci_eco2 -j 6
+
+CI_FUNCTION += ci-eco2-function
+
+.PHONY: own-checks-eco2 handoff-eco2 ci-eco2-function

@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=average",
       "+test=gaps",
-      "+test=fire",
+      "+test=abandon",
       "+test=limits",
       "+test=settings",
       "+test=stall",
@@ -75,8 +75,7 @@
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=pll",
-      "+test=stall_count",
-      "+test=abandon"
+      "+test=stall_count"
     ]
   },
   "spec": "doc/specification.rst",
