@@ -276,6 +276,39 @@ arrived. The ADC capture block is expected to keep delivering samples, which
 it does in normal operation. If it stops for good, the shot stays open until a
 main reset.
 
+Frame abandoned flag (from release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.1, ``SEQ_STATUS`` reads the same after a frame that streamed
+its records and after one that was given up, so software that polls it cannot
+tell a lost frame from a finished one. From release 2.2, bit 3 of
+``SEQ_STATUS`` (0x012) is set when the sequencer gives a frame up, and it
+holds until ``ARM`` is set again. It is one flop in ``acq_shotseq`` on
+``clk``, cleared by the main reset:
+
+.. code-block:: none
+
+   abandoned_q <= (state_q == SEQ_RELEASE) || (abandoned_q && !arm_i)
+
+The sequencer enters its release state only when it gives a frame up, which
+happens in two ways: at the end of a shot with ``ARM`` clear (the frame's last
+shot included), and from idle between two shots of a frame with ``ARM``
+clear. The flag rises on the edge at which the sequencer goes from release
+back to idle. A frame that reaches its readout never sets it, even if ``ARM``
+is cleared during the readout, and clearing ``ARM`` with no frame in progress
+does not set it.
+
+The flag clears on the first edge at which ``arm_i`` is 1, so it reads 0
+from the cycle after ``ARM`` is written 1. If ``arm_i`` is already 1 in the
+release cycle, the set wins and the flag is 1 for that one cycle before it
+clears. No register access is short enough to see that cycle.
+
+For example, say the frame number is 5 and ``ARM`` is cleared after the
+second shot of a four-shot average. The sequencer releases the partitions
+from idle, and ``SEQ_STATUS`` then reads 0x0508. The frame number stays 5,
+because an abandoned frame does not count, the shot count and the
+frame-in-progress bit are 0, and bit 3 is set.
+
 Readout
 -------
 
@@ -428,18 +461,23 @@ Metal revision (from release 2.1)
 Once masks exist for the base layers, a change of function can only be made
 on the metal layers, and software must still be able to tell which version of
 the logic it talks to. ``REVISION`` (0x003) therefore gives an 8-bit metal
-revision that is itself wired in metal. It is 0x00 in release 2.1.
+revision that is itself wired in metal. It is 0x00 in release 2.1 and 0x01
+in release 2.2.
 
 Each bit comes from a pair of kit cells placed side by side, a tie-high
 (``u_high``) and a tie-low (``u_low``), in the wrapper ``metal_revision``
 (``u_regport.u_revision.g_bit[N]``). The bit's net is joined to one cell of
 its pair, and the other cell drives a net of its own that nothing reads. A bit
 is changed by moving that one wire on the metal layers from one cell to the
-other, with nothing below Metal1 touched. For example, a first metal-only
-change that sets the value to 0x01 joins bit 0 to its tie-high. Both cells
-carry a keep attribute, because synthesis would remove the unloaded one, and
-the layout must keep each pair intact and side by side, next to the local read
+other, with nothing below Metal1 touched. Both cells carry a keep
+attribute, because synthesis would remove the unloaded one, and the layout
+must keep each pair intact and side by side, next to the local read
 multiplexer in ``acq_regport``.
+
+Release 2.2, the first metal-only change, joins bit 0 to its tie-high and
+leaves bits 1 to 7 on their tie-lows, which gives 0x01. Bit 0's net is cut
+and routed again on Metal1 to Metal3, and the output of its pair's tie-low is
+left open.
 
 The field is read on ``reg_clk`` like ``ID`` and ignores writes. It has no
 flop, so no reset or scan chain reaches it.
@@ -709,6 +747,42 @@ on release 2.0's placement, so the partition has two rows of six. The top's
 west margin is 30 um of rows with a TopMetal1 strap at x = 17.9 um, and a
 spare flop (16.8 um) fits on neither side of it, so the west margin groups
 stand across that strap, the only groups that do.
+
+Use in a metal change
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change takes the group nearest the logic that it changes, on
+that logic's clock. The spare inputs that it needs leave their tie-lows for
+the function's nets, and the outputs that it needs are joined. A net that
+only gains a pin keeps its whole wiring and gets a stub on Metal1 to Metal3
+from the new pin to one of its own shapes. A net is cut and routed again only
+where all of its wiring lies on Metal1 to Metal3, and the layout stage stops
+on any other. A used flop's reset and scan enable join buffers that already
+serve flops nearby and drive fewer than 8 loads, and the flop is stitched
+between two consecutive flops of the chain that passes nearest on its clock,
+so that chain grows by one. Its clock pin is already on an ungated leaf, and
+the tree is not touched.
+
+Not every cell of a group can be used this way. The first tie-low of each
+group (``tie_0``, net ``spare_NN_low_0``) holds the inputs of ``flop_0``,
+``inv_0`` and ``buf``, and in release 2.1's top its wiring has a Metal4
+segment and two Via3 in every group. Freeing any of those inputs would cut
+that net and change the Via3 and Metal4 masks, so these three cells stay
+unused in a change on Metal1 to Metal3 alone.
+
+Release 2.2 is the example. It uses ``spare_16`` on ``clk``, at the north end
+of the east column, 123 um from the sequencer's state register. ``flop_1``
+holds the frame abandoned flag, and three gates make its next state.
+``mux`` gives the flag AND NOT ``arm_i``, with its ``A1`` left on its
+tie-low, because ``inv_0`` is out of reach and ``inv_1`` drives the flop's D.
+``aoi`` decodes the release state from the two state bits and gives the
+inverse of release OR that term, and ``inv_1`` inverts it into the flop. For
+the read, ``nand_0`` takes the flag and the 0x012 select of the read
+multiplexer, ``nor_1`` (its ``B`` on its tie-low) inverts the bit's old read
+term, and ``nand_1`` joins the two and drives the buffer into
+``u_regport.rdata_hold_q[3]``. The flop is stitched into chain 7 between
+``u_shotseq.shot_count_q[9]`` and ``u_shotseq.shot_count_q[11]``, which
+grows to 452 flops.
 
 Boundary budgets
 ----------------
