@@ -121,7 +121,8 @@ Address  Name          Type  Reset      Fields
 0x001    ``PLL_CTRL``  RW    00000028   [0] ``RST`` PLL reset bit; [2:1] ``DIVR``; [9:3] ``DIVF``;
                                         [11:10] ``DIVQ``
 0x002    ``STATUS``    RO    --         [0] PLL lock; [1] main reset asserted
-0x003    ``REVISION``  RO    00000000   [7:0] metal revision, 0x00 in release 2.1
+0x003    ``REVISION``  RO    00000001   [7:0] metal revision, 0x01 from release 2.2 (0x00 in
+                                        release 2.1)
 =======  ============  ====  =========  ===============================================================
 
 The PLL output is ``f_ref * (DIVF + 1) / ((DIVR + 1) * 2^DIVQ)``. The reset
@@ -133,7 +134,7 @@ PLL and the main clock domain in reset.
 
 ``REVISION`` tells software which metal revision of the layout it is talking
 to. Its value is wired in the metal layers, so no reset or write changes it,
-and the reset column gives the value of release 2.1. Each change made on the
+and the reset column gives the value of release 2.2. Each change made on the
 metal layers alone sets a new value.
 
 Top registers (0x010 to 0x0FF, main clock)
@@ -145,6 +146,8 @@ Address  Name              Type  Reset   Fields
 0x010    ``CTRL``          RW    0       [0] ``ARM``: fires start shots
 0x011    ``SHOTS``         RW    0       [3:0] shots per frame minus 1
 0x012    ``SEQ_STATUS``    RO    0       [0] shot running; [1] readout running; [2] frame in progress;
+                                         [3] frame abandoned, set when a frame is given up because
+                                         ``ARM`` is clear, held until ``ARM`` is 1 (from release 2.2);
                                          [7:4] shots completed in the frame, modulo 16;
                                          [15:8] frame number
 0x013    ``FIRE_IGNORED``  RC    0       [15:0] fires ignored while ``ARM`` was set, saturating;
@@ -199,8 +202,17 @@ Case                                            Outcome
                                                 the order within that cycle is free
 a channel setting written during a frame        register changes; the frame keeps its working copy
 ``SHOTS`` written during a frame                the frame keeps the N latched at its first shot
-``ARM`` cleared during a shot                   the shot completes, the frame is abandoned without readout
-``ARM`` cleared during readout                  the readout completes
+``ARM`` cleared during a shot                   the shot completes, the frame is abandoned without readout;
+                                                from release 2.2 ``SEQ_STATUS[3]`` is set
+``ARM`` cleared between shots of a frame        the frame is abandoned from idle; from release 2.2
+                                                ``SEQ_STATUS[3]`` is set
+``ARM`` cleared during readout                  the readout completes; ``SEQ_STATUS[3]`` stays clear
+``ARM`` cleared with no frame in progress       nothing is abandoned; ``SEQ_STATUS[3]`` keeps its value
+``ARM`` written 1 while ``SEQ_STATUS[3]`` is    bit 3 is 0 from the cycle after ``ARM`` is 1 on the main
+set (release 2.2)                               clock (``arm_i`` in ``acq_shotseq``)
+``ARM`` 1 in the cycle the sequencer releases   setting wins for that cycle: bit 3 is 1 in the next cycle and
+an abandoned frame (release 2.2)                0 in the one after; a read after the write's acknowledge
+                                                reads 0
 a write to ``FIRE_IGNORED`` in the cycle a      the counter reads 0 afterwards or 1; the order is free
 fire is ignored
 ``rec_ready_i`` low                             the readout waits; no beat is lost or repeated; from release 1.1
