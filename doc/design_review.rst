@@ -463,3 +463,98 @@ shown with a case. The covering figures come from the release 2.1 layouts
        layouts (4,487 of 4,487 and 3,686 of 3,686 flops);
        quad-floorplan-check-spare-case (a spare stitched into a chain) fails;
        quad-spare-check-output-case passes with the used spares listed.
+
+Review of the release 2.2 plan (ECO 2 on the metal layers)
+----------------------------------------------------------
+
+Rows 25 to 27 come from the review of the plan for release 2.2, made before
+the ECO was built, and row 28 was found while it was built. The review traced
+the sequencer's release state, the 0x012 read path into
+``u_regport.rdata_hold_q[3]``, the nearest ``clk`` group and its flop's
+ungated leaf, the chain that passes nearest and the routing room on Metal2
+and Metal3 at the north end, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - Routing every changed net again between Metal1 and Metal3 would
+       change masks that the plan keeps. The nets that the ECO taps already
+       run higher in release 2.1. ``u_shotseq.state_q[0]`` has Metal4 and
+       Metal5 wiring with three Via3 and three Via4, ``state_q[1]``, the
+       0x012 select and the read bit's buffered net have Metal4 and Via3,
+       and the buffered ``arm_q`` has Metal4 and Metal5. Routing any of
+       them again fails ``[frozen]`` on Via3 to Metal5 and needs four more
+       masks.
+     - high
+     - A net that only gains a pin keeps its whole release 2.1 wiring and
+       gets a stub to one of its own shapes on Metal1 to Metal3. A net is
+       cut only where all of its wiring lies on Metal1 to Metal3. The ECO
+       stage lists every touched net with the layers of its 2.1 wiring
+       (``build/acq_top_eco2/eco/touched.rpt``) and stops on a cut net with
+       wiring on Via3 or above.
+     - ECO sign-off ``frozen`` (base layers, and Via3 to TopMetal2 kept);
+       own check mask-compare, which XORs the GDS of 2.1 and 2.2 layer by
+       layer; mask-compare-filler-case (a filler moved) and
+       mask-compare-whole-case (``u_shotseq.state_q[0]`` routed again
+       whole) fail.
+   * - 26
+     - ``tests/revision_tb.sv`` expects 0x00 and runs as the top's extra
+       testbench and in own check revision-netlist. On the ECO's RTL and
+       netlists it reads 0x01 and fails, and one file cannot expect both
+       values.
+     - medium
+     - The patch copies the revision testbench and expects 0x01 in the
+       copy. The ECO configuration's extra testbench and revision-netlist
+       on the ECO's netlists use the copy, and release 2.1 keeps its file.
+     - ECO sign-off ``bench`` with the extra testbench; revision-netlist on
+       both tops (0x00 on release 2.1's netlists, 0x01 on 2.2's).
+   * - 27
+     - The top's floorplan check fails a used spare flop either way. Listed
+       in its chain, the chain has one flop more than the placed scan flops
+       less the spares, and the flop is named as a spare in a chain. Left
+       out, the chain walk finds the next flop's scan input driven by the
+       spare instead of its predecessor.
+     - medium
+     - The top's floorplan check takes the spare check's list of used
+       spares and the ECO's own chain list. A used spare flop counts as a
+       chain flop, and an unused one in a chain still fails.
+     - top-floorplan-check on the ECO's routed layout with the used spares
+       and the ECO's chain list; top-floorplan-check-used-case and
+       top-spare-check-used-case pass a listed spare flop in chain 7 and
+       fail an unlisted one.
+   * - 28
+     - The plan counted flop 0 and the ``buf_4`` of a group as usable and
+       expected every tie net on Metal1 to Metal3. In release 2.1's top the
+       first tie-low net of every group (``spare_NN_low_0``), which holds
+       the inputs of ``flop_0``, ``inv_0`` and ``buf``, has one Metal4
+       segment and two Via3. A change that uses any of those three cells
+       cuts that net and needs new Via3 and Metal4 masks.
+     - medium
+     - ECO 2 uses ``flop_1`` and builds the flag's AND with the ``mux``
+       (its ``A1`` on its tie-low) in place of an inverter. ``flop_0``,
+       ``inv_0`` and ``buf`` stay unused, and the specification says so for
+       any later metal change.
+     - The ECO stage's refusal of cut nets with wiring above Metal3;
+       mask-compare.
+
+Points taken into the ECO:
+
+* The patch and its copies stand in ``eco/`` and the ECO's build folder, and
+  release 2.1's files are not changed.
+* The patched testbench reads its cases from the patched copies, because
+  the locked fire case expects bit 3 clear and would fail at program word
+  471, reading 0x108 for 0x100.
+* The reset and scan-enable taps are buffers with fewer than 8 loads, since
+  several buffers nearby already drive 8.
+* The ECO configuration carries the top's crossings, inserted scan,
+  allowances and power settings itself, because the top has no settings
+  file that both configurations could include.
+* The interface description states that setting wins in the release cycle,
+  where bit 3 can clear a cycle later with ``ARM`` already 1.
