@@ -3,11 +3,14 @@ ECO 2: frame-abandoned flag and metal revision 0x01
 
 Release 2.2 adds bit 3 of ``SEQ_STATUS`` at 0x012, set when the sequencer
 gives a frame up because ``ARM`` is clear, and reads 0x01 from ``REVISION``
-at 0x003 (see the specification's sections "Shot sequencer" and "Metal
-revision", and the interface description's register table). It is made as a
-metal-only change on release 2.1's final top: the spare cells that release
-2.1 placed are wired into the function on Metal1 to Metal3, and no cell is
-added, moved or removed.
+at 0x003. *Acquisition front end: specification* describes both in its
+sections "Shots and frames" (subsection "Frame abandoned flag (from release
+2.2)") and "Metal revision (from release 2.1)", and the spares that the
+change uses in "Spare cells". The registers are in *Acquisition front end:
+interface*, section "Registers". The change is made on the metal layers
+alone, on release 2.1's final top. The spare cells that release 2.1 placed
+are wired into the function on Metal1 to Metal3, and no cell is added, moved
+or removed.
 
 ``frame_abandoned.patch`` holds the change to the RTL, the reference model,
 the case generator, the testbench and the revision testbench. Release 2.1's
