@@ -532,10 +532,11 @@ and Metal3 at the north end, and found them sound.
    * - 28
      - The plan counted flop 0 and the ``buf_4`` of a group as usable and
        expected every tie net on Metal1 to Metal3. In release 2.1's top the
-       first tie-low net of every group (``spare_NN_low_0``), which holds
-       the inputs of ``flop_0``, ``inv_0`` and ``buf``, has one Metal4
-       segment and two Via3. A change that uses any of those three cells
-       cuts that net and needs new Via3 and Metal4 masks.
+       first tie-low net (``spare_NN_low_0``) of 21 of the 24 groups,
+       which holds the inputs of ``flop_0``, ``inv_0`` and ``buf``, has a
+       Metal4 segment and two Via3 (group 16 among them). A change that
+       uses any of those three cells there cuts that net and needs new
+       Via3 and Metal4 masks.
      - medium
      - ECO 2 uses ``flop_1`` and builds the flag's AND with the ``mux``
        (its ``A1`` on its tie-low) in place of an inverter. ``flop_0``,

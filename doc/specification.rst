@@ -766,9 +766,10 @@ the tree is not touched.
 Not every cell of a group can be used this way. The first tie-low of each
 group (``tie_0``, net ``spare_NN_low_0``) holds the inputs of ``flop_0``,
 ``inv_0`` and ``buf``, and in release 2.1's top its wiring has a Metal4
-segment and two Via3 in every group. Freeing any of those inputs would cut
-that net and change the Via3 and Metal4 masks, so these three cells stay
-unused in a change on Metal1 to Metal3 alone.
+segment and two Via3 in 21 of the 24 groups (all but groups 3, 4 and 7).
+Freeing any of those inputs would cut that net and change the Via3 and
+Metal4 masks, so in those groups these three cells stay unused in a change
+on Metal1 to Metal3 alone. The ECO stage checks this for every net it cuts.
 
 Release 2.2 is the example. It uses ``spare_16`` on ``clk``, at the north end
 of the east column, 123 um from the sequencer's state register. ``flop_1``

@@ -199,9 +199,9 @@ proc new_net {name} {
 # Spare group
 # The clk group nearest the sequencer's state register serves the flag and
 # the read term. Its flop must sit on a leaf that reaches the clock root
-# without a clock gate. The group's first tie-low has a Metal4 wire in
-# every group, so the flop, inverter and buffer that it holds stay unused:
-# cutting that net would change Via3 and Metal4.
+# without a clock gate. The group's first tie-low has a Metal4 wire in 21
+# of the 24 groups, so the flop, inverter and buffer that it holds stay
+# unused: cutting that net would change Via3 and Metal4.
 set state_flop [register "$eco_state_register\[0\]"]
 set main_root [lindex [clock_trace [[$state_flop findITerm CLK] getNet]] 1]
 set group ""
