@@ -150,3 +150,12 @@ ci-eco2-function: eco2-src
 CI_FUNCTION += ci-eco2-function
 
 .PHONY: own-checks-eco2 handoff-eco2 ci-eco2-function
+
+# Picture of the ECO's cells and new wiring, from both releases' GDS
+doc/images/acq_top_eco2_cells.png: $(ECO2_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).gds flow/eco2/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/eco2/picture.py -rd base=$(TOP_BUILD)/final/$(TOP).gds \
+	  -rd eco=$(ECO2_BUILD)/final/$(TOP).gds -rd placed=$(ECO2_BUILD)/final/$(TOP).def \
+	  -rd used=$(ECO2_BUILD)/eco/used_spares.txt -rd lef=$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef -rd out=$@
+
+.PHONY: eco2-picture
+eco2-picture: doc/images/acq_top_eco2_cells.png
