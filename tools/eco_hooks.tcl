@@ -10,3 +10,8 @@ proc eco_route_options {} {
 proc check_routing_rules {report} {
   detailed_route -check_only -output_drc $report -verbose 0
 }
+
+# Opens, dead ends and loops of the wiring by metal alone
+proc wiring_faults {} {
+  return [check_wiring -verbose]
+}
