@@ -58,28 +58,35 @@ ECO2_FLOW  := $(addprefix flow/eco2/,settings.tcl edit.tcl route.tcl splice.py j
 ECO2_ENV    = FLOW_DESIGN=$(TOP) FLOW_DIR=$(ECO2_BUILD) FLOW_SETTINGS=flow/top/settings.tcl FLOW_LEFS="$(TOP_LEFS)" \
               FLOW_HOOKS=$(ECO_HOOKS)
 ECO2_TRIES := 12
+ECO2_EDITS := 4
 
 $(ECO2_BUILD)/eco/inputs.sum: $(TOP_BUILD)/final/inputs.sum FORCE
-	$(call stamp,$(TOP_BUILD)/final/inputs.sum $(ECO2_FLOW) $(TOP_BUILD)/place/scan_chains.txt,$(value pnr_run) $(TOP_LEFS) $(ECO2_TRIES) $(ECO2_WHOLE))
+	$(call stamp,$(TOP_BUILD)/final/inputs.sum $(ECO2_FLOW) $(TOP_BUILD)/place/scan_chains.txt,$(value pnr_run) $(TOP_LEFS) $(ECO2_TRIES) $(ECO2_EDITS) $(ECO2_WHOLE))
 
 $(ECO2_BUILD)/eco/$(TOP).odb: $(ECO2_BUILD)/eco/inputs.sum | $(TOP_BUILD)/final/$(TOP).odb
-	rm -f $(@D)/targets.txt $(@D)/route_result.txt $@
-	$(ECO2_ENV) FLOW_START_ODB=$(TOP_BUILD)/final/$(TOP).odb FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
-	FLOW_ECO_WHOLE="$(ECO2_WHOLE)" $(call pnr_run,flow/eco2/edit.tcl,$(@D)/edit.log) > /dev/null \
-	  || { tail -20 $(@D)/edit.log; exit 1; }
-	@grep '^eco:' $(@D)/edit.log; cat $(@D)/touched.rpt
-	@for try in $$(seq 1 $(ECO2_TRIES)); do \
-	  $(ECO2_ENV) $(call pnr_run,flow/eco2/route.tcl,$(@D)/route_$$try.log) > /dev/null \
-	    || { tail -20 $(@D)/route_$$try.log; exit 1; }; \
-	  grep '^eco: .*markers' $(@D)/route_$$try.log; \
-	  grep -qx clean $(@D)/route_result.txt || continue; \
-	  flow/eco2/splice.py $(@D)/$(TOP).patched.def $(@D)/$(TOP).routed.def $(@D)/route_plan.txt $(@D)/stubs.txt \
-	    --output $(@D)/$(TOP).def > $(@D)/splice.log || { cat $(@D)/splice.log; exit 1; }; \
-	  $(ECO2_ENV) $(call pnr_run,flow/eco2/join.tcl,$(@D)/join_$$try.log) > /dev/null \
-	    || { tail -20 $(@D)/join_$$try.log; exit 1; }; \
-	  grep '^eco: .*markers' $(@D)/join_$$try.log; \
-	  if grep -qx clean $(@D)/route_result.txt; then echo "eco: wiring clean in try $$try"; cat $(@D)/splice.log; exit 0; fi; \
-	done; echo "eco: wiring not clean after $(ECO2_TRIES) tries"; exit 1
+	rm -f $(@D)/route_result.txt $@
+	@avoid=""; for edit in $$(seq 1 $(ECO2_EDITS)); do \
+	  rm -f $(@D)/targets.txt; \
+	  $(ECO2_ENV) FLOW_START_ODB=$(TOP_BUILD)/final/$(TOP).odb FLOW_CHAINS=$(TOP_BUILD)/place/scan_chains.txt \
+	  FLOW_ECO_WHOLE="$(ECO2_WHOLE)" FLOW_ECO_AVOID="$$avoid" $(call pnr_run,flow/eco2/edit.tcl,$(@D)/edit_$$edit.log) > /dev/null \
+	    || { tail -20 $(@D)/edit_$$edit.log; exit 1; }; \
+	  grep '^eco:' $(@D)/edit_$$edit.log; cat $(@D)/touched.rpt; \
+	  for try in $$(seq 1 $(ECO2_TRIES)); do \
+	    $(ECO2_ENV) $(call pnr_run,flow/eco2/route.tcl,$(@D)/route_$${edit}_$$try.log) > /dev/null \
+	      || { tail -20 $(@D)/route_$${edit}_$$try.log; exit 1; }; \
+	    grep '^eco: .*\(markers\|avoid\)' $(@D)/route_$${edit}_$$try.log; \
+	    if grep -q '^avoid ' $(@D)/route_result.txt; then avoid="$$avoid $$(cut -d' ' -f2 $(@D)/route_result.txt)"; break; fi; \
+	    grep -qx clean $(@D)/route_result.txt || continue; \
+	    flow/eco2/splice.py $(@D)/$(TOP).patched.def $(@D)/$(TOP).routed.def $(@D)/route_plan.txt $(@D)/stubs.txt \
+	      --output $(@D)/$(TOP).def > $(@D)/splice.log || { cat $(@D)/splice.log; exit 1; }; \
+	    $(ECO2_ENV) $(call pnr_run,flow/eco2/join.tcl,$(@D)/join_$${edit}_$$try.log) > /dev/null \
+	      || { tail -20 $(@D)/join_$${edit}_$$try.log; exit 1; }; \
+	    grep '^eco: .*markers' $(@D)/join_$${edit}_$$try.log; \
+	    if grep -qx clean $(@D)/route_result.txt; then \
+	      echo "eco: wiring clean in edit $$edit, try $$try, nets avoided:$${avoid:- none}"; cat $(@D)/splice.log; exit 0; fi; \
+	  done; \
+	  grep -q '^avoid ' $(@D)/route_result.txt || break; \
+	done; echo "eco: wiring not clean"; exit 1
 
 # Fill, final database and netlist, parasitics at every corner, as in
 # release 2.1. Every site is already filled, so fill adds no cell.
@@ -117,6 +124,23 @@ eco2-gds:    $(ECO2_BUILD)/final/$(TOP).gds
 eco2-signoff: eco2-gds eco2-src eco2-synth
 	$(SIGNOFF) run signoff/$(ECO2).toml --out build/signoff/$(ECO2) -j 6 $(SIGNOFF_FLAGS)
 
+# Mask compare against release 2.1, and its planted case of a net that
+# gained a pin routed again whole, built as the ECO with that net cut
+MASK_NEW_GDS     := $(ECO2_BUILD)/final/$(TOP).gds
+ECO2_WHOLE_BUILD := build/$(ECO2)_whole
+ECO2_WHOLE_NET   := u_shotseq.state_q[0]
+
+mask-compare-whole-case: $(TOP_BUILD)/final/$(TOP).gds checks/mask_compare.py
+	@mkdir -p $(CHECKS)/cases/whole_net
+	@$(MAKE) --no-print-directory eco2-gds ECO2_BUILD=$(ECO2_WHOLE_BUILD) ECO2_WHOLE='$(ECO2_WHOLE_NET)' \
+	  > $(CHECKS)/cases/whole_net/build.log 2>&1 || { tail -20 $(CHECKS)/cases/whole_net/build.log; exit 1; }
+	@checks/mask_compare.py $< $(ECO2_WHOLE_BUILD)/final/$(TOP).gds --top $(TOP) --allow $(MASK_ALLOWED) \
+	  > $(CHECKS)/cases/whole_net/masks.log 2>&1; \
+	status=$$?; $(call case_result,$(CHECKS)/cases/whole_net/masks.log,$$status,^FAIL  (Via3|Metal4|Via4|Metal5) )
+
+OWN_CHECK_CASES += mask-compare-filler-case mask-compare-whole-case
+.PHONY: mask-compare-whole-case
+
 # Own checks on the ECO's layout
 # The top's checks with the ECO's build folder, RTL, chain list and used
 # spares, and the revision bench's copy that expects 0x01. The floorplan and
@@ -137,10 +161,11 @@ own-checks-eco2: eco2-gds eco2-src eco2-synth
 # Hand-off of release 2.2: the views from the ECO's database, the reload
 # check against the ECO's flat timing, and the changed masks in the manifest
 ECO2_HANDOFF_VARS = HANDOFF=build/handoff-2.2 HANDOFF_WORK=build/handoff-2.2_work \
-                    HANDOFF_TOP_FINAL=$(ECO2_BUILD)/final HANDOFF_FLAT=$(ECO2_CHECKS)/flat
+                    HANDOFF_TOP_FINAL=$(ECO2_BUILD)/final HANDOFF_FLAT=$(ECO2_CHECKS)/flat \
+                    HANDOFF_MASKS=$(ECO2_CHECKS)/masks/masks.log
 
 handoff-eco2: eco2-gds
-	@$(MAKE) --no-print-directory flat-timing $(ECO2_CHECK_VARS)
+	@$(MAKE) --no-print-directory flat-timing mask-compare $(ECO2_CHECK_VARS)
 	@$(MAKE) --no-print-directory handoff-reload $(ECO2_HANDOFF_VARS)
 
 # Continuous integration: the ECO's function checks on its patched copy

@@ -123,9 +123,13 @@ HANDOFF_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF)/$(TOP)/gds_notes.txt $(HANDOFF
                  $(HANDOFF_QUAD_COPIES) $(HANDOFF_QUAD_VIEW_COPIES) $(HANDOFF_PLL_COPIES) \
                  $(foreach level,$(QUAD) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/$(level).$(mode).sdc))
 
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/flat.list flow/handoff/manifest.py FORCE
+# A metal change's hand-off lists the masks that it changed, from the mask
+# compare against its base
+HANDOFF_MASKS ?=
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/flat.list flow/handoff/manifest.py $(HANDOFF_MASKS) FORCE
 	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: no commit of the tree found"; exit 1; }
-	flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_WORK)/built $@
+	flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_WORK)/built $@ $(HANDOFF_MASKS)
 
 .PHONY: handoff handoff-files handoff-reload handoff-reload-case help-handoff
 

@@ -91,11 +91,16 @@ proc net_distance {net point} {
   return $best
 }
 
-# The nearest of some nets with a load to spare
+# The nearest of some nets with a load to spare. A net whose stub found no
+# clean way in an earlier try is left out.
+set avoid {}
+if {[info exists ::env(FLOW_ECO_AVOID)]} {
+  set avoid $::env(FLOW_ECO_AVOID)
+}
 proc nearest_net {nets point what} {
   set best ""
   foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets] {
-    if {[loads $net] >= $::eco_max_fanout} {
+    if {[loads $net] >= $::eco_max_fanout || [plain [$net getName]] in $::avoid} {
       continue
     }
     set d [net_distance $net $point]

@@ -40,6 +40,16 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: $markers DRC markers on the joined layout, stubs to move: [lsort -unique $retry]"
 
+# A stub that touched its net's old wiring away from the pin would close a
+# loop, which extraction cannot take. The route's markers refuse that, and
+# this stops on any that gets through.
+if {$markers == 0} {
+  set faults [wiring_faults]
+  if {$faults > 0} {
+    error "eco: the joined layout has $faults wiring faults (opens, dead ends or loops)"
+  }
+}
+
 set choices {}
 set file [open $stage/targets.txt]
 foreach line [split [string trimright [read $file] "\n"] "\n"] {

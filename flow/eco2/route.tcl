@@ -48,7 +48,11 @@ foreach line [split [string trimright [read $file] "\n"] "\n"] {
       set choice [expr {[dict exists $choices $stub_name] ? [dict get $choices $stub_name] : 0}]
       set targets [lrange $line 4 end]
       if {2 * $choice >= [llength $targets]} {
-        error "eco: no target left for the stub of $name"
+        puts "eco: no target left for the stub of $name, which the edit must now avoid"
+        set file [open $stage/route_result.txt w]
+        puts $file "avoid $name"
+        close $file
+        exit
       }
       lassign [lrange $targets [expr {2 * $choice}] [expr {2 * $choice + 1}]] old_inst old_pin
       dict set choices $stub_name $choice
@@ -152,24 +156,24 @@ global_route -congestion_report_file $stage/congestion.rpt -verbose
 detailed_route -bottom_routing_layer $eco_route_bottom -top_routing_layer $eco_route_top \
   -output_drc $stage/drc.rpt -droute_end_iter $droute_iterations -verbose 1 {*}[eco_route_options]
 
-# Markers between a stub and its own net, or on that net alone, come from
-# their split in this session and vanish when the stub joins the net. A
-# stub with any other marker takes its next target in the next try.
+# Markers on a net that gained a stub alone come from the shapes left out
+# on its old pin, which are whole again once the stub joins the net. Any
+# marker between a stub and its own net stays: the two would overlap or
+# close a loop. A stub with a marker takes its next target in the next try.
 set markers 0
 set retry {}
 set file [open $stage/drc.rpt]
-foreach line [split [read $file] "\n"] {
-  if {![regexp {^\s*srcs: (.*)$} $line -> sources]} {
+set lines [split [read $file] "\n"]
+close $file
+foreach line $lines {
+  if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+    set nets [lsort -unique [lmap source [split [string trim $sources] " "] {string map {net: {} \\ {}} $source}]]
     continue
   }
-  set nets [lsort -unique [lmap source [split [string trim $sources] " "] {string map {net: {} \\ {}} $source}]]
-  set own 0
-  dict for {stub parent} $parents {
-    if {[llength [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $nets $stub] $parent]] == 0} {
-      set own 1
-    }
+  if {![regexp {on Layer (\S+)} $line -> layer]} {
+    continue
   }
-  if {$own} {
+  if {[llength $nets] == 1 && [lindex $nets 0] in [dict values $parents] && ![string match Via* $layer]} {
     continue
   }
   incr markers
@@ -179,7 +183,6 @@ foreach line [split [read $file] "\n"] {
   }
   lappend retry $stub
 }
-close $file
 
 set file [open $stage/targets.txt w]
 dict for {stub choice} $choices {

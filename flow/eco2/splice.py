@@ -45,31 +45,6 @@ def routing(lines, span):
     return [path for path in paths if path]
 
 
-def vias(path):
-    """Vias of a path as (name, x, y), with the '*' of DEF points resolved."""
-    found = []
-    x = y = None
-    tokens = path.replace("(", " ( ").replace(")", " ) ").split()
-    index = 1
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "(":
-            close = tokens.index(")", index)
-            words = tokens[index + 1:close]
-            if index > 0 and tokens[index - 1] == "RECT":
-                index = close + 1
-                continue
-            x = x if words[0] == "*" else int(words[0])
-            y = y if words[1] == "*" else int(words[1])
-            index = close + 1
-        elif token in ("RECT", "MASK", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE"):
-            index += 1 if token == "RECT" else 2
-        else:
-            found.append((token, x, y))
-            index += 1
-    return found
-
-
 def def_name(name):
     """A plain name as DEF writes it, with its brackets escaped."""
     return name.replace("[", "\\[").replace("]", "\\]")
@@ -107,7 +82,6 @@ def main():
     # New text of each changed statement, by line index in the patched DEF
     replace = {}
     report = []
-    dropped = 0
     for scratch, (net, kind) in sorted(joins.items()):
         if scratch not in routed_nets:
             sys.exit(f"splice: {scratch} is not in the scratch session's DEF")
@@ -134,18 +108,6 @@ def main():
         else:
             if not existing:
                 sys.exit(f"splice: {net} gains a stub but has no wiring of its own")
-            # A stub's lone via on the old pin, where the net already has a
-            # via of the same cut layer, is left out: the two would overlap
-            held = {(name.split("_")[0], x, y) for path in existing for name, x, y in vias(path)}
-            kept = []
-            for path in paths:
-                found = vias(path)
-                if len(path.replace("(", " ( ").replace(")", " ) ").split()) == 6 and len(found) == 1 \
-                        and (found[0][0].split("_")[0], found[0][1], found[0][2]) in held:
-                    dropped += 1
-                    continue
-                kept.append(path)
-            paths = kept
             body.extend("      NEW " + path for path in paths)
         body[-1] += " ;"
         replace[start] = (end, body)
@@ -166,7 +128,6 @@ def main():
         file.write("\n".join(output))
     for line in report:
         print("splice: " + line)
-    print(f"splice: {dropped} stub vias left out where the net already has them")
 
 
 if __name__ == "__main__":

@@ -7,6 +7,7 @@ import sys
 handoff = pathlib.Path(sys.argv[1])
 records = pathlib.Path(sys.argv[2])
 output = pathlib.Path(sys.argv[3])
+masks = pathlib.Path(sys.argv[4]) if len(sys.argv) > 4 else None
 
 corner_pattern = re.compile(r"(slow_1p08V_125C|typ_1p20V_25C|fast_1p32V_m40C)")
 mode_pattern = re.compile(r"\.(func|shift)\.sdc$")
@@ -48,5 +49,16 @@ width = max(len(row[0]) for row in rows)
 commit_width = max(len(row[1]) for row in rows)
 lines = [f"{'File':<{width}}  {'Commit':<{commit_width}}  Corner or mode"]
 lines += [f"{name:<{width}}  {commit:<{commit_width}}  {where}" for name, commit, where in rows]
+
+# Masks that a metal change needs, from the mask compare against its base
+if masks:
+    report = masks.read_text().splitlines() if masks.is_file() else []
+    changed = [line for line in report if re.match(r"^PASS  \S+ \d+/\d+ .*um2 differ", line)]
+    result = [line for line in report if line.startswith("RESULT PASS  masks changed:")]
+    if not result:
+        sys.exit(f"manifest: {masks} holds no passing mask compare")
+    lines += ["", "Masks changed against the base release (" + result[0].split(": ", 1)[1] + ")"]
+    lines += ["  " + line[len("PASS  "):] for line in changed]
+
 output.write_text("\n".join(lines) + "\n")
 print(f"manifest: {len(rows)} files in {output}")
