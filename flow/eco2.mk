@@ -105,12 +105,19 @@ $(ECO2_BUILD)/final/gds.sum: $(ECO2_BUILD)/final/inputs.sum FORCE | $(TOP_GDS_BL
 $(ECO2_BUILD)/final/$(TOP).gds: $(ECO2_BUILD)/final/gds.sum | $(ECO2_BUILD)/final/$(TOP).odb
 	$(call top_gds_merge,$(ECO2_BUILD)/final/$(TOP).def)
 
+# Setup and hold of the new paths in both modes at slow and fast, for the run record
+$(ECO2_BUILD)/paths/%.rpt: $(ECO2_BUILD)/final/inputs.sum flow/eco2/paths.tcl constraints/$(TOP).%.sdc | $(ECO2_BUILD)/final/$(TOP).odb
+	$(TOP_BACKEND_ENV) FLOW_DIR=$(ECO2_BUILD) FLOW_SDC=constraints/$(TOP).$*.sdc FLOW_MODE=$* \
+	$(call pnr_run,flow/eco2/paths.tcl,$(ECO2_BUILD)/paths_$*.log) > /dev/null \
+	  || { tail -20 $(ECO2_BUILD)/paths_$*.log; exit 1; }
+	cat $@
+
 # Targets
-.PHONY: help-eco2 eco2-src eco2-synth eco2-layout eco2-finish eco2-gds eco2-signoff
+.PHONY: help-eco2 eco2-src eco2-synth eco2-layout eco2-finish eco2-gds eco2-paths eco2-signoff
 
 help: help-eco2
 help-eco2:
-	@echo "make eco2-src | eco2-synth | eco2-layout | eco2-finish | eco2-gds | eco2-signoff   ECO 2, release 2.2"
+	@echo "make eco2-src | eco2-synth | eco2-layout | eco2-finish | eco2-gds | eco2-paths | eco2-signoff   ECO 2, release 2.2"
 	@echo "make own-checks-eco2 | mask-compare | handoff-eco2"
 
 eco2-src:    $(ECO2_COPIES)
@@ -118,6 +125,7 @@ eco2-synth:  $(ECO2_BUILD)/synth/$(TOP).v
 eco2-layout: $(ECO2_BUILD)/eco/$(TOP).odb
 eco2-finish: $(ECO2_BUILD)/final/$(TOP).odb
 eco2-gds:    $(ECO2_BUILD)/final/$(TOP).gds
+eco2-paths:  $(ECO2_BUILD)/paths/func.rpt $(ECO2_BUILD)/paths/shift.rpt
 
 # Sign-off run of the ECO. The partition's run must have passed on the same
 # GDS first (make quad-signoff).
