@@ -35,9 +35,10 @@ include flow/quad.mk
 -include flow/top.mk
 -include flow/quad_backend.mk
 -include flow/top_backend.mk
--include flow/eco2.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+-include flow/eco2.mk
+-include flow/mask_compare.mk
 include flow/power_table.mk
 include flow/power.mk
 include flow/proofs.mk
@@ -63,7 +64,7 @@ ci-flow: quad-place quad-place-checks check-floorplan check-floorplan-case quad-
 CI_DIR       := build/ci
 CI_STEP_TIME := 60m
 CI_SIGNOFF   := --only lock,design,bench,coverage,mutants -j 6
-CI_FUNCTION  := ci-quad-function ci-top-function
+CI_FUNCTION  += ci-quad-function ci-top-function
 CI_FLOW      := quad-place quad-place-checks check-floorplan check-floorplan-case quad-equiv \
                 quad-early quad-abstract $(CI_TARGETS)
 

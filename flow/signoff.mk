@@ -29,7 +29,8 @@ own_check_count = $$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOF
 # Both levels of release 2.1 are brought up to date through GDS, the
 # partition first with its views, and then release 2.2's ECO on 2.1's top.
 # The partition is judged first, since the tops' levels check reads its
-# run, and the own checks run on both tops last. Only SIGNOFF PASS for the
+# run, then both tops side by side, and the own checks run on both tops
+# last. Only SIGNOFF PASS for the
 # partition and both tops and every own check passing sign the design off.
 # SIGNOFF OPEN, which exits 0, does not.
 signoff:
@@ -37,8 +38,7 @@ signoff:
 	@$(call signoff_step,top-build,top-gds,quad-build)
 	@$(call signoff_step,eco2-build,eco2-gds eco2-src eco2-synth,top-build)
 	@$(call signoff_step,$(QUAD),quad-signoff,quad-build)
-	@$(call signoff_step,$(TOP),top-signoff,top-build)
-	@$(call signoff_step,$(ECO2),eco2-signoff,eco2-build)
+	@( $(call signoff_step,$(TOP),top-signoff,top-build) ) & ( $(call signoff_step,$(ECO2),eco2-signoff,eco2-build) ); wait
 	@$(call signoff_step,own-checks,own-checks,top-build)
 	@$(call signoff_step,own-checks-eco2,own-checks-eco2,eco2-build)
 	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; eco="$(call signoff_verdict,$(ECO2))"; \
