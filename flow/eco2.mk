@@ -58,7 +58,7 @@ ECO2_FLOW  := $(addprefix flow/eco2/,settings.tcl edit.tcl route.tcl splice.py j
 ECO2_ENV    = FLOW_DESIGN=$(TOP) FLOW_DIR=$(ECO2_BUILD) FLOW_SETTINGS=flow/top/settings.tcl FLOW_LEFS="$(TOP_LEFS)" \
               FLOW_HOOKS=$(ECO_HOOKS)
 ECO2_TRIES := 12
-ECO2_EDITS := 4
+ECO2_EDITS := 8
 
 $(ECO2_BUILD)/eco/inputs.sum: $(TOP_BUILD)/final/inputs.sum FORCE
 	$(call stamp,$(TOP_BUILD)/final/inputs.sum $(ECO2_FLOW) $(TOP_BUILD)/place/scan_chains.txt,$(value pnr_run) $(TOP_LEFS) $(ECO2_TRIES) $(ECO2_EDITS) $(ECO2_WHOLE))

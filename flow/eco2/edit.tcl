@@ -480,15 +480,16 @@ foreach name [lsort [dict keys $kinds]] {
     lappend refused $name
   }
   if {$kind eq "gain"} {
-    # Each new pin gets a stub to one of the pins that the net's own wiring
-    # already reaches, the nearest first, with the next ones in reserve
+    # Each new pin gets a stub to one of the pins within reach that the
+    # net's own wiring already reaches, the nearest first, with the next
+    # ones in reserve
     foreach iterm [dict get $new_pins $name] {
       set point [centre [$iterm getInst]]
       set targets {}
       foreach other [$net getITerms] {
-        if {$other ni [dict get $new_pins $name]} {
-          lappend targets [list "[plain [[$other getInst] getName]] [[$other getMTerm] getName]" \
-                                [distance [centre [$other getInst]] $point]]
+        set d [distance [centre [$other getInst]] $point]
+        if {$other ni [dict get $new_pins $name] && $d <= $eco_stub_reach} {
+          lappend targets [list "[plain [[$other getInst] getName]] [[$other getMTerm] getName]" $d]
         }
       }
       set targets [lmap target [lsort -real -index 1 $targets] {lindex $target 0}]

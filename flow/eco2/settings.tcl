@@ -16,6 +16,10 @@ set eco_neighbour_pattern u_shotseq.*
 # Fanout limit of the kit's Liberty, which a tapped net must stay within
 set eco_max_fanout 8
 
+# Farthest pin of a tapped net that a stub may run to, in um, so that every
+# new wire stays as short as the group's distance to its registers
+set eco_stub_reach 150
+
 # Clock gate cells, which no leaf of the flag's clock may pass
 set eco_clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
