@@ -10,19 +10,30 @@ engineer who places it in the chip. Ports and registers are described in
 *Acquisition front end: interface*, and the logic behind them in *Acquisition
 front end: specification*.
 
-Every figure comes from the layouts of release 2.1, commit ``7c6210f``, and
-from its release run (run record *Release 2.1: spare cells and a metal
-revision*).
+Release 2.2 is release 2.1's top with one change of function made on the
+metal layers alone: ``SEQ_STATUS`` at 0x012 gains bit 3, set when a frame is
+given up because ``ARM`` is clear, and ``REVISION`` at 0x003 reads 0x01 (see
+Metal revision and spare cells). Its cells, places, fill, pins, clock trees,
+power grid and every mask from Via3 up are those of release 2.1, and the
+partition is release 2.1's. Only Metal1, Via1, Metal2, Via2 and Metal3
+change, so a chip built around release 2.1 takes release 2.2 with new masks
+for those five layers and nothing else.
 
-Release 2.1 adds spare cells to both levels for later changes on the metal
+The figures below are release 2.1's, from its layouts (commit ``7c6210f``)
+and its release run (run record *Release 2.1: spare cells and a metal
+revision*), and hold for release 2.2 too unless a figure of release 2.2 is
+given beside them. Release 2.2's own figures come from its release run (run
+record *ECO 2: frame-abandoned flag and metal revision 0x01, release 2.2*).
+
+Release 2.1 added spare cells to both levels for later changes on the metal
 layers, and looks the same from outside as release 2.0. Its outline, pins,
 supplies, clocks, port budgets and PLL are those of release 2.0, and every
-signal pin stands where release 2.0 put it. The register map gains one
-register, the read-only ``REVISION`` at 0x003, which reads 0x00 in release 2.1
-(see Metal revision and spare cells). Both levels were laid out again, so the
-clock arrivals, the slacks, the power and the IR drop below are new, while the
-scan chains keep their lengths. A chip that was built around release 2.0
-needs its neighbours' clock insertion checked against the new ranges below.
+signal pin stands where release 2.0 put it. The register map gained one
+register, the read-only ``REVISION`` at 0x003. Both levels were laid out
+again, so the clock arrivals, the slacks, the power and the IR drop below are
+new against release 2.0, while the scan chains keep their lengths. A chip
+that was built around release 2.0 needs its neighbours' clock insertion
+checked against the new ranges below.
 
 Floorplan
 ---------
@@ -373,11 +384,25 @@ Metal revision and spare cells
 Later changes of function are made on the metal layers alone, with the base
 layers of release 2.1 kept, and ``ID`` stays the same through them. Software
 reads ``REVISION`` (0x003) to tell these metal revisions apart. It answers on
-``reg_clk`` like ``ID``, ignores writes and reads 0x00 in release 2.1, and each
-metal-only change sets a new value. The value is wired in metal beside the
-register port, so no reset or write changes it. Release 2.0 has no
-``REVISION`` and reads 0 at 0x003 too, so its registers do not tell it from
-release 2.1.
+``reg_clk`` like ``ID`` and ignores writes. It reads 0x00 in release 2.1 and
+0x01 from release 2.2, and each later metal-only change sets a new value.
+The value is wired in metal beside the register port, so no reset or write
+changes it. Release 2.0 has no ``REVISION`` and reads 0 at 0x003 too, so its
+registers do not tell it from release 2.1.
+
+From release 2.2, ``SEQ_STATUS`` bit 3 tells software that the last frame
+was given up because ``ARM`` was cleared, during a shot or between a frame's
+shots, rather than read out. Writing ``ARM`` 1 clears it, and the main reset
+clears it. Software that polls ``SEQ_STATUS`` after clearing ``ARM`` can so
+tell a lost frame from a finished one. Release 2.1 reads 0 in that bit.
+
+Release 2.2 wires seven cells of the top's spare group ``spare_16`` on
+``clk``, at the north end of the east column: its second flop holds the bit,
+and five gates build its next state and its read term. The flop was already
+a sink of an ungated leaf, so the clock trees are unchanged, and it joins
+scan chain 7 between two of the sequencer's flops, which makes that chain
+one flop longer (2,695 flops, 451 of them the top's own). The spare check and the floorplan check take the
+list of the spares used (``build/acq_top_eco2/eco/used_spares.txt``).
 
 For such changes both levels carry spare groups, 12 in each partition and 24
 at the top, whose cells and places the specification's section Spare cells
@@ -427,7 +452,10 @@ Chain  Clock        First flop          Partition chain (flops)      Top flops  
 
 The lengths come from the chain lists of the release layouts
 (``scan_chains.txt`` of each level's placement stage), and the scan shift
-check in the release run shifted a pattern through every chain.
+check in the release run shifted a pattern through every chain. From
+release 2.2, chain 7 holds 451 of the top's flops, 2,695 in all, with its
+first and last flops kept (the ECO's own chain list,
+``build/acq_top_eco2/eco/scan_chains.txt``).
 
 The chains do not cover:
 

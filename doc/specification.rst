@@ -783,7 +783,7 @@ multiplexer, ``nor_1`` (its ``B`` on its tie-low) inverts the bit's old read
 term, and ``nand_1`` joins the two and drives the buffer into
 ``u_regport.rdata_hold_q[3]``. The flop is stitched into chain 7 between
 ``u_shotseq.shot_count_q[9]`` and ``u_shotseq.shot_count_q[11]``, which
-grows to 452 flops.
+grows from 2,694 to 2,695 flops.
 
 Boundary budgets
 ----------------
