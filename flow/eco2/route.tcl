@@ -15,9 +15,10 @@ set block [ord::get_db_block]
 
 # Routing plan
 # A net that gains a pin keeps its wiring, so the router sees only a stub
-# net from the new pin to the nearest pin that the old wiring reaches. The
-# two pins leave the net for the stub in this session alone, and the held
-# wiring leaves out its Metal1 on that old pin, which the stub may share.
+# net from the new pin to one of the pins that the old wiring reaches, the
+# try's choice from the plan's list. The two pins leave the net for the stub
+# in this session alone, and the held wiring leaves out its Metal1 on that
+# old pin, which the stub may share.
 set routed {}
 set stubs 0
 set choices [dict create]
