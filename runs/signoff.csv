@@ -26,3 +26,17 @@ acq_top,setup_slack_ns,1.25779
 acq_top,synth_cells,9334
 acq_top,timed_endpoints,19271
 acq_top,wire_length_um,1.55989e+06
+acq_top_eco2,bench_frame_cycles,4174
+acq_top_eco2,cell_area_um2,386725
+acq_top_eco2,core_area_um2,7.63803e+06
+acq_top_eco2,die_area_um2,7.70884e+06
+acq_top_eco2,excepted_endpoints,328
+acq_top_eco2,exceptions,21
+acq_top_eco2,hold_slack_ns,0.077053
+acq_top_eco2,max_delays_ns,8.333
+acq_top_eco2,period_ns,50
+acq_top_eco2,power_mw,119.022
+acq_top_eco2,setup_slack_ns,1.25757
+acq_top_eco2,synth_cells,9400
+acq_top_eco2,timed_endpoints,19276
+acq_top_eco2,wire_length_um,1.56081e+06
