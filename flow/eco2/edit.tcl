@@ -433,14 +433,13 @@ foreach cell [list $low $high] {
 }
 $revision setDoNotTouch 0
 mark $revision cut
+# The tie-low takes over its partner's net of one pin, so that it keeps a
+# connection as the unused tie-high did
+set unused [[$high findITerm L_HI] getNet]
 [$low findITerm L_LO] disconnect
-if {[[$high findITerm L_HI] getNet] ne "NULL"} {
-  set unused [[$high findITerm L_HI] getNet]
+if {$unused ne "NULL"} {
   [$high findITerm L_HI] disconnect
-  if {[llength [$unused getITerms]] == 0 && [llength [$unused getBTerms]] == 0} {
-    dict unset kinds [$unused getName]
-    odb::dbNet_destroy $unused
-  }
+  [$low findITerm L_LO] connect $unused
 }
 [$high findITerm L_HI] connect $revision
 
