@@ -398,7 +398,7 @@ tell a lost frame from a finished one. Release 2.1 reads 0 in that bit.
 
 Release 2.2 wires seven cells of the top's spare group ``spare_16`` on
 ``clk``, at the north end of the east column: its second flop holds the bit,
-and five gates build its next state and its read term. The flop was already
+and six gates build its next state and its read term. The flop was already
 a sink of an ungated leaf, so the clock trees are unchanged, and it joins
 scan chain 7 between two of the sequencer's flops, which makes that chain
 one flop longer (2,695 flops, 451 of them the top's own). The spare check and the floorplan check take the

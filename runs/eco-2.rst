@@ -56,6 +56,18 @@ driver, 983 um south, so stubs now reach 150 um at most. The final layout
 came clean in the fourth edit (reset tap ``net3160``, scan-enable taps
 ``net6336`` and ``net290`` left out) and its sixth routing try.
 
+The first release run (at ``5c55812``) gave SIGNOFF FAIL for the ECO's top
+on one goal::
+
+  fail cells_removed: 1 (at most 0)
+
+Every cell and place was release 2.1's, but the edit had left the tie-low
+of ``REVISION`` bit 0 with no connection at all, where release 2.1 leaves
+the unused tie-high of each pair on a net of one pin. The tie-low now takes
+over its partner's net, ``frozen`` counts no cell removed, and the wiring
+came out different in a few stub segments, which the figures below are
+from (commit ``053600e``).
+
 Spares used
 -----------
 
@@ -100,18 +112,18 @@ Net                            Kind   2.1 wiring                             New
 ``eco2_abandoned_d``           new    --                                     16 um
 ``eco2_read_term_n``           new    --                                     4 um
 ``eco2_read_old_n``            new    --                                     6 um
-``eco2_read_data3``            new    --                                     124 um
-``u_shotseq.state_q[0]``       gain   Metal2 to Metal5                       stub 96 um
-``u_shotseq.state_q[1]``       gain   Metal2 to Metal4                       stub 104 um
+``eco2_read_data3``            new    --                                     126 um
+``u_shotseq.state_q[0]``       gain   Metal2 to Metal5                       stub 89 um
+``u_shotseq.state_q[1]``       gain   Metal2 to Metal4                       stub 111 um
 ``net3430`` (``ARM``)          gain   Metal2 to Metal5                       stub 145 um
 ``_00783_`` (0x012 select)     gain   Metal2 to Metal4                       stub 27 um
 ``net3212`` (reset)            gain   Metal2 to Metal4                       stub 120 um
-``net6306`` (scan enable)      gain   Metal2, Metal3                         stub 81 um
-``_00802_`` (old read term)    cut    Metal2                                 120 um
+``net6306`` (scan enable)      gain   Metal2, Metal3                         stub 48 um
+``_00802_`` (old read term)    cut    Metal2                                 119 um
 ``_00625_`` (revision bit 0)   cut    Metal2, Metal3                         25 um
-``u_shotseq.shot_count_q[9]``  cut    Metal2, Metal3                         54 um
+``u_shotseq.shot_count_q[9]``  cut    Metal2, Metal3                         36 um
 ``spare_16_low_2``             cut    Metal2                                 6 um
-``spare_16_low_3``             cut    Metal2, Metal3                         21 um
+``spare_16_low_3``             cut    Metal2, Metal3                         20 um
 ``spare_16_low_1``             cut    Metal2, Metal3                         none, no load left
 =============================  =====  =====================================  ===========
 
@@ -120,11 +132,11 @@ Masks changed
 
 The own check mask-compare XORs release 2.1's and 2.2's GDS layer by layer::
 
-  PASS  Metal1 8/0 (Metal1.drawing): 0.631 um2 differ
-  PASS  Metal2 10/0 (Metal2.drawing): 125.186 um2 differ
-  PASS  Via1 19/0 (Via1.drawing): 1.091 um2 differ
-  PASS  Via2 29/0 (Via2.drawing): 3.762 um2 differ
-  PASS  Metal3 30/0 (Metal3.drawing): 93.268 um2 differ
+  PASS  Metal1 8/0 (Metal1.drawing): 0.482 um2 differ
+  PASS  Metal2 10/0 (Metal2.drawing): 120.821 um2 differ
+  PASS  Via1 19/0 (Via1.drawing): 0.946 um2 differ
+  PASS  Via2 29/0 (Via2.drawing): 3.437 um2 differ
+  PASS  Metal3 30/0 (Metal3.drawing): 85.676 um2 differ
   RESULT PASS  masks changed: Metal1 Metal2 Via1 Via2 Metal3
 
 It fails as planted on a copy with one filler moved by a site (Activ,
@@ -142,24 +154,72 @@ held by the scan mode's constants in ``shift``.
 =====================================  =====  ===========  ===========  ===========  ===========
 Endpoint                               Mode   Setup slow   Setup fast   Hold slow    Hold fast
 =====================================  =====  ===========  ===========  ===========  ===========
-flag D                                 func   +5.956       +7.287       +0.913       +0.333
-flag scan input                        func   +7.110       +7.690       +0.534       +0.186
-flag reset (recovery, removal)         func   +3.116       +6.172       +4.127       +1.541
-``rdata_hold_q[3]`` D                  func   +3.801       +6.496       +0.759       +0.252
+flag D                                 func   +5.961       +7.288       +0.909       +0.332
+flag scan input                        func   +7.139       +7.700       +0.506       +0.178
+flag reset (recovery, removal)         func   +3.127       +6.175       +4.116       +1.538
+``rdata_hold_q[3]`` D                  func   +3.805       +6.498       +0.760       +0.253
 ``shot_count_q[11]`` scan input        func   +7.192       +7.736       +0.450       +0.138
-flag D                                 shift  +37.623      +38.954      +0.913       +0.333
-flag scan input                        shift  +38.776      +39.356      +0.534       +0.186
-``rdata_hold_q[3]`` D                  shift  +35.468      +38.163      +0.759       +0.252
-``shot_count_q[11]`` scan input        shift  +38.859      +39.403      +0.450       +0.138
+flag D                                 shift  +37.628      +38.955      +0.909       +0.332
+flag scan input                        shift  +38.806      +39.367      +0.506       +0.178
+``rdata_hold_q[3]`` D                  shift  +35.472      +38.165      +0.760       +0.253
+``shot_count_q[11]`` scan input        shift  +38.858      +39.403      +0.451       +0.138
 =====================================  =====  ===========  ===========  ===========  ===========
 
 Figures against release 2.1
 ---------------------------
 
-FIGURES
+The ECO's top passed every check of its configuration with ``--record`` on
+this layout before the release run, and the release run repeated them.
+Release 2.1's figures are those of its record (``runs/signoff.csv``).
+
+=================================  ================  ================
+Figure                             2.1 ``acq_top``   2.2 ``acq_top_eco2``
+=================================  ================  ================
+power (typical, workload)          119.02 mW         119.02 mW
+setup slack (slow, ``func``)       +1.258 ns         +1.258 ns
+hold slack (fast)                  +0.077 ns         +0.077 ns
+standard cell area                 386,725 um2       386,725 um2
+cells of the synthesized netlist   9,334             9,400
+wire length                        1,559,890 um      1,560,810 um
+timed endpoints                    19,271            19,276
+static IR drop, VDD                0.291%            0.291%
+flat setup, hold (shift, fast)     +1.093, +0.013    +1.093, +0.013 ns
+flat insertion, skew               3.259, 0.450 ns   3.259, 0.450 ns
+nets routed again                  --                19
+mutants (own bench), all, control  29/30, 16/20      29/30, 16/20
+=================================  ================  ================
+
+The synthesized netlist is the patched RTL's, the reference for
+equivalence, so it has its own count. The ECO's top times five endpoints
+more than release 2.1's, which were not traced one by one. No figure moved by more than 0.1 ns, so none needs a
+cause beyond the change itself.
+
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a fresh clone of
+``053600e`` with the locked limits beside it took 4,535 s and printed::
+
+  signoff: signed off (acq_quad SIGNOFF PASS, acq_top SIGNOFF PASS, acq_top_eco2 SIGNOFF PASS,
+  own checks 14 passed and 0 failed on acq_top, 11 passed and 0 failed on acq_top_eco2)
+
+Its release 2.1 top and the ECO's layout are byte-equal to those of the
+main checkout (DEF sha256 ``5e6ddb88...`` and ``f8c8515b...``). In the same
+clone ``make own-check-cases`` gave 23 passed, 0 failed, ``make handoff
+handoff-reload handoff-eco2`` passed with every reload within 4 ps of its
+flat run, and ``handoff-reload-case`` failed as planted (setup -1.592 ns).
+The ECO's goals: cells added, removed, moved and resized 0, nets routed
+again 19 (at most 40), power 119.02 mW (at most 125).
 
 Not checked
 -----------
+
+The sign-off command's extra DRC rules, which a release of over 10,000 cells
+leaves out, did not finish on this top: the full record run that included
+them was stopped after 1 hour 45 minutes with four of their six decks still
+running, so that the release run had the machine. By then it had passed
+every check but drc, lvs, levels and goals, which the release run judged,
+and the figures were recorded by a run of the checks that give them.
 
 The stub of a net that gains a pin joins that net's wiring through the
 cell pin it lands on, not wire to wire. The scratch session treats the

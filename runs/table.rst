@@ -321,3 +321,43 @@ core.
      - --
      - --
      - --
+   * - eco-2
+     - 053600e
+     - ``acq_top_eco2``
+     - ECO stage, clean in its fourth edit and sixth routing try; 19 nets on Metal1 to Metal3
+     - +1.258
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 386,725, 83.2%
+   * - release-2.2, first
+     - 5c55812
+     - ``acq_top_eco2``
+     - whole sign-off with ``--release``: FAIL, goal ``cells_removed`` 1 (a tie-low left unconnected)
+     - +1.258
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 386,725, 83.2%
+   * - release-2.2
+     - 053600e
+     - ``acq_top_eco2``
+     - whole sign-off with ``--release``: PASS, 119.02 mW
+     - +1.258
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 386,725, 83.2%
+   * - release-2.2
+     - 053600e
+     - both levels, flat
+     - own flat timing on extracted wires, skew 0.450 ns
+     - +1.093
+     - 0
+     - +0.013 (``shift``, fast)
+     - --
+     - --
+     - --
