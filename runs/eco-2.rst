@@ -39,11 +39,8 @@ In the scratch session a stub and its own net are two nets, so the router
 first reported shorts between them at the stub's old pin, where the net's
 via sat. With the net's Metal1 on that pin left out of the held wiring and
 such markers counted as harmless, the first joined layouts were clean by
-the rules, but two stubs had landed on the net's old via. Check_wiring
-reported a loop::
-
-  Loop net6336 Metal1 (2080.32, 3362.52)
-
+the rules, but two stubs had landed on the net's old via. The router's
+wiring check found a loop on ``net6336`` at (2080.32, 3362.52) on Metal1,
 and sign-off's extraction took the net as partially extracted::
 
   fail slow_1p08V_125C: 1 of 16572 loaded nets have no or partial parasitics (unrouted or open?): net6336
@@ -202,6 +199,16 @@ Release run
 
   signoff: signed off (acq_quad SIGNOFF PASS, acq_top SIGNOFF PASS, acq_top_eco2 SIGNOFF PASS,
   own checks 14 passed and 0 failed on acq_top, 11 passed and 0 failed on acq_top_eco2)
+
+Lines of the ECO top's sign-off log in that run::
+
+  PASS  frozen       14 of 14 items passed, 176 s
+  PASS  lvs          10 of 10 items passed, 892 s
+  PASS  drc          3 of 3 items passed, 1072 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS acq_top_eco2: 32 passed; not applicable: rebuilt, faults
 
 Its release 2.1 top and the ECO's layout are byte-equal to those of the
 main checkout (DEF sha256 ``5e6ddb88...`` and ``f8c8515b...``). In the same
