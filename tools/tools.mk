@@ -21,9 +21,6 @@ pnr_run = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 # Router options that OpenROAD lacks, sourced by the layout scripts as FLOW_HOOKS
 PNR_HOOKS = tools/pnr_hooks.tcl
 
-# Router options of a metal-only ECO, sourced by its scripts as FLOW_HOOKS
-ECO_HOOKS = tools/eco_hooks.tcl
-
 # Simulator
 SIM = poppy
 
