@@ -37,8 +37,6 @@ include flow/quad.mk
 -include flow/top_backend.mk
 -include flow/checks.mk
 -include flow/signoff.mk
--include flow/eco2.mk
--include flow/mask_compare.mk
 include flow/power_table.mk
 include flow/power.mk
 include flow/proofs.mk

@@ -26,32 +26,28 @@ signoff_verdict = $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | 
 # The count line of an own-checks step, such as 9 passed and 0 failed
 own_check_count = $$(sed -n 's/^own checks: \(.*\), \(.*\)/\1 and \2/p' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null | tail -n 1)
 
-# Both levels of release 2.1 are brought up to date through GDS, the
-# partition first with its views, and then release 2.2's ECO on 2.1's top.
-# The partition is judged first, since the tops' levels check reads its
-# run, then both tops side by side, and the own checks run on both tops
-# last. Only SIGNOFF PASS for the
-# partition and both tops and every own check passing sign the design off.
+# Both levels are brought up to date through GDS, the partition first with
+# its views. The partition is judged first, since the top's levels check
+# reads its run, then the top, and the own checks run last. Only SIGNOFF
+# PASS at both levels and every own check passing sign the design off.
 # SIGNOFF OPEN, which exits 0, does not.
 signoff:
 	@rm -f $(SIGNOFF_LOGS)/results $(SIGNOFF_LOGS)/*.log; $(call signoff_step,quad-build,quad-gds quad-views,)
 	@$(call signoff_step,top-build,top-gds,quad-build)
-	@$(call signoff_step,eco2-build,eco2-gds eco2-src eco2-synth,top-build)
 	@$(call signoff_step,$(QUAD),quad-signoff,quad-build)
-	@( $(call signoff_step,$(TOP),top-signoff,top-build) ) & ( $(call signoff_step,$(ECO2),eco2-signoff,eco2-build) ); wait
+	@$(call signoff_step,$(TOP),top-signoff,top-build)
 	@$(call signoff_step,own-checks,own-checks,top-build)
-	@$(call signoff_step,own-checks-eco2,own-checks-eco2,eco2-build)
-	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; eco="$(call signoff_verdict,$(ECO2))"; \
-	own="$(call own_check_count,own-checks)"; own_eco="$(call own_check_count,own-checks-eco2)"; \
+	@quad="$(call signoff_verdict,$(QUAD))"; top="$(call signoff_verdict,$(TOP))"; \
+	own="$(call own_check_count,own-checks)"; \
 	failed=$$(grep -vc '^pass ' $(SIGNOFF_LOGS)/results); \
-	if [ "$$quad" = "SIGNOFF PASS" ] && [ "$$top" = "SIGNOFF PASS" ] && [ "$$eco" = "SIGNOFF PASS" ] && [ $$failed -eq 0 ]; then \
+	if [ "$$quad" = "SIGNOFF PASS" ] && [ "$$top" = "SIGNOFF PASS" ] && [ $$failed -eq 0 ]; then \
 	  state="signed off"; else state="not signed off"; fi; \
-	echo "signoff: $$state ($(QUAD) $${quad:-not judged}, $(TOP) $${top:-not judged}, $(ECO2) $${eco:-not judged}," \
-	  "own checks $${own:-not run} on $(TOP), $${own_eco:-not run} on $(ECO2))"; \
+	echo "signoff: $$state ($(QUAD) $${quad:-not judged}, $(TOP) $${top:-not judged}," \
+	  "own checks $${own:-not run})"; \
 	test "$$state" = "signed off"
 
 .PHONY: signoff help-signoff
 
 help: help-signoff
 help-signoff:
-	@echo "make signoff           both levels and the ECO to GDS, the sign-off command on each, then the own checks (outside CI)"
+	@echo "make signoff           both levels to GDS, the sign-off command on each, then the own checks (outside CI)"
