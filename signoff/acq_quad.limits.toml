@@ -19,13 +19,17 @@ modes = ["func"]
 period_ns = 8.333
 uncertainty_ns = [0.05, 0.25]
 
+# Scan shift and stuck-at capture run on the tester's 25 MHz clock through the
+# PLL bypass.
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# Outline fixed at RTL freeze: 1,935 x 768 um, which gives 52% utilization.
+# Outline fixed again at release 3.0's RTL freeze for 52% utilization with the
+# test logic. This ceiling comes from the estimated area of that logic. Release 2.2's
+# partition was 1,935 x 768 um.
 [[goal]]
 figure = "die_area_um2"
-max = 1486080
+max = 1600000

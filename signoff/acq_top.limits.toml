@@ -22,15 +22,17 @@ modes = ["func"]
 period_ns = 8.333
 uncertainty_ns = [0.05, 0.25]
 
+# Scan shift and stuck-at capture run on the tester's 25 MHz clock through the
+# PLL bypass.
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = "reg_clk"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
@@ -80,8 +82,9 @@ load_ff = 30
 figure = "bench_frame_cycles"
 max = 8192
 
-# Outline fixed at RTL freeze: 2,195 x 3,512 um (1:1.60), from the partition's
-# 52% utilization and the floorplan's channels and columns.
+# Outline fixed again at release 3.0's RTL freeze, from the partition's 52%
+# utilization with the test logic, at 1.55 to 1.65:1. This ceiling comes
+# from the estimated area of that logic. Release 2.2's die was 2,195 x 3,512 um.
 [[goal]]
 figure = "die_area_um2"
-max = 7708840
+max = 8200000
