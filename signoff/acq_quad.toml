@@ -15,7 +15,18 @@ sdc = ["constraints/acq_quad.func.sdc"]
 name = "shift"
 sdc = ["constraints/acq_quad.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/acq_quad.capture.sdc"]
+
 # Port budgets at the boundary, from mean clock arrival
+# In capture the main reset comes from the tester's pin through the top's
+# reset mux: 16 ns at the tester and about 8 ns across the top.
+[[timing.port]]
+name = "rst_ni"
+modes = ["capture"]
+input_ns = [0.0, 24.0]
+
 [[timing.port]]
 name = ["smp_data_i*", "smp_valid_i"]
 input_ns = [0.0, 2.5]
@@ -40,12 +51,12 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_in_i*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "scan_out_o*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 16.0]
 
 # The top's repeaters drive the inputs, and each output sees 26 fF of wire and a repeater

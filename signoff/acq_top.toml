@@ -19,6 +19,10 @@ sdc = ["constraints/acq_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/acq_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/acq_top.capture.sdc"]
+
 # The functional ports keep their budgets in shift, where the 40 ns period meets them easily
 [[timing.port]]
 name = ["adc_data_i*", "adc_valid_i"]
@@ -50,6 +54,19 @@ name = ["reg_ack_o", "reg_rdata_o*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
+# In capture the tester drives and strobes every port at 25 MHz, the reset
+# pins too, and keeps 16 ns of the 40 ns period each way
+[[timing.port]]
+name = ["adc_data_i*", "adc_valid_i", "fire_i", "rec_ready_i", "reg_req_i", "reg_we_i", "reg_addr_i*", "reg_wdata_i*",
+        "rst_ni", "rst_reg_ni"]
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["rec_data_o*", "rec_valid_o", "rec_last_o", "rec_chan_o*", "reg_ack_o", "reg_rdata_o*"]
+modes = ["capture"]
+output_ns = [0.0, 16.0]
+
 # Scan ports. In functional mode nothing outside uses them, so the limits ask for no budget;
 # the constraints still give the scan input registers the share that shift gives.
 [[timing.port]]
@@ -64,12 +81,12 @@ output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["scan_in_i*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = ["scan_out_o*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 16.0]
 
 # Supplies
