@@ -7,7 +7,7 @@ set corner $::env(CHECK_CORNER)
 set insertion_limit 5.1
 set skew_limit      0.8
 
-set result_width 28
+set result_width 32
 source [file dirname [file normalize [info script]]]/results.tcl
 
 proc captured {command} {
@@ -126,6 +126,37 @@ foreach {check side delay} {setup -max max hold -min min} {
   close $file
 }
 
+# Reset pins
+# In capture a pattern pulses a reset pin with the clocks stopped, and scan
+# mode takes each domain's reset straight from its pin. rst_ni clears its
+# flops asynchronously, so it must reach them through timed recovery and
+# removal checks. rst_reg_ni resets the register port synchronously, so it
+# meets setup and hold checks instead. A pin with no timed path fails.
+if {$mode eq "capture"} {
+  foreach port {rst_ni rst_reg_ni} {
+    foreach {checks delay} {recovery/setup max removal/hold min} {
+      set item "$port $checks $corner"
+      set paths [find_timing_paths -from [get_ports $port] -path_delay $delay \
+        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      if {[llength $paths] == 0} {
+        result 0 $item "no timed path from $port"
+        continue
+      }
+      set asynchronous [llength [find_timing_paths -from [get_ports $port] -path_group asynchronous -path_delay $delay \
+        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
+      set worst [lindex $paths 0]
+      foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      result [expr {[get_property $worst slack] >= 0.0}] $item \
+        [format "worst %.3f ns at %s, %d asynchronous and %d data pins" [get_property $worst slack] \
+          [get_full_name [get_property $worst endpoint]] $asynchronous [expr {[llength $paths] - $asynchronous}]]
+    }
+  }
+}
+
 # Slack by path group
 set file [open $::env(CHECK_REPORTS)_slack.rpt w]
 puts $file "Slack by path group, $mode at $corner, in ns"
@@ -169,7 +200,7 @@ close $file
 # Every flop and SRAM clock pin of both levels counts. Clock gates are
 # branch points of the tree, not sinks. Arrivals are late and rising, with
 # the constraints' derates, from the source of clk: u_pll/CLK in func, where
-# the insertion and skew limits apply, and pll_ref_i in shift.
+# the insertion and skew limits apply, and pll_ref_i in shift and capture.
 set source [join [lmap pin [get_property [get_clocks clk] sources] {get_full_name $pin}]]
 set arrivals {}
 set flop_arrivals {}
@@ -183,7 +214,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
 
-  # The PLL's REF pin carries clk in shift, but it is the tree's source, not a sink
+  # The PLL's REF pin carries clk in shift and capture, but it is the tree's source, not a sink
   if {[get_property $cell is_macro] && ![string match RM_* $master]} {
     continue
   }

@@ -157,6 +157,7 @@ decision-latency-case: $(CHECKS)/cases/late_decision/acq_iface_gate.sv
 # Both levels' netlists with the partition's parasitics under each instance.
 # Until the top has extracted parasitics, they are estimated from its
 # latest placement.
+CHECK_MODES   := func shift capture
 CHECK_CORNERS := slow fast
 CHECK_CELL_CORNER_slow := slow_1p08V_125C
 CHECK_CELL_CORNER_fast := fast_1p32V_m40C
@@ -194,7 +195,7 @@ flat-timing: $(CHECK_TOP_NETLIST) $(QUAD_BUILD)/final/$(QUAD).v \
     $(foreach corner,$(CHECK_CORNERS),$(call check_quad_spef,$(corner)) $(call check_top_spef,$(corner)))
 	@mkdir -p $(CHECKS)/flat
 	@failed=0; \
-	$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS), \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS), \
 	  echo "flat timing: $(mode) at $(corner)"; \
 	  $(call flat_run,$(mode),$(corner),$(CHECK_TOP_NETLIST),constraints/$(TOP).$(mode).sdc,$(CHECKS)/flat/$(mode)_$(corner).log); \
 	  status=$$?; $(call check_result,$(CHECKS)/flat/$(mode)_$(corner).log,$$status) || failed=1;)) \
@@ -228,6 +229,16 @@ flat-timing-output-case: $(CHECKS)/cases/late_clock_output/$(TOP).v $(call check
 	@$(call flat_run,func,slow,$<,constraints/$(TOP).func.sdc,$(<D)/flat.log); \
 	status=$$?; $(call case_result,$(<D)/flat.log,$$status,^FAIL  output clk_adc_o slow) \
 	&& grep -q '^PASS  output clk_pulser_o slow' $(<D)/flat.log && echo "case failed as planted: clk_adc_o alone, clk_pulser_o passes"
+
+# The capture constraints hold rst_ni high as shift does, so no reset path is timed
+$(CHECKS)/cases/held_reset/$(TOP).capture.sdc: constraints/$(TOP).capture.sdc
+	mkdir -p $(@D)
+	{ cat $<; echo 'set_case_analysis 1 [get_ports rst_ni]'; } > $@
+
+flat-timing-reset-case: $(CHECKS)/cases/held_reset/$(TOP).capture.sdc $(CHECK_TOP_NETLIST) $(call check_top_spef,slow)
+	@$(call flat_run,capture,slow,$(CHECK_TOP_NETLIST),$<,$(<D)/flat.log); \
+	status=$$?; $(call case_result,$(<D)/flat.log,$$status,^FAIL  rst_ni recovery/setup slow +no timed path) \
+	&& grep -q '^PASS  rst_reg_ni recovery/setup slow' $(<D)/flat.log && echo "case failed as planted: rst_ni alone"
 
 # Routed partition utilization
 quad-utilization: $(QUAD_BUILD)/final/$(QUAD).def
@@ -537,7 +548,8 @@ gate-timing-case:
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
                     quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept \
                     quad-spare-check top-spare-check revision-netlist
-OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case quad-floorplan-check-spare-case \
+OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case flat-timing-reset-case \
+                    quad-floorplan-check-spare-case \
                     quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case \
                     top-floorplan-check-used-case top-spare-check-used-case
 
