@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 GATE_CELLS = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 CHECKS = (("max", "setup"), ("min", "hold"))
 
