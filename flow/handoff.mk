@@ -6,7 +6,7 @@ HANDOFF_QUAD_FINAL ?= $(QUAD_BUILD)/final
 HANDOFF_QUAD_VIEWS ?= $(QUAD_BUILD)/views
 HANDOFF_TOP_FINAL  ?= $(TOP_BUILD)/final
 HANDOFF_FLAT       ?= $(CHECKS)/flat
-HANDOFF_MODES      := func shift
+HANDOFF_MODES      := func shift capture
 HANDOFF_SCRIPTS    := $(wildcard flow/handoff/*.tcl) flow/common/constraints.tcl
 
 # The layouts and the flat timing run are brought up to date first only

@@ -10,8 +10,8 @@ output = pathlib.Path(sys.argv[3])
 masks = pathlib.Path(sys.argv[4]) if len(sys.argv) > 4 else None
 
 corner_pattern = re.compile(r"(slow_1p08V_125C|typ_1p20V_25C|fast_1p32V_m40C)")
-mode_pattern = re.compile(r"\.(func|shift)\.sdc$")
-flat_pattern = re.compile(r"^flat/(func|shift)_(slow|fast)")
+mode_pattern = re.compile(r"\.(func|shift|capture)\.sdc$")
+flat_pattern = re.compile(r"^flat/(func|shift|capture)_(slow|fast)")
 
 
 def scope(name):
