@@ -25,12 +25,13 @@ STATUS = 0x002
 REVISION = 0x003  # from release 2.1
 ID_VALUE = 0x41435131
 PLL_CTRL_RESET = 0x00000028
-REVISION_VALUE = 0x00
+REVISION_VALUE = 0x0100  # base 0x01 from release 3.0, metal 0x00
 
 # Top registers
 CTRL = 0x010
 SHOTS = 0x011
 SEQ_STATUS = 0x012
+SEQ_ABANDONED = 1 << 3  # from release 2.2
 FIRE_IGNORED = 0x013
 SHOT_COUNT = 0x014
 STALL_COUNT = 0x015  # from release 1.1
@@ -205,6 +206,7 @@ class AcqModel:
         self.idle_confirmed = True
         self.shot = None
         self.release_pending = False
+        self.abandoned = False
         self.sums = [[0] * RECORD_LENGTH for _ in range(CHANNELS)]
         self.gates = [[None, None] for _ in range(CHANNELS)]
         self.frame_miss = [0] * CHANNELS
@@ -227,9 +229,10 @@ class AcqModel:
     def write(self, address, data):
         if address in TOP_MASK:
             self.top[address] = data & TOP_MASK[address]
-            if address == CTRL and not self.armed():
-                if self.state == "idle" and self.frame_in_progress:
-                    self.release()
+            if address == CTRL and self.armed():
+                self.abandoned = False
+            elif address == CTRL and self.state == "idle" and self.frame_in_progress:
+                self.abandon()
         elif address == FIRE_IGNORED:
             self.fire_ignored = 0
         elif address == SHOT_COUNT:
@@ -260,6 +263,8 @@ class AcqModel:
             if self.state != "idle":
                 raise ProgramError("SEQ_STATUS is read only while the sequencer is idle")
             value = (self.frame_number << 8) | (self.shots_done << 4) | (int(self.frame_in_progress) << 2)
+            if self.abandoned:
+                value |= SEQ_ABANDONED
             mask = 0xFFFFFFFF if self.frame_in_progress else 0xFFFFFF0F
             return value, mask
         if address == FIRE_IGNORED:
@@ -289,6 +294,10 @@ class AcqModel:
         self.frame_in_progress = False
         self.shots_done = 0
         self.follow_registers()
+
+    def abandon(self):
+        self.abandoned = True
+        self.release()
 
     def fire(self):
         if not self.armed():
@@ -429,7 +438,7 @@ class AcqModel:
             if tail > 2 and self.settings_pending():
                 raise ProgramError("settings change after a long tail")
             self.release_pending = False
-            self.release()
+            self.abandon()
         return completed
 
     def wait_idle(self):

@@ -236,7 +236,9 @@ module acq_regport (
     .q_o    (main_reset_status)
   );
 
-  // Metal revision
+  // Base and metal revision
+  localparam logic [7:0] BASE_REVISION = 8'h01;
+
   logic [7:0] revision;
 
   metal_revision u_revision (
@@ -251,7 +253,7 @@ module acq_regport (
       4'h0:    local_rdata = ID_VALUE;
       4'h1:    local_rdata = {20'd0, divq_q, divf_q, divr_q, pll_rst_q};
       4'h2:    local_rdata = {30'd0, main_reset_status, lock_status};
-      4'h3:    local_rdata = {24'd0, revision};
+      4'h3:    local_rdata = {16'd0, BASE_REVISION, revision};
       default: local_rdata = 32'd0;
     endcase
   end

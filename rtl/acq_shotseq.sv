@@ -5,7 +5,8 @@
 // pulsed shot_done. After the frame's Nth shot the partitions start their
 // readout, and the frame ends when its last beat leaves. Clearing ARM
 // abandons the frame: the running shot completes and the partitions' working
-// settings are released by shot_first alone.
+// settings are released by shot_first alone. The abandoned flag records that
+// release until ARM is set again.
 module acq_shotseq (
   input  logic        clk_i,
   input  logic        rst_ni,
@@ -138,6 +139,20 @@ module acq_shotseq (
     end
   end
 
+  // Frame abandoned flag
+  // The release state is entered only when a frame is given up, so the flag
+  // is set there and held while ARM stays clear. In the release cycle the
+  // set wins over a clear by ARM.
+  logic abandoned_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      abandoned_q <= 1'b0;
+    end else begin
+      abandoned_q <= (state_q == SEQ_RELEASE) || (abandoned_q && !arm_i);
+    end
+  end
+
   // Frame number
   logic [7:0] frame_number_q;
   logic       frame_number_clk;
@@ -212,7 +227,7 @@ module acq_shotseq (
 
   assign seq_status_o = {frame_number_q,
                          shots_completed_q[3:0],
-                         1'b0,
+                         abandoned_q,
                          frame_active_q,
                          state_q == SEQ_READOUT,
                          state_q == SEQ_SHOT};

@@ -6,7 +6,7 @@ module metal_revision (
   // Each bit has a tie-high and a tie-low side by side, and a metal-only
   // change moves the bit's join from one cell of its pair to the other. Both
   // cells carry keep, because synthesis would otherwise remove the partner
-  // that drives nothing. Release 2.1 joins every bit to its tie-low.
+  // that drives nothing. A new base joins every bit to its tie-low.
   for (genvar index = 0; index < 8; index++) begin : g_bit
     logic high;
     logic low;
