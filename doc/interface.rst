@@ -83,11 +83,12 @@ The port uses a four-phase handshake on ``reg_clk``. The controller raises
 ``reg_ack_o`` is low. For a read, ``reg_rdata_o`` is valid while ``reg_ack_o``
 is high. During the acknowledge of a write, ``reg_rdata_o`` is undefined.
 Every address is acknowledged. Unlisted addresses read 0 and ignore writes:
-0x004 to 0x00F answer on ``reg_clk``, and 0x016 to 0x0FF and 0x200 to 0x3FF
+0x004 to 0x00F answer on ``reg_clk``, and 0x017 to 0x0FF and 0x200 to 0x3FF
 on the main clock, so they wait for the main reset like the other main-clock
 registers. In release 1.0, which has no ``STALL_COUNT``, 0x015 is unlisted
 too and reads 0. Releases before 2.1 have no ``REVISION``, and 0x003 reads 0
-there as well.
+there as well. Releases before 3.0 have no ``MBIST``, and 0x016 reads 0
+there.
 
 A controller that lowers ``reg_req_i`` before the acknowledge withdraws the
 access. It then ends without an acknowledge, and a write may still have been
@@ -121,8 +122,9 @@ Address  Name          Type  Reset      Fields
 0x001    ``PLL_CTRL``  RW    00000028   [0] ``RST`` PLL reset bit; [2:1] ``DIVR``; [9:3] ``DIVF``;
                                         [11:10] ``DIVQ``
 0x002    ``STATUS``    RO    --         [0] PLL lock; [1] main reset asserted
-0x003    ``REVISION``  RO    00000001   [7:0] metal revision, 0x01 from release 2.2 (0x00 in
-                                        release 2.1)
+0x003    ``REVISION``  RO    00000100   [7:0] metal revision, 0x00 in releases 2.1 and 3.0, 0x01
+                                        in release 2.2; [15:8] base revision, 0x01 from release
+                                        3.0 (0 before)
 =======  ============  ====  =========  ===============================================================
 
 The PLL output is ``f_ref * (DIVF + 1) / ((DIVR + 1) * 2^DIVQ)``. The reset
@@ -134,8 +136,9 @@ PLL and the main clock domain in reset.
 
 ``REVISION`` tells software which metal revision of the layout it is talking
 to. Its value is wired in the metal layers, so no reset or write changes it,
-and the reset column gives the value of release 2.2. Each change made on the
-metal layers alone sets a new value.
+and the reset column gives the value of release 3.0. Each change made on the
+metal layers alone sets a new metal revision, and each new base a new base
+revision, with the metal revision back at 0x00.
 
 Top registers (0x010 to 0x0FF, main clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,11 +159,26 @@ Address  Name              Type  Reset   Fields
 0x015    ``STALL_COUNT``   RC    0       [15:0] main-clock cycles in which ``rec_valid_o`` was high and
                                          ``rec_ready_i`` low, saturating at 0xFFFF; a write clears it
                                          (from release 1.1)
+0x016    ``MBIST``         RW    0       memory self-test (from release 3.0). Write: [0] 1 starts a test.
+                                         Read: [0] running; [1] done; [2] any fail; [31:16] fail of
+                                         channel ``c``'s SRAM in bit ``16 + c``
 =======  ================  ====  ======  =====================================================================
 
 No register has a read side effect. The main reset clears ``STALL_COUNT``.
 Its count lags the port by two cycles, which an access through the register
 port, many cycles long, cannot observe but at a clear.
+
+A write to ``MBIST`` starts a test only with bit 0 set, while ``ARM`` is 0,
+no frame is in progress (``SEQ_STATUS[2]`` 0) and no test is running. Any
+other write is acknowledged and does nothing. A start clears ``done`` and
+every fail flag. ``running`` is 1 from before the write's acknowledge, for
+10,245 main-clock cycles, and ``done`` is set 10,249 cycles after the
+register bank took the write, so at most 10,249 cycles after the
+acknowledge. ``done``, ``any fail`` and the fail flags then hold until the
+next start or the main reset. A fail flag set during a test reads 1 at
+once. While a test runs, every ``fire_i`` is ignored and not counted. The
+specification's section on the memory self-test gives the algorithm and the
+cycle-by-cycle sequence.
 
 Channel registers (0x100 + 16c, main clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,6 +233,24 @@ an abandoned frame (release 2.2)                0 in the one after; a read after
                                                 reads 0
 a write to ``FIRE_IGNORED`` in the cycle a      the counter reads 0 afterwards or 1; the order is free
 fire is ignored
+``MBIST`` start during a frame (release 3.0)    ignored: no test, ``MBIST`` keeps its value, the frame goes on
+``MBIST`` start with ``ARM`` 1                  ignored, even with no frame in progress
+``MBIST`` start during a test                   ignored: the running test goes on unchanged
+``fire_i`` during a test                        ignored and not counted: ``FIRE_IGNORED``, ``SHOT_COUNT``,
+                                                ``SEQ_STATUS`` and the frame number stay unchanged; this holds
+                                                for a ``fire_i`` up to 10,247 cycles after the register bank
+                                                took the start
+``ARM`` written 1 during a test                 ``ARM`` is 1 at once, and fires start shots only after the test
+channel setting written or read during a test   done as usual; a write applies at once, since no frame is in
+                                                progress
+``MBIST`` read during a test                    ``running`` 1, ``done`` 0, fail flags as found so far
+main reset during a test                        the test stops, the BIST pins go low at once and ``MBIST``
+                                                reads 0; the word being written may be corrupted
+a write to 0x016 and a channel-range write      the register port runs one access at a time, so they take
+                                                effect in the order of their acknowledges; no channel-range
+                                                write reaches the partition word that starts a test
+frame after a test                              the first shot writes every word before any read, so the
+                                                contents left by the test are never seen
 ``rec_ready_i`` low                             the readout waits; no beat is lost or repeated; from release 1.1
                                                 ``STALL_COUNT`` counts each cycle with ``rec_valid_o`` high
 a write to ``STALL_COUNT`` in a cycle that      the counter reads 0 afterwards or 1; the order is free
@@ -253,7 +289,7 @@ East   ``scan_out_o``        out   2      two chains
 East   ``shot_start_i``      in    1      shot start pulse
 East   ``shot_first_i``      in    1      with ``shot_start_i``: first shot of a frame; alone: release
 East   ``shot_done_o``       out   1      one-cycle pulse: the shot's four records are complete
-East   ``cfg_en_i``          in    1      setting access
+East   ``cfg_en_i``          in    1      setting access; high for two cycles: partition word
 East   ``cfg_we_i``          in    1      write
 East   ``cfg_addr_i``        in    6      channel in bits 5:4, register offset in bits 3:0
 East   ``cfg_wdata_i``       in    16     write data
@@ -272,11 +308,22 @@ with it on a frame's first shot. ``shot_first_i`` high with ``shot_start_i``
 low releases the working settings of an abandoned frame. ``shot_done_o``
 pulses once for each shot, never in the cycle of a ``shot_start_i``.
 
-Setting access. A write (``cfg_en_i`` and ``cfg_we_i`` high) takes
+Setting access. A channel access has ``cfg_en_i`` high for one cycle, after
+a cycle with it low. A write (``cfg_en_i`` and ``cfg_we_i`` high) takes
 ``cfg_wdata_i`` into the register at ``cfg_addr_i``. For a read
 (``cfg_en_i`` high, ``cfg_we_i`` low) at the pins in cycle ``t``,
 ``cfg_rdata_o`` gives the register's value in cycle ``t + 3`` and holds it
 until the next read's data.
+
+Partition word (from release 3.0). ``cfg_en_i`` high in cycle ``t`` and in
+cycle ``t + 1`` makes cycle ``t + 1`` an access to the partition's self-test
+word, whatever ``cfg_addr_i`` holds; cycle ``t`` is a channel access as
+above, which the top sends as a read. In cycle ``t + 1`` a write with
+``cfg_wdata_i[0]`` high starts a test unless one is running, any other write
+does nothing, and a read gives ``cfg_rdata_o`` in cycle ``t + 4``: [0]
+running, [1] done, [5:2] fail flags of channels 0 to 3, 0 above. The top
+issues channel accesses at least four cycles apart, so no access to the
+channel range can produce the two-cycle strobe.
 
 Readout. After ``rd_start_i``, the partition sends, for channels 0 to 3 in
 turn, sum words 0 to 511 and then two result words (gate A, then gate B).

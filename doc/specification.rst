@@ -26,6 +26,9 @@ Level             Unit                 Contents
                                        gates A and B, accumulator with its SRAM
 ``acq_quad``      ``acq_quad_ctrl``    setting registers and working copies, shot fan-out, readout
                                        sequencing, reset retiming
+``acq_quad``      ``acq_mbist``        memory self-test controller, one a partition (from 3.0)
+``acq_quad``      ``acq_mbist_stage``  memory self-test stage beside each SRAM, in
+                                       ``acq_channel`` (from 3.0)
 ``acq_top``       ``acq_clocks``       bypass mux, clock outputs, reset synchronizers, lock filter
 ``acq_top``       ``acq_sample_in``    input registers for the 193 west-edge bits
 ``acq_top``       ``acq_regport``      register-clock front end, request/acknowledge crossing,
@@ -236,8 +239,9 @@ cycle when all four of its channels have completed the shot's record.
 
 The read data register is placed within 30 um of the SRAM's ``A_DOUT`` pins,
 because the SRAM's clock-to-output at the slow corner (6.4 to 6.7 ns) leaves
-about 1 ns of the 8.333 ns period. Unused SRAM inputs are tied as the SRAM's
-datasheet asks: BIST pins low, ``A_DLY`` high and ``A_BM`` all ones.
+about 1 ns of the 8.333 ns period. ``A_DLY`` is tied high and ``A_BM`` all
+ones, as the SRAM's datasheet asks. The BIST pins belong to the memory
+self-test and are low outside a test.
 
 Shots and frames
 ----------------
@@ -361,6 +365,179 @@ Release 1.1 added these 18 registers and their logic to release 1.0 as a
 functional change on the routed layout, and nothing else changed. From
 release 2.0 on they are part of the RTL and are laid out with the rest.
 
+Memory self-test (from release 3.0)
+-----------------------------------
+
+Scan reaches only the flops, so the sixteen SRAMs need a test of their own
+for production. Each partition has one self-test controller, ``acq_mbist``
+(``u_mbist``), placed with the setting logic at the east end, and one stage,
+``acq_mbist_stage`` (``u_mbist_stage``), beside each SRAM in
+``acq_channel``. The controller tests its four SRAMs in parallel through their
+BIST ports, at speed on ``clk`` in ``func``. Software starts a test with a
+write to ``MBIST`` (0x016) and reads the result there.
+
+``A_BIST_EN`` selects the BIST port inside the macro, so the functional input
+paths gain no mux. ``A_BIST_CLK`` is on the net of ``A_CLK`` (the same
+``clk_i``), because the Liberty has no arc from ``A_BIST_CLK`` to ``A_DOUT``
+and the datasheet gives the same timing on both ports, so the timed arc from
+``A_CLK`` covers a BIST read. ``A_BIST_BM`` is all ones.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C-, run first on a solid background and then on a
+checkerboard. Each element visits all 512 addresses in its order and does its
+operations at each address in consecutive cycles. The two elements that may
+run either way run upwards.
+
+=======  ==========================  ==========
+Element  Order                       Operations
+=======  ==========================  ==========
+M0       up (address 0 to 511)       w0
+M1       up                          r0, w1
+M2       up                          r1, w0
+M3       down (address 511 to 0)     r0, w1
+M4       down                        r1, w0
+M5       up                          r0
+=======  ==========================  ==========
+
+That is 10 operations an address, 2 x 10 x 512 = 10,240 operations in all,
+one in every cycle with no gap between elements or backgrounds. A test takes
+10,245 cycles with its entry and exit, 85.4 us at 120 MHz.
+
+Bit ``i`` of the word at address ``a`` is the data value ``d`` (0 or 1) on
+the solid background, and ``d XOR i[0] XOR a[0]`` on the checkerboard:
+
+=============  ====================  ====================
+Background     ``d`` = 0 (even, odd  ``d`` = 1 (even, odd
+               address)              address)
+=============  ====================  ====================
+solid          00000000, 00000000    FFFFFFFF, FFFFFFFF
+checkerboard   AAAAAAAA, 55555555    55555555, AAAAAAAA
+=============  ====================  ====================
+
+Every read compares the whole word with the expected word. A difference sets
+that SRAM's fail flag, which stays set until the next start or the main
+reset.
+
+Controller and stages
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller sends the four stages a 15-bit command from its command
+register: active, select, valid, write, the 9-bit address, the background and
+the polarity. Each stage takes the command into the flops that drive the BIST
+pins, so the command passes exactly one register stage between the
+controller and the pins, and nothing 32 bits wide crosses the partition. The
+stage expands the data itself: the even bits of ``A_BIST_DIN`` come from one
+flop and the odd bits from another. It keeps the same two bits as the
+expected word for two more cycles.
+
+A BIST read in cycle ``t`` is taken by the channel's read data register
+(``rdata_q`` in ``acq_accumulator``, beside ``A_DOUT``) at the end of cycle
+``t + 1``, and compared in cycle ``t + 2``. The clock gate of that register
+(``u_rdata_gate``) opens on a BIST read as on a functional one. The compare
+sits in the stage, beside the read data register, so the SRAM's long
+clock-to-output path is not lengthened.
+
+The datasheet allows no operation in the cycle before and the cycle after a
+change of ``A_BIST_EN``. The stage therefore holds the functional ``A_MEN``
+low from one cycle before ``A_BIST_EN`` rises to one cycle after it falls,
+and the controller leaves ``A_BIST_MEN`` low in the cycle before and the
+cycle after each change. At the end of a test the BIST pins return to idle
+(``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` low)
+before the clock gates close.
+
+The controller and each stage have a clock gate of their own (``u_mbist``'s
+and ``u_mbist_stage``'s ``u_mbist_gate``). The controller's is open from the
+start to the cycle in which ``done`` sets, and a stage's is open while the
+command is active and one cycle more, in which the stage takes the idle
+command. Like every gate in the design, both are also open during the main
+reset. Outside a test no self-test flop is clocked, so the power of the
+workload does not change.
+
+Sequence
+~~~~~~~~
+
+A test starts only with a write of 1 to bit 0 of ``MBIST`` while ``ARM`` is
+0, no frame is in progress (``SEQ_STATUS[2]`` is 0) and no test is running.
+The register bank checks that in the cycle in which it takes the write, and
+ignores the start otherwise. Counting from that cycle (cycle 0), with the
+main clock at its full rate:
+
+===========  ==================================================================
+Cycle        Event
+===========  ==================================================================
+0            the register bank takes the write and checks the start condition
+1            the bank's test flag sets; first cycle of the partition access
+2            second cycle of the partition access, which carries the start
+3            each partition decodes the start; the bank reports the write done
+4            ``running`` 1 and ``done`` 0 in each controller
+5            fail flags clear; every ``A_MEN`` is held low
+6            ``A_BIST_EN`` rises on all sixteen SRAMs
+7            first operation (w0 at address 0, solid background)
+10,246       last operation (r0 at address 511, checkerboard)
+10,247       ``A_BIST_MEN`` low, ``A_BIST_EN`` still 1
+10,248       ``A_BIST_EN`` falls; the last read is compared; last cycle of
+             ``running`` and of the test flag
+10,249       ``done`` 1, ``running`` 0; ``A_MEN`` released; BIST pins idle and
+             the gates closed
+===========  ==================================================================
+
+The write is acknowledged after cycle 3, so a read of ``MBIST`` that starts
+after the acknowledge finds ``running`` set, and ``done`` is set at the
+latest 10,249 main-clock cycles after the acknowledge. ``done`` stays set
+until the next start or the main reset.
+
+While the bank's test flag is set, ``acq_shotseq`` ignores ``fire_i`` and
+counts it neither in ``FIRE_IGNORED`` nor in ``SHOT_COUNT``. A ``fire_i``
+high at the pin in cycles 0 to 10,247 is therefore lost, and one in cycle
+10,248 or later is handled as usual. ``ARM`` and the channel settings can be
+read and written during a test, because the settings never touch the SRAMs.
+A frame cannot start during a test, since every fire is ignored.
+
+Start and results on the setting bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Start and results travel on the partitions' existing setting bus. All 64
+addresses of a partition's setting bus are channel words, so the partition
+word that carries the start and the results is told apart by its strobe
+instead: ``cfg_en_i`` high in two consecutive cycles. A channel access
+puts ``cfg_en_i`` high for one cycle only, because the register port takes
+many cycles between two accesses, so no write to the channel range
+(0x100 to 0x1FF) can reach the partition word. The first cycle of a
+partition access is a channel read with ``cfg_we_i`` low, whose data the bank
+drops. In the second cycle the partition takes the partition word:
+
+================  =================================================================
+Second cycle      Meaning
+================  =================================================================
+write, bit 0 = 1  start a test, ignored while the controller is running
+write, bit 0 = 0  none
+read              ``cfg_rdata_o`` three cycles later: [0] running, [1] done,
+                  [5:2] fail flags of channels 0 to 3
+================  =================================================================
+
+The bank sends each ``MBIST`` access to all four partitions at once. For a
+write, the second cycle is a write only when the start condition holds, and
+a read otherwise. A read returns ``running`` as the OR of the four
+partitions' bits, ``done`` as their AND, the sixteen fail flags in bits 31:16
+(channel ``c`` in bit ``16 + c``, which is channel ``c mod 4`` of partition
+``c div 4``), and their OR in bit 2. The partition samples the word in cycle
+4 of a read counted like the table above, so a read at the register port
+never sees the few cycles between the start and the first operation.
+
+Reset and contents
+~~~~~~~~~~~~~~~~~~
+
+The main reset stops a test at once. The stages' flops clear asynchronously,
+so every BIST pin goes low and ``A_MEN`` is released with them, and the
+controller, the fail flags and the bank's test flag clear. ``MBIST`` then
+reads 0. A word being written when the reset arrives may be corrupted.
+
+After a test the accumulator's contents are undefined, and no frame can see
+them: the first shot of a frame writes every word in place of its sum and
+reads none, and the readout reads only the words of the frame.
+
 Clocks
 ------
 
@@ -455,8 +632,8 @@ and the release. The divider registers take their reset values on ``reg_clk``
 edges while the PLL control reset is asserted, after the PLL is already in
 reset.
 
-Metal revision (from release 2.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Revision (metal from release 2.1, base from release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Once masks exist for the base layers, a change of function can only be made
 on the metal layers, and software must still be able to tell which version of
@@ -482,10 +659,18 @@ left open.
 The field is read on ``reg_clk`` like ``ID`` and ignores writes. It has no
 flop, so no reset or scan chain reaches it.
 
+Release 3.0 is a new base, made on every layer, so its metal revision starts
+again at 0x00 with all eight bits on their tie-lows. To keep it from being
+taken for release 2.1, ``REVISION`` gains a base revision in bits 15:8, a
+constant in ``acq_regport``: 0x01 from release 3.0, 0 before. Release 3.0
+therefore reads 0x0100. A later metal-only change on this base moves bits
+7:0 and leaves bits 15:8 alone.
+
 Modes
 -----
 
-The design has two modes, ``func`` and ``shift``. In ``shift``,
+The design has three modes: ``func``, ``shift`` and, from release 3.0,
+``capture``. In ``shift``,
 ``scan_mode_i`` and ``scan_en_i`` are high, the PLL is held in reset, the
 bypass mux gives ``clk`` from ``pll_ref_i`` at 25 MHz, the reset synchronizers
 and the partitions' reset retiming flops are bypassed, and the clock gates are
@@ -507,6 +692,21 @@ be held static there. Chain 8 holds the ``reg_clk`` flops and shifts on
 levels, ends on a flop with a reset, because its last flop drives the scan
 output in ``func`` as well. Each ``scan_out_o`` bit is therefore known once
 the resets end.
+
+In ``capture``, ``scan_mode_i`` is high and ``scan_en_i`` low. As in
+``shift``, the PLL is held in reset, ``clk`` comes from ``pll_ref_i`` through
+the bypass mux at 25 MHz and ``reg_clk`` runs at 25 MHz, and the reset
+synchronizers and retiming flops are bypassed. The clock gates follow their
+enables, as in ``func``. A pattern is loaded in ``shift``, then pulses exactly
+one of ``clk`` and ``reg_clk`` once, or one of ``rst_ni`` and ``rst_reg_ni``
+with both clocks stopped, and is unloaded in ``shift``. The reset pulses test
+the flops' asynchronous reset pins, which no clock pulse can reach.
+
+While ``scan_mode_i`` is high, each self-test stage holds both memory
+enables of its SRAM (``A_MEN`` and ``A_BIST_MEN``) low, so neither shift nor
+capture operates a memory, and ``A_BIST_EN``, which comes from a chain flop,
+never changes under an operation. The SRAM outputs are then unknown to the
+patterns.
 
 Power
 -----
@@ -540,6 +740,9 @@ Unit                   Registers                               Gate opens       
 ``acq_readout``        beat counts, one gate a partition       word taken from the buffer  3.2%
 ``acq_regbank``        channel read data                       channel read                0%
 ``acq_shotseq``        fire-ignored, shot and frame counters   count or clear              0.05%
+``acq_regbank``        memory self-test flag and its counter   start or test running       0%
+``acq_mbist``          self-test controller                    start or test running       0%
+``acq_mbist_stage``    BIST pin, expected and fail flops       command active, one more    0%
 =====================  ======================================  ==========================  =====
 
 The share is that of the workload run (``+test=workload``). The readout's
