@@ -35,6 +35,26 @@ SEQ_ABANDONED = 1 << 3  # from release 2.2
 FIRE_IGNORED = 0x013
 SHOT_COUNT = 0x014
 STALL_COUNT = 0x015  # from release 1.1
+MBIST = 0x016  # from release 3.0
+
+# Memory self-test
+MBIST_RUNNING = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_ANY_FAIL = 1 << 2
+MBIST_OPERATIONS = 2 * 10 * 512
+
+# Main-clock cycles counted from the one in which the register bank takes the
+# start: fires are ignored up to FIRE_CYCLES - 1, running reads 1 up to
+# RUN_END and done from DONE_CYCLES on.
+MBIST_FIRE_CYCLES = 10248
+MBIST_RUN_END = 10248
+MBIST_DONE_CYCLES = 10249
+
+# The model counts only the segment cycles played since the start, which is a
+# lower bound. The testbench's register accesses and pauses between the start
+# and a later fire or read are taken to add fewer cycles than this, and an
+# event that the bound leaves undecided is refused.
+MBIST_ACCESS_MARGIN = 2000
 
 # Channel registers, offsets from 0x100 + 16c
 CH_CTRL = 0
@@ -207,6 +227,8 @@ class AcqModel:
         self.shot = None
         self.release_pending = False
         self.abandoned = False
+        self.mbist = "idle"
+        self.mbist_cycles = 0
         self.sums = [[0] * RECORD_LENGTH for _ in range(CHANNELS)]
         self.gates = [[None, None] for _ in range(CHANNELS)]
         self.frame_miss = [0] * CHANNELS
@@ -227,7 +249,9 @@ class AcqModel:
         return any(Settings.from_registers(r) != w for r, w in zip(self.channel_regs, self.working))
 
     def write(self, address, data):
-        if address in TOP_MASK:
+        if address == MBIST:
+            self.mbist_start(data)
+        elif address in TOP_MASK:
             self.top[address] = data & TOP_MASK[address]
             if address == CTRL and self.armed():
                 self.abandoned = False
@@ -273,6 +297,8 @@ class AcqModel:
             return self.shot_count, 0xFFFFFFFF
         if address == STALL_COUNT:
             return self.stall_count, 0xFFFFFFFF
+        if address == MBIST:
+            return self.mbist_read()
         if 0x100 <= address < 0x200:
             channel = (address - 0x100) // 16
             offset = address % 16
@@ -288,6 +314,43 @@ class AcqModel:
         tells it how many; the count saturates at 0xFFFF."""
         self.stall_count = min(self.stall_count + cycles, 0xFFFF)
 
+    # Memory self-test
+    # Every SRAM is taken to be good, so no fail flag is ever set. A test
+    # leaves the accumulator undefined, which no frame sees, because a
+    # frame's first shot writes every word before reading it.
+
+    def mbist_phase(self):
+        """running or done when the segment cycles since the start decide it,
+        else undecided"""
+        if self.mbist != "running":
+            return self.mbist
+        if self.mbist_cycles + MBIST_ACCESS_MARGIN < MBIST_FIRE_CYCLES:
+            return "running"
+        if self.mbist_cycles >= MBIST_DONE_CYCLES:
+            self.mbist = "done"
+            return "done"
+        raise ProgramError("an event too near the end of a memory self-test")
+
+    def mbist_start(self, data):
+        if not data & 1 or self.armed() or self.frame_in_progress:
+            return
+        if self.mbist_phase() == "running":
+            return
+        self.mbist = "running"
+        self.mbist_cycles = 0
+
+    def mbist_read(self):
+        if self.mbist == "idle":
+            return 0, 0xFFFFFFFF
+        if self.mbist_phase() == "running":
+            return MBIST_RUNNING, 0xFFFFFFFF
+        return MBIST_DONE, 0xFFFFFFFF
+
+    def mbist_wait(self):
+        """The testbench has polled MBIST until done reads 1."""
+        if self.mbist == "running":
+            self.mbist = "done"
+
     # Sequencer
 
     def release(self):
@@ -300,6 +363,8 @@ class AcqModel:
         self.release()
 
     def fire(self):
+        if self.mbist_phase() == "running":
+            return "test"
         if not self.armed():
             return "off"
         if self.state != "idle":
@@ -421,6 +486,8 @@ class AcqModel:
         for index, (valid, samples, fire) in enumerate(cycles):
             if fire:
                 self.fire()
+            if self.mbist == "running":
+                self.mbist_cycles += 1
             if not valid:
                 continue
             if self.release_pending:
