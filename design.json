@@ -12,10 +12,12 @@
     "rtl/acq_iface_gate.sv",
     "rtl/acq_meas_gate.sv",
     "rtl/acq_accumulator.sv",
+    "rtl/acq_mbist_stage.sv",
     "rtl/acq_channel.sv",
     "rtl/acq_setting_reg.sv",
     "rtl/acq_chan_settings.sv",
     "rtl/acq_quad_ctrl.sv",
+    "rtl/acq_mbist.sv",
     "rtl/acq_quad.sv",
     "rtl/acq_clocks.sv",
     "rtl/acq_sample_in.sv",

@@ -21,6 +21,7 @@ module acq_accumulator (
   output logic        [8:0]  mem_addr_o,
   output logic        [31:0] mem_wdata_o,
   input  logic        [31:0] mem_rdata_i,
+  input  logic               bist_fetch_i,
   output logic        [31:0] rdata_o,
   output logic               done_o
 );
@@ -92,10 +93,11 @@ module acq_accumulator (
   );
 
   // The SRAM output changes only after a read, so the read data register is
-  // clocked only in the cycle after one.
+  // clocked only in the cycle after one. A self-test read counts too, since
+  // the self-test compares the word from this register.
   clock_gate u_rdata_gate (
     .clk_i     (clk_i),
-    .en_i      (read_q || !rst_ni),
+    .en_i      (read_q || bist_fetch_i || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (rdata_clk)
   );

@@ -4,6 +4,7 @@ module acq_channel #(
 ) (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        scan_mode_i,
   input  logic        scan_en_i,
   input  logic [11:0] smp_data_i,
   input  logic        smp_valid_i,
@@ -26,7 +27,15 @@ module acq_channel #(
   output logic [23:0] result_a_o,
   output logic [21:0] result_b_o,
   output logic [15:0] iface_o,
-  output logic        done_o
+  output logic        done_o,
+  input  logic        mbist_active_i,
+  input  logic        mbist_select_i,
+  input  logic        mbist_valid_i,
+  input  logic        mbist_write_i,
+  input  logic [8:0]  mbist_address_i,
+  input  logic        mbist_checker_i,
+  input  logic        mbist_polarity_i,
+  output logic        mbist_fail_o
 );
 
   // Input register, edge 2
@@ -183,39 +192,79 @@ module acq_channel #(
   assign result_a_o = {!track_i, frame_miss, empty_a, flight_a, peak_a};
   assign result_b_o = {empty_b, flight_b, peak_b};
 
-  // Accumulator and its SRAM
+  // Accumulator, self-test stage and SRAM
   logic        mem_en;
   logic        mem_we;
   logic [8:0]  mem_addr;
   logic [31:0] mem_wdata;
   logic [31:0] mem_rdata;
+  logic        sram_en;
+  logic        bist_select;
+  logic        bist_en;
+  logic        bist_we;
+  logic        bist_re;
+  logic [8:0]  bist_addr;
+  logic [31:0] bist_wdata;
+  logic        bist_fetch;
 
   acq_accumulator u_acc (
-    .clk_i       (clk_i),
-    .rst_ni      (rst_ni),
-    .scan_en_i   (scan_en_i),
-    .first_i     (first_q),
-    .sample_i    (record_sample),
-    .index_i     (record_index),
-    .valid_i     (record_valid),
-    .read_en_i   (read_en_i),
-    .read_addr_i (read_addr_i),
-    .mem_en_o    (mem_en),
-    .mem_we_o    (mem_we),
-    .mem_addr_o  (mem_addr),
-    .mem_wdata_o (mem_wdata),
-    .mem_rdata_i (mem_rdata),
-    .rdata_o     (rdata_o),
-    .done_o      (done_o)
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .scan_en_i    (scan_en_i),
+    .first_i      (first_q),
+    .sample_i     (record_sample),
+    .index_i      (record_index),
+    .valid_i      (record_valid),
+    .read_en_i    (read_en_i),
+    .read_addr_i  (read_addr_i),
+    .mem_en_o     (mem_en),
+    .mem_we_o     (mem_we),
+    .mem_addr_o   (mem_addr),
+    .mem_wdata_o  (mem_wdata),
+    .mem_rdata_i  (mem_rdata),
+    .bist_fetch_i (bist_fetch),
+    .rdata_o      (rdata_o),
+    .done_o       (done_o)
+  );
+
+  acq_mbist_stage u_mbist_stage (
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .scan_mode_i   (scan_mode_i),
+    .scan_en_i     (scan_en_i),
+    .active_i      (mbist_active_i),
+    .select_i      (mbist_select_i),
+    .valid_i       (mbist_valid_i),
+    .write_i       (mbist_write_i),
+    .address_i     (mbist_address_i),
+    .checker_i     (mbist_checker_i),
+    .polarity_i    (mbist_polarity_i),
+    .mem_en_i      (mem_en),
+    .mem_en_o      (sram_en),
+    .bist_select_o (bist_select),
+    .bist_en_o     (bist_en),
+    .bist_we_o     (bist_we),
+    .bist_re_o     (bist_re),
+    .bist_addr_o   (bist_addr),
+    .bist_wdata_o  (bist_wdata),
+    .bist_fetch_o  (bist_fetch),
+    .rdata_i       (rdata_o),
+    .fail_o        (mbist_fail_o)
   );
 
   sram_512x32 u_sram (
-    .clk_i   (clk_i),
-    .en_i    (mem_en),
-    .we_i    (mem_we),
-    .addr_i  (mem_addr),
-    .wdata_i (mem_wdata),
-    .rdata_o (mem_rdata)
+    .clk_i         (clk_i),
+    .en_i          (sram_en),
+    .we_i          (mem_we),
+    .addr_i        (mem_addr),
+    .wdata_i       (mem_wdata),
+    .rdata_o       (mem_rdata),
+    .bist_select_i (bist_select),
+    .bist_en_i     (bist_en),
+    .bist_we_i     (bist_we),
+    .bist_re_i     (bist_re),
+    .bist_addr_i   (bist_addr),
+    .bist_wdata_i  (bist_wdata)
   );
 
 endmodule

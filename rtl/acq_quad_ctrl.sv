@@ -1,9 +1,11 @@
 // Partition control with reset retiming, settings, shot fan-out and readout.
 // A setting read passes the pin registers, one more register stage and the
-// output register, three cycles in all. Readout walks channels 0 to 3 and
-// words 0 to 513 and issues a word in each cycle in which the registered
-// ready is high. Sum words come from the channel's SRAM read data register
-// and the two result words from its gates, joined at the output register.
+// output register, three cycles in all. A setting strobe that follows one in
+// the cycle before addresses the partition's self-test word instead of a
+// channel register. Readout walks channels 0 to 3 and words 0 to 513 and
+// issues a word in each cycle in which the registered ready is high. Sum
+// words come from the channel's SRAM read data register and the two result
+// words from its gates, joined at the output register.
 module acq_quad_ctrl (
   input  logic              clk_i,
   input  logic              rst_ni,
@@ -43,7 +45,11 @@ module acq_quad_ctrl (
   output logic [8:0]        read_addr_o,
   input  logic [3:0][31:0]  rdata_i,
   input  logic [3:0][23:0]  result_a_i,
-  input  logic [3:0][21:0]  result_b_i
+  input  logic [3:0][21:0]  result_b_i,
+  output logic              mbist_start_o,
+  input  logic              mbist_running_i,
+  input  logic              mbist_done_i,
+  input  logic [3:0]        mbist_fail_i
 );
 
   // Main reset, retimed by one flop and bypassed in scan mode
@@ -65,6 +71,7 @@ module acq_quad_ctrl (
   logic        shot_start_q;
   logic        shot_first_q;
   logic        cfg_en_q;
+  logic        cfg_en_last_q;
   logic        cfg_we_q;
   logic [5:0]  cfg_addr_q;
   logic [15:0] cfg_wdata_q;
@@ -73,23 +80,25 @@ module acq_quad_ctrl (
 
   always_ff @(posedge clk_i or negedge rst_n) begin
     if (!rst_n) begin
-      shot_start_q <= 1'b0;
-      shot_first_q <= 1'b0;
-      cfg_en_q     <= 1'b0;
-      cfg_we_q     <= 1'b0;
-      cfg_addr_q   <= '0;
-      cfg_wdata_q  <= '0;
-      rd_start_q   <= 1'b0;
-      rd_ready_q   <= 1'b0;
+      shot_start_q  <= 1'b0;
+      shot_first_q  <= 1'b0;
+      cfg_en_q      <= 1'b0;
+      cfg_en_last_q <= 1'b0;
+      cfg_we_q      <= 1'b0;
+      cfg_addr_q    <= '0;
+      cfg_wdata_q   <= '0;
+      rd_start_q    <= 1'b0;
+      rd_ready_q    <= 1'b0;
     end else begin
-      shot_start_q <= shot_start_i;
-      shot_first_q <= shot_first_i;
-      cfg_en_q     <= cfg_en_i;
-      cfg_we_q     <= cfg_we_i;
-      cfg_addr_q   <= cfg_addr_i;
-      cfg_wdata_q  <= cfg_wdata_i;
-      rd_start_q   <= rd_start_i;
-      rd_ready_q   <= rd_ready_i;
+      shot_start_q  <= shot_start_i;
+      shot_first_q  <= shot_first_i;
+      cfg_en_q      <= cfg_en_i;
+      cfg_en_last_q <= cfg_en_q;
+      cfg_we_q      <= cfg_we_i;
+      cfg_addr_q    <= cfg_addr_i;
+      cfg_wdata_q   <= cfg_wdata_i;
+      rd_start_q    <= rd_start_i;
+      rd_ready_q    <= rd_ready_i;
     end
   end
 
@@ -133,15 +142,27 @@ module acq_quad_ctrl (
     end
   end
 
+  // Channel and partition accesses
+  // The top sends a channel access as a single strobe, and the self-test
+  // word as two strobes in a row. No write to the channel range can then
+  // start a test.
+  logic channel_access;
+  logic partition_access;
+
+  assign channel_access   = cfg_en_q && !cfg_en_last_q;
+  assign partition_access = cfg_en_q && cfg_en_last_q;
+  assign mbist_start_o    = partition_access && cfg_we_q && cfg_wdata_q[0];
+
   // Channel settings
   logic [3:0]       set_write;
   logic [3:0][15:0] set_rdata;
   logic             read_q;
+  logic             partition_read_q;
   logic [5:0]       read_addr_q;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      set_write[c] = cfg_en_q && cfg_we_q && cfg_addr_q[5:4] == 2'(c);
+      set_write[c] = channel_access && cfg_we_q && cfg_addr_q[5:4] == 2'(c);
     end
   end
 
@@ -244,11 +265,13 @@ module acq_quad_ctrl (
   // Setting read, answered three cycles after the pins
   always_ff @(posedge clk_i or negedge rst_n) begin
     if (!rst_n) begin
-      read_q      <= 1'b0;
-      read_addr_q <= '0;
+      read_q           <= 1'b0;
+      partition_read_q <= 1'b0;
+      read_addr_q      <= '0;
     end else begin
-      read_q      <= cfg_en_q && !cfg_we_q;
-      read_addr_q <= cfg_addr_q;
+      read_q           <= cfg_en_q && !cfg_we_q;
+      partition_read_q <= partition_access;
+      read_addr_q      <= cfg_addr_q;
     end
   end
 
@@ -267,7 +290,8 @@ module acq_quad_ctrl (
     if (!rst_n) begin
       cfg_rdata_o <= '0;
     end else begin
-      cfg_rdata_o <= set_rdata[read_addr_q[5:4]];
+      cfg_rdata_o <= partition_read_q ? {10'd0, mbist_fail_i, mbist_done_i, mbist_running_i}
+                                      : set_rdata[read_addr_q[5:4]];
     end
   end
 

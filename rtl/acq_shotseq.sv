@@ -13,6 +13,7 @@ module acq_shotseq (
   input  logic        scan_en_i,
   input  logic        fire_i,
   input  logic        arm_i,
+  input  logic        test_i,
   input  logic [3:0]  shots_i,
   input  logic        fire_ignored_clear_i,
   input  logic        shot_count_clear_i,
@@ -67,8 +68,9 @@ module acq_shotseq (
   logic       abandon;
   logic       frame_end;
 
-  assign fire_accept  = fire_q && arm_i && (state_q == SEQ_IDLE);
-  assign fire_ignored = fire_q && arm_i && (state_q != SEQ_IDLE);
+  // A fire during a memory self-test is neither taken nor counted
+  assign fire_accept  = fire_q && arm_i && !test_i && (state_q == SEQ_IDLE);
+  assign fire_ignored = fire_q && arm_i && !test_i && (state_q != SEQ_IDLE);
   assign done_all     = done_seen_q | done_q;
   assign shot_end     = (state_q == SEQ_SHOT) && (done_all == 4'hF);
   assign last_shot    = (shots_completed_q == {1'b0, shots_latched_q});

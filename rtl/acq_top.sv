@@ -118,6 +118,7 @@ module acq_top (
   logic [3:0]  shots;
   logic        fire_ignored_clear;
   logic        shot_count_clear;
+  logic        mbist_test;
   logic [15:0] seq_status;
   logic [15:0] fire_ignored;
   logic [15:0] shot_count;
@@ -142,6 +143,7 @@ module acq_top (
     .shots_o              (shots),
     .fire_ignored_clear_o (fire_ignored_clear),
     .shot_count_clear_o   (shot_count_clear),
+    .mbist_test_o         (mbist_test),
     .seq_status_i         (seq_status),
     .fire_ignored_i       (fire_ignored),
     .shot_count_i         (shot_count),
@@ -168,6 +170,7 @@ module acq_top (
     .scan_en_i            (scan_en_i),
     .fire_i               (fire_i),
     .arm_i                (arm),
+    .test_i               (mbist_test),
     .shots_i              (shots),
     .fire_ignored_clear_i (fire_ignored_clear),
     .shot_count_clear_i   (shot_count_clear),
