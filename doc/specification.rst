@@ -455,6 +455,25 @@ command. Like every gate in the design, both are also open during the main
 reset. Outside a test no self-test flop is clocked, so the power of the
 workload does not change.
 
+Every macro pin of the test comes from a flop of the stage
+``u_chN.u_mbist_stage`` (or from ``clk_i`` and a tie), so hold repair and
+placement can find them by name:
+
+=================  ==========================================================
+SRAM pin           Driver
+=================  ==========================================================
+``A_BIST_EN``      ``select_q``
+``A_BIST_MEN``     ``enable_q``, gated low by ``scan_mode_i``
+``A_BIST_WEN``     ``write_q``
+``A_BIST_REN``     ``read_q``
+``A_BIST_ADDR``    ``address_q[8:0]``
+``A_BIST_DIN``     ``even_q`` (even bits) and ``odd_q`` (odd bits)
+``A_MEN``          the accumulator's ``mem_en_q``, gated low by the stage's
+                   ``guard_q`` and by ``scan_mode_i``
+``A_BIST_CLK``     ``clk_i``, the net of ``A_CLK``
+``A_BIST_BM``      all ones
+=================  ==========================================================
+
 Sequence
 ~~~~~~~~
 
@@ -779,6 +798,11 @@ partition stays 835 cells under the estimate because each channel came to
 about 3,600 cells against the 4,100 planned, and no logic is added to close
 the gap. The counts include the four SRAMs and every kept register, before
 scan insertion.
+
+Release 3.0's memory self-test adds 532 cells (118 flops) to the partition
+at synthesis, 16,534 cells against release 2.2's 16,002, and 216 cells (35
+flops, the frame abandoned flag included) to the top's own logic, 9,555
+against 9,339, in each release's own synthesis run.
 
 Floorplan
 ---------

@@ -43,6 +43,11 @@ module acq_mbist (
   logic [8:0]   address_d;
   logic         checker_q;
   logic         checker_d;
+  logic         active_q;
+  logic         select_q;
+  logic         valid_q;
+  logic         write_q;
+  logic         polarity_q;
   logic         start;
 
   assign start = start_i && !running_q;
@@ -147,27 +152,32 @@ module acq_mbist (
       second_q   <= 1'b0;
       address_q  <= 9'd0;
       checker_q  <= 1'b0;
-      active_o   <= 1'b0;
-      select_o   <= 1'b0;
-      valid_o    <= 1'b0;
-      write_o    <= 1'b0;
-      polarity_o <= 1'b0;
+      active_q   <= 1'b0;
+      select_q   <= 1'b0;
+      valid_q    <= 1'b0;
+      write_q    <= 1'b0;
+      polarity_q <= 1'b0;
     end else begin
       state_q    <= state_d;
       element_q  <= element_d;
       second_q   <= second_d;
       address_q  <= address_d;
       checker_q  <= checker_d;
-      active_o   <= state_d != MBIST_IDLE;
-      select_o   <= (state_d == MBIST_SELECT) || (state_d == MBIST_MARCH) || (state_d == MBIST_DRAIN);
-      valid_o    <= state_d == MBIST_MARCH;
-      write_o    <= write_d;
-      polarity_o <= polarity_d;
+      active_q   <= state_d != MBIST_IDLE;
+      select_q   <= (state_d == MBIST_SELECT) || (state_d == MBIST_MARCH) || (state_d == MBIST_DRAIN);
+      valid_q    <= state_d == MBIST_MARCH;
+      write_q    <= write_d;
+      polarity_q <= polarity_d;
     end
   end
 
-  assign address_o = address_q;
-  assign checker_o = checker_q;
+  assign active_o   = active_q;
+  assign select_o   = select_q;
+  assign valid_o    = valid_q;
+  assign write_o    = write_q;
+  assign address_o  = address_q;
+  assign checker_o  = checker_q;
+  assign polarity_o = polarity_q;
 
   // Status
   // Done follows the return to idle by one cycle, in which the stages
@@ -190,8 +200,8 @@ module acq_mbist (
 
   // Operations only between the select changes
   operation_selected: assert property (@(posedge clk_i) disable iff (!rst_ni)
-    valid_o |-> select_o && $past(select_o));
+    valid_q |-> select_q && $past(select_q));
   select_after_guard: assert property (@(posedge clk_i) disable iff (!rst_ni)
-    $rose(select_o) |-> $past(active_o) && !$past(valid_o));
+    $rose(select_q) |-> $past(active_q) && !$past(valid_q));
 
 endmodule
