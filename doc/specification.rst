@@ -250,7 +250,8 @@ The shot sequencer starts a shot when ``fire_i`` is high while ``ARM`` is set
 and the sequencer is idle. A shot lasts until every partition has pulsed
 ``shot_done_o`` once. A fire during a shot, during readout or while a frame is
 being released is ignored and counted in ``FIRE_IGNORED``. A fire while
-``ARM`` is clear is ignored and not counted.
+``ARM`` is clear, or during a memory self-test (from release 3.0), is ignored
+and not counted.
 
 The first shot of a frame latches ``SHOTS`` (N - 1) and is marked by
 ``shot_first_i``. After the Nth shot, the sequencer pulses ``rd_start_i`` to
