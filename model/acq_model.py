@@ -25,15 +25,36 @@ STATUS = 0x002
 REVISION = 0x003  # from release 2.1
 ID_VALUE = 0x41435131
 PLL_CTRL_RESET = 0x00000028
-REVISION_VALUE = 0x00
+REVISION_VALUE = 0x0100  # base 0x01 from release 3.0, metal 0x00
 
 # Top registers
 CTRL = 0x010
 SHOTS = 0x011
 SEQ_STATUS = 0x012
+SEQ_ABANDONED = 1 << 3  # from release 2.2
 FIRE_IGNORED = 0x013
 SHOT_COUNT = 0x014
 STALL_COUNT = 0x015  # from release 1.1
+MBIST = 0x016  # from release 3.0
+
+# Memory self-test
+MBIST_RUNNING = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_ANY_FAIL = 1 << 2
+MBIST_OPERATIONS = 2 * 10 * 512
+
+# Main-clock cycles counted from the one in which the register bank takes the
+# start: fires are ignored up to FIRE_CYCLES - 1, running reads 1 up to
+# RUN_END and done from DONE_CYCLES on.
+MBIST_FIRE_CYCLES = 10248
+MBIST_RUN_END = 10248
+MBIST_DONE_CYCLES = 10249
+
+# The model counts only the segment cycles played since the start, which is a
+# lower bound. The testbench's register accesses and pauses between the start
+# and a later fire or read are taken to add fewer cycles than this, and an
+# event that the bound leaves undecided is refused.
+MBIST_ACCESS_MARGIN = 2000
 
 # Channel registers, offsets from 0x100 + 16c
 CH_CTRL = 0
@@ -205,6 +226,9 @@ class AcqModel:
         self.idle_confirmed = True
         self.shot = None
         self.release_pending = False
+        self.abandoned = False
+        self.mbist = "idle"
+        self.mbist_cycles = 0
         self.sums = [[0] * RECORD_LENGTH for _ in range(CHANNELS)]
         self.gates = [[None, None] for _ in range(CHANNELS)]
         self.frame_miss = [0] * CHANNELS
@@ -225,11 +249,14 @@ class AcqModel:
         return any(Settings.from_registers(r) != w for r, w in zip(self.channel_regs, self.working))
 
     def write(self, address, data):
-        if address in TOP_MASK:
+        if address == MBIST:
+            self.mbist_start(data)
+        elif address in TOP_MASK:
             self.top[address] = data & TOP_MASK[address]
-            if address == CTRL and not self.armed():
-                if self.state == "idle" and self.frame_in_progress:
-                    self.release()
+            if address == CTRL and self.armed():
+                self.abandoned = False
+            elif address == CTRL and self.state == "idle" and self.frame_in_progress:
+                self.abandon()
         elif address == FIRE_IGNORED:
             self.fire_ignored = 0
         elif address == SHOT_COUNT:
@@ -260,6 +287,8 @@ class AcqModel:
             if self.state != "idle":
                 raise ProgramError("SEQ_STATUS is read only while the sequencer is idle")
             value = (self.frame_number << 8) | (self.shots_done << 4) | (int(self.frame_in_progress) << 2)
+            if self.abandoned:
+                value |= SEQ_ABANDONED
             mask = 0xFFFFFFFF if self.frame_in_progress else 0xFFFFFF0F
             return value, mask
         if address == FIRE_IGNORED:
@@ -268,6 +297,8 @@ class AcqModel:
             return self.shot_count, 0xFFFFFFFF
         if address == STALL_COUNT:
             return self.stall_count, 0xFFFFFFFF
+        if address == MBIST:
+            return self.mbist_read()
         if 0x100 <= address < 0x200:
             channel = (address - 0x100) // 16
             offset = address % 16
@@ -283,6 +314,43 @@ class AcqModel:
         tells it how many; the count saturates at 0xFFFF."""
         self.stall_count = min(self.stall_count + cycles, 0xFFFF)
 
+    # Memory self-test
+    # Every SRAM is taken to be good, so no fail flag is ever set. A test
+    # leaves the accumulator undefined, which no frame sees, because a
+    # frame's first shot writes every word before reading it.
+
+    def mbist_phase(self):
+        """running or done when the segment cycles since the start decide it,
+        else undecided"""
+        if self.mbist != "running":
+            return self.mbist
+        if self.mbist_cycles + MBIST_ACCESS_MARGIN < MBIST_FIRE_CYCLES:
+            return "running"
+        if self.mbist_cycles >= MBIST_DONE_CYCLES:
+            self.mbist = "done"
+            return "done"
+        raise ProgramError("an event too near the end of a memory self-test")
+
+    def mbist_start(self, data):
+        if not data & 1 or self.armed() or self.frame_in_progress:
+            return
+        if self.mbist_phase() == "running":
+            return
+        self.mbist = "running"
+        self.mbist_cycles = 0
+
+    def mbist_read(self):
+        if self.mbist == "idle":
+            return 0, 0xFFFFFFFF
+        if self.mbist_phase() == "running":
+            return MBIST_RUNNING, 0xFFFFFFFF
+        return MBIST_DONE, 0xFFFFFFFF
+
+    def mbist_wait(self):
+        """The testbench has polled MBIST until done reads 1."""
+        if self.mbist == "running":
+            self.mbist = "done"
+
     # Sequencer
 
     def release(self):
@@ -290,7 +358,13 @@ class AcqModel:
         self.shots_done = 0
         self.follow_registers()
 
+    def abandon(self):
+        self.abandoned = True
+        self.release()
+
     def fire(self):
+        if self.mbist_phase() == "running":
+            return "test"
         if not self.armed():
             return "off"
         if self.state != "idle":
@@ -412,6 +486,8 @@ class AcqModel:
         for index, (valid, samples, fire) in enumerate(cycles):
             if fire:
                 self.fire()
+            if self.mbist == "running":
+                self.mbist_cycles += 1
             if not valid:
                 continue
             if self.release_pending:
@@ -429,7 +505,7 @@ class AcqModel:
             if tail > 2 and self.settings_pending():
                 raise ProgramError("settings change after a long tail")
             self.release_pending = False
-            self.release()
+            self.abandon()
         return completed
 
     def wait_idle(self):

@@ -5,13 +5,15 @@
 // pulsed shot_done. After the frame's Nth shot the partitions start their
 // readout, and the frame ends when its last beat leaves. Clearing ARM
 // abandons the frame: the running shot completes and the partitions' working
-// settings are released by shot_first alone.
+// settings are released by shot_first alone. The abandoned flag records that
+// release until ARM is set again.
 module acq_shotseq (
   input  logic        clk_i,
   input  logic        rst_ni,
   input  logic        scan_en_i,
   input  logic        fire_i,
   input  logic        arm_i,
+  input  logic        test_i,
   input  logic [3:0]  shots_i,
   input  logic        fire_ignored_clear_i,
   input  logic        shot_count_clear_i,
@@ -66,8 +68,9 @@ module acq_shotseq (
   logic       abandon;
   logic       frame_end;
 
-  assign fire_accept  = fire_q && arm_i && (state_q == SEQ_IDLE);
-  assign fire_ignored = fire_q && arm_i && (state_q != SEQ_IDLE);
+  // A fire during a memory self-test is neither taken nor counted
+  assign fire_accept  = fire_q && arm_i && !test_i && (state_q == SEQ_IDLE);
+  assign fire_ignored = fire_q && arm_i && !test_i && (state_q != SEQ_IDLE);
   assign done_all     = done_seen_q | done_q;
   assign shot_end     = (state_q == SEQ_SHOT) && (done_all == 4'hF);
   assign last_shot    = (shots_completed_q == {1'b0, shots_latched_q});
@@ -135,6 +138,20 @@ module acq_shotseq (
           state_q <= SEQ_IDLE;
         end
       endcase
+    end
+  end
+
+  // Frame abandoned flag
+  // The release state is entered only when a frame is given up, so the flag
+  // is set there and held while ARM stays clear. In the release cycle the
+  // set wins over a clear by ARM.
+  logic abandoned_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      abandoned_q <= 1'b0;
+    end else begin
+      abandoned_q <= (state_q == SEQ_RELEASE) || (abandoned_q && !arm_i);
     end
   end
 
@@ -212,7 +229,7 @@ module acq_shotseq (
 
   assign seq_status_o = {frame_number_q,
                          shots_completed_q[3:0],
-                         1'b0,
+                         abandoned_q,
                          frame_active_q,
                          state_q == SEQ_READOUT,
                          state_q == SEQ_SHOT};
