@@ -1,12 +1,16 @@
 # Spare cell groups and their free sites
 
 # Cells of a group, row by row from the bottom
+# Every tie-low shares its row, or the row next to it, with its loads. With
+# the buffer three rows above its tie-low, the first tie-low net ran on Metal4
+# in 21 of the top's 24 groups, and a change on Metal1 to Metal3 alone could
+# not have cut it.
 set spare_rows {
   {flop_0 sg13g2_sdfrbpq_1 inv_0 sg13g2_inv_2 tie_0 sg13g2_tielo}
-  {flop_1 sg13g2_sdfrbpq_1 inv_1 sg13g2_inv_2 tie_1 sg13g2_tielo}
+  {xor sg13g2_xor2_1 buf sg13g2_buf_4 tie_2 sg13g2_tielo tie_3 sg13g2_tielo}
   {nand_0 sg13g2_nand2_2 nand_1 sg13g2_nand2_2 nor_0 sg13g2_nor2_2 nor_1 sg13g2_nor2_2
    aoi sg13g2_a21oi_1 mux sg13g2_mux2_1}
-  {xor sg13g2_xor2_1 buf sg13g2_buf_4 tie_2 sg13g2_tielo tie_3 sg13g2_tielo}
+  {flop_1 sg13g2_sdfrbpq_1 inv_1 sg13g2_inv_2 tie_1 sg13g2_tielo}
 }
 
 # Inputs held by each tie-low cell, at most eight a cell
@@ -198,4 +202,28 @@ proc spare_group {name target_x target_y clock_net keepouts_name} {
   set dbu [$block getDbUnitsPerMicron]
   puts [format "spare group %s at %.2f %.2f on %s" $name [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}] [$clock_net getName]]
+}
+
+# Nets driven by the tie cells of the spare groups and of the given patterns,
+# such as the revision pairs
+proc tie_nets {patterns} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set tie [string match spare_*_tie_* $name]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set tie 1
+      }
+    }
+    if {!$tie} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }

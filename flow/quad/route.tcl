@@ -17,6 +17,13 @@ set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Tie nets
+source $::env(FLOW_HOOKS)
+source $flow_common/spares.tcl
+set low_nets [tie_nets {}]
+net_layer_range $low_nets [lindex $signal_layers 0] $tie_top_layer
+puts "tie nets: [llength $low_nets] held to [lindex $signal_layers 0] to $tie_top_layer"
+
 # Diodes at the inputs
 # The top's wires reach these pins, and the top sees no antenna values in
 # the partition's abstract, so each input gets a diode just inside its pin.

@@ -33,6 +33,10 @@ set signal_layers    {Metal2 Metal5}
 set top_signal_layer Metal5
 set top_supply_layer TopMetal1
 
+# Tie nets of the spare groups and revision pairs stay on Metal1 to Metal3,
+# so that a change on those layers alone can cut any of them.
+set tie_top_layer    Metal3
+
 # Power grid
 set rail_width        0.44
 set strap_layer       TopMetal1

@@ -2,6 +2,15 @@
 set stage_name  route
 set input_stage cts
 source [file dirname [file normalize [info script]]]/session.tcl
+source $::env(FLOW_HOOKS)
+
+# Tie nets
+# The revision pairs reach read gates up to 60 um away, and without a layer
+# range one such net climbed to Metal5.
+source $flow_common/spares.tcl
+set low_nets [tie_nets [list $revision_pattern]]
+net_layer_range $low_nets [lindex $signal_layers 0] $tie_top_layer
+puts "tie nets: [llength $low_nets] held to [lindex $signal_layers 0] to $tie_top_layer"
 
 # Diodes
 # The partitions' wires end at their pins, so each partition input gets a

@@ -84,6 +84,10 @@ set signal_layers    {Metal2 TopMetal1}
 set top_signal_layer TopMetal1
 set top_supply_layer TopMetal2
 
+# Tie nets of the spare groups and revision pairs stay on Metal1 to Metal3,
+# so that a change on those layers alone can cut any of them.
+set tie_top_layer    Metal3
+
 # Power grid
 # Rails and TopMetal1 straps repeat the partition's grid in the top's own
 # rows, and TopMetal2 carries VDD and VSS over the whole die but the PLL and
