@@ -72,6 +72,30 @@ def add_wire(text, args):
     sys.exit("no net to add a wire to")
 
 
+def raise_net(text, args):
+    # The named net climbs by a via from its first routed point and runs
+    # 10 um on the layer above
+    units = int(re.search(r"(?m)^UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS")
+    end = text.index("\nEND NETS", start)
+    section = text[start:end]
+    match = re.search(r"(?ms)^\s*- " + re.escape(def_name(args.net)) + r" .*?;[ \t]*$", section)
+    if not match:
+        sys.exit(f"no net {args.net}")
+    statement = match.group(0)
+    routed = re.search(r"\+ ROUTED (\S+) \( (-?\d+) (-?\d+)", statement)
+    if not routed:
+        sys.exit(f"net {args.net} is not routed")
+    x, y = int(routed.group(2)), int(routed.group(3))
+    addition = (f" NEW {args.from_layer} ( {x} {y} ) {args.via}"
+                f" NEW {args.layer} ( {x} {y} ) ( * {y + 10 * units} ) ;")
+    print(f"net {args.net} gets {args.via} and a wire on {args.layer} at {x / units:.2f} {y / units:.2f} um",
+          file=sys.stderr)
+    statement = statement.rstrip()[:-1].rstrip() + addition
+    section = section[:match.start()] + statement + section[match.end():]
+    return text[:start] + section + text[end:]
+
+
 def move_pin(text, args):
     # The named pin's placement shifts along the edge by the given distance
     start = text.index("\nPINS")
@@ -222,6 +246,11 @@ def main():
     wire = commands.add_parser("add-wire")
     wire.add_argument("layer")
     wire.add_argument("--over", metavar="MASTER", help="place the wire over this macro")
+    raised = commands.add_parser("raise-net")
+    raised.add_argument("net")
+    raised.add_argument("--via", default="Via3_XY")
+    raised.add_argument("--from-layer", default="Metal3")
+    raised.add_argument("--layer", default="Metal4")
     pin = commands.add_parser("move-pin")
     pin.add_argument("pin")
     pin.add_argument("distance", type=int, help="in DEF units, along y")
@@ -249,6 +278,7 @@ def main():
 
     text = sys.stdin.read()
     change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap, "add-wire": add_wire,
+              "raise-net": raise_net,
               "move-pin": move_pin, "remove-cell": remove_cell, "connect-output": connect_output,
               "stitch-spare": stitch_spare, "move-cell": move_cell}[args.command]
     sys.stdout.write(change(text, args))

@@ -41,9 +41,12 @@ def unescape(name):
 def read_lefs(paths):
     masters = {}
     sites = {}
+    layers = []
+    vias = {}
     for path in paths:
         macro = pin = site = None
         properties = False
+        block = via = None
         for line in open(path):
             words = line.split()
             if not words or words[0].startswith("#"):
@@ -51,7 +54,26 @@ def read_lefs(paths):
             if properties:
                 properties = words != ["END", "PROPERTYDEFINITIONS"]
                 continue
+            # Layer and via definitions of the technology, in order
+            if block is not None:
+                if words == ["END", block]:
+                    block = via = None
+                elif via is not None and words[0].upper() == "LAYER" and len(words) > 1:
+                    vias[via].add(words[1])
+                continue
             if macro is None and site is None:
+                keyword = words[0].upper()
+                if keyword == "LAYER" and len(words) == 2:
+                    layers.append(words[1])
+                    block = words[1]
+                    continue
+                if keyword == "VIA" and len(words) >= 2 and words[-1] != ";":
+                    via = block = words[1]
+                    vias[via] = set()
+                    continue
+                if keyword in ("VIARULE", "NONDEFAULTRULE") and len(words) >= 2:
+                    block = words[1]
+                    continue
                 if words[0] == "PROPERTYDEFINITIONS":
                     properties = True
                 elif words[0] == "MACRO":
@@ -83,7 +105,7 @@ def read_lefs(paths):
                 macro["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
             elif words == ["END", macro["name"]]:
                 macro = None
-    return masters, sites
+    return masters, sites, layers, vias
 
 
 # Layout
@@ -98,6 +120,9 @@ def statements(body):
         if statement.startswith("-"):
             yield statement
 
+
+ROUTING = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b")
+WIRE_WORDS = {"RECT", "MASK", "TAPER", "TAPERRULE", "STYLE", "VIRTUAL"}
 
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 RECT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -125,7 +150,14 @@ def read_def(path, strap_layer):
     if not units:
         raise SystemExit(f"FAIL  layout: no UNITS in {path}")
     layout = {"dbu": int(units.group(1)), "cells": {}, "rows": [], "blockages": [], "fences": [],
-              "straps": [], "ports": {}, "nets": defaultdict(list), "pin_net": {}}
+              "straps": [], "ports": {}, "nets": defaultdict(list), "pin_net": {}, "vias": {},
+              "wiring": {}}
+
+    for statement in statements(section(text, "VIAS")):
+        name = statement.split()[1]
+        found = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+        layers = set(found.groups()) if found else set(re.findall(r"\+\s*(?:RECT|POLYGON)\s+(\S+)", statement))
+        layout["vias"][name] = layers
 
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)",
                              text, re.M):
@@ -182,6 +214,9 @@ def read_def(path, strap_layer):
         head = statement.split("+", 1)[0]
         words = head.split(None, 2)
         net = unescape(words[1])
+        routed = ROUTING.search(statement)
+        if routed:
+            layout["wiring"][net] = statement[routed.start():]
         for owner, pin in term.findall(words[2] if len(words) > 2 else ""):
             if owner == "PIN":
                 layout["nets"][net].append(("PIN", unescape(pin)))
@@ -317,13 +352,13 @@ class Report:
     def __init__(self):
         self.failed = 0
 
-    def item(self, name, faults, detail):
+    def item(self, name, faults, detail, shown=SHOWN):
         if faults:
             self.failed += 1
-            for fault in faults[:SHOWN]:
+            for fault in faults[:shown]:
                 print(f"FAIL  {name}: {fault}")
-            if len(faults) > SHOWN:
-                print(f"note  {name}: {len(faults) - SHOWN} more")
+            if len(faults) > shown:
+                print(f"note  {name}: {len(faults) - shown} more")
             count = f"{len(faults)} fault" + ("s" if len(faults) > 1 else "")
             print(f"FAIL  {name}: {count} against {detail}")
         else:
@@ -331,7 +366,7 @@ class Report:
 
 
 def check(args):
-    masters, sites = read_lefs(args.lef)
+    masters, sites, layers, vias = read_lefs(args.lef)
     layout = read_def(args.def_file, args.strap_layer)
     level = Level(layout, masters, sites)
     cells = layout["cells"]
@@ -584,8 +619,66 @@ def check(args):
     else:
         print("note  revision pairs: none at this level, none planned")
 
+    # Tie wiring
+    owners = []
+    for bit in sorted(pairs):
+        for side in ("high", "low"):
+            name = pairs[bit].get(side)
+            net = level.net(name, REVISION_CELLS[side][1]) if name else None
+            if net:
+                owners.append((net, f"revision bit {bit}"))
+    for group in sorted(groups):
+        owners += [(net, f"spare_{group}") for net in sorted(tie_nets[group])]
+    check_tie_wiring(level, owners, layers, {**vias, **layout["vias"]}, args, report)
+
     print("RESULT PASS" if report.failed == 0 else f"RESULT FAIL ({report.failed} failed)")
     return 1 if report.failed else 0
+
+
+def wiring_layers(wiring, vias):
+    # Layers of every wire and via of a net's routing, and any word not understood
+    used = set()
+    unknown = set()
+    for piece in re.split(r"\bNEW\b|" + ROUTING.pattern, wiring)[1:]:
+        piece = re.split(r"\+\s*[A-Z]", piece, maxsplit=1)[0]
+        words = re.sub(r"\([^)]*\)", " ", piece).split()
+        if not words:
+            unknown.add("(empty segment)")
+            continue
+        used.add(words[0])
+        for word in words[1:]:
+            if word in vias:
+                used |= vias[word]
+            elif word not in WIRE_WORDS and not re.fullmatch(r"-?\d+", word):
+                unknown.add(word)
+    return used, unknown
+
+
+def check_tie_wiring(level, owners, layers, vias, args, report):
+    if args.tie_top_layer not in layers:
+        raise SystemExit(f"FAIL  tie wiring: {args.tie_top_layer} is no layer of the technology views")
+    highest = layers.index(args.tie_top_layer)
+    wired = [net for net, _owner in owners if net in level.layout["wiring"]]
+    if not wired and not args.routed:
+        print(f"note  tie wiring: no tie net is routed in this layout, so wiring is judged only on routed ones "
+              f"(--routed)")
+        return
+    faults = []
+    for net, owner in owners:
+        wiring = level.layout["wiring"].get(net)
+        if wiring is None:
+            if args.routed and level.loads.get(net):
+                faults.append(f"{net} of {owner} is not routed")
+            continue
+        used, unknown = wiring_layers(wiring, vias)
+        if unknown:
+            faults.append(f"{net} of {owner}: routing not understood ({', '.join(sorted(unknown))})")
+        above = sorted((layer for layer in used if layer not in layers or layers.index(layer) > highest),
+                       key=lambda layer: layers.index(layer) if layer in layers else len(layers))
+        if above:
+            faults.append(f"{net} of {owner} reaches {', '.join(above)}")
+    report.item("tie wiring", faults, f"{len(owners)} tie and revision nets, {len(wired)} routed, "
+                f"none above {args.tie_top_layer}", shown=len(faults))
 
 
 def check_pairs(level, pairs, bits, report):
@@ -642,6 +735,9 @@ def main():
                         help="cells wholly west of this x may stand under a strap")
     parser.add_argument("--reach", type=float, default=300.0, help="um from a register to a group on its clock")
     parser.add_argument("--used", help="spares used by a metal change: instance and pin=net pairs a line")
+    parser.add_argument("--tie-top-layer", default="Metal3", help="highest layer of a tie or revision net")
+    parser.add_argument("--routed", action="store_true", help="the layout is routed: every tie net with a load "
+                        "must have wiring")
     args = parser.parse_args()
     return check(args)
 

@@ -374,14 +374,15 @@ SPARE_TOP_OPTIONS = $(call spare_options,top,--halo $$macro_halo_x $$macro_halo_
 spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) \
 	$(if $(6),--used $(6)) > $(4) 2>&1
 
-# $(call spare_checks,defs,chains,level[,used spares])
+# $(call spare_checks,defs,chains,level[,used spares]). A layout after
+# placement is routed, and its tie nets' wiring is judged.
 define spare_checks
 mkdir -p $(CHECKS)/spares; \
 failed=0; \
 $(foreach def,$(1), \
   log=$(CHECKS)/spares/$(notdir $(basename $(def)))_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
   echo "spare check: $(def)"; \
-  $(call spare_run,$(def),$(2),$(3),$$log,,$(4)); \
+  $(call spare_run,$(def),$(2),$(3),$$log,$(if $(filter %/place/$(notdir $(def)),$(def)),,--routed),$(4)); \
   status=$$?; grep -Ev '^(PASS|FAIL|note|RESULT)' $$log; \
   $(call check_result,$$log,$$status) || failed=1;) \
 test $$failed -eq 0
@@ -450,6 +451,16 @@ $(CHECKS)/cases/split_revision_pair/$(TOP).def: $(TOP_BUILD)/place/$(TOP).def ch
 top-spare-check-case: $(CHECKS)/cases/split_revision_pair/$(TOP).def
 	@$(call spare_run,$<,$(CHECK_TOP_CHAINS),TOP,$(<D)/spares.log); \
 	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  revision pairs: bit 3 cells do not abut in one row)
+
+# The second tie-low net of group 16 in the top's latest layout climbs to
+# Metal4 through a Via3
+$(CHECKS)/cases/high_tie/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py raise-net spare_16_low_1 < $< > $@
+
+top-spare-check-wiring-case: $(CHECKS)/cases/high_tie/$(TOP).def
+	@$(call spare_run,$<,$(CHECK_TOP_CHAINS),TOP,$(<D)/spares.log,--routed); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  tie wiring: spare_16_low_1 of spare_16 reaches Via3)
 
 # The stitched spare of the chain case fails the partition's chain coverage
 quad-floorplan-check-spare-case: $(CHECKS)/cases/spare_in_chain/$(QUAD).def $(CHECKS)/cases/spare_in_chain/scan_chains.txt
@@ -539,7 +550,7 @@ OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-laten
                     quad-spare-check top-spare-check revision-netlist
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case quad-floorplan-check-spare-case \
                     quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case \
-                    top-floorplan-check-used-case top-spare-check-used-case
+                    top-floorplan-check-used-case top-spare-check-used-case top-spare-check-wiring-case
 
 # $(call check_lane,targets,folder,label)
 define check_lane
@@ -570,3 +581,4 @@ help-checks:
 	@echo "make quad-spare-check | top-spare-check   spare groups and revision pairs of both layouts of a level, and each with -case"
 	@echo "make quad-spare-check-output-case | quad-spare-check-chain-case | quad-spare-check-distance-case | quad-floorplan-check-spare-case"
 	@echo "make top-floorplan-check-used-case | top-spare-check-used-case   a used spare flop in a chain passes, an unlisted one fails"
+	@echo "make top-spare-check-wiring-case   a tie net on Metal4 fails"
