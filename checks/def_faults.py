@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Plant one fault in a DEF, for the own checks' failing cases."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -234,6 +235,31 @@ def move_cell(text, args):
     return text[:match.start()] + statement + text[match.end():]
 
 
+def move_cells(text, args):
+    # Every placed cell whose name matches the pattern moves by x and y
+    units = int(re.search(r"(?m)^UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nCOMPONENTS")
+    end = text.index("\nEND COMPONENTS", start)
+    section = text[start:end]
+    place = re.compile(r"(?m)^(\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))")
+    moved = 0
+
+    def shift(match):
+        nonlocal moved
+        if not fnmatch.fnmatchcase(unescape(match.group(2)), args.pattern):
+            return match.group(0)
+        moved += 1
+        x = int(match.group(3)) + round(args.x * units)
+        y = int(match.group(4)) + round(args.y * units)
+        return f"{match.group(1)}{x} {y}{match.group(5)}"
+
+    section = place.sub(shift, section)
+    if moved == 0:
+        sys.exit(f"no placed cell matches {args.pattern}")
+    print(f"{moved} cells matching {args.pattern} moved by {args.x:g} {args.y:g} um", file=sys.stderr)
+    return text[:start] + section + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -274,13 +300,17 @@ def main():
     move.add_argument("x", type=float, help="um")
     move.add_argument("y", type=float, help="um")
     move.add_argument("--by", action="store_true", help="move by x and y, not to them")
+    cells = commands.add_parser("move-cells")
+    cells.add_argument("pattern", help="instance names, as a glob")
+    cells.add_argument("x", type=float, help="um")
+    cells.add_argument("y", type=float, help="um")
     args = parser.parse_args()
 
     text = sys.stdin.read()
     change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap, "add-wire": add_wire,
               "raise-net": raise_net,
               "move-pin": move_pin, "remove-cell": remove_cell, "connect-output": connect_output,
-              "stitch-spare": stitch_spare, "move-cell": move_cell}[args.command]
+              "stitch-spare": stitch_spare, "move-cell": move_cell, "move-cells": move_cells}[args.command]
     sys.stdout.write(change(text, args))
 
 

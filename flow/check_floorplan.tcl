@@ -99,6 +99,67 @@ foreach entry $srams {
   }
 }
 
+# Memory self-test
+# The controller's named cells stand in the east end, and every named cell of
+# a channel's local stage within reach of its SRAM's nearest BIST pin, the
+# distance taken from the cell's outline to the pin's centre.
+set east_x [expr {[$core xMax] - round($east_end_width * $dbu)}]
+set controller 0
+set outside {}
+foreach inst [$block getInsts] {
+  foreach pattern $east_end_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      incr controller
+      if {[[$inst getBBox] xMin] < $east_x} {
+        lappend outside [$inst getName]
+      }
+      break
+    }
+  }
+}
+result [expr {$controller > 0 && [llength $outside] == 0}] "self-test controller" \
+  [format "%d cells named %s, %d west of the east end at x %.0f %s" $controller $east_end_patterns \
+    [llength $outside] [um $east_x] [lrange $outside 0 2]]
+
+foreach entry $srams {
+  lassign $entry channel sram
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match $sram_bist_pins $pin] && $pin ne $sram_bist_clock_pin} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $x $y]
+    }
+  }
+  set pattern [format $mbist_stage_pattern $channel]
+  set count 0
+  set farthest 0
+  set farthest_name ""
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    incr count
+    set box [$inst getBBox]
+    set nearest ""
+    foreach point $pins {
+      lassign $point x y
+      set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      if {$nearest eq "" || $dx + $dy < $nearest} {
+        set nearest [expr {$dx + $dy}]
+      }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+  result [expr {$count > 0 && [llength $pins] > 0 && [um $farthest] <= $mbist_stage_reach}] \
+    "self-test stage $channel" [format "%d cells named %s, farthest %.1f um from a BIST pin (reach %.0f) %s" \
+      $count $pattern [um $farthest] $mbist_stage_reach $farthest_name]
+}
+
 # Pins by edge
 set west_names {}
 foreach pattern $west_pins {

@@ -283,6 +283,18 @@ quad-floorplan-check-case: $(CHECKS)/cases/high_wire/$(QUAD).def
 	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
 	test $$status -ne 0 && grep -q '^FAIL  signal wires' $(<D)/floorplan.log && echo "case failed as planted: signal wires"
 
+# The self-test stage of channel 1 in the partition's latest layout moves
+# 100 um south, away from its SRAM's BIST pins
+$(CHECKS)/cases/far_stage/$(QUAD).def: $(CHECK_QUAD_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py move-cells 'u_ch1.u_mbist_stage.*' 0 -100 < $< > $@
+
+quad-floorplan-check-stage-case: $(CHECKS)/cases/far_stage/$(QUAD).def
+	@$(call check_floorplan,$<,$(CHECK_QUAD_CHAINS)) > $(<D)/floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
+	test $$status -ne 0 && grep -Eq '^FAIL  self-test stage 1 +[1-9][0-9]* cells' $(<D)/floorplan.log \
+	&& echo "case failed as planted: self-test stage 1"
+
 # A cell stands inside the PLL's ring, made by the floorplan check's own
 # generator, and a foreign net's wire crosses the PLL in the latest layout
 $(CHECKS)/cases/pll_ring_cell/$(TOP).def: $(TOP_BUILD)/place/$(TOP).def tests/cases/pll_ring_cell.py
@@ -550,7 +562,8 @@ OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-laten
                     quad-spare-check top-spare-check revision-netlist
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case quad-floorplan-check-spare-case \
                     quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case \
-                    top-floorplan-check-used-case top-spare-check-used-case top-spare-check-wiring-case
+                    top-floorplan-check-used-case top-spare-check-used-case top-spare-check-wiring-case \
+                    quad-floorplan-check-stage-case
 
 # $(call check_lane,targets,folder,label)
 define check_lane
@@ -582,3 +595,4 @@ help-checks:
 	@echo "make quad-spare-check-output-case | quad-spare-check-chain-case | quad-spare-check-distance-case | quad-floorplan-check-spare-case"
 	@echo "make top-floorplan-check-used-case | top-spare-check-used-case   a used spare flop in a chain passes, an unlisted one fails"
 	@echo "make top-spare-check-wiring-case   a tie net on Metal4 fails"
+	@echo "make quad-floorplan-check-stage-case   a self-test stage far from its SRAM fails"

@@ -21,14 +21,24 @@ foreach inst [$block getInsts] {
   set logic_top [expr {min($logic_top, [$box yMin])}]
 }
 
-# Named cells by their channel's prefix
+# Named cells by their channel's prefix, and those of the east end
 set unassigned {}
+set east_end {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} {
     continue
   }
   set name [$inst getName]
   set found ""
+  foreach pattern $east_end_patterns {
+    if {[string match $pattern $name]} {
+      set found east
+    }
+  }
+  if {$found eq "east"} {
+    lappend east_end $inst
+    continue
+  }
   dict for {channel column} $columns {
     if {[string first [lindex $column 0] $name] == 0} {
       set found $channel
@@ -80,11 +90,11 @@ dict for {inst channel} $channel_of {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-set east [expr {[$core xMax] - round(200 * $dbu)}]
-foreach inst $unassigned {
+set east [expr {[$core xMax] - round($east_end_width * $dbu)}]
+foreach inst [concat $unassigned $east_end] {
   set x [expr {int($east + rand() * ([$core xMax] - $east))}]
   set y [expr {int($bottom + rand() * $height)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-puts "seed: [dict size $channel_of] cells in channel columns, [llength $unassigned] at the east end"
+puts "seed: [dict size $channel_of] cells in channel columns, [expr {[llength $unassigned] + [llength $east_end]}] at the east end"

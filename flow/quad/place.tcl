@@ -20,10 +20,85 @@ if {$place_timing_driven} {
   global_placement -skip_initial_place -density $place_density
 }
 
+# Memory self-test
+# The placer pulls the controller towards the four local stages and each
+# stage towards the controller. The controller's named cells are moved into
+# the east end, in the order that they took, and each stage's into its band
+# below its SRAM's BIST pins, squeezed in height where deeper. They are held
+# there while the rest is placed again around the scan chains.
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set held {}
+set controller {}
+foreach inst [$block getInsts] {
+  foreach pattern $east_end_patterns {
+    if {![$inst isFixed] && [string match $pattern [$inst getName]]} {
+      lappend controller $inst
+      break
+    }
+  }
+}
+if {[llength $controller] > 0} {
+  set east_x [expr {[$core xMax] - round(($east_end_width - $east_end_margin) * $dbu)}]
+  set lefts [lmap inst $controller {[$inst getBBox] xMin}]
+  set west [tcl::mathfunc::min {*}$lefts]
+  set span [expr {max([tcl::mathfunc::max {*}$lefts] - $west, 1)}]
+  foreach inst $controller {
+    set box [$inst getBBox]
+    set room [expr {[$core xMax] - $east_x - [$box dx]}]
+    $inst setLocation [expr {$east_x + round(double([$box xMin] - $west) / $span * $room)}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "placement: [llength $controller] cells of the self-test controller held in the east end"
+
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} {
+    continue
+  }
+  regexp $sram_channel_pattern [$sram getName] -> channel
+  set sram_box [$sram getBBox]
+  set pin_y [$sram_box yMax]
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match $sram_bist_pins $pin] && $pin ne $sram_bist_clock_pin} {
+      set pin_y [expr {min($pin_y, [[$iterm getBBox] yMin])}]
+    }
+  }
+  set band_y [expr {$pin_y - round($mbist_stage_depth * $dbu)}]
+  set ceiling [expr {[$sram_box yMin] - round($macro_halo_y * $dbu)}]
+  set stage_cells {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && [string match [format $mbist_stage_pattern $channel] [$inst getName]]} {
+      lappend stage_cells $inst
+    }
+  }
+  if {[llength $stage_cells] == 0} {
+    puts "placement: no cells of the self-test stage of channel $channel"
+    continue
+  }
+  set deepest [tcl::mathfunc::min {*}[lmap inst $stage_cells {[$inst getBBox] yMin}]]
+  set squeeze [expr {$deepest < $band_y ? double($pin_y - $band_y) / ($pin_y - $deepest) : 1.0}]
+  foreach inst $stage_cells {
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], [$sram_box xMin]), [$sram_box xMax] - [$box dx])}]
+    set y [expr {min($pin_y - round($squeeze * ($pin_y - [$box yMin])), $ceiling - [$box dy])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  puts [format "placement: %d cells of the self-test stage of channel %s held within %.0f um below its BIST pins" \
+    [llength $stage_cells] $channel $mbist_stage_depth]
+}
+
 # Scan chains, then placement again around the new nets
 set chain_list $stage/scan_chains.txt
 source $flow_common/scan_stitch.tcl
 global_placement -incremental -density $place_density
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Spare groups
 # They spread over the logic below the SRAMs, from the west edge to the port

@@ -51,6 +51,22 @@ set macro_strap_pitch 12.0
 set place_density       0.60
 set place_timing_driven 1
 
+# Memory self-test
+# The controller and its clock gate stand with the control logic in the east
+# end, seeded and held there, and each channel's local stage stands in a band
+# below its SRAM's BIST pins. Cells are held a margin inside the east end and
+# in a band shallower than the reach that the floorplan check allows, which
+# leaves room for legalization and for the spacing of the pins along the
+# SRAM's edge.
+set east_end_width      200.0
+set east_end_margin     10.0
+set east_end_patterns   {u_mbist*}
+set mbist_stage_pattern {u_ch%d.u_mbist_stage.*}
+set mbist_stage_depth   40.0
+set mbist_stage_reach   50.0
+set sram_bist_pins      {A_BIST_*}
+set sram_bist_clock_pin A_BIST_CLK
+
 # Scan
 set scan_enable_port  scan_en_i
 set scan_enable_buffer sg13g2_buf_8
