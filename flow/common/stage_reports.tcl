@@ -40,9 +40,31 @@ set srams [get_cells -filter "ref_name == $sram_master" *]
 report_checks -path_delay max -corner [lindex $corner_names 0] \
   -through [get_pins -of_objects $srams -filter "direction == output"] \
   -group_path_count 4 -digits 3 > $stage/sram_read.rpt
-report_checks -path_delay min -corner [lindex $corner_names end] \
-  -to [get_pins -of_objects $srams -filter "direction == input"] \
-  -group_path_count 4 -digits 3 > $stage/sram_hold.rpt
+
+# SRAM input hold at every corner, the functional and the BIST pins apart,
+# since the BIST pins are timed from their own clock pin
+set sram_inputs [dict create functional {} BIST {}]
+foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
+  set kind [expr {[string match $sram_bist_pins [get_property $pin lib_pin_name]] ? "BIST" : "functional"}]
+  dict lappend sram_inputs $kind $pin
+}
+set hold_lines {}
+set file [open $stage/sram_hold.rpt w]
+foreach corner $corner_names {
+  dict for {kind pins} $sram_inputs {
+    set paths [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] > 0} {
+      set worst [format "%12.3f ns" [get_property [lindex $paths 0] slack]]
+    } else {
+      set worst [format "%15s" "no timed path"]
+    }
+    lappend hold_lines [format "%-32s %s" "SRAM hold, $kind ($corner)" $worst]
+    puts $file "SRAM hold, $kind pins, $corner: [string trim $worst]"
+    puts $file [sta::redirect_string_begin; report_checks -path_delay min -corner $corner -to $pins \
+      -group_path_count 4 -digits 3; sta::redirect_string_end]
+  }
+}
+close $file
 
 # Insertion delay and skew at the registers
 # Clock gates are branch points of the tree, not sinks, and the SRAMs are
@@ -100,7 +122,7 @@ puts $summary [format "%-32s %12.2f %%" "utilization" $utilization]
 if {$fill_count > 0} {
   puts $summary [format "%-32s %12d" "fill cells" $fill_count]
 }
-foreach line [concat $slack_lines $clock_lines] {
+foreach line [concat $slack_lines $hold_lines $clock_lines] {
   puts $summary $line
 }
 if {[info exists stage_figures]} {

@@ -30,8 +30,11 @@ estimate_parasitics -placement
 # SRAM clock lead
 # The builder balances each SRAM clock pin with the registers. The pin is
 # moved up its branch, one buffer at a time, to the first net that leads the
-# SRAM's read data registers by the planned amount and has room for one more
-# load. A buffer left with no load goes.
+# SRAM's read data registers by the planned amount and has room for its
+# loads. A buffer left with no load goes. The BIST clock pin shares the
+# functional one's net in the RTL and moves with it, so that the BIST pins
+# are timed from the same edge. Where the BIST pins switch, it must be on the
+# clock, or their hold would go untimed.
 source $flow_common/arrival.tcl
 set block [ord::get_db_block]
 set slow_corner [lindex $corner_names 0]
@@ -41,8 +44,56 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
   set registers [get_pins [format $sram_read_register_pattern $channel]/CLK]
   set register_arrival [tcl::mathfunc::min {*}[lmap pin $registers {rise_arrival $pin $slow_corner}]]
 
-  set clock_iterm [[$block findInst $name] findITerm A_CLK]
+  set inst [$block findInst $name]
+  set clock_iterm [$inst findITerm A_CLK]
   set leaf_net [$clock_iterm getNet]
+  set clock_iterms [list $clock_iterm]
+  set bist_switching 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match $sram_bist_pins [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set tied [expr {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+    if {[[$iterm getMTerm] getName] eq $sram_bist_clock_pin} {
+      if {!$tied} {
+        lappend clock_iterms $iterm
+      }
+    } elseif {!$tied} {
+      set bist_switching 1
+    }
+  }
+  if {$bist_switching && [llength $clock_iterms] == 1} {
+    error "SRAM $channel: BIST pins switch, but $sram_bist_clock_pin is on no clock"
+  }
+
+  # Pins and buffers that serve this SRAM alone leave with the move, so they
+  # count as room on the net that takes the clock pins
+  set ours [lmap iterm $clock_iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set pending [lsort -unique [lmap iterm $clock_iterms {$iterm getNet}]]
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach net $pending {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set alone 1
+      foreach iterm [$net getITerms] {
+        set pin_name [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        if {$iterm ne $driver && $pin_name ni $ours} {
+          set alone 0
+        }
+      }
+      if {$alone} {
+        lappend ours "[[$driver getInst] getName]/A"
+        lappend next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set pending [lsort -unique $next]
+  }
+
   set net $leaf_net
   set target ""
   while {$target eq ""} {
@@ -57,8 +108,15 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
     }
     set pin_name "[[$upper_driver getInst] getName]/[[$upper_driver getMTerm] getName]"
     set lead [expr {$register_arrival - [rise_arrival [get_pins $pin_name] $slow_corner]}]
-    set loads [expr {[$net getITermCount] - 1}]
-    if {$lead >= $sram_clock_lead_min && $lead <= $sram_clock_lead_max && $loads < $cts_cluster_size} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $upper_driver
+          && [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]] ni $ours} {
+        incr loads
+      }
+    }
+    if {$lead >= $sram_clock_lead_min && $lead <= $sram_clock_lead_max
+        && $loads + [llength $clock_iterms] <= $cts_cluster_size} {
       set target $net
     } elseif {$lead > $sram_clock_lead_max} {
       break
@@ -67,16 +125,23 @@ foreach sram [get_cells -filter "ref_name == $sram_master" *] {
   if {$target eq ""} {
     error "SRAM $channel clock: no branch net leads by $sram_clock_lead_min to $sram_clock_lead_max ns"
   }
-  $clock_iterm disconnect
-  $clock_iterm connect $target
-  puts "SRAM $channel clock: moved from [$leaf_net getName] to [$target getName]"
+  set leaf_nets {}
+  foreach iterm $clock_iterms {
+    lappend leaf_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $target
+  }
+  puts "SRAM $channel clock: [lmap iterm $clock_iterms {[$iterm getMTerm] getName}] moved from\
+    [lsort -unique [lmap net $leaf_nets {$net getName}]] to [$target getName]"
 
-  while {[$leaf_net getITermCount] == 1} {
-    set buffer [[$leaf_net getFirstOutput] getInst]
-    set upper_net [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $leaf_net
-    set leaf_net $upper_net
+  foreach leaf_net [lsort -unique $leaf_nets] {
+    while {[$leaf_net getITermCount] == 1} {
+      set buffer [[$leaf_net getFirstOutput] getInst]
+      set upper_net [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf_net
+      set leaf_net $upper_net
+    }
   }
 }
 estimate_parasitics -placement
