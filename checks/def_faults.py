@@ -113,6 +113,48 @@ def move_pin(text, args):
     return text[:start] + section + text[end:]
 
 
+def pin_entries(text):
+    start = text.index("\nPINS")
+    end = text.index("\nEND PINS", start)
+    place = re.compile(r"(- (\S+) \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)", re.S)
+    return start, end, place
+
+
+def grow_die(text, args):
+    # The die grows to the east and north, and the pins of its east and
+    # north halves move with those edges
+    units = int(re.search(r"(?m)^UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"(?m)^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x0, y0, x1, y1 = (int(v) for v in die.groups())
+    dx, dy = round(args.x * units), round(args.y * units)
+    text = text[:die.start()] + f"DIEAREA ( {x0} {y0} ) ( {x1 + dx} {y1 + dy} )" + text[die.end():]
+    start, end, place = pin_entries(text)
+
+    def shift(match):
+        x, y = int(match.group(3)), int(match.group(4))
+        x += dx if x > (x0 + x1) / 2 else 0
+        y += dy if y > (y0 + y1) / 2 else 0
+        return f"{match.group(1)}{x} {y}"
+
+    section = place.sub(shift, text[start:end])
+    print(f"die grown by {args.x:g} x {args.y:g} um, pins moved with their edges", file=sys.stderr)
+    return text[:start] + section + text[end:]
+
+
+def swap_pins(text, args):
+    start, end, place = pin_entries(text)
+    section = text[start:end]
+    found = {match.group(2): match for match in place.finditer(section) if match.group(2) in (args.first, args.second)}
+    if len(found) != 2:
+        sys.exit(f"no placed pins {args.first} and {args.second}")
+    first, second = found[args.first], found[args.second]
+    places = {args.first: (second.group(3), second.group(4)), args.second: (first.group(3), first.group(4))}
+    section = place.sub(lambda match: f"{match.group(1)}{' '.join(places[match.group(2)])}"
+                        if match.group(2) in places else match.group(0), section)
+    print(f"pins {args.first} and {args.second} swapped", file=sys.stderr)
+    return text[:start] + section + text[end:]
+
+
 # Names and connections
 def def_name(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
@@ -300,6 +342,12 @@ def main():
     move.add_argument("x", type=float, help="um")
     move.add_argument("y", type=float, help="um")
     move.add_argument("--by", action="store_true", help="move by x and y, not to them")
+    grow = commands.add_parser("grow-die")
+    grow.add_argument("x", type=float, help="um")
+    grow.add_argument("y", type=float, help="um")
+    swap = commands.add_parser("swap-pins")
+    swap.add_argument("first")
+    swap.add_argument("second")
     cells = commands.add_parser("move-cells")
     cells.add_argument("pattern", help="instance names, as a glob")
     cells.add_argument("x", type=float, help="um")
@@ -310,7 +358,8 @@ def main():
     change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap, "add-wire": add_wire,
               "raise-net": raise_net,
               "move-pin": move_pin, "remove-cell": remove_cell, "connect-output": connect_output,
-              "stitch-spare": stitch_spare, "move-cell": move_cell, "move-cells": move_cells}[args.command]
+              "stitch-spare": stitch_spare, "move-cell": move_cell, "move-cells": move_cells,
+              "grow-die": grow_die, "swap-pins": swap_pins}[args.command]
     sys.stdout.write(change(text, args))
 
 

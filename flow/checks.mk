@@ -344,21 +344,44 @@ avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
 
 # Pins of release 1.1
 # Every signal pin of both levels' latest layouts stands where the pin
-# tables of release 1.1 put it.
+# tables of release 1.1 put it, or, on another outline, on the same edge in
+# the same order.
+# $(call settings_words,level,words): words with the level's settings in them
+settings_words = $(shell echo 'source flow/$(1)/settings.tcl; puts "$(2)"' | tclsh)
+PIN_OUTLINE_QUAD = $(call settings_words,quad,$$pin_table_outline)
+PIN_OUTLINE_TOP  = $(call settings_words,top,$$pin_table_outline)
+
 pins-kept: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF)
 	@mkdir -p $(CHECKS)/pins
-	@{ flow/pin_positions.py compare $(CHECK_QUAD_DEF) flow/quad/pins.tsv; \
-	   flow/pin_positions.py compare $(CHECK_TOP_DEF) flow/top/pins.tsv; } > $(CHECKS)/pins/pins.log 2>&1; \
+	@{ flow/pin_positions.py compare $(CHECK_QUAD_DEF) flow/quad/pins.tsv --outline $(PIN_OUTLINE_QUAD); \
+	   flow/pin_positions.py compare $(CHECK_TOP_DEF) flow/top/pins.tsv --outline $(PIN_OUTLINE_TOP); } \
+	  > $(CHECKS)/pins/pins.log 2>&1; \
 	status=$$?; $(call check_result,$(CHECKS)/pins/pins.log,$$status)
 
-# The top's rec_valid_o one track up the east edge
+# The top's rec_valid_o three tracks down the east edge, past rec_ready_i
 $(CHECKS)/cases/moved_pin/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
 	mkdir -p $(@D)
-	checks/def_faults.py move-pin rec_valid_o 840 < $< > $@
+	checks/def_faults.py move-pin rec_valid_o -1260 < $< > $@
 
 pins-kept-case: $(CHECKS)/cases/moved_pin/$(TOP).def
-	@flow/pin_positions.py compare $< flow/top/pins.tsv > $(<D)/pins.log 2>&1; \
-	status=$$?; $(call case_result,$(<D)/pins.log,$$status,^FAIL  rec_valid_o)
+	@flow/pin_positions.py compare $< flow/top/pins.tsv --outline $(PIN_OUTLINE_TOP) > $(<D)/pins.log 2>&1; \
+	status=$$?; $(call case_result,$(<D)/pins.log,$$status,^FAIL  .*rec_valid_o)
+
+# The top's latest layout on a die 100 um wider and 200 um taller, its pins
+# moved with their edges, and once more with rec_last_o and rec_valid_o
+# swapped. The first keeps every edge and order and must pass.
+$(CHECKS)/cases/grown_die/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py grow-die 100 200 < $< > $@
+
+$(CHECKS)/cases/grown_die/swapped.def: $(CHECKS)/cases/grown_die/$(TOP).def checks/def_faults.py
+	checks/def_faults.py swap-pins rec_last_o rec_valid_o < $< > $@
+
+pins-kept-outline-case: $(CHECKS)/cases/grown_die/$(TOP).def $(CHECKS)/cases/grown_die/swapped.def
+	@flow/pin_positions.py compare $(word 2,$^) flow/top/pins.tsv --outline $(PIN_OUTLINE_TOP) > $(<D)/swapped.log 2>&1; \
+	status=$$?; $(call case_result,$(<D)/swapped.log,$$status,^FAIL  east edge: pin [0-9]+ from the start is rec_valid_o)
+	@flow/pin_positions.py compare $< flow/top/pins.tsv --outline $(PIN_OUTLINE_TOP) > $(<D)/pins.log 2>&1; \
+	status=$$?; $(call check_result,$(<D)/pins.log,$$status) && echo "grown die with its pins on their edges passes"
 
 # Spare groups and revision pairs
 # Each level's placed layout, and its latest one after it, against the
@@ -563,7 +586,7 @@ OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-laten
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case quad-floorplan-check-spare-case \
                     quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case \
                     top-floorplan-check-used-case top-spare-check-used-case top-spare-check-wiring-case \
-                    quad-floorplan-check-stage-case
+                    quad-floorplan-check-stage-case pins-kept-outline-case
 
 # $(call check_lane,targets,folder,label)
 define check_lane
@@ -596,3 +619,4 @@ help-checks:
 	@echo "make top-floorplan-check-used-case | top-spare-check-used-case   a used spare flop in a chain passes, an unlisted one fails"
 	@echo "make top-spare-check-wiring-case   a tie net on Metal4 fails"
 	@echo "make quad-floorplan-check-stage-case   a self-test stage far from its SRAM fails"
+	@echo "make pins-kept-outline-case   a pin out of order on a grown die fails, the die alone passes"

@@ -8,6 +8,31 @@ import sys
 COLUMNS = ("pin", "layer", "x_um", "y_um", "width_um", "height_um")
 
 
+def read_outline(def_path):
+    text = open(def_path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not die:
+        raise SystemExit(f"pin_positions: no UNITS or DIEAREA in {def_path}")
+    x0, y0, x1, y1 = (int(v) / int(units.group(1)) for v in die.groups())
+    return x1 - x0, y1 - y0
+
+
+def edge(pin, outline):
+    # The edge that a pin stands on, and its place along that edge
+    _layer, x, y, width, height = pin
+    die_width, die_height = outline
+    if x < width:
+        return "west", y
+    if x > die_width - width:
+        return "east", y
+    if y < height:
+        return "south", x
+    if y > die_height - height:
+        return "north", x
+    return "inside", 0.0
+
+
 def read_pins(def_path):
     text = open(def_path).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -62,6 +87,9 @@ def write(args):
 def compare(args):
     wanted = read_table(args.table)
     found = read_pins(args.def_file)
+    outline = read_outline(args.def_file)
+    if args.outline and any(abs(a - b) > 0.0005 for a, b in zip(outline, args.outline)):
+        return compare_order(args, wanted, found, outline)
     failed = 0
     for name in sorted(set(wanted) | set(found)):
         if name not in found:
@@ -79,6 +107,44 @@ def compare(args):
     return 1 if failed else 0
 
 
+def compare_order(args, wanted, found, outline):
+    # On a new outline each pin keeps its layer, its size, its edge and its
+    # order along that edge
+    failed = 0
+    order = {"found": {}, "wanted": {}}
+    for name in sorted(set(wanted) | set(found)):
+        if name not in found:
+            print(f"FAIL  {name}: missing from {args.def_file}")
+        elif name not in wanted:
+            print(f"FAIL  {name}: not in {args.table}")
+        else:
+            side, along = edge(found[name], outline)
+            table_side, table_along = edge(wanted[name], args.outline)
+            if side != table_side:
+                print(f"FAIL  {name}: on the {side} edge, {table_side} in {args.table}")
+            elif found[name][0] != wanted[name][0] or any(
+                    abs(a - b) > 0.0005 for a, b in zip(found[name][3:], wanted[name][3:])):
+                print(f"FAIL  {name}: {found[name][0]} {found[name][3]:.3f} x {found[name][4]:.3f} against "
+                      f"{wanted[name][0]} {wanted[name][3]:.3f} x {wanted[name][4]:.3f}")
+            else:
+                order["found"].setdefault(side, []).append((along, name))
+                order["wanted"].setdefault(side, []).append((table_along, name))
+                continue
+        failed += 1
+    for side in sorted(order["wanted"]):
+        now = [name for _along, name in sorted(order["found"][side])]
+        before = [name for _along, name in sorted(order["wanted"][side])]
+        for index, (name, planned) in enumerate(zip(now, before)):
+            if name != planned:
+                print(f"FAIL  {side} edge: pin {index} from the start is {name}, {planned} in {args.table}")
+                failed += 1
+                break
+    print(f"note  {len(found)} signal pins in {args.def_file} on {outline[0]:.2f} x {outline[1]:.2f} um, "
+          f"{len(wanted)} in {args.table} on {args.outline[0]:.2f} x {args.outline[1]:.2f} um: edges and order compared")
+    print("RESULT PASS" if failed == 0 else f"RESULT FAIL ({failed} pins or edges differ)")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -90,6 +156,8 @@ def main():
     checker = commands.add_parser("compare")
     checker.add_argument("def_file")
     checker.add_argument("table")
+    checker.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH_UM", "HEIGHT_UM"),
+                         help="the outline that the table was written on; on another one, edges and order")
     checker.set_defaults(run=compare)
     args = parser.parse_args()
     return args.run(args)

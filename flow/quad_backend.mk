@@ -70,8 +70,19 @@ $(QUAD_BUILD)/picture/$(QUAD)_routed.png: $(QUAD_BUILD)/final/inputs.sum flow/co
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/picture.tcl > $(@D)/routed_picture.log 2>&1 \
 	  || { tail -20 $(@D)/routed_picture.log; exit 1; }
 
+# Outline for the utilization target from the routed partition, and the
+# die that follows. It proposes settings and changes none.
+$(QUAD_BUILD)/final/outline.rpt: $(QUAD_BUILD)/final/$(QUAD).odb flow/common/outline.tcl \
+    flow/quad/settings.tcl flow/top/settings.tcl
+	FLOW_DEF=$(QUAD_BUILD)/final/$(QUAD).def FLOW_LEFS="$(QUAD_LEFS)" FLOW_REPORT=$@ \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/common/outline.tcl > $(@D)/outline.log 2>&1 \
+	  || { tail -20 $(@D)/outline.log; exit 1; }
+	cat $@
+
 # Targets
-.PHONY: quad-cts quad-route quad-finish quad-gds quad-views quad-routed-picture quad-signoff
+.PHONY: quad-cts quad-route quad-finish quad-gds quad-views quad-routed-picture quad-signoff quad-outline
+
+quad-outline:        $(QUAD_BUILD)/final/outline.rpt
 
 quad-cts:            $(QUAD_BUILD)/cts/$(QUAD).odb
 quad-route:          $(QUAD_BUILD)/route/$(QUAD).odb

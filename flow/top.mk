@@ -34,7 +34,8 @@ TOP_VIEWS     := $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS) $(PLL_VIEWS)/$(PLL).
                  $(foreach corner,$(QUAD_CORNERS),$(PLL_VIEWS)/$(PLL)_$(corner).lib)
 TOP_LEFS      := $(TECH_LEF) $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_PARTITION_LEF) $(PLL_VIEWS)/$(PLL).lef
 TOP_FLOW      := $(addprefix flow/common/,kit.tcl constraints.tcl parasitics.tcl tracks.tcl \
-                   supplies.tcl scan_swap.tcl scan_chains.tcl pin_table.tcl spares.tcl) $(wildcard flow/common/top_*.tcl) flow/top/settings.tcl
+                   supplies.tcl scan_swap.tcl scan_chains.tcl pin_table.tcl spares.tcl) $(wildcard flow/common/top_*.tcl) flow/top/settings.tcl \
+                 flow/quad/settings.tcl
 
 $(TOP_BUILD)/quad_placeholder/$(QUAD).lef: flow/common/top_partition_placeholder.tcl \
     flow/quad/settings.tcl flow/top/settings.tcl rtl/$(QUAD).sv

@@ -75,10 +75,11 @@ foreach entry $srams {
 }
 
 # Pins
-# Every signal pin keeps its place in release 1.1, so that the top's
-# channels and routes keep theirs.
+# Every signal pin keeps its edge and its order along it from release 1.1,
+# so that the top's channels and routes keep theirs.
 source $flow_common/pin_table.tcl
-place_pin_table [file join [file dirname [file normalize [info script]]] pins.tsv]
+place_pin_table [file join [file dirname [file normalize [info script]]] pins.tsv] \
+  $pin_table_outline [list $die_width $die_height]
 
 # Scan flops
 source $flow_common/scan_swap.tcl

@@ -1,11 +1,18 @@
 # Partition acq_quad: floorplan and stage settings
 
 # Floorplan
-# Set for 52% utilization from the first routed pass; the specification derives it.
+# The outline is set for 52% utilization from the first full pass's routed
+# area, as flow/common/outline.tcl proposes, and the top's die follows it.
+# The partition may grow in width or height.
 set die_width    1935.0
 set die_height   768.0
 set core_margin  5.0
 set core_site    CoreSite
+set utilization_target 52.0
+
+# Pins of release 1.1 were placed on this outline. The floorplan moves those
+# of the east edge with it, and those of the upper half with the north edge.
+set pin_table_outline {1935.0 768.0}
 
 # Macros
 # Channel c's SRAM is placed above channel c's logic, channel 0 at the west.

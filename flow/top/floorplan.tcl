@@ -39,20 +39,17 @@ proc snap {value grid direction} {
 }
 
 # Partition column
-# u_quad0 stands lowest. Each origin is rounded down onto the track grid,
-# so a channel never grows past its limit.
+# u_quad0 stands lowest, the partition's size from its abstract.
 set partition [$db findMaster $partition_master]
 set partition_width  [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 set column_x [snap [expr {$west_margin + $west_gap}] $macro_grid_x up]
-set y [snap $south_strip $macro_grid_y up]
 set partition_boxes {}
-foreach name $partition_instances {
+foreach name $partition_instances y [partition_rows $partition_height] {
   place_macro -macro_name $name -location [list $column_x $y] -orientation $macro_orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
   puts [format "partition %s at %.2f %.2f" $name $column_x $y]
   lappend partition_boxes [list $column_x $y [expr {$column_x + $partition_width}] [expr {$y + $partition_height}]]
-  set y [snap [expr {$y + $partition_height + $channel_max}] $macro_grid_y down]
 }
 set column_top [lindex $partition_boxes end 3]
 set column_east [expr {$column_x + $partition_width}]
@@ -195,10 +192,17 @@ create_blockage -region [list $west_margin $column_bottom $east_column_x $core_u
 create_blockage -region [list [expr {[lindex $ring_box 2] + $clock_logic_width}] 0 $east_column_x $column_bottom]
 
 # Pins
-# Every signal pin keeps its place in release 1.1, so that a chip built
-# around that release takes this one unchanged.
+# Every signal pin keeps its edge and its order along it from release 1.1.
+# A sample pin moves with its partition, so that it stays at the height of
+# the partition's pin, and the other pins move with their edge.
 source $flow_common/pin_table.tcl
-place_pin_table [file join [file dirname [file normalize [info script]]] pins.tsv]
+set old_height [lindex $partition_pin_outline 1]
+set west_bands {}
+foreach old_y [partition_rows $old_height] new_y [partition_rows $partition_height] {
+  lappend west_bands [list $old_y [expr {$old_y + $old_height}] [expr {$new_y - $old_y}]]
+}
+place_pin_table [file join [file dirname [file normalize [info script]]] pins.tsv] \
+  $pin_table_outline [list $die_width $die_height] $west_bands
 
 write_db  $stage/$design.odb
 write_def $stage/$design.def

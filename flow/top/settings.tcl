@@ -1,14 +1,15 @@
 # Top level acq_top: floorplan and stage settings
 
 # Outline
-# The die is 1:1.6 around the partition column. The partition's size is read
-# from its abstract, and the floorplan stops if the column no longer fits.
-set die_width    2195.0
-set die_height   3512.0
+# The die follows from the partition's outline (die_width and die_height of
+# the partition's settings), derived below the east column's width. The
+# floorplan reads the partition's size from its abstract and stops if the
+# column no longer fits. flow/common/outline.tcl proposes the partition's
+# outline from a routed pass.
 set core_margin  5.0
 set core_site    CoreSite
-set outline_ratio_min 1.5
-set outline_ratio_max 1.7
+set outline_ratio_min 1.55
+set outline_ratio_max 1.65
 
 # Macros
 set partition_master    acq_quad
@@ -29,10 +30,24 @@ set west_gap         20.0
 set south_strip      240.0
 set channel_max      60.0
 set north_margin_min 20.0
+set east_gap         15.0
 
 # Partition origins keep the partition's pins on the top's tracks
 set macro_grid_x 0.48
 set macro_grid_y 0.42
+
+# Partition origins from the south, each on the macro grid, so that a
+# channel never grows past its limit
+proc partition_rows {height} {
+  set grid $::macro_grid_y
+  set y [expr {round(ceil($::south_strip / $grid - 1e-9) * $grid * 1000) / 1000.0}]
+  set rows {}
+  foreach name $::partition_instances {
+    lappend rows $y
+    set y [expr {round(floor(($y + $height + $::channel_max) / $grid + 1e-9) * $grid * 1000) / 1000.0}]
+  }
+  return $rows
+}
 
 # PLL
 # Its signal pins sit on a 3.36 um grid from its west edge, so its origin
@@ -54,6 +69,31 @@ set pll_control_width 60.0
 # that is not a member out of a fence, buffers and gates of the unit too.
 set east_column_width 190.0
 set clock_logic_width 150.0
+
+# Die from the partition's outline
+# Across: west margin and gap to the grid, the partition, a gap and the east
+# column, to the micron. Up: the partition rows and the north margin, to
+# the micron above.
+proc die_outline {width height} {
+  set grid $::macro_grid_x
+  set column_x [expr {ceil(($::west_margin + $::west_gap) / $grid - 1e-9) * $grid}]
+  set across [expr {round($column_x + $width + $::east_gap + $::east_column_width)}]
+  set up [expr {ceil([lindex [partition_rows $height] end] + $height + $::north_margin_min - 1e-6)}]
+  return [list [expr {double($across)}] [expr {double($up)}]]
+}
+set partition_settings [file join [file dirname [file normalize [info script]]] .. quad settings.tcl]
+set reader [interp create]
+$reader eval [list source $partition_settings]
+set partition_width  [$reader eval set die_width]
+set partition_height [$reader eval set die_height]
+set partition_pin_outline [$reader eval set pin_table_outline]
+interp delete $reader
+lassign [die_outline $partition_width $partition_height] die_width die_height
+
+# Pins of release 1.1 were placed on this die around a partition of the
+# height in partition_pin_outline. The floorplan moves them with their edges
+# and partitions for the outline above.
+set pin_table_outline {2195.0 3512.0}
 set west_margin_patterns {u_sample_in.*}
 set east_column_patterns {u_regport.* u_regbank.* u_shotseq.* u_readout.*}
 set pll_side_patterns    {u_regport.*}
