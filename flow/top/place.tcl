@@ -162,12 +162,16 @@ set main_clock [output_net [clock_root_cell [$block findInst $pll_instance] $pll
 set register_clock [[$block findBTerm $scan_register_clock_port] getNet]
 set targets {}
 
+# The east column's groups spread evenly over the core's height, one for
+# every spare_east_pitch of it, so that the registers at either end of a
+# taller die stay as near to a group as those between groups.
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set x [expr {$die_width - $east_column_width / 2}]
-for {set y [expr {$core_y0 + $spare_east_pitch / 2}]} {$y <= $core_y1 - $spare_east_pitch / 2} \
-    {set y [expr {$y + $spare_east_pitch}]} {
-  lappend targets $x $y $main_clock
+set east_groups [expr {int(($core_y1 - $core_y0) / $spare_east_pitch)}]
+set spacing [expr {($core_y1 - $core_y0) / $east_groups}]
+for {set group 0} {$group < $east_groups} {incr group} {
+  lappend targets $x [expr {$core_y0 + ($group + 0.5) * $spacing}] $main_clock
 }
 
 set west_targets {}
