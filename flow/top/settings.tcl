@@ -2,7 +2,7 @@
 
 # Outline
 # The die follows from the partition's outline (die_width and die_height of
-# the partition's settings), derived below the east column's width. The
+# the partition's settings), derived below with the top logic's width. The
 # floorplan reads the partition's size from its abstract and stops if the
 # column no longer fits. flow/common/outline.tcl proposes the partition's
 # outline from a routed pass.
@@ -69,6 +69,9 @@ set pll_control_width 60.0
 # that is not a member out of a fence, buffers and gates of the unit too.
 set east_column_width 190.0
 set clock_logic_width 150.0
+set west_margin_patterns {u_sample_in.*}
+set east_column_patterns {u_regport.* u_regbank.* u_shotseq.* u_readout.*}
+set pll_side_patterns    {u_regport.*}
 
 # Die from the partition's outline
 # Across: west margin and gap to the grid, the partition, a gap and the east
@@ -94,9 +97,6 @@ lassign [die_outline $partition_width $partition_height] die_width die_height
 # height in partition_pin_outline. The floorplan moves them with their edges
 # and partitions for the outline above.
 set pin_table_outline {2195.0 3512.0}
-set west_margin_patterns {u_sample_in.*}
-set east_column_patterns {u_regport.* u_regbank.* u_shotseq.* u_readout.*}
-set pll_side_patterns    {u_regport.*}
 
 # The register port, bank and sequencer stand at the north end of the
 # column, under their pins, and the readout below them. Their 1,000 cells
