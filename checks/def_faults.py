@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Plant one fault in a DEF, for the own checks' failing cases."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -72,6 +73,30 @@ def add_wire(text, args):
     sys.exit("no net to add a wire to")
 
 
+def raise_net(text, args):
+    # The named net climbs by a via from its first routed point and runs
+    # 10 um on the layer above
+    units = int(re.search(r"(?m)^UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS")
+    end = text.index("\nEND NETS", start)
+    section = text[start:end]
+    match = re.search(r"(?ms)^\s*- " + re.escape(def_name(args.net)) + r" .*?;[ \t]*$", section)
+    if not match:
+        sys.exit(f"no net {args.net}")
+    statement = match.group(0)
+    routed = re.search(r"\+ ROUTED (\S+) \( (-?\d+) (-?\d+)", statement)
+    if not routed:
+        sys.exit(f"net {args.net} is not routed")
+    x, y = int(routed.group(2)), int(routed.group(3))
+    addition = (f" NEW {args.from_layer} ( {x} {y} ) {args.via}"
+                f" NEW {args.layer} ( {x} {y} ) ( * {y + 10 * units} ) ;")
+    print(f"net {args.net} gets {args.via} and a wire on {args.layer} at {x / units:.2f} {y / units:.2f} um",
+          file=sys.stderr)
+    statement = statement.rstrip()[:-1].rstrip() + addition
+    section = section[:match.start()] + statement + section[match.end():]
+    return text[:start] + section + text[end:]
+
+
 def move_pin(text, args):
     # The named pin's placement shifts along the edge by the given distance
     start = text.index("\nPINS")
@@ -85,6 +110,48 @@ def move_pin(text, args):
     moved = f"{match.group(1)}{x} {y + args.distance}"
     print(f"pin {args.pin} moved by {args.distance} units", file=sys.stderr)
     section = section[:match.start()] + moved + section[match.end():]
+    return text[:start] + section + text[end:]
+
+
+def pin_entries(text):
+    start = text.index("\nPINS")
+    end = text.index("\nEND PINS", start)
+    place = re.compile(r"(- (\S+) \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)", re.S)
+    return start, end, place
+
+
+def grow_die(text, args):
+    # The die grows to the east and north, and the pins of its east and
+    # north halves move with those edges
+    units = int(re.search(r"(?m)^UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"(?m)^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x0, y0, x1, y1 = (int(v) for v in die.groups())
+    dx, dy = round(args.x * units), round(args.y * units)
+    text = text[:die.start()] + f"DIEAREA ( {x0} {y0} ) ( {x1 + dx} {y1 + dy} )" + text[die.end():]
+    start, end, place = pin_entries(text)
+
+    def shift(match):
+        x, y = int(match.group(3)), int(match.group(4))
+        x += dx if x > (x0 + x1) / 2 else 0
+        y += dy if y > (y0 + y1) / 2 else 0
+        return f"{match.group(1)}{x} {y}"
+
+    section = place.sub(shift, text[start:end])
+    print(f"die grown by {args.x:g} x {args.y:g} um, pins moved with their edges", file=sys.stderr)
+    return text[:start] + section + text[end:]
+
+
+def swap_pins(text, args):
+    start, end, place = pin_entries(text)
+    section = text[start:end]
+    found = {match.group(2): match for match in place.finditer(section) if match.group(2) in (args.first, args.second)}
+    if len(found) != 2:
+        sys.exit(f"no placed pins {args.first} and {args.second}")
+    first, second = found[args.first], found[args.second]
+    places = {args.first: (second.group(3), second.group(4)), args.second: (first.group(3), first.group(4))}
+    section = place.sub(lambda match: f"{match.group(1)}{' '.join(places[match.group(2)])}"
+                        if match.group(2) in places else match.group(0), section)
+    print(f"pins {args.first} and {args.second} swapped", file=sys.stderr)
     return text[:start] + section + text[end:]
 
 
@@ -210,6 +277,31 @@ def move_cell(text, args):
     return text[:match.start()] + statement + text[match.end():]
 
 
+def move_cells(text, args):
+    # Every placed cell whose name matches the pattern moves by x and y
+    units = int(re.search(r"(?m)^UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nCOMPONENTS")
+    end = text.index("\nEND COMPONENTS", start)
+    section = text[start:end]
+    place = re.compile(r"(?m)^(\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))")
+    moved = 0
+
+    def shift(match):
+        nonlocal moved
+        if not fnmatch.fnmatchcase(unescape(match.group(2)), args.pattern):
+            return match.group(0)
+        moved += 1
+        x = int(match.group(3)) + round(args.x * units)
+        y = int(match.group(4)) + round(args.y * units)
+        return f"{match.group(1)}{x} {y}{match.group(5)}"
+
+    section = place.sub(shift, section)
+    if moved == 0:
+        sys.exit(f"no placed cell matches {args.pattern}")
+    print(f"{moved} cells matching {args.pattern} moved by {args.x:g} {args.y:g} um", file=sys.stderr)
+    return text[:start] + section + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -222,6 +314,11 @@ def main():
     wire = commands.add_parser("add-wire")
     wire.add_argument("layer")
     wire.add_argument("--over", metavar="MASTER", help="place the wire over this macro")
+    raised = commands.add_parser("raise-net")
+    raised.add_argument("net")
+    raised.add_argument("--via", default="Via3_XY")
+    raised.add_argument("--from-layer", default="Metal3")
+    raised.add_argument("--layer", default="Metal4")
     pin = commands.add_parser("move-pin")
     pin.add_argument("pin")
     pin.add_argument("distance", type=int, help="in DEF units, along y")
@@ -245,12 +342,24 @@ def main():
     move.add_argument("x", type=float, help="um")
     move.add_argument("y", type=float, help="um")
     move.add_argument("--by", action="store_true", help="move by x and y, not to them")
+    grow = commands.add_parser("grow-die")
+    grow.add_argument("x", type=float, help="um")
+    grow.add_argument("y", type=float, help="um")
+    swap = commands.add_parser("swap-pins")
+    swap.add_argument("first")
+    swap.add_argument("second")
+    cells = commands.add_parser("move-cells")
+    cells.add_argument("pattern", help="instance names, as a glob")
+    cells.add_argument("x", type=float, help="um")
+    cells.add_argument("y", type=float, help="um")
     args = parser.parse_args()
 
     text = sys.stdin.read()
     change = {"shrink-core": shrink_core, "narrow-strap": narrow_strap, "add-wire": add_wire,
+              "raise-net": raise_net,
               "move-pin": move_pin, "remove-cell": remove_cell, "connect-output": connect_output,
-              "stitch-spare": stitch_spare, "move-cell": move_cell}[args.command]
+              "stitch-spare": stitch_spare, "move-cell": move_cell, "move-cells": move_cells,
+              "grow-die": grow_die, "swap-pins": swap_pins}[args.command]
     sys.stdout.write(change(text, args))
 
 

@@ -294,6 +294,18 @@ quad-floorplan-check-case: $(CHECKS)/cases/high_wire/$(QUAD).def
 	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
 	test $$status -ne 0 && grep -q '^FAIL  signal wires' $(<D)/floorplan.log && echo "case failed as planted: signal wires"
 
+# The self-test stage of channel 1 in the partition's latest layout moves
+# 100 um south, away from its SRAM's BIST pins
+$(CHECKS)/cases/far_stage/$(QUAD).def: $(CHECK_QUAD_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py move-cells 'u_ch1.u_mbist_stage.*' 0 -100 < $< > $@
+
+quad-floorplan-check-stage-case: $(CHECKS)/cases/far_stage/$(QUAD).def
+	@$(call check_floorplan,$<,$(CHECK_QUAD_CHAINS)) > $(<D)/floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(<D)/floorplan.log; \
+	test $$status -ne 0 && grep -Eq '^FAIL  self-test stage 1 +[1-9][0-9]* cells' $(<D)/floorplan.log \
+	&& echo "case failed as planted: self-test stage 1"
+
 # A cell stands inside the PLL's ring, made by the floorplan check's own
 # generator, and a foreign net's wire crosses the PLL in the latest layout
 $(CHECKS)/cases/pll_ring_cell/$(TOP).def: $(TOP_BUILD)/place/$(TOP).def tests/cases/pll_ring_cell.py
@@ -343,21 +355,44 @@ avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
 
 # Pins of release 1.1
 # Every signal pin of both levels' latest layouts stands where the pin
-# tables of release 1.1 put it.
+# tables of release 1.1 put it, or, on another outline, on the same edge in
+# the same order.
+# $(call settings_words,level,words): words with the level's settings in them
+settings_words = $(shell echo 'source flow/$(1)/settings.tcl; puts "$(2)"' | tclsh)
+PIN_OUTLINE_QUAD = $(call settings_words,quad,$$pin_table_outline)
+PIN_OUTLINE_TOP  = $(call settings_words,top,$$pin_table_outline)
+
 pins-kept: $(CHECK_QUAD_DEF) $(CHECK_TOP_DEF)
 	@mkdir -p $(CHECKS)/pins
-	@{ flow/pin_positions.py compare $(CHECK_QUAD_DEF) flow/quad/pins.tsv; \
-	   flow/pin_positions.py compare $(CHECK_TOP_DEF) flow/top/pins.tsv; } > $(CHECKS)/pins/pins.log 2>&1; \
+	@{ flow/pin_positions.py compare $(CHECK_QUAD_DEF) flow/quad/pins.tsv --outline $(PIN_OUTLINE_QUAD); \
+	   flow/pin_positions.py compare $(CHECK_TOP_DEF) flow/top/pins.tsv --outline $(PIN_OUTLINE_TOP); } \
+	  > $(CHECKS)/pins/pins.log 2>&1; \
 	status=$$?; $(call check_result,$(CHECKS)/pins/pins.log,$$status)
 
-# The top's rec_valid_o one track up the east edge
+# The top's rec_valid_o three tracks down the east edge, past rec_ready_i
 $(CHECKS)/cases/moved_pin/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
 	mkdir -p $(@D)
-	checks/def_faults.py move-pin rec_valid_o 840 < $< > $@
+	checks/def_faults.py move-pin rec_valid_o -1260 < $< > $@
 
 pins-kept-case: $(CHECKS)/cases/moved_pin/$(TOP).def
-	@flow/pin_positions.py compare $< flow/top/pins.tsv > $(<D)/pins.log 2>&1; \
-	status=$$?; $(call case_result,$(<D)/pins.log,$$status,^FAIL  rec_valid_o)
+	@flow/pin_positions.py compare $< flow/top/pins.tsv --outline $(PIN_OUTLINE_TOP) > $(<D)/pins.log 2>&1; \
+	status=$$?; $(call case_result,$(<D)/pins.log,$$status,^FAIL  .*rec_valid_o)
+
+# The top's latest layout on a die 100 um wider and 200 um taller, its pins
+# moved with their edges, and once more with rec_last_o and rec_valid_o
+# swapped. The first keeps every edge and order and must pass.
+$(CHECKS)/cases/grown_die/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py grow-die 100 200 < $< > $@
+
+$(CHECKS)/cases/grown_die/swapped.def: $(CHECKS)/cases/grown_die/$(TOP).def checks/def_faults.py
+	checks/def_faults.py swap-pins rec_last_o rec_valid_o < $< > $@
+
+pins-kept-outline-case: $(CHECKS)/cases/grown_die/$(TOP).def $(CHECKS)/cases/grown_die/swapped.def
+	@flow/pin_positions.py compare $(word 2,$^) flow/top/pins.tsv --outline $(PIN_OUTLINE_TOP) > $(<D)/swapped.log 2>&1; \
+	status=$$?; $(call case_result,$(<D)/swapped.log,$$status,^FAIL  east edge: pin [0-9]+ from the start is rec_valid_o)
+	@flow/pin_positions.py compare $< flow/top/pins.tsv --outline $(PIN_OUTLINE_TOP) > $(<D)/pins.log 2>&1; \
+	status=$$?; $(call check_result,$(<D)/pins.log,$$status) && echo "grown die with its pins on their edges passes"
 
 # Spare groups and revision pairs
 # Each level's placed layout, and its latest one after it, against the
@@ -385,14 +420,15 @@ SPARE_TOP_OPTIONS = $(call spare_options,top,--halo $$macro_halo_x $$macro_halo_
 spare_run = checks/spare_check.py $(1) --chains $(2) $(addprefix --lef ,$(SPARE_$(3)_LEFS)) $(SPARE_$(3)_OPTIONS) $(5) \
 	$(if $(6),--used $(6)) > $(4) 2>&1
 
-# $(call spare_checks,defs,chains,level[,used spares])
+# $(call spare_checks,defs,chains,level[,used spares]). A layout after
+# placement is routed, and its tie nets' wiring is judged.
 define spare_checks
 mkdir -p $(CHECKS)/spares; \
 failed=0; \
 $(foreach def,$(1), \
   log=$(CHECKS)/spares/$(notdir $(basename $(def)))_$(notdir $(patsubst %/,%,$(dir $(def)))).log; \
   echo "spare check: $(def)"; \
-  $(call spare_run,$(def),$(2),$(3),$$log,,$(4)); \
+  $(call spare_run,$(def),$(2),$(3),$$log,$(if $(filter %/place/$(notdir $(def)),$(def)),,--routed),$(4)); \
   status=$$?; grep -Ev '^(PASS|FAIL|note|RESULT)' $$log; \
   $(call check_result,$$log,$$status) || failed=1;) \
 test $$failed -eq 0
@@ -461,6 +497,16 @@ $(CHECKS)/cases/split_revision_pair/$(TOP).def: $(TOP_BUILD)/place/$(TOP).def ch
 top-spare-check-case: $(CHECKS)/cases/split_revision_pair/$(TOP).def
 	@$(call spare_run,$<,$(CHECK_TOP_CHAINS),TOP,$(<D)/spares.log); \
 	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  revision pairs: bit 3 cells do not abut in one row)
+
+# The second tie-low net of group 16 in the top's latest layout climbs to
+# Metal4 through a Via3
+$(CHECKS)/cases/high_tie/$(TOP).def: $(CHECK_TOP_DEF) checks/def_faults.py
+	mkdir -p $(@D)
+	checks/def_faults.py raise-net spare_16_low_1 < $< > $@
+
+top-spare-check-wiring-case: $(CHECKS)/cases/high_tie/$(TOP).def
+	@$(call spare_run,$<,$(CHECK_TOP_CHAINS),TOP,$(<D)/spares.log,--routed); \
+	status=$$?; $(call case_result,$(<D)/spares.log,$$status,^FAIL  tie wiring: spare_16_low_1 of spare_16 reaches Via3)
 
 # The stitched spare of the chain case fails the partition's chain coverage
 quad-floorplan-check-spare-case: $(CHECKS)/cases/spare_in_chain/$(QUAD).def $(CHECKS)/cases/spare_in_chain/scan_chains.txt
@@ -551,7 +597,8 @@ OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-laten
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case flat-timing-reset-case \
                     quad-floorplan-check-spare-case \
                     quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case \
-                    top-floorplan-check-used-case top-spare-check-used-case
+                    top-floorplan-check-used-case top-spare-check-used-case top-spare-check-wiring-case \
+                    quad-floorplan-check-stage-case pins-kept-outline-case
 
 # $(call check_lane,targets,folder,label)
 define check_lane
@@ -582,3 +629,6 @@ help-checks:
 	@echo "make quad-spare-check | top-spare-check   spare groups and revision pairs of both layouts of a level, and each with -case"
 	@echo "make quad-spare-check-output-case | quad-spare-check-chain-case | quad-spare-check-distance-case | quad-floorplan-check-spare-case"
 	@echo "make top-floorplan-check-used-case | top-spare-check-used-case   a used spare flop in a chain passes, an unlisted one fails"
+	@echo "make top-spare-check-wiring-case   a tie net on Metal4 fails"
+	@echo "make quad-floorplan-check-stage-case   a self-test stage far from its SRAM fails"
+	@echo "make pins-kept-outline-case   a pin out of order on a grown die fails, the die alone passes"

@@ -1,11 +1,18 @@
 # Partition acq_quad: floorplan and stage settings
 
 # Floorplan
-# Set for 52% utilization from the first routed pass; the specification derives it.
+# The outline is set for 52% utilization from the first full pass's routed
+# area, as flow/common/outline.tcl proposes, and the top's die follows it.
+# The partition may grow in width or height.
 set die_width    1935.0
 set die_height   768.0
 set core_margin  5.0
 set core_site    CoreSite
+set utilization_target 52.0
+
+# Pins of release 1.1 were placed on this outline. The floorplan moves those
+# of the east edge with it, and those of the upper half with the north edge.
+set pin_table_outline {1935.0 768.0}
 
 # Macros
 # Channel c's SRAM is placed above channel c's logic, channel 0 at the west.
@@ -33,6 +40,10 @@ set signal_layers    {Metal2 Metal5}
 set top_signal_layer Metal5
 set top_supply_layer TopMetal1
 
+# Tie nets of the spare groups and revision pairs stay on Metal1 to Metal3,
+# so that a change on those layers alone can cut any of them.
+set tie_top_layer    Metal3
+
 # Power grid
 set rail_width        0.44
 set strap_layer       TopMetal1
@@ -46,6 +57,22 @@ set macro_strap_pitch 12.0
 # Placement
 set place_density       0.60
 set place_timing_driven 1
+
+# Memory self-test
+# The controller and its clock gate stand with the control logic in the east
+# end, seeded and held there, and each channel's local stage stands in a band
+# below its SRAM's BIST pins. Cells are held a margin inside the east end and
+# in a band shallower than the reach that the floorplan check allows, which
+# leaves room for legalization and for the spacing of the pins along the
+# SRAM's edge.
+set east_end_width      200.0
+set east_end_margin     10.0
+set east_end_patterns   {u_mbist*}
+set mbist_stage_pattern {u_ch%d.u_mbist_stage.*}
+set mbist_stage_depth   40.0
+set mbist_stage_reach   50.0
+set sram_bist_pins      {A_BIST_*}
+set sram_bist_clock_pin A_BIST_CLK
 
 # Scan
 set scan_enable_port  scan_en_i
