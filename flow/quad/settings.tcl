@@ -4,8 +4,8 @@
 # The outline is set for 52% utilization from the first full pass's routed
 # area, as flow/common/outline.tcl proposes, and the top's die follows it.
 # The partition may grow in width or height.
-set die_width    1935.0
-set die_height   768.0
+set die_width    1975.32
+set die_height   783.68
 set core_margin  5.0
 set core_site    CoreSite
 set utilization_target 52.0
