@@ -51,3 +51,19 @@ signoff:
 help: help-signoff
 help-signoff:
 	@echo "make signoff           both levels to GDS, the sign-off command on each, then the own checks (outside CI)"
+
+# The kit's extra DRC rules on both levels' final GDS
+# A run with --release leaves them out above 10,000 cells, so they run here,
+# each level with its own output folder. The partition runs first with LVS,
+# since the top takes its GDS as a black box only after a run in which DRC
+# and LVS passed on that same file.
+extra-drc: quad-gds top-gds
+	$(SIGNOFF) run signoff/$(QUAD).toml --only drc,lvs --out build/signoff/drc_$(QUAD) > build/signoff/drc_$(QUAD).log 2>&1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --only drc --out build/signoff/drc_$(TOP) > build/signoff/drc_$(TOP).log 2>&1; \
+	tail -n 5 build/signoff/drc_$(QUAD).log build/signoff/drc_$(TOP).log; \
+	grep -q '^PASS  drc' build/signoff/drc_$(QUAD).log && grep -q '^PASS  drc' build/signoff/drc_$(TOP).log
+
+.PHONY: extra-drc help-extra-drc
+help-signoff: help-extra-drc
+help-extra-drc:
+	@echo "make extra-drc         the kit's extra DRC rules on both levels' final GDS (outside CI, about 45 minutes)"

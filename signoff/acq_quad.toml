@@ -2,6 +2,10 @@
 include = "signoff/acq_quad.limits.toml"
 design = "signoff/designs/acq_quad.json"
 
+# The kit's extra DRC rules, which a run without --release adds, took up to
+# 28 minutes on one level; every tool's time-out is doubled for them.
+patience = 2
+
 [files]
 synth = "build/acq_quad/synth/acq_quad.v"
 def = "build/acq_quad/final/acq_quad.def"

@@ -2,6 +2,10 @@
 include = "signoff/acq_top.limits.toml"
 design = "design.json"
 
+# The kit's extra DRC rules, which a run without --release adds, took up to
+# 28 minutes on one level; every tool's time-out is doubled for them.
+patience = 2
+
 # The partition's final views, from its routed database
 [vars]
 quad_views = "build/acq_quad/views"
