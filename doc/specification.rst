@@ -810,21 +810,33 @@ Floorplan
 
 The data flow is west to east, and the floorplan follows it. The four
 partitions stand in one column against the west edge of the die, ``u_quad0``
-at the south, with 60 um channels between them. Each partition's sample pins
-face the die's own west pins at the same height, so the 193-bit sample bus
-splits into four short hops through the top input registers, which stand in a
-west margin 35 um wide. ``adc_valid_i`` enters at mid-edge and is registered
-once for each partition. The top's own logic stands in a column 190 um wide
-along the east side: the register port, register bank and sequencer at the
-north end under their pins, and the readout at mid-height beside the record
-stream pins. The PLL sits in the south-west corner beside ``pll_ref_i`` with
-its 20 um cell-free ring, in a south strip 240 um tall that also holds the
-clock root, the clock outputs and the scan pins.
+at the south, with channels of at most 60 um between them. Each partition's
+sample pins face the die's own west pins at the same height, so the 193-bit
+sample bus splits into four short hops through the top input registers,
+which stand in a west margin 35 um wide. ``adc_valid_i`` enters at mid-edge
+and is registered once for each partition. The top's own logic stands in a
+column 190 um wide along the east side: the register port, register bank and
+sequencer at the north end under their pins, and the readout at mid-height
+beside the record stream pins. The PLL sits in the south-west corner beside
+``pll_ref_i`` with its 20 um cell-free ring, in a south strip 240 um tall that
+also holds the clock root, the clock outputs and the scan pins.
 
-Every signal pin of both levels stands where release 1.1 put it, so that a
-chip built around that release takes a later one unchanged. The pin tables
-``flow/quad/pins.tsv`` and ``flow/top/pins.tsv`` hold those places, and the
-floorplans place every signal pin from them.
+Every signal pin of both levels keeps the edge and the order along it that
+release 1.1 gave it, so that the routes of a chip around the block keep
+their order too. The pin tables ``flow/quad/pins.tsv`` and
+``flow/top/pins.tsv`` hold release 1.1's places, on its outlines of
+1,935 x 768 um and 2,195 x 3,512 um. On another outline the floorplans move
+each pin with its edge: a pin in the east half of the table's outline moves
+with the east edge, and one in the north half with the north edge. The top's
+sample pins move with their partition instead, so that each group of 48
+stays level with its partition's sample pins. The floorplan stops if a pin
+would pass its neighbour or leave the outline. The own check pins-kept holds
+a layout to the tables, pin for pin on the tables' outline and by edge,
+layer, size and order along each edge on any other. It is seen to fail on
+two pins swapped on a grown die (pins-kept-outline-case). A chip built
+around release 2.2 therefore finds every pin of release 3.0 on the same edge
+and in the same order, but moved with the larger outline (section Pin list
+of *Acquisition front end: integration notes*).
 
 Partition
 ~~~~~~~~~
@@ -837,38 +849,85 @@ accumulator band just below the SRAM pins and the front end, pre-trigger line
 and gates below that. Setting, shot and readout logic lies at the east end
 beside the east pins.
 
+The memory self-test follows the same plan. The controller ``u_mbist`` and
+its clock gate stand with the setting logic in the east end, the last 200 um
+of the core. Placement moves them there, at least 10 um inside its west
+boundary, in the order that global placement gave them, and holds them while
+the rest is placed again after scan stitching. Each channel's stage
+``u_chN.u_mbist_stage`` is held in a band 40 um deep below its SRAM's BIST
+pins and within the SRAM's width, so that the wires to the BIST pins stay
+short. The floorplan check fails a controller cell west of the east end and
+a stage cell more than 50 um (x plus y) from its SRAM's nearest BIST pin,
+and it is seen to fail on a stage moved away (quad-floorplan-check-stage-case).
+The BIST pins are timed like the functional ones (see Clock tree), so hold
+repair pads them in the same way, and the layout's stage reports give the
+hold at the two sets of pins apart at both corners. In the first layout at
+the outline below, the worst hold at the BIST pins was +0.304 ns at the slow
+corner and +0.110 ns at the fast one, against +0.226 and +0.086 ns at the
+functional pins.
+
 The outline is set for 52% utilization (standard cells and SRAMs over the
-core, within two points) from the routed cell area of the first full pass,
+core, within two points) from the routed cell area of a first full pass,
 because scan, the clock tree and timing repair add 25 to 35% to the
-synthesized area. That pass, at a trial outline of 1,730 x 700 um, routed
-438,929 um2 of standard cells (fill excluded) beside the SRAMs' 318,880 um2:
+synthesized area. Release 1.1 set 1,935 x 768 um that way from a trial
+outline. Release 3.0's memory self-test adds 532 cells at synthesis (see
+Size), and more with scan and the hold repair at the BIST pins, so the
+partition no longer fits that outline at 52%. Its outline was therefore fixed
+again at release 3.0's RTL freeze (commit ``367329a``). The first full pass of release 3.0, in release
+2.2's outline, routed 22,067 standard cells of 468,906 um2 (fill excluded)
+beside the SRAMs' 318,880 um2, which is 54.42% of its 1,447,512 um2 core and
+above the band. For 52% the core must be
 
 .. code-block:: none
 
-   core area   = (438,929 + 318,880) / 0.52     = 1,457,325 um2
-   die         = (W + 260) x (4 H + 440)        at 1.6 : 1, so H = 0.4 W - 6
-   core        = (W - 10) x (H - 10)            = 1,457,325 um2
-   W = 1,935 um, H = 768 um
+   core = (468,906 + 318,880) / 0.52 = 787,786 / 0.52 = 1,514,973 um2
 
-The partition is 1,935 x 768 um with a 5 um core margin, at least as wide as
-its SRAM row of 1,696.6 um. The extra width lies at the east end, beside the
-east pins, where the setting, shot and readout logic stands. Routed again at
-this outline, the partition came to 52.4%.
+The core is a whole number of 0.48 um sites by 3.78 um rows inside a 5 um
+margin, and the partition only grows. ``make quad-outline``
+(``flow/common/outline.tcl``) grows the width one site at a time, takes for
+each width the fewest rows that give 52% (never fewer than today's), and
+keeps the pair whose die comes nearest 1.60:1, the middle of the 1.55 to
+1.65 that the die may take. Growing in one direction alone puts the die
+outside that range:
+
+===========  ===================  ===========  ===============  =====
+Growth       Partition (um)       Utilization  Die (um)         Ratio
+===========  ===================  ===========  ===============  =====
+none         1,935 x 768          54.42%       2,195 x 3,512    1.600
+width only   2,024.36 x 768       52.00%       2,285 x 3,512    1.537
+height only  1,935 x 802.58       51.82%       2,195 x 3,650    1.663
+both         1,975.32 x 783.68    52.00%       2,236 x 3,574    1.598
+===========  ===================  ===========  ===============  =====
+
+The partition is therefore 1,975.32 x 783.68 um (1,548,019 um2), with a core
+of 4,093 sites by 204 rows, 1,964.64 x 771.12 um. It is 40.32 um wider and
+15.68 um taller than before, and the extra width lies at the east end,
+beside the east pins, where the setting, shot, readout and self-test logic
+stands. The first layout at this outline routed 21,976 standard cells of
+468,743 um2, 51.99% of the new core.
 
 Die
 ~~~
 
-=====================  =========================================  ==========
-Direction              Parts                                      Size (um)
-=====================  =========================================  ==========
-width                  core margin 5, west margin 35, gap 20,     2,195
-                       partition 1,935, east column with its
-                       gap and margin 200
-height                 south strip 240, four partitions 4 x 768,  3,512
-                       three channels 3 x 60, north margin 20
-=====================  =========================================  ==========
+The die follows from the partition's outline. Across, the partition column
+starts on the 0.48 um grid that keeps the partition's pins on the top's
+tracks, and the sum is rounded to the micron. Up, each partition's origin
+lies on the 0.42 um grid, and each channel is the largest that keeps it
+within 60 um.
 
-The die is 2,195 x 3,512 um, 1:1.60, or 7.709 mm2.
+=========  ==================================================  ==========
+Direction  Parts                                               Size (um)
+=========  ==================================================  ==========
+width      west margin and gap 55.2 (35 and 20 on the grid),   2,236
+           partition 1,975.32, gap 15, east column 190
+height     south strip 240.24, four partitions 4 x 783.68,     3,574
+           three channels 3 x 59.68, north margin 20
+=========  ==================================================  ==========
+
+The die is 2,236 x 3,574 um, 1:1.60 (1.598), or 7.991 mm2. The partitions'
+origins are at x = 55.2 um and y = 240.24, 1,083.6, 1,926.96 and
+2,770.32 um. Both outlines stay under the ceilings that sign-off holds
+them to, 1,600,000 um2 for the partition and 8,200,000 um2 for the die.
 
 Clock tree
 ----------
@@ -895,7 +954,12 @@ time. A lead of 0.3 to 0.5 ns would also cover more of the SRAM's input hold
 (up to 0.96 ns at the slow corner), but the skew limit counts the SRAM clock
 pins with the flops. At 0.4 ns they stood at the early end of the whole tree
 and took the flat skew to 0.85 ns, so hold repair pads the SRAM inputs
-instead. The clock outputs are taken after the bypass mux, and the
+instead. From release 3.0 the SRAM's ``A_BIST_CLK``, which is on the net of
+``A_CLK`` in the RTL, moves up the tree with it, so that the BIST pins are
+timed from the same edge as the functional ones and their hold is repaired
+in the same way. The clock tree stage stops if an SRAM's BIST pins switch
+while its ``A_BIST_CLK`` is on no clock, because their hold would then go
+untimed. The clock outputs are taken after the bypass mux, and the
 integration notes give the insertion delay that the ADC capture and pulser
 trees balance to.
 
@@ -957,7 +1021,8 @@ Level          Groups  Targets                                                  
 =============  ======  ============================================================  ===========
 ``acq_quad``   12      two rows of six over the logic below the SRAMs, from the      ``clk_i``
                        west edge to the port registers at the east end
-``acq_top``    17      the east column, one every 200 um                             ``clk``
+``acq_top``    17      the east column, one for every 200 um of the core's height,   ``clk``
+                       spread evenly (about 210 um apart in release 3.0)
 ``acq_top``    4       the west margin, just above each partition's input band       ``clk``
 ``acq_top``    2       beside the PLL control fence, in the clock logic              ``clk``,
                                                                                      ``reg_clk``
@@ -991,19 +1056,28 @@ between two consecutive flops of the chain that passes nearest on its clock,
 so that chain grows by one. Its clock pin is already on an ungated leaf, and
 the tree is not touched.
 
-Not every cell of a group can be used this way. The first tie-low of each
-group (``tie_0``, net ``spare_NN_low_0``) holds the inputs of ``flop_0``,
-``inv_0`` and ``buf``, and in release 2.1's top its wiring has a Metal4
-segment and two Via3 in 21 of the 24 groups (all but groups 3, 4 and 7).
-Freeing any of those inputs would cut that net and change the Via3 and
-Metal4 masks, so in those groups these three cells stay unused in a change
-on Metal1 to Metal3 alone. The ECO stage checks this for every net it cuts.
+Freeing a spare's input cuts its tie net, so every tie net must lie on
+Metal1 to Metal3 alone for every cell to be usable. In release 2.1's top it
+did not: the first tie-low of a group (``tie_0``, net ``spare_NN_low_0``),
+which holds the inputs of ``flop_0``, ``inv_0`` and ``buf``, stood three rows
+below the buffer, and its wiring had a Metal4 segment and two Via3 in 21 of
+the 24 groups. Release 2.2 could therefore not use those three cells there.
+
+From release 3.0 every tie net of the spare groups and of the revision
+pairs is kept on Metal1 to Metal3, so every cell of every group can be used
+in a change on those layers. Each tie-low stands in its loads' row or the
+next one (``flop_0``, ``inv_0`` and ``tie_0`` in the bottom row and ``buf``
+just above), and the router holds those nets to Metal2 and Metal3, with
+Metal1 for pin access. The spare check's tie wiring item fails on any tie or
+revision-pair net of a routed layout with wiring on Via3 or above, and it is
+seen to fail on a tie net raised to Metal4 (top-spare-check-wiring-case).
+Release 2.1's top fails it on 23 nets.
 
 Release 2.2 is the example. It uses ``spare_16`` on ``clk``, at the north end
 of the east column, 123 um from the sequencer's state register. ``flop_1``
 holds the frame abandoned flag, and three gates make its next state.
 ``mux`` gives the flag AND NOT ``arm_i``, with its ``A1`` left on its
-tie-low, because ``inv_0`` is out of reach and ``inv_1`` drives the flop's D.
+tie-low, because ``inv_0`` was out of reach and ``inv_1`` drives the flop's D.
 ``aoi`` decodes the release state from the two state bits and gives the
 inverse of release OR that term, and ``inv_1`` inverts it into the flop. For
 the read, ``nand_0`` takes the flag and the 0x012 select of the read
