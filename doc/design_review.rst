@@ -539,11 +539,15 @@ and Metal3 at the north end, and found them sound.
        Via3 and Metal4 masks.
      - medium
      - ECO 2 uses ``flop_1`` and builds the flag's AND with the ``mux``
-       (its ``A1`` on its tie-low) in place of an inverter. ``flop_0``,
-       ``inv_0`` and ``buf`` stay unused, and the specification says so for
-       any later metal change.
-     - The ECO stage's refusal of cut nets with wiring above Metal3;
-       mask-compare.
+       (its ``A1`` on its tie-low) in place of an inverter, and leaves
+       ``flop_0``, ``inv_0`` and ``buf`` unused. From release 3.0 every tie
+       and revision-pair net is kept on Metal1 to Metal3: each tie-low
+       stands in its loads' row or the next, and the router holds those
+       nets to Metal2 and Metal3, so every spare cell can be used.
+     - The spare check's tie wiring item, which fails on a tie or
+       revision-pair net with wiring on Via3 or above;
+       top-spare-check-wiring-case (a tie net raised to Metal4) fails, and
+       release 2.1's top fails it on 23 nets.
 
 Points taken into the ECO:
 
@@ -559,3 +563,104 @@ Points taken into the ECO:
   file that both configurations could include.
 * The interface description states that setting wins in the release cycle,
   where bit 3 can clear a cycle later with ``ARM`` already 1.
+
+Review of the release 3.0 plan (memory self-test and stuck-at patterns)
+-----------------------------------------------------------------------
+
+The plan for release 3.0 was read against the requirements, the released
+RTL (``acq_accumulator``, ``sram_512x32`` and the register bank), its
+constraints and sign-off configurations, the SRAM's datasheet and Liberty,
+and the sign-off command's notes, before the RTL changed. Three faults were
+shown with a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - A BIST read never reached the compare. The read data register
+       ``rdata_q`` is clocked through ``u_rdata_gate``, which opened only on
+       a functional read (``read_q``), so it held 0 through a test. The
+       solid background's "up r1 w0" then compared 0x00000000 with
+       0xFFFFFFFF, and every good SRAM failed. The controller's clock gate
+       could also close with ``A_BIST_EN``, ``A_BIST_MEN`` and
+       ``A_BIST_REN`` left at 1. The functional port would then do nothing,
+       every later frame would be wrong, and sixteen SRAMs reading in every
+       cycle would draw about 69 mW.
+     - high
+     - The read data register's gate also opens on a BIST read. The stage
+       holds ``A_MEN`` low, and the controller ``A_BIST_MEN``, for a cycle
+       either side of each change of ``A_BIST_EN``, as the datasheet asks.
+       The BIST pins return to idle at the end of a test before the gates
+       close, and at once in the main reset.
+     - ``test=mbist`` at both levels: a test on good SRAMs passes, and a
+       workload frame after it is exact. The assertion on the
+       ``A_BIST_EN`` rule on all sixteen macros. A planted copy of the RTL
+       whose read data gate stays closed on a BIST read, on which the test
+       must fail.
+   * - 30
+     - Release 3.0's test logic, about 1,200 cells or 23,000 to 35,000 um2,
+       would lift the partition to about 55 to 56% in release 2.2's
+       outline, against the required 52%. The utilization check fails
+       above 54.0%, and the partition's locked outline goal forbade growing
+       it. The plan kept the outline and only reported the figure.
+     - high
+     - The partition's outline is fixed again at release 3.0's RTL freeze
+       from the first full pass's routed area, within 52 +- 2%, and the die
+       follows at 1.55 to 1.65:1. The locked outline goals become ceilings
+       (partition 1,600,000 um2, die 8,200,000 um2). That pass routed at
+       54.42% in the old outline, and the partition became 1,975.32 x
+       783.68 um and the die 2,236 x 3,574 um (1.598:1), as the
+       specification's section Floorplan derives.
+     - The utilization check on the routed partition; sign-off goals on
+       ``die_area_um2`` at both levels; the top floorplan check's aspect
+       ratio.
+   * - 31
+     - The 98% stuck-at coverage could not be reached, or would be reached
+       falsely. With capture pulsing only the clocks and the reset pins
+       held, the ``RESET_B`` stuck-at-1 faults of the about 21,600 flops
+       (about 5% of about 400,000 faults) are never seen, so coverage stops
+       near 95%. An ATPG that takes the held pins as constants proves them
+       untestable and reports 98% with no reset tested.
+     - high
+     - Reset patterns are added: load, pulse ``rst_ni`` or ``rst_reg_ni``,
+       unload. ``rst_ni`` clears its flops asynchronously and is pulsed with
+       the clocks stopped. In scan mode ``rst_reg_ni`` resets the register
+       port's handshake synchronously, so its pattern holds it low across
+       one ``reg_clk`` pulse. The ATPG models the asynchronous resets, and
+       the capture constraints time the reset pins (recovery and removal
+       for ``rst_ni``, setup and hold on ``reg_clk`` for ``rst_reg_ni``).
+       A fault blocked only by a test-mode
+       constant counts as not detected, and only tied, unused or
+       SAT-redundant faults (with the test-mode constants free) leave the
+       denominator.
+     - The ATPG's table of faults by class in the run record; the pattern
+       check's fault injection, with reset faults in its sample.
+
+Points taken into the plan without a row of their own:
+
+* The observe logic planned for the SRAM inputs is dropped. It rested on a
+  wrong premise, because ``acq_accumulator`` registers every SRAM input and
+  the BIST pins come from flops, so only about 2,900 branch faults (about
+  0.7%) stay undetected.
+* In scan mode both ports' memory enables are held low, so neither shift nor
+  capture operates a memory or changes ``A_BIST_EN`` under an operation.
+* ``A_BIST_CLK`` is on the net of ``A_CLK``, because the Liberty has no arc
+  from ``A_BIST_CLK`` to ``A_DOUT`` and the datasheet gives the same timing
+  on both ports.
+* ``REVISION`` gains a base revision, so that release 3.0 reads 0x0100 and
+  is not taken for release 2.1.
+* Only a write to 0x016 starts a test, never a write to the channel range.
+* The capture constraints keep the crossings' bounds of ``func`` and time
+  the reset pins.
+* The kit's extra DRC rules run through the sign-off command to the end on
+  both levels, and a marker inside a kit cell stays open with its place.
+* The power goal keeps release 1.1's workload and window, with no test in
+  it.
+* ECO 2's configuration and patch retire, and release 2.2 rebuilds from its
+  commit.
