@@ -718,9 +718,12 @@ In ``capture``, ``scan_mode_i`` is high and ``scan_en_i`` low. As in
 the bypass mux at 25 MHz and ``reg_clk`` runs at 25 MHz, and the reset
 synchronizers and retiming flops are bypassed. The clock gates follow their
 enables, as in ``func``. A pattern is loaded in ``shift``, then pulses exactly
-one of ``clk`` and ``reg_clk`` once, or one of ``rst_ni`` and ``rst_reg_ni``
-with both clocks stopped, and is unloaded in ``shift``. The reset pulses test
-the flops' asynchronous reset pins, which no clock pulse can reach.
+one of ``clk`` and ``reg_clk`` once, or ``rst_ni`` with both clocks stopped,
+and is unloaded in ``shift``. The ``rst_ni`` pulse tests the flops'
+asynchronous reset pins, which no clock pulse can reach. ``rst_reg_ni``
+reaches no asynchronous reset pin. In scan mode it resets the register
+port's handshake synchronously, so a pattern that tests it holds it low
+across one ``reg_clk`` pulse.
 
 While ``scan_mode_i`` is high, each self-test stage holds both memory
 enables of its SRAM (``A_MEN`` and ``A_BIST_MEN``) low, so neither shift nor
