@@ -10,50 +10,55 @@ engineer who places it in the chip. Ports and registers are described in
 *Acquisition front end: interface*, and the logic behind them in *Acquisition
 front end: specification*.
 
-Release 2.2 is release 2.1's top with one change of function made on the
-metal layers alone: ``SEQ_STATUS`` at 0x012 gains bit 3, set when a frame is
-given up because ``ARM`` is clear, and ``REVISION`` at 0x003 reads 0x01 (see
-Metal revision and spare cells). Its cells, places, fill, pins, clock trees,
-power grid and every mask from Via3 up are those of release 2.1, and the
-partition is release 2.1's. Only Metal1, Via1, Metal2, Via2 and Metal3
-change, so a chip built around release 2.1 takes release 2.2 with new masks
-for those five layers and nothing else.
+Release 3.0 is a new base, laid out again on every layer. It adds a
+memory self-test of the sixteen SRAMs, started and read through the register
+port at 0x016 (``MBIST``), and a third mode, ``capture``, in which stuck-at
+and reset patterns are timed and applied (see Test). It folds release 2.2's
+frame-abandoned flag (``SEQ_STATUS`` bit 3 at 0x012) into the RTL, and
+``REVISION`` at 0x003 reads 0x0100: base revision 0x01 and metal revision
+0x00. The ports, the pins' edges and their order along each edge, the clocks,
+the port budgets and the rest of the register map are those of release 2.2.
+The self-test did not fit the partition's old outline at the required
+utilization, so both outlines grew: the die is 41 um wider and 62 um taller
+than before, and every pin has moved with its edge (see Floorplan). A chip
+built around release 2.2 must route to the new pin places.
 
-The figures below are release 2.1's, from its layouts (commit ``7c6210f``)
-and its release run (run record *Release 2.1: spare cells and a metal
-revision*), and hold for release 2.2 too unless a figure of release 2.2 is
-given beside them. Release 2.2's own figures come from its release run (run
-record *ECO 2: frame-abandoned flag and metal revision 0x01, release 2.2*).
-
-Release 2.1 added spare cells to both levels for later changes on the metal
-layers, and looks the same from outside as release 2.0. Its outline, pins,
-supplies, clocks, port budgets and PLL are those of release 2.0, and every
-signal pin stands where release 2.0 put it. The register map gained one
-register, the read-only ``REVISION`` at 0x003. Both levels were laid out
-again, so the clock arrivals, the slacks, the power and the IR drop below are
-new against release 2.0, while the scan chains keep their lengths. A chip
-that was built around release 2.0 needs its neighbours' clock insertion
-checked against the new ranges below.
+The outline, the partitions' places, the pins and the scan chains below are
+release 3.0's, from the routed layouts built at its RTL freeze (commit
+``367329a``). The clock arrivals, slacks, power and IR drop of release 3.0
+come from its release run. Until that run is made, the figures of that kind
+below are release 2.1's, from its layouts (commit ``7c6210f``) and its release
+run (run record *Release 2.1: spare cells and a metal revision*), and they are
+marked so. Release 2.2 changed only metal on release 2.1's top, and its own
+figures are in its run record (*ECO 2: frame-abandoned flag and metal revision
+0x01, release 2.2*). A chip built around an earlier release needs its
+neighbours' clock insertion checked again against release 3.0's figures once
+they are given.
 
 Floorplan
 ---------
 
-The block is a rectangle of 2,195 x 3,512 um (1:1.60, 7.709 mm2) with its
+The block is a rectangle of 2,236 x 3,574 um (1:1.60, 7.991 mm2) with its
 origin at the lower left corner. The four partitions stand in a column against
 the west edge with ``u_quad0`` at the south. The top's own logic is in a
 column along the east edge, and the PLL is in the south-west corner. Every
 routing layer up to TopMetal2 is used inside the block (signals up to
 TopMetal1, supplies on TopMetal2), so chip routes go around it.
 
-===========  ============  ===============  ===========  ===========
-Instance     Master        Lower left (um)  Size (um)    Orientation
-===========  ============  ===============  ===========  ===========
-``u_quad0``  ``acq_quad``  55.2, 240.24     1,935 x 768  N
-``u_quad1``  ``acq_quad``  55.2, 1,068.06   1,935 x 768  N
-``u_quad2``  ``acq_quad``  55.2, 1,895.88   1,935 x 768  N
-``u_quad3``  ``acq_quad``  55.2, 2,723.7    1,935 x 768  N
-``u_pll``    ``acq_pll``   20.16, 20.16     160 x 160    N
-===========  ============  ===============  ===========  ===========
+===========  ============  ===============  =================  ===========
+Instance     Master        Lower left (um)  Size (um)          Orientation
+===========  ============  ===============  =================  ===========
+``u_quad0``  ``acq_quad``  55.2, 240.24     1,975.32 x 783.68  N
+``u_quad1``  ``acq_quad``  55.2, 1,083.6    1,975.32 x 783.68  N
+``u_quad2``  ``acq_quad``  55.2, 1,926.96   1,975.32 x 783.68  N
+``u_quad3``  ``acq_quad``  55.2, 2,770.32   1,975.32 x 783.68  N
+``u_pll``    ``acq_pll``   20.16, 20.16     160 x 160          N
+===========  ============  ===============  =================  ===========
+
+The places are those of the routed top (``build/acq_top/final/acq_top.def``
+of commit ``367329a``). The channels between the partitions are 59.68 um,
+and the north margin 20 um. The specification derives both outlines (section
+Floorplan).
 
 The pins follow the data flow. Signal pins are on Metal3 on the west and east
 edges and on Metal2 on the north and south edges. The supplies are on
@@ -73,6 +78,22 @@ South          ``pll_ref_i`` and the two clock outputs just east of the     Meta
 South          ``AVDD`` and ``AVSS``, under the PLL                         TopMetal2
 West and east  ends of the ``VDD`` and ``VSS`` straps                       TopMetal2
 =============  ===========================================================  =========
+
+Against release 2.2 every signal pin keeps its edge, layer, size and order,
+and moves with its edge or partition:
+
+=====================================  ==================================================
+Pins                                   Move from release 2.2 (um)
+=====================================  ==================================================
+north (register port, resets, fire)    41 east and 62 north, with the north-east corner
+east (record stream)                   41 east, at the same heights
+south scan pins                        41 east
+``pll_ref_i``, clock outputs, AVDD     none
+and AVSS
+``adc_data_i`` groups of ``u_quad0``   0, 15.54, 31.08 and 46.62 north, with their
+to ``u_quad3``                         partitions
+``adc_valid_i``                        15.54 north, with ``u_quad1``'s group
+=====================================  ==================================================
 
 The ADC capture block should sit to the west, level with the partitions, so
 that each group of sample bits has a short route to its pins. The imaging
@@ -95,8 +116,9 @@ Clocks
 ================  ==============  =========  ===============================================
 Port              Clock           Frequency  Use
 ================  ==============  =========  ===============================================
-``pll_ref_i``     ``ref_clk``     20 MHz     PLL reference, and in ``shift`` the scan clock
-                                             of chains 0 to 7 (25 MHz)
+``pll_ref_i``     ``ref_clk``     20 MHz     PLL reference, and in ``shift`` and
+                                             ``capture`` the tester's ``clk`` for
+                                             chains 0 to 7 (25 MHz)
 ``reg_clk_i``     ``reg_clk``     25 MHz     register port and chain 8, asynchronous to
                                              every other clock
 ``clk_adc_o``     ``clk_adc``     120 MHz    main clock to the ADC capture block
@@ -116,11 +138,11 @@ edges, and the PLL can be set up and watched on it before ``clk`` runs.
 Clock outputs
 ~~~~~~~~~~~~~
 
-``clk_adc_o`` and ``clk_pulser_o`` carry ``clk`` after the bypass mux. They give
-the PLL clock in ``func`` and the scan clock from ``pll_ref_i`` in
-``shift``. The ADC capture block launches ``adc_data_i`` and ``adc_valid_i`` on
-``clk_adc_o``, and the pulser sequencer launches ``fire_i`` on
-``clk_pulser_o``. Nothing that we send is captured on them.
+``clk_adc_o`` and ``clk_pulser_o`` carry ``clk`` after the bypass mux. They
+give the PLL clock in ``func`` and the tester's clock from ``pll_ref_i`` in
+``shift`` and ``capture``. The ADC capture block launches ``adc_data_i`` and
+``adc_valid_i`` on ``clk_adc_o``, and the pulser sequencer launches ``fire_i``
+on ``clk_pulser_o``. Nothing that we send is captured on them.
 
 A neighbour's clock reaches our output pin ``P`` ns after ``u_pll/CLK``. Its
 tree should add the rest of our own insertion, so that its edge lands on the
@@ -149,10 +171,11 @@ An output must reach its pin no later than our earliest sink, because a tree
 cannot add a negative delay. The flat timing check measures each of these
 figures.
 
-The figures below come from the flat timing check (both levels' netlists and
-parasitics linked flat, ``make own-checks``) in the release run of release
-2.1. Times are in ns from ``u_pll/CLK`` in ``func``, late
-arrivals with the 5% derate unless marked early.
+The figures below are release 2.1's. They come from the flat timing check
+(both levels' netlists and parasitics linked flat, ``make own-checks``) in
+the release run of release 2.1, and release 3.0's replace them from its own
+release run. Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals
+with the 5% derate unless marked early.
 
 =========================================================  ================  ================
 Figure                                                     Slow              Fast
@@ -173,16 +196,18 @@ setup and hold slack from ``fire_i``                       +2.762, +0.759    +3.
 
 The sinks include the spare flops (see Metal revision and spare cells),
 which sit in reset on ungated leaves of ``clk``. There are 24 in each
-partition and 44 in the top, so the count of sinks is 140 higher than in
-release 2.0, and that of the top's registers 44 higher.
+partition and 44 in the top. At synthesis release 3.0 adds 118 flops to
+each partition and 35 to the top's own logic (the self-test, and at the top
+the frame-abandoned flag), so its counts of sinks are higher than those
+above.
 
 The neighbour's tree has its own delay at each corner, and each must lie in
-the range of its corner. For the ADC capture block that is 1.971 to 5.305 ns
-at the slow corner and 0.838 to 5.075 ns at the fast one. The tightest side is
-hold at the fast corner, where the edge may come only 0.158 ns before the
-target. The pulser's ranges leave more room before the target. Each output
-reaches its pin well before our earliest sink (0.754 against 2.809 ns at the
-slow corner), so the check passes at both corners.
+the range of its corner. For the ADC capture block in release 2.1 that is
+1.971 to 5.305 ns at the slow corner and 0.838 to 5.075 ns at the fast one.
+The tightest side is hold at the fast corner, where the edge may come only
+0.158 ns before the target. The pulser's ranges leave more room before the
+target. Each output reaches its pin well before our earliest sink (0.754
+against 2.809 ns at the slow corner), so the check passes at both corners.
 
 Port budgets
 ------------
@@ -196,29 +221,40 @@ output delay of 4.2 ns on the record stream means that the receiver needs the
 data 4.2 ns before the next edge, so at 120 MHz our outputs settle within
 4.133 ns after the reference edge. Minimum delays are 0 ns throughout.
 
-=====================================================================  ====  ===========  =============  ==============
-Ports                                                                  Dir   Clock        ``func`` (ns)  ``shift`` (ns)
-=====================================================================  ====  ===========  =============  ==============
-``adc_data_i``, ``adc_valid_i``                                        in    ``clk``      3.3            3.3
-``fire_i``                                                             in    ``clk``      3.75           3.75
-``rec_ready_i``                                                        in    ``clk``      4.2            4.2
-``rec_data_o``, ``rec_valid_o``, ``rec_last_o``, ``rec_chan_o``        out   ``clk``      4.2            4.2
-``reg_req_i``, ``reg_we_i``, ``reg_addr_i``, ``reg_wdata_i``           in    ``reg_clk``  16             16
-``reg_ack_o``, ``reg_rdata_o``                                         out   ``reg_clk``  16             16
-``scan_in_i[7:0]``                                                     in    ``clk``      3.3            16
-``scan_out_o[7:0]``                                                    out   ``clk``      3.3            16
-``scan_in_i[8]``                                                       in    ``reg_clk``  16             16
-``scan_out_o[8]``                                                      out   ``reg_clk``  16             16
-=====================================================================  ====  ===========  =============  ==============
+===============================================================  ===  ===========  ========  =========  ===========
+Ports                                                            Dir  Clock        ``func``  ``shift``  ``capture``
+                                                                                   (ns)      (ns)       (ns)
+===============================================================  ===  ===========  ========  =========  ===========
+``adc_data_i``, ``adc_valid_i``                                  in   ``clk``      3.3       3.3        16
+``fire_i``                                                       in   ``clk``      3.75      3.75       16
+``rec_ready_i``                                                  in   ``clk``      4.2       4.2        16
+``rec_data_o``, ``rec_valid_o``, ``rec_last_o``, ``rec_chan_o``  out  ``clk``      4.2       4.2        16
+``reg_req_i``, ``reg_we_i``, ``reg_addr_i``, ``reg_wdata_i``     in   ``reg_clk``  16        16         16
+``reg_ack_o``, ``reg_rdata_o``                                   out  ``reg_clk``  16        16         16
+``scan_in_i[7:0]``                                               in   ``clk``      3.3       16         16
+``scan_out_o[7:0]``                                              out  ``clk``      3.3       16         16
+``scan_in_i[8]``                                                 in   ``reg_clk``  16        16         16
+``scan_out_o[8]``                                                out  ``reg_clk``  16        16         16
+``rst_ni``                                                       in   both         --        --         16
+``rst_reg_ni``                                                   in   ``reg_clk``  --        --         16
+===============================================================  ===  ===========  ========  =========  ===========
 
-``clk`` is 8.333 ns in ``func`` and 40 ns in ``shift``, and ``reg_clk`` is
-40 ns in both. The scan ports keep a budget in ``func`` although nothing uses
-them there, because a port without one is not timed at all.
+``clk`` is 8.333 ns in ``func`` and 40 ns in ``shift`` and ``capture``, and
+``reg_clk`` is 40 ns in all three. The scan ports keep a budget in ``func``
+although nothing uses them there, because a port without one is not timed at
+all. In ``capture`` the tester drives and strobes every port, so each keeps
+16 ns of the 40 ns period each way, as the scan ports do in ``shift``.
 
-``rst_ni`` and ``rst_reg_ni`` are asynchronous. Their paths to the reset
-synchronizers and to the PLL's ``RST`` are bounded to 8.333 ns, with no hold
-requirement. Both are held high in ``shift``. ``scan_mode_i`` and
-``scan_en_i`` are static, low in ``func`` and high in ``shift``.
+In ``func`` ``rst_ni`` and ``rst_reg_ni`` are asynchronous. Their paths to the
+reset synchronizers and to the PLL's ``RST`` are bounded to 8.333 ns, with no
+hold requirement. Both are held high in ``shift``. In ``capture`` the
+synchronizers are bypassed and the tester pulses the pins, so they are timed
+like the other inputs: ``rst_ni`` against both clocks, with recovery and
+removal at every flop that it clears, and ``rst_reg_ni`` on ``reg_clk`` with
+setup and hold, because in scan mode it resets the register port's handshake
+synchronously. ``scan_mode_i`` and ``scan_en_i`` are static in each mode:
+both low in ``func``, both high in ``shift``, and ``scan_mode_i`` high with
+``scan_en_i`` low in ``capture``.
 
 The constraints drive every input with ``sg13g2_buf_4`` and load every output
 with 30 fF. A chip driver that is weaker, or a load that is heavier, must be
@@ -227,8 +263,9 @@ timed again at the chip level. Setup is checked at the slow corner (1.08 V,
 
 The table gives the mean arrival over the top's own registers (the midpoint
 of early and late) and the register nearest it, which the constraints take
-as the reference. The figures come from the same flat run as those of the
-clock outputs. ``clk`` counts from ``u_pll/CLK`` in ``func`` and from
+as the reference. The figures are release 2.1's, from the same flat run as
+those of the clock outputs, and the run gave none for ``capture``, which
+release 3.0 adds. ``clk`` counts from ``u_pll/CLK`` in ``func`` and from
 ``pll_ref_i`` in ``shift``, and ``reg_clk`` from ``reg_clk_i``.
 
 ===========  =========  =========  =========  ================================================================
@@ -238,8 +275,8 @@ Clock        Mode       Slow (ns)  Fast (ns)  Reference register
                                               ``u_readout.g_buffer[3].u_buffer.g_entry[6].high_q[21]``
                                               at fast
 ``clk``      ``shift``  3.079      1.262      the same registers
-``reg_clk``  both       2.186      0.893      ``u_regport.hold_wdata_q[4]`` at slow,
-                                              ``u_regport.hold_addr_q[6]`` at fast
+``reg_clk``  ``func``,  2.186      0.893      ``u_regport.hold_wdata_q[4]`` at slow,
+             ``shift``                        ``u_regport.hold_addr_q[6]`` at fast
 ===========  =========  =========  =========  ================================================================
 
 Power
@@ -249,12 +286,13 @@ VDD and VSS
 ~~~~~~~~~~~
 
 The block's ``VDD`` and ``VSS`` pins are its TopMetal2 straps. They run east
-to west, 4.8 um wide, with ``VSS`` and ``VDD`` alternating every 15 um, so each
-net repeats at a 30 um pitch. Above the south strip, 110 straps of each net
-cross the whole die (``VSS`` from y = 217.56 um, ``VDD`` from 232.56 um) and end
-at both the west and the east edge. In the south strip, six straps of each net
-run from x = 202.16 um to the east edge only, because the PLL and its ring
-hold the south-west corner. The pin list gives every group.
+to west, 4.8 um wide, with ``VSS`` and ``VDD`` alternating every 15 um, so
+each net repeats at a 30 um pitch. Above the south strip, 112 straps of each
+net cross the whole die (``VSS`` from y = 217.56 um, ``VDD`` from 232.56 um)
+and end at both the west and the east edge, two more of each than in release
+2.2. In the south strip, six straps of each net run from x = 202.16 um to the
+east edge only, because the PLL and its ring hold the south-west corner. The
+pin list gives every group.
 
 The chip's grid joins the straps at their ends, on TopMetal2 at the die
 edge. The sign-off IR check fed every strap at both ends, since the
@@ -262,9 +300,13 @@ specification names no pads. A chip grid that feeds only one side of the
 block must check the drop again.
 
 Sign-off's power check of the top in the release run of release 2.1 gave
-119.0 mW for the whole block on the workload at the
-typical corner. That is about 96 mA from ``VDD`` at 1.2 V and the PLL's 3 mA
-from ``AVDD``. Release 2.0 drew 117.5 mW, and release 1.1 161.1 mW.
+119.0 mW for the whole block on the workload at the typical corner. That is
+about 96 mA from ``VDD`` at 1.2 V and the PLL's 3 mA from ``AVDD``. Release
+2.0 drew 117.5 mW, and release 1.1 161.1 mW. Release 3.0's figure comes from
+its release run. Its self-test logic sits behind clock gates that open only
+during a test, so the workload, which runs no test, should draw about the
+same. The power during a self-test is a figure of the test note
+(*Acquisition front end: production test*).
 
 AVDD and AVSS
 ~~~~~~~~~~~~~
@@ -301,9 +343,9 @@ Supply                Share in the block  Partition  Top     Block, measured  Le
                                                                               1.974% measured
 ====================  ==================  =========  ======  ===============  ==================
 
-The figures are from sign-off's ``ir`` checks of both levels in the release
-run of release 2.1, the top's with the PLL's 3 mA on
-``AVDD``.
+The figures are release 2.1's, from sign-off's ``ir`` checks of both levels
+in its release run, the top's with the PLL's 3 mA on ``AVDD``. Release 3.0's
+come from its release run.
 
 PLL ring and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
@@ -381,13 +423,15 @@ until ``rst_reg_ni`` clears it, so software reads ``STATUS`` first.
 Metal revision and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Later changes of function are made on the metal layers alone, with the base
-layers of release 2.1 kept, and ``ID`` stays the same through them. Software
-reads ``REVISION`` (0x003) to tell these metal revisions apart. It answers on
-``reg_clk`` like ``ID`` and ignores writes. It reads 0x00 in release 2.1 and
-0x01 from release 2.2, and each later metal-only change sets a new value.
-The value is wired in metal beside the register port, so no reset or write
-changes it. Release 2.0 has no ``REVISION`` and reads 0 at 0x003 too, so its
+A change of function made on the metal layers alone keeps the base layers
+and ``ID``. Software reads ``REVISION`` (0x003) to tell such revisions apart.
+It answers on ``reg_clk`` like ``ID`` and ignores writes. Bits 7:0 give the
+metal revision, which is wired in metal beside the register port, so no
+reset or write changes it. It read 0x00 in release 2.1 and 0x01 in release
+2.2, and each later metal-only change sets a new value. From release 3.0,
+bits 15:8 give the base revision, 0x01, and the metal revision starts again
+at 0x00 on the new base, so release 3.0 reads 0x0100 and is not taken for
+release 2.1. Release 2.0 has no ``REVISION`` and reads 0 at 0x003 too, so its
 registers do not tell it from release 2.1.
 
 From release 2.2, ``SEQ_STATUS`` bit 3 tells software that the last frame
@@ -395,16 +439,11 @@ was given up because ``ARM`` was cleared, during a shot or between a frame's
 shots, rather than read out. Writing ``ARM`` 1 clears it, and the main reset
 clears it. Software that polls ``SEQ_STATUS`` after clearing ``ARM`` can so
 tell a lost frame from a finished one. Release 2.1 reads 0 in that bit.
+Release 2.2 built the bit from seven cells of the top's spare group
+``spare_16`` on release 2.1's base. Release 3.0 has it in its RTL, so every
+spare group of its layouts is unused.
 
-Release 2.2 wires seven cells of the top's spare group ``spare_16`` on
-``clk``, at the north end of the east column: its second flop holds the bit,
-and six gates build its next state and its read term. The flop was already
-a sink of an ungated leaf, so the clock trees are unchanged, and it joins
-scan chain 7 between two of the sequencer's flops, which makes that chain
-one flop longer (2,695 flops, 451 of them the top's own). The spare check and the floorplan check take the
-list of the spares used (``build/acq_top_eco2/eco/used_spares.txt``).
-
-For such changes both levels carry spare groups, 12 in each partition and 24
+For later changes both levels carry spare groups, 12 in each partition and 24
 at the top, whose cells and places the specification's section Spare cells
 sets out. A group holds 16 cells, two of them scan flops with reset. The
 groups are placed fixed, with every input tied low and every output left open,
@@ -412,23 +451,47 @@ so nothing in them switches. The spare flops sit in reset, but their clock
 pins are on ungated leaves of the trees (22 of the top's groups on ``clk``
 and 2 on ``reg_clk``). They are therefore clock sinks like any other register
 and count in the flat figures under Clock outputs, and they are on no scan
-chain. The spare check (``make quad-spare-check`` and
-``make top-spare-check``, both part of ``make own-checks``) lists every group
-and every revision bit's tie cell pair with its place and cells, on the placed
-and the routed layout of each level.
+chain. From release 3.0 every tie net of a group and of a revision pair lies
+on Metal1 to Metal3, so a change on those layers can use every cell of a
+group, which release 2.2 could not. The spare check (``make
+quad-spare-check`` and ``make top-spare-check``, both part of ``make
+own-checks``) lists every group and every revision bit's tie cell pair with
+its place and cells, on the placed and the routed layout of each level, and
+fails on a tie net with wiring on Via3 or above.
 
 Test
 ----
 
 Every flop of both levels is a scan flop on a chain, apart from the spare
-flops, and the block has one set of test pins for both levels. Scan mode is
-entered with the clocks stopped: ``scan_mode_i`` high, then ``rst_ni`` and
-``rst_reg_ni`` held high and ``scan_en_i`` high to shift. In scan mode the PLL
-is held in reset, the bypass mux gives ``clk`` from ``pll_ref_i``, the reset
-synchronizers and the partitions' reset retiming flops are bypassed, and the
-clock gates are opened by their test pins. Chains 0 to 7 shift on
+flops, and the block has one set of test pins for both levels. The SRAMs
+have a self-test of their own. The test note (*Acquisition front end:
+production test*) gives the tester's procedures, and this section what the
+chip needs to provide for them.
+
+===========  ===============  =============  =============================================
+Mode         ``scan_mode_i``  ``scan_en_i``  Use
+===========  ===============  =============  =============================================
+``func``     0                0              operation and the memory self-test
+``shift``    1                1              loading and unloading the scan chains
+``capture``  1                0              one clock pulse, or one reset pulse, of a
+                                             stuck-at pattern
+===========  ===============  =============  =============================================
+
+Scan mode is entered with the clocks stopped: ``scan_mode_i`` high, then
+``rst_ni`` and ``rst_reg_ni`` held high and ``scan_en_i`` high to shift. In
+scan mode the PLL is held in reset, the bypass mux gives ``clk`` from
+``pll_ref_i``, the reset synchronizers and the partitions' reset retiming
+flops are bypassed, and both memory enables of every SRAM are held low. In
+``shift`` the clock gates are opened by their test pins. In ``capture`` they
+follow their enables, and a pattern pulses ``pll_ref_i`` or ``reg_clk_i``
+once, or pulses ``rst_ni`` with both clocks stopped, or holds ``rst_reg_ni``
+low across one ``reg_clk_i`` pulse, since in scan mode ``rst_reg_ni`` resets
+the register port's handshake synchronously. Chains 0 to 7 run on
 ``pll_ref_i`` and chain 8 on ``reg_clk_i``, both at 25 MHz, so no chain mixes
-clocks. ``clk_adc_o`` and ``clk_pulser_o`` carry the scan clock.
+clocks. ``clk_adc_o`` and ``clk_pulser_o`` carry the tester's clock, so the
+ADC capture block and the pulser see it too. The chip must therefore give
+the tester the scan pins, ``scan_mode_i``, ``pll_ref_i``, ``reg_clk_i`` and
+both resets, and for capture patterns the functional ports as well.
 
 Each main chain k (0 to 7) runs on ``clk`` from ``scan_in_i[k]`` through one
 scan-input register of the top, then chain k mod 2 of partition k div 2, then
@@ -439,38 +502,52 @@ the top's own flops of that group, to ``scan_out_o[k]``. Chain 8 holds the
 =====  ===========  ==================  ===========================  =========  =====
 Chain  Clock        First flop          Partition chain (flops)      Top flops  Flops
 =====  ===========  ==================  ===========================  =========  =====
-0      ``clk``      ``scan_head_q[0]``  ``u_quad0`` chain 0 (2,243)  449        2,692
-1      ``clk``      ``scan_head_q[1]``  ``u_quad0`` chain 1 (2,244)  450        2,694
-2      ``clk``      ``scan_head_q[2]``  ``u_quad1`` chain 0 (2,243)  450        2,693
-3      ``clk``      ``scan_head_q[3]``  ``u_quad1`` chain 1 (2,244)  450        2,694
-4      ``clk``      ``scan_head_q[4]``  ``u_quad2`` chain 0 (2,243)  449        2,692
-5      ``clk``      ``scan_head_q[5]``  ``u_quad2`` chain 1 (2,244)  450        2,694
-6      ``clk``      ``scan_head_q[6]``  ``u_quad3`` chain 0 (2,243)  450        2,693
-7      ``clk``      ``scan_head_q[7]``  ``u_quad3`` chain 1 (2,244)  450        2,694
+0      ``clk``      ``scan_head_q[0]``  ``u_quad0`` chain 0 (2,302)  454        2,756
+1      ``clk``      ``scan_head_q[1]``  ``u_quad0`` chain 1 (2,303)  454        2,757
+2      ``clk``      ``scan_head_q[2]``  ``u_quad1`` chain 0 (2,302)  454        2,756
+3      ``clk``      ``scan_head_q[3]``  ``u_quad1`` chain 1 (2,303)  454        2,757
+4      ``clk``      ``scan_head_q[4]``  ``u_quad2`` chain 0 (2,302)  454        2,756
+5      ``clk``      ``scan_head_q[5]``  ``u_quad2`` chain 1 (2,303)  454        2,757
+6      ``clk``      ``scan_head_q[6]``  ``u_quad3`` chain 0 (2,302)  454        2,756
+7      ``clk``      ``scan_head_q[7]``  ``u_quad3`` chain 1 (2,303)  455        2,758
 8      ``reg_clk``  --                  --                           88         88
 =====  ===========  ==================  ===========================  =========  =====
 
-The lengths come from the chain lists of the release layouts
-(``scan_chains.txt`` of each level's placement stage), and the scan shift
-check in the release run shifted a pattern through every chain. From
-release 2.2, chain 7 holds 451 of the top's flops, 2,695 in all, with its
-first and last flops kept (the ECO's own chain list,
-``build/acq_top_eco2/eco/scan_chains.txt``).
+The lengths come from the chain lists of release 3.0's layouts
+(``scan_chains.txt`` of each level's placement stage, commit ``367329a``).
+The self-test's flops joined the existing chains, whose count and ends are
+kept, and each main chain is 63 or 64 flops longer than in release 2.2.
+Chain 8 is unchanged. The scan shift check of release 3.0 runs in its
+release run.
 
-The chains do not cover:
+The patterns do not cover:
 
-* the SRAM arrays, whose BIST pins are tied low, so there is no memory test
+* the SRAM arrays, which the memory self-test covers, and the branches into
+  the SRAM input pins
 * the PLL, which is held in reset, and its lock path
 * the functional side of the bypass mux, of the reset synchronizers and of the
-  lock filter, and the enables of the clock gates, all of which scan mode
-  bypasses
+  lock filter's reset, all of which scan mode bypasses
 * the spare groups, whose inputs are tied low and whose outputs are open
 
-Only shift has been simulated, through every chain of the scan-inserted
-netlists. No capture cycle was simulated, and no test patterns or fault
-coverage come with the block. ``scan_in_i[7:0]`` should be held static in
-``func``, because the scan input registers sample it on every edge of
-``clk``.
+Release 3.0's stuck-at patterns (the chain test, capture patterns and reset
+patterns) are written in STIL by the project's own ATPG from the final
+netlists of both levels, with their coverage by fault class. Their count,
+coverage and test time come from the pattern run, and the test note gives
+them. ``scan_in_i[7:0]`` should be held static in ``func``, because the scan
+input registers sample it on every edge of ``clk``.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+In ``func``, with the main reset released, a write of 1 to ``MBIST`` (0x016)
+while ``ARM`` is 0 and no frame is in progress runs March C- on all sixteen
+SRAMs at the main clock. It takes 10,245 cycles, 85.4 us at 120 MHz, during
+which every ``fire_i`` is ignored and not counted. Software reads ``MBIST``
+until bit 1 (done) is set, then reads bit 2 (any fail) and the fail flags in
+bits 31:16, channel ``c``'s SRAM in bit ``16 + c``. A part with good SRAMs
+reads 0x00000002. The test leaves the SRAM contents undefined, which no
+frame can see, and a main reset stops it and clears its result. The chip
+needs nothing for it beyond the register port and a locked PLL.
 
 PLL
 ---
@@ -601,8 +678,8 @@ Hand-off views
 ``make handoff`` collects the views in ``build/handoff`` from the routed
 databases of both levels and the flat timing run, and ends with a manifest.
 ``make handoff-reload`` then times the block flat from that folder alone, with
-the kit's cell and SRAM views, and compares the worst slacks with the flat
-run's.
+the kit's cell and SRAM views, in each of the three modes at the slow and
+fast corners, and compares the worst slacks with the flat run's.
 
 =================  ====================================================================
 Folder             Contents
@@ -613,31 +690,33 @@ Folder             Contents
 ``acq_quad``       ``acq_quad.gds``, ``acq_quad.lef``, ``acq_quad_CORNER.lib``,
                    ``acq_quad.v``, ``acq_quad_CORNER.spef``
 ``acq_pll``        ``acq_pll.lef``, ``acq_pll_CORNER.lib``, ``acq_pll.sv``
-``constraints``    ``acq_top.func.sdc``, ``acq_top.shift.sdc``, ``acq_quad.func.sdc`` and
-                   ``acq_quad.shift.sdc``
+``constraints``    ``acq_top.MODE.sdc`` and ``acq_quad.MODE.sdc``, for each of the
+                   three modes
 ``flat``           logs and setup, hold, slack and clock reports of the flat run in
-                   both modes at the slow and fast corners
+                   the three modes at the slow and fast corners
 ``MANIFEST.txt``   every file with the commit that built it and its corner or mode
 =================  ====================================================================
 
-``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. The
-top's Liberty views are written from its functional constraints without their
-driving cell, one corner at a time, and its LEF abstract at the slow corner
-with every supply as a TopMetal2 pin. The standalone constraints resolve each
-port reference on the routed layout of their level, so they read without the
-sign-off command's Tcl file that the project's own constraints source. The netlists and SPEF of
-both levels are needed to time the block flat, the partitions' files under
-each ``u_quadN``.
+``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``,
+and ``MODE`` is ``func``, ``shift`` or ``capture``. The top's Liberty views
+are written from its functional constraints without their driving cell, one
+corner at a time, and its LEF abstract at the slow corner with every supply as
+a TopMetal2 pin. The standalone constraints resolve each port reference on the
+routed layout of their level, so they read without the sign-off command's Tcl
+file that the project's own constraints source. The netlists and SPEF of both
+levels are needed to time the block flat, the partitions' files under each
+``u_quadN``.
 
 The GDS still lacks what the chip must add, as ``gds_notes.txt`` says: the
 PLL's layout (``u_pll`` is a black box with the pins and obstructions of its
 LEF), metal fill, for which no density rule was checked, and the seal and pad
 rings.
 
-In the release run the hand-off folder was built and then timed alone. Its
-worst slacks matched the flat run's within 4 ps, where the check allows 5 ps,
-in both modes at both corners (for example setup +1.093 ns on both and hold
-+0.092 against +0.089 ns in ``func`` at the slow corner, and hold +0.017
-against +0.013 ns in ``shift`` at the fast one). In the same clone it failed
-as planted on a hand-off whose record stream output budget was raised from
-4.2 to 7.9 ns (setup -1.592 ns against +1.093 ns).
+In release 2.2's release run, which had two modes, the hand-off folder was
+built and then timed alone. Its worst slacks matched the flat run's within 4
+ps, where the check allows 5 ps, in both modes at both corners (for example
+setup +1.093 ns on both and hold +0.092 against +0.089 ns in ``func`` at the
+slow corner, and hold +0.017 against +0.013 ns in ``shift`` at the fast one).
+In the same clone it failed as planted on a hand-off whose record stream
+output budget was raised from 4.2 to 7.9 ns (setup -1.592 ns against +1.093
+ns).
