@@ -17,7 +17,8 @@ and reset patterns are timed and applied (see Test). It folds release 2.2's
 frame-abandoned flag (``SEQ_STATUS`` bit 3 at 0x012) into the RTL, and
 ``REVISION`` at 0x003 reads 0x0100: base revision 0x01 and metal revision
 0x00. The ports, the pins' edges and their order along each edge, the clocks,
-the port budgets and the rest of the register map are those of release 2.2.
+the port budgets in ``func`` and ``shift`` and the rest of the register map
+are those of release 2.2.
 The self-test did not fit the partition's old outline at the required
 utilization, so both outlines grew: the die is 41 um wider and 62 um taller
 than before, and every pin has moved with its edge (see Floorplan). A chip

@@ -5,17 +5,17 @@ A part is tested in two ways. Stuck-at scan patterns test the logic of both
 levels through nine scan chains, at the tester's 25 MHz, with the PLL held in
 reset. The memory self-test then tests the sixteen SRAMs at speed on the PLL's
 120 MHz, started and read through the register port. Neither tests the PLL
-itself. This note is for the test
-engineer who runs the patterns and for the product engineer who reads the
-results. Ports and registers are described in *Acquisition front end:
-interface*, and the test logic in *Acquisition front end: specification*
-(sections Modes and Memory self-test).
+itself. This note is for the test engineer who runs the patterns and for the
+product engineer who reads the results. Ports and registers are described in
+*Acquisition front end: interface*, and the test logic in *Acquisition front
+end: specification* (sections Modes and Memory self-test).
 
 Modes
 -----
 
-Two static pins choose the mode. They change only while every clock is
-stopped, because ``scan_mode_i`` switches the clock mux and the reset paths.
+Two pins choose the mode. They change only while every clock is stopped,
+because ``scan_mode_i`` switches the clock mux and the reset paths, and
+``scan_en_i`` the input of every flop.
 
 ===========  ===============  =============  ===============  ==================================
 Mode         ``scan_mode_i``  ``scan_en_i``  PLL              Use
@@ -62,8 +62,8 @@ clocks, and the two clocks stay asynchronous to each other in every mode.
 Every path between them is bounded in ``capture`` as in ``func``, and none is
 meant to capture in the same event as the other clock.
 
-The tester keeps 16 ns of the 40 ns period each way on every port, the scan
-ports and the functional ports alike. An input may change up to 16 ns after
+The tester keeps 16 ns of the 40 ns period each way on the scan ports in
+``shift`` and on every port in ``capture``, the reset pins included. An input may change up to 16 ns after
 its clock edge, and an output is to be strobed in the last 16 ns before the
 next edge. As in ``func``, these budgets count from the mean arrival of the
 clock at the top's own registers, which the integration notes give with the
@@ -134,16 +134,18 @@ A capture pattern tests the logic between the flops with one clock pulse:
    ``shift``, while the next pattern is loaded.
 
 The capture constraints time this event at both levels, at the slow and fast
-corners, and the flat timing check times it across both levels.
-The clock gates follow their functional enables during the pulse, so a
-register behind a closed gate keeps its loaded value.
+corners, and the flat timing check times it across both levels. The clock
+gates follow their functional enables during the pulse, so a register behind
+a closed gate keeps its loaded value.
 
 Reset patterns
 --------------
 
 Most flops have an asynchronous reset, and no clock pulse reaches its pin.
 Its stuck-at faults, by estimate about 5% of all faults, are tested by
-reset patterns instead. The two reset pins do not act alike in scan mode.
+reset patterns instead. A reset pattern runs like a capture pattern, with a
+reset event in place of the clock pulse. The two reset pins do not act alike
+in scan mode.
 
 ==============  ======================================  =======================================
 Pin             Acts on                                 Pattern
@@ -174,7 +176,7 @@ Pattern set and coverage
 The project's own ATPG writes the chain test, the capture patterns and the
 reset patterns in one STIL file, with the chain definitions and the timing,
 from the final netlists of both levels. It places a stuck-at-0 and a
-stuck-at-1 fault on every cell pin and SRAM input pin, collapsed by
+stuck-at-1 fault on every cell pin and macro input pin, collapsed by
 equivalence, and sorts them into four classes:
 
 =============================  ==================================================  ==============
@@ -254,8 +256,8 @@ Bits     Field
 =======  =======================================================
 
 A good part reads 0x00000002. If channel 9's SRAM fails, the word reads
-0x02000006: bit 25 for channel 9, any fail and done. Channel ``c`` is the SRAM
-of channel ``c mod 4`` in partition ``u_quad(c div 4)``.
+0x02000006: bit 25 for channel 9, any fail and done. Channel ``c``'s SRAM is
+that of channel ``c mod 4`` in partition ``u_quad(c div 4)``.
 
 The result holds until the next start or the main reset, and ``rst_ni``
 stops a test at once and clears it, after which ``MBIST`` reads 0. While a
