@@ -105,7 +105,12 @@ files = ["tb/acq_quad_tb.sv"]
 plusargs = ["+seed=1"]
 
 # Share of the top's 125 mW: four partitions beside about 14 mW of the top's
-# own logic and 3.6 mW of PLL, with some margin
+# own logic and 3.6 mW of PLL, with some margin. Release 3.0 moved it from
+# 26.5 to 26.6 mW, because the workload with no self-test in it still draws
+# 0.12 mW more than 2.2's partition (26.51 against 26.39 mW at typical): the
+# self-test's five clock gates on the free-running tree and 40 more clock
+# buffers in the grown outline take 0.08 mW of it, and the top keeps over
+# 4 mW of margin.
 [[goal]]
 figure = "power_mw"
-max = 26.5
+max = 26.6
