@@ -353,6 +353,24 @@ avdd-current-case: $(CHECKS)/cases/narrow_avdd/$(TOP).def
 	$(call pnr_run,checks/avdd_current.tcl,$(<D)/avdd.log) > /dev/null 2>&1; \
 	status=$$?; $(call case_result,$(<D)/avdd.log,$$status,^FAIL  AVDD wire TopMetal2)
 
+# Supply points of the top's IR check
+# The configuration's [power] sources must be the straps' ends of the final
+# DEF, as flow/common/power_sources.py writes them, so that a new outline
+# cannot leave the IR check feeding points inside the die.
+power-sources: $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECKS)/power_sources
+	@python3 flow/common/power_sources.py $(CHECK_TOP_DEF) --compare signoff/$(TOP).toml > $(CHECKS)/power_sources/compare.log 2>&1; \
+	status=$$?; $(call check_result,$(CHECKS)/power_sources/compare.log,$$status)
+
+# One VDD point moved 1 um along its strap
+power-sources-case: $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECKS)/cases/power_sources
+	@sed '/^sources\.VDD = \[/{n;s/\["TopMetal2", 204\.16, /["TopMetal2", 205.16, /}' signoff/$(TOP).toml \
+	  > $(CHECKS)/cases/power_sources/$(TOP).toml
+	@python3 flow/common/power_sources.py $(CHECK_TOP_DEF) --compare $(CHECKS)/cases/power_sources/$(TOP).toml \
+	  > $(CHECKS)/cases/power_sources/compare.log 2>&1; \
+	status=$$?; $(call case_result,$(CHECKS)/cases/power_sources/compare.log,$$status,^FAIL  power sources VDD)
+
 # Pins of release 1.1
 # Every signal pin of both levels' latest layouts stands where the pin
 # tables of release 1.1 put it, or, on another outline, on the same edge in
@@ -593,7 +611,7 @@ gate-timing-case:
 # others, and the count comes last.
 OWN_CHECKS       := scan-shift-quad scan-shift-top four-state-top decision-latency flat-timing \
                     quad-utilization quad-floorplan-check top-floorplan-check avdd-current gate-timing pins-kept \
-                    quad-spare-check top-spare-check revision-netlist
+                    quad-spare-check top-spare-check revision-netlist power-sources
 OWN_CHECK_CASES  := $(addsuffix -case,$(OWN_CHECKS)) flat-timing-output-case flat-timing-reset-case \
                     quad-floorplan-check-spare-case \
                     quad-spare-check-output-case quad-spare-check-chain-case quad-spare-check-distance-case \

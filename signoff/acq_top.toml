@@ -97,128 +97,132 @@ output_ns = [0.0, 16.0]
 # The specification names no pads, so VDD and VSS are fed where a pad ring
 # would join the grid: at both ends of every TopMetal2 strap, 2 um inside
 # the strap's end. AVDD and AVSS are fed at their pins on the south edge.
+# The lists are written by flow/common/power_sources.py from the final DEF,
+# and own check power-sources holds them to it.
 [power]
 sources.AVDD = [["TopMetal2", 62.16, 1.00]]
 sources.AVSS = [["TopMetal2", 132.16, 1.00]]
 sources.VDD = [
-  ["TopMetal2", 204.16, 52.56], ["TopMetal2", 2193.00, 52.56], ["TopMetal2", 204.16, 82.56], ["TopMetal2", 2193.00, 82.56],
-  ["TopMetal2", 204.16, 112.56], ["TopMetal2", 2193.00, 112.56], ["TopMetal2", 204.16, 142.56], ["TopMetal2", 2193.00, 142.56],
-  ["TopMetal2", 204.16, 172.56], ["TopMetal2", 2193.00, 172.56], ["TopMetal2", 204.16, 202.56], ["TopMetal2", 2193.00, 202.56],
-  ["TopMetal2", 2.00, 232.56], ["TopMetal2", 2193.00, 232.56], ["TopMetal2", 2.00, 262.56], ["TopMetal2", 2193.00, 262.56],
-  ["TopMetal2", 2.00, 292.56], ["TopMetal2", 2193.00, 292.56], ["TopMetal2", 2.00, 322.56], ["TopMetal2", 2193.00, 322.56],
-  ["TopMetal2", 2.00, 352.56], ["TopMetal2", 2193.00, 352.56], ["TopMetal2", 2.00, 382.56], ["TopMetal2", 2193.00, 382.56],
-  ["TopMetal2", 2.00, 412.56], ["TopMetal2", 2193.00, 412.56], ["TopMetal2", 2.00, 442.56], ["TopMetal2", 2193.00, 442.56],
-  ["TopMetal2", 2.00, 472.56], ["TopMetal2", 2193.00, 472.56], ["TopMetal2", 2.00, 502.56], ["TopMetal2", 2193.00, 502.56],
-  ["TopMetal2", 2.00, 532.56], ["TopMetal2", 2193.00, 532.56], ["TopMetal2", 2.00, 562.56], ["TopMetal2", 2193.00, 562.56],
-  ["TopMetal2", 2.00, 592.56], ["TopMetal2", 2193.00, 592.56], ["TopMetal2", 2.00, 622.56], ["TopMetal2", 2193.00, 622.56],
-  ["TopMetal2", 2.00, 652.56], ["TopMetal2", 2193.00, 652.56], ["TopMetal2", 2.00, 682.56], ["TopMetal2", 2193.00, 682.56],
-  ["TopMetal2", 2.00, 712.56], ["TopMetal2", 2193.00, 712.56], ["TopMetal2", 2.00, 742.56], ["TopMetal2", 2193.00, 742.56],
-  ["TopMetal2", 2.00, 772.56], ["TopMetal2", 2193.00, 772.56], ["TopMetal2", 2.00, 802.56], ["TopMetal2", 2193.00, 802.56],
-  ["TopMetal2", 2.00, 832.56], ["TopMetal2", 2193.00, 832.56], ["TopMetal2", 2.00, 862.56], ["TopMetal2", 2193.00, 862.56],
-  ["TopMetal2", 2.00, 892.56], ["TopMetal2", 2193.00, 892.56], ["TopMetal2", 2.00, 922.56], ["TopMetal2", 2193.00, 922.56],
-  ["TopMetal2", 2.00, 952.56], ["TopMetal2", 2193.00, 952.56], ["TopMetal2", 2.00, 982.56], ["TopMetal2", 2193.00, 982.56],
-  ["TopMetal2", 2.00, 1012.56], ["TopMetal2", 2193.00, 1012.56], ["TopMetal2", 2.00, 1042.56], ["TopMetal2", 2193.00, 1042.56],
-  ["TopMetal2", 2.00, 1072.56], ["TopMetal2", 2193.00, 1072.56], ["TopMetal2", 2.00, 1102.56], ["TopMetal2", 2193.00, 1102.56],
-  ["TopMetal2", 2.00, 1132.56], ["TopMetal2", 2193.00, 1132.56], ["TopMetal2", 2.00, 1162.56], ["TopMetal2", 2193.00, 1162.56],
-  ["TopMetal2", 2.00, 1192.56], ["TopMetal2", 2193.00, 1192.56], ["TopMetal2", 2.00, 1222.56], ["TopMetal2", 2193.00, 1222.56],
-  ["TopMetal2", 2.00, 1252.56], ["TopMetal2", 2193.00, 1252.56], ["TopMetal2", 2.00, 1282.56], ["TopMetal2", 2193.00, 1282.56],
-  ["TopMetal2", 2.00, 1312.56], ["TopMetal2", 2193.00, 1312.56], ["TopMetal2", 2.00, 1342.56], ["TopMetal2", 2193.00, 1342.56],
-  ["TopMetal2", 2.00, 1372.56], ["TopMetal2", 2193.00, 1372.56], ["TopMetal2", 2.00, 1402.56], ["TopMetal2", 2193.00, 1402.56],
-  ["TopMetal2", 2.00, 1432.56], ["TopMetal2", 2193.00, 1432.56], ["TopMetal2", 2.00, 1462.56], ["TopMetal2", 2193.00, 1462.56],
-  ["TopMetal2", 2.00, 1492.56], ["TopMetal2", 2193.00, 1492.56], ["TopMetal2", 2.00, 1522.56], ["TopMetal2", 2193.00, 1522.56],
-  ["TopMetal2", 2.00, 1552.56], ["TopMetal2", 2193.00, 1552.56], ["TopMetal2", 2.00, 1582.56], ["TopMetal2", 2193.00, 1582.56],
-  ["TopMetal2", 2.00, 1612.56], ["TopMetal2", 2193.00, 1612.56], ["TopMetal2", 2.00, 1642.56], ["TopMetal2", 2193.00, 1642.56],
-  ["TopMetal2", 2.00, 1672.56], ["TopMetal2", 2193.00, 1672.56], ["TopMetal2", 2.00, 1702.56], ["TopMetal2", 2193.00, 1702.56],
-  ["TopMetal2", 2.00, 1732.56], ["TopMetal2", 2193.00, 1732.56], ["TopMetal2", 2.00, 1762.56], ["TopMetal2", 2193.00, 1762.56],
-  ["TopMetal2", 2.00, 1792.56], ["TopMetal2", 2193.00, 1792.56], ["TopMetal2", 2.00, 1822.56], ["TopMetal2", 2193.00, 1822.56],
-  ["TopMetal2", 2.00, 1852.56], ["TopMetal2", 2193.00, 1852.56], ["TopMetal2", 2.00, 1882.56], ["TopMetal2", 2193.00, 1882.56],
-  ["TopMetal2", 2.00, 1912.56], ["TopMetal2", 2193.00, 1912.56], ["TopMetal2", 2.00, 1942.56], ["TopMetal2", 2193.00, 1942.56],
-  ["TopMetal2", 2.00, 1972.56], ["TopMetal2", 2193.00, 1972.56], ["TopMetal2", 2.00, 2002.56], ["TopMetal2", 2193.00, 2002.56],
-  ["TopMetal2", 2.00, 2032.56], ["TopMetal2", 2193.00, 2032.56], ["TopMetal2", 2.00, 2062.56], ["TopMetal2", 2193.00, 2062.56],
-  ["TopMetal2", 2.00, 2092.56], ["TopMetal2", 2193.00, 2092.56], ["TopMetal2", 2.00, 2122.56], ["TopMetal2", 2193.00, 2122.56],
-  ["TopMetal2", 2.00, 2152.56], ["TopMetal2", 2193.00, 2152.56], ["TopMetal2", 2.00, 2182.56], ["TopMetal2", 2193.00, 2182.56],
-  ["TopMetal2", 2.00, 2212.56], ["TopMetal2", 2193.00, 2212.56], ["TopMetal2", 2.00, 2242.56], ["TopMetal2", 2193.00, 2242.56],
-  ["TopMetal2", 2.00, 2272.56], ["TopMetal2", 2193.00, 2272.56], ["TopMetal2", 2.00, 2302.56], ["TopMetal2", 2193.00, 2302.56],
-  ["TopMetal2", 2.00, 2332.56], ["TopMetal2", 2193.00, 2332.56], ["TopMetal2", 2.00, 2362.56], ["TopMetal2", 2193.00, 2362.56],
-  ["TopMetal2", 2.00, 2392.56], ["TopMetal2", 2193.00, 2392.56], ["TopMetal2", 2.00, 2422.56], ["TopMetal2", 2193.00, 2422.56],
-  ["TopMetal2", 2.00, 2452.56], ["TopMetal2", 2193.00, 2452.56], ["TopMetal2", 2.00, 2482.56], ["TopMetal2", 2193.00, 2482.56],
-  ["TopMetal2", 2.00, 2512.56], ["TopMetal2", 2193.00, 2512.56], ["TopMetal2", 2.00, 2542.56], ["TopMetal2", 2193.00, 2542.56],
-  ["TopMetal2", 2.00, 2572.56], ["TopMetal2", 2193.00, 2572.56], ["TopMetal2", 2.00, 2602.56], ["TopMetal2", 2193.00, 2602.56],
-  ["TopMetal2", 2.00, 2632.56], ["TopMetal2", 2193.00, 2632.56], ["TopMetal2", 2.00, 2662.56], ["TopMetal2", 2193.00, 2662.56],
-  ["TopMetal2", 2.00, 2692.56], ["TopMetal2", 2193.00, 2692.56], ["TopMetal2", 2.00, 2722.56], ["TopMetal2", 2193.00, 2722.56],
-  ["TopMetal2", 2.00, 2752.56], ["TopMetal2", 2193.00, 2752.56], ["TopMetal2", 2.00, 2782.56], ["TopMetal2", 2193.00, 2782.56],
-  ["TopMetal2", 2.00, 2812.56], ["TopMetal2", 2193.00, 2812.56], ["TopMetal2", 2.00, 2842.56], ["TopMetal2", 2193.00, 2842.56],
-  ["TopMetal2", 2.00, 2872.56], ["TopMetal2", 2193.00, 2872.56], ["TopMetal2", 2.00, 2902.56], ["TopMetal2", 2193.00, 2902.56],
-  ["TopMetal2", 2.00, 2932.56], ["TopMetal2", 2193.00, 2932.56], ["TopMetal2", 2.00, 2962.56], ["TopMetal2", 2193.00, 2962.56],
-  ["TopMetal2", 2.00, 2992.56], ["TopMetal2", 2193.00, 2992.56], ["TopMetal2", 2.00, 3022.56], ["TopMetal2", 2193.00, 3022.56],
-  ["TopMetal2", 2.00, 3052.56], ["TopMetal2", 2193.00, 3052.56], ["TopMetal2", 2.00, 3082.56], ["TopMetal2", 2193.00, 3082.56],
-  ["TopMetal2", 2.00, 3112.56], ["TopMetal2", 2193.00, 3112.56], ["TopMetal2", 2.00, 3142.56], ["TopMetal2", 2193.00, 3142.56],
-  ["TopMetal2", 2.00, 3172.56], ["TopMetal2", 2193.00, 3172.56], ["TopMetal2", 2.00, 3202.56], ["TopMetal2", 2193.00, 3202.56],
-  ["TopMetal2", 2.00, 3232.56], ["TopMetal2", 2193.00, 3232.56], ["TopMetal2", 2.00, 3262.56], ["TopMetal2", 2193.00, 3262.56],
-  ["TopMetal2", 2.00, 3292.56], ["TopMetal2", 2193.00, 3292.56], ["TopMetal2", 2.00, 3322.56], ["TopMetal2", 2193.00, 3322.56],
-  ["TopMetal2", 2.00, 3352.56], ["TopMetal2", 2193.00, 3352.56], ["TopMetal2", 2.00, 3382.56], ["TopMetal2", 2193.00, 3382.56],
-  ["TopMetal2", 2.00, 3412.56], ["TopMetal2", 2193.00, 3412.56], ["TopMetal2", 2.00, 3442.56], ["TopMetal2", 2193.00, 3442.56],
-  ["TopMetal2", 2.00, 3472.56], ["TopMetal2", 2193.00, 3472.56], ["TopMetal2", 2.00, 3502.56], ["TopMetal2", 2193.00, 3502.56],
+  ["TopMetal2", 204.16, 52.56], ["TopMetal2", 2234.00, 52.56], ["TopMetal2", 204.16, 82.56], ["TopMetal2", 2234.00, 82.56],
+  ["TopMetal2", 204.16, 112.56], ["TopMetal2", 2234.00, 112.56], ["TopMetal2", 204.16, 142.56], ["TopMetal2", 2234.00, 142.56],
+  ["TopMetal2", 204.16, 172.56], ["TopMetal2", 2234.00, 172.56], ["TopMetal2", 204.16, 202.56], ["TopMetal2", 2234.00, 202.56],
+  ["TopMetal2", 2.00, 232.56], ["TopMetal2", 2234.00, 232.56], ["TopMetal2", 2.00, 262.56], ["TopMetal2", 2234.00, 262.56],
+  ["TopMetal2", 2.00, 292.56], ["TopMetal2", 2234.00, 292.56], ["TopMetal2", 2.00, 322.56], ["TopMetal2", 2234.00, 322.56],
+  ["TopMetal2", 2.00, 352.56], ["TopMetal2", 2234.00, 352.56], ["TopMetal2", 2.00, 382.56], ["TopMetal2", 2234.00, 382.56],
+  ["TopMetal2", 2.00, 412.56], ["TopMetal2", 2234.00, 412.56], ["TopMetal2", 2.00, 442.56], ["TopMetal2", 2234.00, 442.56],
+  ["TopMetal2", 2.00, 472.56], ["TopMetal2", 2234.00, 472.56], ["TopMetal2", 2.00, 502.56], ["TopMetal2", 2234.00, 502.56],
+  ["TopMetal2", 2.00, 532.56], ["TopMetal2", 2234.00, 532.56], ["TopMetal2", 2.00, 562.56], ["TopMetal2", 2234.00, 562.56],
+  ["TopMetal2", 2.00, 592.56], ["TopMetal2", 2234.00, 592.56], ["TopMetal2", 2.00, 622.56], ["TopMetal2", 2234.00, 622.56],
+  ["TopMetal2", 2.00, 652.56], ["TopMetal2", 2234.00, 652.56], ["TopMetal2", 2.00, 682.56], ["TopMetal2", 2234.00, 682.56],
+  ["TopMetal2", 2.00, 712.56], ["TopMetal2", 2234.00, 712.56], ["TopMetal2", 2.00, 742.56], ["TopMetal2", 2234.00, 742.56],
+  ["TopMetal2", 2.00, 772.56], ["TopMetal2", 2234.00, 772.56], ["TopMetal2", 2.00, 802.56], ["TopMetal2", 2234.00, 802.56],
+  ["TopMetal2", 2.00, 832.56], ["TopMetal2", 2234.00, 832.56], ["TopMetal2", 2.00, 862.56], ["TopMetal2", 2234.00, 862.56],
+  ["TopMetal2", 2.00, 892.56], ["TopMetal2", 2234.00, 892.56], ["TopMetal2", 2.00, 922.56], ["TopMetal2", 2234.00, 922.56],
+  ["TopMetal2", 2.00, 952.56], ["TopMetal2", 2234.00, 952.56], ["TopMetal2", 2.00, 982.56], ["TopMetal2", 2234.00, 982.56],
+  ["TopMetal2", 2.00, 1012.56], ["TopMetal2", 2234.00, 1012.56], ["TopMetal2", 2.00, 1042.56], ["TopMetal2", 2234.00, 1042.56],
+  ["TopMetal2", 2.00, 1072.56], ["TopMetal2", 2234.00, 1072.56], ["TopMetal2", 2.00, 1102.56], ["TopMetal2", 2234.00, 1102.56],
+  ["TopMetal2", 2.00, 1132.56], ["TopMetal2", 2234.00, 1132.56], ["TopMetal2", 2.00, 1162.56], ["TopMetal2", 2234.00, 1162.56],
+  ["TopMetal2", 2.00, 1192.56], ["TopMetal2", 2234.00, 1192.56], ["TopMetal2", 2.00, 1222.56], ["TopMetal2", 2234.00, 1222.56],
+  ["TopMetal2", 2.00, 1252.56], ["TopMetal2", 2234.00, 1252.56], ["TopMetal2", 2.00, 1282.56], ["TopMetal2", 2234.00, 1282.56],
+  ["TopMetal2", 2.00, 1312.56], ["TopMetal2", 2234.00, 1312.56], ["TopMetal2", 2.00, 1342.56], ["TopMetal2", 2234.00, 1342.56],
+  ["TopMetal2", 2.00, 1372.56], ["TopMetal2", 2234.00, 1372.56], ["TopMetal2", 2.00, 1402.56], ["TopMetal2", 2234.00, 1402.56],
+  ["TopMetal2", 2.00, 1432.56], ["TopMetal2", 2234.00, 1432.56], ["TopMetal2", 2.00, 1462.56], ["TopMetal2", 2234.00, 1462.56],
+  ["TopMetal2", 2.00, 1492.56], ["TopMetal2", 2234.00, 1492.56], ["TopMetal2", 2.00, 1522.56], ["TopMetal2", 2234.00, 1522.56],
+  ["TopMetal2", 2.00, 1552.56], ["TopMetal2", 2234.00, 1552.56], ["TopMetal2", 2.00, 1582.56], ["TopMetal2", 2234.00, 1582.56],
+  ["TopMetal2", 2.00, 1612.56], ["TopMetal2", 2234.00, 1612.56], ["TopMetal2", 2.00, 1642.56], ["TopMetal2", 2234.00, 1642.56],
+  ["TopMetal2", 2.00, 1672.56], ["TopMetal2", 2234.00, 1672.56], ["TopMetal2", 2.00, 1702.56], ["TopMetal2", 2234.00, 1702.56],
+  ["TopMetal2", 2.00, 1732.56], ["TopMetal2", 2234.00, 1732.56], ["TopMetal2", 2.00, 1762.56], ["TopMetal2", 2234.00, 1762.56],
+  ["TopMetal2", 2.00, 1792.56], ["TopMetal2", 2234.00, 1792.56], ["TopMetal2", 2.00, 1822.56], ["TopMetal2", 2234.00, 1822.56],
+  ["TopMetal2", 2.00, 1852.56], ["TopMetal2", 2234.00, 1852.56], ["TopMetal2", 2.00, 1882.56], ["TopMetal2", 2234.00, 1882.56],
+  ["TopMetal2", 2.00, 1912.56], ["TopMetal2", 2234.00, 1912.56], ["TopMetal2", 2.00, 1942.56], ["TopMetal2", 2234.00, 1942.56],
+  ["TopMetal2", 2.00, 1972.56], ["TopMetal2", 2234.00, 1972.56], ["TopMetal2", 2.00, 2002.56], ["TopMetal2", 2234.00, 2002.56],
+  ["TopMetal2", 2.00, 2032.56], ["TopMetal2", 2234.00, 2032.56], ["TopMetal2", 2.00, 2062.56], ["TopMetal2", 2234.00, 2062.56],
+  ["TopMetal2", 2.00, 2092.56], ["TopMetal2", 2234.00, 2092.56], ["TopMetal2", 2.00, 2122.56], ["TopMetal2", 2234.00, 2122.56],
+  ["TopMetal2", 2.00, 2152.56], ["TopMetal2", 2234.00, 2152.56], ["TopMetal2", 2.00, 2182.56], ["TopMetal2", 2234.00, 2182.56],
+  ["TopMetal2", 2.00, 2212.56], ["TopMetal2", 2234.00, 2212.56], ["TopMetal2", 2.00, 2242.56], ["TopMetal2", 2234.00, 2242.56],
+  ["TopMetal2", 2.00, 2272.56], ["TopMetal2", 2234.00, 2272.56], ["TopMetal2", 2.00, 2302.56], ["TopMetal2", 2234.00, 2302.56],
+  ["TopMetal2", 2.00, 2332.56], ["TopMetal2", 2234.00, 2332.56], ["TopMetal2", 2.00, 2362.56], ["TopMetal2", 2234.00, 2362.56],
+  ["TopMetal2", 2.00, 2392.56], ["TopMetal2", 2234.00, 2392.56], ["TopMetal2", 2.00, 2422.56], ["TopMetal2", 2234.00, 2422.56],
+  ["TopMetal2", 2.00, 2452.56], ["TopMetal2", 2234.00, 2452.56], ["TopMetal2", 2.00, 2482.56], ["TopMetal2", 2234.00, 2482.56],
+  ["TopMetal2", 2.00, 2512.56], ["TopMetal2", 2234.00, 2512.56], ["TopMetal2", 2.00, 2542.56], ["TopMetal2", 2234.00, 2542.56],
+  ["TopMetal2", 2.00, 2572.56], ["TopMetal2", 2234.00, 2572.56], ["TopMetal2", 2.00, 2602.56], ["TopMetal2", 2234.00, 2602.56],
+  ["TopMetal2", 2.00, 2632.56], ["TopMetal2", 2234.00, 2632.56], ["TopMetal2", 2.00, 2662.56], ["TopMetal2", 2234.00, 2662.56],
+  ["TopMetal2", 2.00, 2692.56], ["TopMetal2", 2234.00, 2692.56], ["TopMetal2", 2.00, 2722.56], ["TopMetal2", 2234.00, 2722.56],
+  ["TopMetal2", 2.00, 2752.56], ["TopMetal2", 2234.00, 2752.56], ["TopMetal2", 2.00, 2782.56], ["TopMetal2", 2234.00, 2782.56],
+  ["TopMetal2", 2.00, 2812.56], ["TopMetal2", 2234.00, 2812.56], ["TopMetal2", 2.00, 2842.56], ["TopMetal2", 2234.00, 2842.56],
+  ["TopMetal2", 2.00, 2872.56], ["TopMetal2", 2234.00, 2872.56], ["TopMetal2", 2.00, 2902.56], ["TopMetal2", 2234.00, 2902.56],
+  ["TopMetal2", 2.00, 2932.56], ["TopMetal2", 2234.00, 2932.56], ["TopMetal2", 2.00, 2962.56], ["TopMetal2", 2234.00, 2962.56],
+  ["TopMetal2", 2.00, 2992.56], ["TopMetal2", 2234.00, 2992.56], ["TopMetal2", 2.00, 3022.56], ["TopMetal2", 2234.00, 3022.56],
+  ["TopMetal2", 2.00, 3052.56], ["TopMetal2", 2234.00, 3052.56], ["TopMetal2", 2.00, 3082.56], ["TopMetal2", 2234.00, 3082.56],
+  ["TopMetal2", 2.00, 3112.56], ["TopMetal2", 2234.00, 3112.56], ["TopMetal2", 2.00, 3142.56], ["TopMetal2", 2234.00, 3142.56],
+  ["TopMetal2", 2.00, 3172.56], ["TopMetal2", 2234.00, 3172.56], ["TopMetal2", 2.00, 3202.56], ["TopMetal2", 2234.00, 3202.56],
+  ["TopMetal2", 2.00, 3232.56], ["TopMetal2", 2234.00, 3232.56], ["TopMetal2", 2.00, 3262.56], ["TopMetal2", 2234.00, 3262.56],
+  ["TopMetal2", 2.00, 3292.56], ["TopMetal2", 2234.00, 3292.56], ["TopMetal2", 2.00, 3322.56], ["TopMetal2", 2234.00, 3322.56],
+  ["TopMetal2", 2.00, 3352.56], ["TopMetal2", 2234.00, 3352.56], ["TopMetal2", 2.00, 3382.56], ["TopMetal2", 2234.00, 3382.56],
+  ["TopMetal2", 2.00, 3412.56], ["TopMetal2", 2234.00, 3412.56], ["TopMetal2", 2.00, 3442.56], ["TopMetal2", 2234.00, 3442.56],
+  ["TopMetal2", 2.00, 3472.56], ["TopMetal2", 2234.00, 3472.56], ["TopMetal2", 2.00, 3502.56], ["TopMetal2", 2234.00, 3502.56],
+  ["TopMetal2", 2.00, 3532.56], ["TopMetal2", 2234.00, 3532.56], ["TopMetal2", 2.00, 3562.56], ["TopMetal2", 2234.00, 3562.56],
 ]
 sources.VSS = [
-  ["TopMetal2", 204.16, 37.56], ["TopMetal2", 2193.00, 37.56], ["TopMetal2", 204.16, 67.56], ["TopMetal2", 2193.00, 67.56],
-  ["TopMetal2", 204.16, 97.56], ["TopMetal2", 2193.00, 97.56], ["TopMetal2", 204.16, 127.56], ["TopMetal2", 2193.00, 127.56],
-  ["TopMetal2", 204.16, 157.56], ["TopMetal2", 2193.00, 157.56], ["TopMetal2", 204.16, 187.56], ["TopMetal2", 2193.00, 187.56],
-  ["TopMetal2", 2.00, 217.56], ["TopMetal2", 2193.00, 217.56], ["TopMetal2", 2.00, 247.56], ["TopMetal2", 2193.00, 247.56],
-  ["TopMetal2", 2.00, 277.56], ["TopMetal2", 2193.00, 277.56], ["TopMetal2", 2.00, 307.56], ["TopMetal2", 2193.00, 307.56],
-  ["TopMetal2", 2.00, 337.56], ["TopMetal2", 2193.00, 337.56], ["TopMetal2", 2.00, 367.56], ["TopMetal2", 2193.00, 367.56],
-  ["TopMetal2", 2.00, 397.56], ["TopMetal2", 2193.00, 397.56], ["TopMetal2", 2.00, 427.56], ["TopMetal2", 2193.00, 427.56],
-  ["TopMetal2", 2.00, 457.56], ["TopMetal2", 2193.00, 457.56], ["TopMetal2", 2.00, 487.56], ["TopMetal2", 2193.00, 487.56],
-  ["TopMetal2", 2.00, 517.56], ["TopMetal2", 2193.00, 517.56], ["TopMetal2", 2.00, 547.56], ["TopMetal2", 2193.00, 547.56],
-  ["TopMetal2", 2.00, 577.56], ["TopMetal2", 2193.00, 577.56], ["TopMetal2", 2.00, 607.56], ["TopMetal2", 2193.00, 607.56],
-  ["TopMetal2", 2.00, 637.56], ["TopMetal2", 2193.00, 637.56], ["TopMetal2", 2.00, 667.56], ["TopMetal2", 2193.00, 667.56],
-  ["TopMetal2", 2.00, 697.56], ["TopMetal2", 2193.00, 697.56], ["TopMetal2", 2.00, 727.56], ["TopMetal2", 2193.00, 727.56],
-  ["TopMetal2", 2.00, 757.56], ["TopMetal2", 2193.00, 757.56], ["TopMetal2", 2.00, 787.56], ["TopMetal2", 2193.00, 787.56],
-  ["TopMetal2", 2.00, 817.56], ["TopMetal2", 2193.00, 817.56], ["TopMetal2", 2.00, 847.56], ["TopMetal2", 2193.00, 847.56],
-  ["TopMetal2", 2.00, 877.56], ["TopMetal2", 2193.00, 877.56], ["TopMetal2", 2.00, 907.56], ["TopMetal2", 2193.00, 907.56],
-  ["TopMetal2", 2.00, 937.56], ["TopMetal2", 2193.00, 937.56], ["TopMetal2", 2.00, 967.56], ["TopMetal2", 2193.00, 967.56],
-  ["TopMetal2", 2.00, 997.56], ["TopMetal2", 2193.00, 997.56], ["TopMetal2", 2.00, 1027.56], ["TopMetal2", 2193.00, 1027.56],
-  ["TopMetal2", 2.00, 1057.56], ["TopMetal2", 2193.00, 1057.56], ["TopMetal2", 2.00, 1087.56], ["TopMetal2", 2193.00, 1087.56],
-  ["TopMetal2", 2.00, 1117.56], ["TopMetal2", 2193.00, 1117.56], ["TopMetal2", 2.00, 1147.56], ["TopMetal2", 2193.00, 1147.56],
-  ["TopMetal2", 2.00, 1177.56], ["TopMetal2", 2193.00, 1177.56], ["TopMetal2", 2.00, 1207.56], ["TopMetal2", 2193.00, 1207.56],
-  ["TopMetal2", 2.00, 1237.56], ["TopMetal2", 2193.00, 1237.56], ["TopMetal2", 2.00, 1267.56], ["TopMetal2", 2193.00, 1267.56],
-  ["TopMetal2", 2.00, 1297.56], ["TopMetal2", 2193.00, 1297.56], ["TopMetal2", 2.00, 1327.56], ["TopMetal2", 2193.00, 1327.56],
-  ["TopMetal2", 2.00, 1357.56], ["TopMetal2", 2193.00, 1357.56], ["TopMetal2", 2.00, 1387.56], ["TopMetal2", 2193.00, 1387.56],
-  ["TopMetal2", 2.00, 1417.56], ["TopMetal2", 2193.00, 1417.56], ["TopMetal2", 2.00, 1447.56], ["TopMetal2", 2193.00, 1447.56],
-  ["TopMetal2", 2.00, 1477.56], ["TopMetal2", 2193.00, 1477.56], ["TopMetal2", 2.00, 1507.56], ["TopMetal2", 2193.00, 1507.56],
-  ["TopMetal2", 2.00, 1537.56], ["TopMetal2", 2193.00, 1537.56], ["TopMetal2", 2.00, 1567.56], ["TopMetal2", 2193.00, 1567.56],
-  ["TopMetal2", 2.00, 1597.56], ["TopMetal2", 2193.00, 1597.56], ["TopMetal2", 2.00, 1627.56], ["TopMetal2", 2193.00, 1627.56],
-  ["TopMetal2", 2.00, 1657.56], ["TopMetal2", 2193.00, 1657.56], ["TopMetal2", 2.00, 1687.56], ["TopMetal2", 2193.00, 1687.56],
-  ["TopMetal2", 2.00, 1717.56], ["TopMetal2", 2193.00, 1717.56], ["TopMetal2", 2.00, 1747.56], ["TopMetal2", 2193.00, 1747.56],
-  ["TopMetal2", 2.00, 1777.56], ["TopMetal2", 2193.00, 1777.56], ["TopMetal2", 2.00, 1807.56], ["TopMetal2", 2193.00, 1807.56],
-  ["TopMetal2", 2.00, 1837.56], ["TopMetal2", 2193.00, 1837.56], ["TopMetal2", 2.00, 1867.56], ["TopMetal2", 2193.00, 1867.56],
-  ["TopMetal2", 2.00, 1897.56], ["TopMetal2", 2193.00, 1897.56], ["TopMetal2", 2.00, 1927.56], ["TopMetal2", 2193.00, 1927.56],
-  ["TopMetal2", 2.00, 1957.56], ["TopMetal2", 2193.00, 1957.56], ["TopMetal2", 2.00, 1987.56], ["TopMetal2", 2193.00, 1987.56],
-  ["TopMetal2", 2.00, 2017.56], ["TopMetal2", 2193.00, 2017.56], ["TopMetal2", 2.00, 2047.56], ["TopMetal2", 2193.00, 2047.56],
-  ["TopMetal2", 2.00, 2077.56], ["TopMetal2", 2193.00, 2077.56], ["TopMetal2", 2.00, 2107.56], ["TopMetal2", 2193.00, 2107.56],
-  ["TopMetal2", 2.00, 2137.56], ["TopMetal2", 2193.00, 2137.56], ["TopMetal2", 2.00, 2167.56], ["TopMetal2", 2193.00, 2167.56],
-  ["TopMetal2", 2.00, 2197.56], ["TopMetal2", 2193.00, 2197.56], ["TopMetal2", 2.00, 2227.56], ["TopMetal2", 2193.00, 2227.56],
-  ["TopMetal2", 2.00, 2257.56], ["TopMetal2", 2193.00, 2257.56], ["TopMetal2", 2.00, 2287.56], ["TopMetal2", 2193.00, 2287.56],
-  ["TopMetal2", 2.00, 2317.56], ["TopMetal2", 2193.00, 2317.56], ["TopMetal2", 2.00, 2347.56], ["TopMetal2", 2193.00, 2347.56],
-  ["TopMetal2", 2.00, 2377.56], ["TopMetal2", 2193.00, 2377.56], ["TopMetal2", 2.00, 2407.56], ["TopMetal2", 2193.00, 2407.56],
-  ["TopMetal2", 2.00, 2437.56], ["TopMetal2", 2193.00, 2437.56], ["TopMetal2", 2.00, 2467.56], ["TopMetal2", 2193.00, 2467.56],
-  ["TopMetal2", 2.00, 2497.56], ["TopMetal2", 2193.00, 2497.56], ["TopMetal2", 2.00, 2527.56], ["TopMetal2", 2193.00, 2527.56],
-  ["TopMetal2", 2.00, 2557.56], ["TopMetal2", 2193.00, 2557.56], ["TopMetal2", 2.00, 2587.56], ["TopMetal2", 2193.00, 2587.56],
-  ["TopMetal2", 2.00, 2617.56], ["TopMetal2", 2193.00, 2617.56], ["TopMetal2", 2.00, 2647.56], ["TopMetal2", 2193.00, 2647.56],
-  ["TopMetal2", 2.00, 2677.56], ["TopMetal2", 2193.00, 2677.56], ["TopMetal2", 2.00, 2707.56], ["TopMetal2", 2193.00, 2707.56],
-  ["TopMetal2", 2.00, 2737.56], ["TopMetal2", 2193.00, 2737.56], ["TopMetal2", 2.00, 2767.56], ["TopMetal2", 2193.00, 2767.56],
-  ["TopMetal2", 2.00, 2797.56], ["TopMetal2", 2193.00, 2797.56], ["TopMetal2", 2.00, 2827.56], ["TopMetal2", 2193.00, 2827.56],
-  ["TopMetal2", 2.00, 2857.56], ["TopMetal2", 2193.00, 2857.56], ["TopMetal2", 2.00, 2887.56], ["TopMetal2", 2193.00, 2887.56],
-  ["TopMetal2", 2.00, 2917.56], ["TopMetal2", 2193.00, 2917.56], ["TopMetal2", 2.00, 2947.56], ["TopMetal2", 2193.00, 2947.56],
-  ["TopMetal2", 2.00, 2977.56], ["TopMetal2", 2193.00, 2977.56], ["TopMetal2", 2.00, 3007.56], ["TopMetal2", 2193.00, 3007.56],
-  ["TopMetal2", 2.00, 3037.56], ["TopMetal2", 2193.00, 3037.56], ["TopMetal2", 2.00, 3067.56], ["TopMetal2", 2193.00, 3067.56],
-  ["TopMetal2", 2.00, 3097.56], ["TopMetal2", 2193.00, 3097.56], ["TopMetal2", 2.00, 3127.56], ["TopMetal2", 2193.00, 3127.56],
-  ["TopMetal2", 2.00, 3157.56], ["TopMetal2", 2193.00, 3157.56], ["TopMetal2", 2.00, 3187.56], ["TopMetal2", 2193.00, 3187.56],
-  ["TopMetal2", 2.00, 3217.56], ["TopMetal2", 2193.00, 3217.56], ["TopMetal2", 2.00, 3247.56], ["TopMetal2", 2193.00, 3247.56],
-  ["TopMetal2", 2.00, 3277.56], ["TopMetal2", 2193.00, 3277.56], ["TopMetal2", 2.00, 3307.56], ["TopMetal2", 2193.00, 3307.56],
-  ["TopMetal2", 2.00, 3337.56], ["TopMetal2", 2193.00, 3337.56], ["TopMetal2", 2.00, 3367.56], ["TopMetal2", 2193.00, 3367.56],
-  ["TopMetal2", 2.00, 3397.56], ["TopMetal2", 2193.00, 3397.56], ["TopMetal2", 2.00, 3427.56], ["TopMetal2", 2193.00, 3427.56],
-  ["TopMetal2", 2.00, 3457.56], ["TopMetal2", 2193.00, 3457.56], ["TopMetal2", 2.00, 3487.56], ["TopMetal2", 2193.00, 3487.56],
+  ["TopMetal2", 204.16, 37.56], ["TopMetal2", 2234.00, 37.56], ["TopMetal2", 204.16, 67.56], ["TopMetal2", 2234.00, 67.56],
+  ["TopMetal2", 204.16, 97.56], ["TopMetal2", 2234.00, 97.56], ["TopMetal2", 204.16, 127.56], ["TopMetal2", 2234.00, 127.56],
+  ["TopMetal2", 204.16, 157.56], ["TopMetal2", 2234.00, 157.56], ["TopMetal2", 204.16, 187.56], ["TopMetal2", 2234.00, 187.56],
+  ["TopMetal2", 2.00, 217.56], ["TopMetal2", 2234.00, 217.56], ["TopMetal2", 2.00, 247.56], ["TopMetal2", 2234.00, 247.56],
+  ["TopMetal2", 2.00, 277.56], ["TopMetal2", 2234.00, 277.56], ["TopMetal2", 2.00, 307.56], ["TopMetal2", 2234.00, 307.56],
+  ["TopMetal2", 2.00, 337.56], ["TopMetal2", 2234.00, 337.56], ["TopMetal2", 2.00, 367.56], ["TopMetal2", 2234.00, 367.56],
+  ["TopMetal2", 2.00, 397.56], ["TopMetal2", 2234.00, 397.56], ["TopMetal2", 2.00, 427.56], ["TopMetal2", 2234.00, 427.56],
+  ["TopMetal2", 2.00, 457.56], ["TopMetal2", 2234.00, 457.56], ["TopMetal2", 2.00, 487.56], ["TopMetal2", 2234.00, 487.56],
+  ["TopMetal2", 2.00, 517.56], ["TopMetal2", 2234.00, 517.56], ["TopMetal2", 2.00, 547.56], ["TopMetal2", 2234.00, 547.56],
+  ["TopMetal2", 2.00, 577.56], ["TopMetal2", 2234.00, 577.56], ["TopMetal2", 2.00, 607.56], ["TopMetal2", 2234.00, 607.56],
+  ["TopMetal2", 2.00, 637.56], ["TopMetal2", 2234.00, 637.56], ["TopMetal2", 2.00, 667.56], ["TopMetal2", 2234.00, 667.56],
+  ["TopMetal2", 2.00, 697.56], ["TopMetal2", 2234.00, 697.56], ["TopMetal2", 2.00, 727.56], ["TopMetal2", 2234.00, 727.56],
+  ["TopMetal2", 2.00, 757.56], ["TopMetal2", 2234.00, 757.56], ["TopMetal2", 2.00, 787.56], ["TopMetal2", 2234.00, 787.56],
+  ["TopMetal2", 2.00, 817.56], ["TopMetal2", 2234.00, 817.56], ["TopMetal2", 2.00, 847.56], ["TopMetal2", 2234.00, 847.56],
+  ["TopMetal2", 2.00, 877.56], ["TopMetal2", 2234.00, 877.56], ["TopMetal2", 2.00, 907.56], ["TopMetal2", 2234.00, 907.56],
+  ["TopMetal2", 2.00, 937.56], ["TopMetal2", 2234.00, 937.56], ["TopMetal2", 2.00, 967.56], ["TopMetal2", 2234.00, 967.56],
+  ["TopMetal2", 2.00, 997.56], ["TopMetal2", 2234.00, 997.56], ["TopMetal2", 2.00, 1027.56], ["TopMetal2", 2234.00, 1027.56],
+  ["TopMetal2", 2.00, 1057.56], ["TopMetal2", 2234.00, 1057.56], ["TopMetal2", 2.00, 1087.56], ["TopMetal2", 2234.00, 1087.56],
+  ["TopMetal2", 2.00, 1117.56], ["TopMetal2", 2234.00, 1117.56], ["TopMetal2", 2.00, 1147.56], ["TopMetal2", 2234.00, 1147.56],
+  ["TopMetal2", 2.00, 1177.56], ["TopMetal2", 2234.00, 1177.56], ["TopMetal2", 2.00, 1207.56], ["TopMetal2", 2234.00, 1207.56],
+  ["TopMetal2", 2.00, 1237.56], ["TopMetal2", 2234.00, 1237.56], ["TopMetal2", 2.00, 1267.56], ["TopMetal2", 2234.00, 1267.56],
+  ["TopMetal2", 2.00, 1297.56], ["TopMetal2", 2234.00, 1297.56], ["TopMetal2", 2.00, 1327.56], ["TopMetal2", 2234.00, 1327.56],
+  ["TopMetal2", 2.00, 1357.56], ["TopMetal2", 2234.00, 1357.56], ["TopMetal2", 2.00, 1387.56], ["TopMetal2", 2234.00, 1387.56],
+  ["TopMetal2", 2.00, 1417.56], ["TopMetal2", 2234.00, 1417.56], ["TopMetal2", 2.00, 1447.56], ["TopMetal2", 2234.00, 1447.56],
+  ["TopMetal2", 2.00, 1477.56], ["TopMetal2", 2234.00, 1477.56], ["TopMetal2", 2.00, 1507.56], ["TopMetal2", 2234.00, 1507.56],
+  ["TopMetal2", 2.00, 1537.56], ["TopMetal2", 2234.00, 1537.56], ["TopMetal2", 2.00, 1567.56], ["TopMetal2", 2234.00, 1567.56],
+  ["TopMetal2", 2.00, 1597.56], ["TopMetal2", 2234.00, 1597.56], ["TopMetal2", 2.00, 1627.56], ["TopMetal2", 2234.00, 1627.56],
+  ["TopMetal2", 2.00, 1657.56], ["TopMetal2", 2234.00, 1657.56], ["TopMetal2", 2.00, 1687.56], ["TopMetal2", 2234.00, 1687.56],
+  ["TopMetal2", 2.00, 1717.56], ["TopMetal2", 2234.00, 1717.56], ["TopMetal2", 2.00, 1747.56], ["TopMetal2", 2234.00, 1747.56],
+  ["TopMetal2", 2.00, 1777.56], ["TopMetal2", 2234.00, 1777.56], ["TopMetal2", 2.00, 1807.56], ["TopMetal2", 2234.00, 1807.56],
+  ["TopMetal2", 2.00, 1837.56], ["TopMetal2", 2234.00, 1837.56], ["TopMetal2", 2.00, 1867.56], ["TopMetal2", 2234.00, 1867.56],
+  ["TopMetal2", 2.00, 1897.56], ["TopMetal2", 2234.00, 1897.56], ["TopMetal2", 2.00, 1927.56], ["TopMetal2", 2234.00, 1927.56],
+  ["TopMetal2", 2.00, 1957.56], ["TopMetal2", 2234.00, 1957.56], ["TopMetal2", 2.00, 1987.56], ["TopMetal2", 2234.00, 1987.56],
+  ["TopMetal2", 2.00, 2017.56], ["TopMetal2", 2234.00, 2017.56], ["TopMetal2", 2.00, 2047.56], ["TopMetal2", 2234.00, 2047.56],
+  ["TopMetal2", 2.00, 2077.56], ["TopMetal2", 2234.00, 2077.56], ["TopMetal2", 2.00, 2107.56], ["TopMetal2", 2234.00, 2107.56],
+  ["TopMetal2", 2.00, 2137.56], ["TopMetal2", 2234.00, 2137.56], ["TopMetal2", 2.00, 2167.56], ["TopMetal2", 2234.00, 2167.56],
+  ["TopMetal2", 2.00, 2197.56], ["TopMetal2", 2234.00, 2197.56], ["TopMetal2", 2.00, 2227.56], ["TopMetal2", 2234.00, 2227.56],
+  ["TopMetal2", 2.00, 2257.56], ["TopMetal2", 2234.00, 2257.56], ["TopMetal2", 2.00, 2287.56], ["TopMetal2", 2234.00, 2287.56],
+  ["TopMetal2", 2.00, 2317.56], ["TopMetal2", 2234.00, 2317.56], ["TopMetal2", 2.00, 2347.56], ["TopMetal2", 2234.00, 2347.56],
+  ["TopMetal2", 2.00, 2377.56], ["TopMetal2", 2234.00, 2377.56], ["TopMetal2", 2.00, 2407.56], ["TopMetal2", 2234.00, 2407.56],
+  ["TopMetal2", 2.00, 2437.56], ["TopMetal2", 2234.00, 2437.56], ["TopMetal2", 2.00, 2467.56], ["TopMetal2", 2234.00, 2467.56],
+  ["TopMetal2", 2.00, 2497.56], ["TopMetal2", 2234.00, 2497.56], ["TopMetal2", 2.00, 2527.56], ["TopMetal2", 2234.00, 2527.56],
+  ["TopMetal2", 2.00, 2557.56], ["TopMetal2", 2234.00, 2557.56], ["TopMetal2", 2.00, 2587.56], ["TopMetal2", 2234.00, 2587.56],
+  ["TopMetal2", 2.00, 2617.56], ["TopMetal2", 2234.00, 2617.56], ["TopMetal2", 2.00, 2647.56], ["TopMetal2", 2234.00, 2647.56],
+  ["TopMetal2", 2.00, 2677.56], ["TopMetal2", 2234.00, 2677.56], ["TopMetal2", 2.00, 2707.56], ["TopMetal2", 2234.00, 2707.56],
+  ["TopMetal2", 2.00, 2737.56], ["TopMetal2", 2234.00, 2737.56], ["TopMetal2", 2.00, 2767.56], ["TopMetal2", 2234.00, 2767.56],
+  ["TopMetal2", 2.00, 2797.56], ["TopMetal2", 2234.00, 2797.56], ["TopMetal2", 2.00, 2827.56], ["TopMetal2", 2234.00, 2827.56],
+  ["TopMetal2", 2.00, 2857.56], ["TopMetal2", 2234.00, 2857.56], ["TopMetal2", 2.00, 2887.56], ["TopMetal2", 2234.00, 2887.56],
+  ["TopMetal2", 2.00, 2917.56], ["TopMetal2", 2234.00, 2917.56], ["TopMetal2", 2.00, 2947.56], ["TopMetal2", 2234.00, 2947.56],
+  ["TopMetal2", 2.00, 2977.56], ["TopMetal2", 2234.00, 2977.56], ["TopMetal2", 2.00, 3007.56], ["TopMetal2", 2234.00, 3007.56],
+  ["TopMetal2", 2.00, 3037.56], ["TopMetal2", 2234.00, 3037.56], ["TopMetal2", 2.00, 3067.56], ["TopMetal2", 2234.00, 3067.56],
+  ["TopMetal2", 2.00, 3097.56], ["TopMetal2", 2234.00, 3097.56], ["TopMetal2", 2.00, 3127.56], ["TopMetal2", 2234.00, 3127.56],
+  ["TopMetal2", 2.00, 3157.56], ["TopMetal2", 2234.00, 3157.56], ["TopMetal2", 2.00, 3187.56], ["TopMetal2", 2234.00, 3187.56],
+  ["TopMetal2", 2.00, 3217.56], ["TopMetal2", 2234.00, 3217.56], ["TopMetal2", 2.00, 3247.56], ["TopMetal2", 2234.00, 3247.56],
+  ["TopMetal2", 2.00, 3277.56], ["TopMetal2", 2234.00, 3277.56], ["TopMetal2", 2.00, 3307.56], ["TopMetal2", 2234.00, 3307.56],
+  ["TopMetal2", 2.00, 3337.56], ["TopMetal2", 2234.00, 3337.56], ["TopMetal2", 2.00, 3367.56], ["TopMetal2", 2234.00, 3367.56],
+  ["TopMetal2", 2.00, 3397.56], ["TopMetal2", 2234.00, 3397.56], ["TopMetal2", 2.00, 3427.56], ["TopMetal2", 2234.00, 3427.56],
+  ["TopMetal2", 2.00, 3457.56], ["TopMetal2", 2234.00, 3457.56], ["TopMetal2", 2.00, 3487.56], ["TopMetal2", 2234.00, 3487.56],
+  ["TopMetal2", 2.00, 3517.56], ["TopMetal2", 2234.00, 3517.56], ["TopMetal2", 2.00, 3547.56], ["TopMetal2", 2234.00, 3547.56],
 ]
 
 [[macro]]
