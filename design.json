@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=average",
       "+test=gaps",
-      "+test=fire",
+      "+test=abandon",
       "+test=limits",
       "+test=settings",
       "+test=stall",

@@ -505,7 +505,67 @@ def settings():
     return case
 
 
-CASES = [workload, average, gaps, fire, limits, settings]
+def abandon():
+    case = Case("abandon", 0xAB4D)
+    rnd = case.random
+    for c in range(m.CHANNELS):
+        case.channel(c, ga_width=150 + 5 * c, gb_start=250, gb_width=400)
+    echoes = lambda: [(c, rnd.randrange(10, 200), 1500) for c in range(m.CHANNELS)]
+
+    # A one-shot frame disarmed during its only shot is released without readout
+    case.write(m.CTRL, 1)
+    segment = Segment(seed=case.seed(), length=600)
+    segment.fire(25)
+    case.segment(segment)
+    case.write(m.CTRL, 0)
+    case.segment(Segment(seed=case.seed(), length=4000), tail=0)
+    case.wait_idle(SEQUENCER_IDLE)
+    case.read(m.SEQ_STATUS)
+
+    # Writing ARM 1 clears the flag
+    case.write(m.CTRL, 1)
+    case.read(m.SEQ_STATUS)
+
+    # Four-shot average disarmed from idle after its second shot
+    case.write(m.SHOTS, 3)
+    for shot in range(2):
+        case.shot(echoes=echoes())
+        case.wait_idle(SHOT_RUNNING)
+        case.read(m.SEQ_STATUS)
+    case.write(m.CTRL, 0)
+    case.wait_idle(SEQUENCER_IDLE)
+    case.read(m.SEQ_STATUS)
+
+    # The flag holds while ARM stays clear, through a fire that starts nothing
+    segment = Segment(seed=case.seed(), length=300)
+    segment.fire(40)
+    case.segment(segment)
+    case.read(m.SEQ_STATUS)
+
+    # Re-armed, a four-shot frame runs to its readout
+    case.write(m.CTRL, 1)
+    for shot in range(4):
+        case.shot(echoes=echoes())
+        if shot < 3:
+            case.wait_idle(SHOT_RUNNING)
+    case.frame()
+    case.wait_idle(SEQUENCER_IDLE)
+    case.read(m.SEQ_STATUS)
+
+    # Disarmed with no frame in progress
+    case.write(m.CTRL, 0)
+    case.wait_idle(SEQUENCER_IDLE)
+    case.read(m.SEQ_STATUS)
+    segment = Segment(seed=case.seed(), length=200)
+    segment.fire(30)
+    case.segment(segment)
+    case.read(m.SEQ_STATUS)
+    case.read(m.SHOT_COUNT)
+    case.read(m.FIRE_IGNORED)
+    return case
+
+
+CASES = [workload, average, gaps, fire, limits, settings, abandon]
 
 
 def main():

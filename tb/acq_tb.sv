@@ -7,6 +7,7 @@ module acq_tb;
   localparam logic [9:0] ID           = 10'h000;
   localparam logic [9:0] PLL_CTRL     = 10'h001;
   localparam logic [9:0] STATUS       = 10'h002;
+  localparam logic [9:0] REVISION     = 10'h003;
   localparam logic [9:0] CTRL         = 10'h010;
   localparam logic [9:0] SHOTS        = 10'h011;
   localparam logic [9:0] SEQ_STATUS   = 10'h012;
@@ -17,6 +18,7 @@ module acq_tb;
 
   localparam logic [31:0] ID_VALUE       = 32'h4143_5131;
   localparam logic [31:0] PLL_CTRL_RESET = 32'h0000_0028;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;
 
   localparam int GAIN_OFFSET  = 1;
   localparam int IFACE_OFFSET = 10;
@@ -681,7 +683,7 @@ module acq_tb;
     reg_check(ID, ID_VALUE);
     for (int a = 3; a < 16; a++) begin
       reg_write(10'(a), 32'hFFFF_FFFF);
-      reg_check(10'(a), 32'h0);
+      reg_check(10'(a), 10'(a) == REVISION ? REVISION_VALUE : 32'h0);
     end
     reg_check(PLL_CTRL, PLL_CTRL_RESET);
 
@@ -1354,6 +1356,13 @@ module acq_tb;
       "fire": play_case("fire");
       "limits": play_case("limits");
       "settings": play_case("settings");
+      // The fire case also abandons a frame, and shares this run, since
+      // a configuration runs at most twelve
+      "abandon": begin
+        play_case("fire");
+        bring_up();
+        play_case("abandon");
+      end
       "stall": begin
         stall_mode = 1'b1;
         play_case("average");

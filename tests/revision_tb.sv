@@ -1,11 +1,13 @@
-// Metal revision register, read by name
+// Revision register, read by name
 `timescale 1ns/1ps
 
 module revision_tb;
 
   // Register map
   localparam logic [9:0] REVISION = 10'h003;
-  localparam logic [7:0] REVISION_VALUE = 8'h00;
+  localparam logic [7:0] BASE_REVISION  = 8'h01;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
+  localparam logic [31:0] REVISION_VALUE = {16'd0, BASE_REVISION, METAL_REVISION};
 
   localparam realtime RST_MIN_NS     = 200.0;
   localparam realtime RST_REG_MIN_NS = 160.0;
@@ -103,9 +105,12 @@ module revision_tb;
     if (rdata[7:0] !== expected[7:0]) begin
       fail($sformatf("%s: %03h reads %02h in [7:0], expected %02h", what, address, rdata[7:0], expected[7:0]));
     end
-    if (rdata[31:8] !== expected[31:8]) begin
-      fail($sformatf("%s: %03h reads %06h in [31:8], expected %06h", what, address, rdata[31:8],
-                     expected[31:8]));
+    if (rdata[15:8] !== expected[15:8]) begin
+      fail($sformatf("%s: %03h reads %02h in [15:8], expected %02h", what, address, rdata[15:8], expected[15:8]));
+    end
+    if (rdata[31:16] !== expected[31:16]) begin
+      fail($sformatf("%s: %03h reads %04h in [31:16], expected %04h", what, address, rdata[31:16],
+                     expected[31:16]));
     end
   endtask
 
@@ -144,18 +149,18 @@ module revision_tb;
     rst_ni = 1'b1;
 
     // REVISION answers on reg_clk, before the main reset ends
-    check_read(REVISION, {24'd0, REVISION_VALUE}, "after reset");
+    check_read(REVISION, REVISION_VALUE, "after reset");
     wait_main_ready();
-    check_read(REVISION, {24'd0, REVISION_VALUE}, "with the main clock running");
+    check_read(REVISION, REVISION_VALUE, "with the main clock running");
 
     // Read only
     reg_write(REVISION, 32'hFFFF_FFFF);
-    check_read(REVISION, {24'd0, REVISION_VALUE}, "after a write of all ones");
+    check_read(REVISION, REVISION_VALUE, "after a write of all ones");
 
     // The rest of the local block stays unlisted
     check_read(10'h004, 32'h0, "unlisted");
     check_read(10'h00F, 32'h0, "unlisted");
-    check_read(REVISION, {24'd0, REVISION_VALUE}, "after the unlisted reads");
+    check_read(REVISION, REVISION_VALUE, "after the unlisted reads");
 
     if (errors == 0) begin
       $display("BENCH PASS");
