@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=average",
-      "+test=gaps",
+      "+test=mbist",
       "+test=abandon",
       "+test=limits",
       "+test=settings",

@@ -1,6 +1,9 @@
 // Port-level testbench of the partition acq_quad
 `timescale 1ns/1ps
 
+// State shared with the SRAM model
+`include "sram_bench.sv"
+
 module acq_quad_tb;
 
   localparam realtime PERIOD_NS = 8.333;
@@ -312,26 +315,226 @@ module acq_quad_tb;
     repeat (20) @(negedge clk_i);
   endtask
 
-  // Watchdog
-  initial begin
-    #(2_000_000.0);
-    fail("watchdog: run did not finish in time");
-    $finish;
-  end
+  // Memory self-test through the partition word
 
-  initial begin
-    int seed;
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
+  // March C- on two backgrounds: five reads and five writes of each word per
+  // background, one operation in every cycle
+  localparam longint MBIST_READS  = 5120;
+  localparam longint MBIST_WRITES = 5120;
+  localparam int     MBIST_SPAN   = 10239;
+  // Counted from the second strobe cycle of the start, the last read that
+  // finds the test running has its second strobe cycle 10,244 cycles later.
+  // The checks allow two cycles either side for the sampling of the word.
+  localparam longint MBIST_LAST_RUNNING = 10244;
+  localparam longint MBIST_MARGIN       = 2;
+
+  longint strobe_cycle = 0;
+  longint reads_before [0:3];
+  longint writes_before [0:3];
+  longint function_before [0:3];
+
+  // cfg_en_i high in two cycles in a row. The first cycle is a channel read,
+  // as the top sends it, and the second the partition word, whatever the
+  // address.
+  task automatic partition_word(input bit write, input logic [15:0] data, output logic [15:0] rdata);
+    @(negedge clk_i);
+    cfg_en_i = 1'b1;
+    cfg_we_i = 1'b0;
+    cfg_addr_i = 6'($urandom);
+    @(negedge clk_i);
+    cfg_we_i = write;
+    cfg_wdata_i = data;
+    cfg_addr_i = 6'($urandom);
+    @(negedge clk_i);
+    strobe_cycle = cycle;
+    cfg_en_i = 1'b0;
+    cfg_we_i = 1'b0;
+    cfg_wdata_i = ~data;
+    repeat (2) @(negedge clk_i);
+    rdata = cfg_rdata_o;
+  endtask
+
+  function automatic logic [15:0] word_result(input logic [3:0] fails);
+    return {10'd0, fails, 2'b10};
+  endfunction
+
+  function automatic void activity_mark();
+    for (int c = 0; c < 4; c++) begin
+      reads_before[c] = sram_bench::bist_reads[c];
+      writes_before[c] = sram_bench::bist_writes[c];
+      function_before[c] = sram_bench::function_ops[c];
     end
-    #1.0;
+    sram_bench::restart_times();
+  endfunction
+
+  function automatic void check_activity(input string step, input longint reads, input longint writes);
+    for (int c = 0; c < 4; c++) begin
+      if (sram_bench::bist_reads[c] - reads_before[c] != reads ||
+          sram_bench::bist_writes[c] - writes_before[c] != writes) begin
+        fail($sformatf("%s: SRAM of channel %0d made %0d BIST reads and %0d writes, expected %0d and %0d", step, c,
+                       sram_bench::bist_reads[c] - reads_before[c], sram_bench::bist_writes[c] - writes_before[c],
+                       reads, writes));
+      end
+      if (sram_bench::function_ops[c] != function_before[c]) begin
+        fail($sformatf("%s: SRAM of channel %0d made %0d functional operations", step, c,
+                       sram_bench::function_ops[c] - function_before[c]));
+      end
+    end
+  endfunction
+
+  function automatic void check_pins_idle(input string step);
+    for (int c = 0; c < 4; c++) begin
+      if (!sram_bench::bist_pins_idle[c]) begin
+        fail($sformatf("%s: BIST pins of channel %0d's SRAM not idle", step, c));
+      end
+    end
+  endfunction
+
+  function automatic void check_span(input string step);
+    for (int c = 0; c < 4; c++) begin
+      if (sram_bench::first_bist_time[c] != sram_bench::first_bist_time[0] ||
+          sram_bench::last_bist_time[c] - sram_bench::first_bist_time[c] < (real'(MBIST_SPAN) - 0.5) * PERIOD_NS ||
+          sram_bench::last_bist_time[c] - sram_bench::first_bist_time[c] > (real'(MBIST_SPAN) + 0.5) * PERIOD_NS) begin
+        fail($sformatf("%s: SRAM of channel %0d tested from %0.3f to %0.3f ns, not %0d cycles from %0.3f ns", step,
+                       c, sram_bench::first_bist_time[c], sram_bench::last_bist_time[c], MBIST_SPAN,
+                       sram_bench::first_bist_time[0]));
+      end
+    end
+  endfunction
+
+  task automatic quad_mbist_start(input string step, output longint start);
+    logic [15:0] word;
+    activity_mark();
+    partition_word(1'b1, 16'hFFF1, word);
+    start = strobe_cycle;
+    partition_word(1'b0, 16'h0, word);
+    if (word[1:0] !== 2'b01) begin
+      fail($sformatf("%s: partition word reads %04h just after the start, not running", step, word));
+    end
+  endtask
+
+  // Polls the word until the test ends, holding running and done to their
+  // cycles
+  task automatic quad_mbist_finish(input string step, input longint start, input logic [3:0] fails);
+    logic [15:0] word;
+    for (int n = 0; n < 4000; n++) begin
+      partition_word(1'b0, 16'h0, word);
+      if (word[0] && strobe_cycle - start > MBIST_LAST_RUNNING + MBIST_MARGIN) begin
+        fail($sformatf("%s: running %0d cycles after the start (word %04h)", step, strobe_cycle - start, word));
+        break;
+      end
+      if (!word[0] && strobe_cycle - start < MBIST_LAST_RUNNING - MBIST_MARGIN) begin
+        fail($sformatf("%s: ended %0d cycles after the start (word %04h)", step, strobe_cycle - start, word));
+        break;
+      end
+      if (word[0] && word[1]) begin
+        fail($sformatf("%s: word %04h is running and done", step, word));
+      end
+      if (!word[0]) begin
+        break;
+      end
+    end
+    if (word !== word_result(fails)) begin
+      fail($sformatf("%s: partition word reads %04h at the end, expected %04h", step, word, word_result(fails)));
+    end
+    check_activity(step, MBIST_READS, MBIST_WRITES);
+    check_span(step);
+    check_pins_idle(step);
+    $display("partition self-test %s: word %04h", step, word);
+  endtask
+
+  task automatic quad_mbist_run(input string step, input logic [3:0] fails);
+    longint start;
+    quad_mbist_start(step, start);
+    quad_mbist_finish(step, start, fails);
+  endtask
+
+  task automatic wait_bist_operations(input longint count);
+    longint target;
+    target = sram_bench::bist_operations(0) + count;
+    while (sram_bench::bist_operations(0) < target) begin
+      @(negedge clk_i);
+    end
+  endtask
+
+  task automatic test_mbist();
+    logic [15:0] word;
+    longint start;
+
+    for (int c = 0; c < 4; c++) begin
+      if (sram_bench::macros[c] != 1) begin
+        fail($sformatf("channel %0d has %0d SRAM models", c, sram_bench::macros[c]));
+      end
+    end
+    partition_word(1'b0, 16'h0, word);
+    if (word !== 16'h0) begin
+      fail($sformatf("partition word reads %04h before any test", word));
+    end
+    check_pins_idle("before any test");
+
+    quad_mbist_run("good SRAMs", 4'b0000);
+
+    // A write without bit 0 starts nothing
+    activity_mark();
+    partition_word(1'b1, 16'hFFFE, word);
+    repeat (100) @(negedge clk_i);
+    partition_word(1'b0, 16'h0, word);
+    if (word !== word_result(4'b0000)) begin
+      fail($sformatf("partition word reads %04h after a write of FFFE", word));
+    end
+    check_activity("write of FFFE", 0, 0);
+
+    // One fault of each kind, each in another channel. A second start and a
+    // setting access in mid-test change nothing.
+    sram_bench::plant(sram_bench::FAULT_STUCK, 0, 'h1C3, 0, 1'b0);
+    quad_mbist_start("stuck cell in channel 0", start);
+    wait_bist_operations(4000);
+    partition_word(1'b0, 16'h0, word);
+    if (word !== 16'h0005) begin
+      fail($sformatf("partition word reads %04h in mid-test with a stuck cell in channel 0", word));
+    end
+    partition_word(1'b1, 16'h0001, word);
+    setting_write(2, GAIN, 16'h0155);
+    setting_read(2, GAIN, 16'h0155);
+    setting_write(2, GAIN, 16'h0100);
+    quad_mbist_finish("stuck cell in channel 0", start, 4'b0001);
+
+    sram_bench::plant(sram_bench::FAULT_TRANSITION, 1, 'h000, 16, 1'b0);
+    quad_mbist_run("transition fault in channel 1", 4'b0010);
+    sram_bench::plant(sram_bench::FAULT_ALIAS, 2, 'h1FE, 0, 1'b0, 'h0FE);
+    quad_mbist_run("aliased words in channel 2", 4'b0100);
+    sram_bench::plant(sram_bench::FAULT_COUPLING, 3, 'h0F0, 31, 1'b1, 'h0F0, 30);
+    quad_mbist_run("coupled cells in channel 3", 4'b1000);
+    if (sram_bench::fault_actions == 0) begin
+      fail("coupled cells planted but never acted");
+    end
+    sram_bench::clear_fault();
+
+    // The main reset in mid-test stops it at once and clears the word
+    quad_mbist_start("reset in mid-test", start);
+    wait_bist_operations(5000);
+    @(negedge clk_i);
     rst_ni = 1'b0;
+    #1.0;
+    check_pins_idle("at the main reset");
     repeat (4) @(negedge clk_i);
     rst_ni = 1'b1;
     repeat (4) @(negedge clk_i);
+    activity_mark();
+    partition_word(1'b0, 16'h0, word);
+    if (word !== 16'h0) begin
+      fail($sformatf("partition word reads %04h after a main reset in mid-test", word));
+    end
+    repeat (2000) @(negedge clk_i);
+    check_activity("after a main reset in mid-test", 0, 0);
+    check_pins_idle("after a main reset in mid-test");
+  endtask
 
-    test_settings();
-
+  // Two shots and their readout on fresh settings
+  task automatic run_frame();
+    int done_before;
+    done_before = shot_done_count;
+    words_seen = 0;
     for (int c = 0; c < 4; c++) begin
       setting_write(c, CH_CTRL, 16'h00F0);
       setting_write(c, GAIN, 16'h0100);
@@ -349,11 +552,42 @@ module acq_quad_tb;
       setting_read(c, IFACE, 16'(P));
     end
     readout();
-    if (shot_done_count != 2) begin
-      fail($sformatf("%0d shot_done_o pulses for two shots", shot_done_count));
+    if (shot_done_count - done_before != 2) begin
+      fail($sformatf("%0d shot_done_o pulses for two shots", shot_done_count - done_before));
     end
     $display("%0d readout words checked, gate A peaks %0d %0d %0d %0d", words_seen, peak[0], peak[1], peak[2],
              peak[3]);
+  endtask
+
+  // Watchdog
+  initial begin
+    #(4_000_000.0);
+    fail("watchdog: run did not finish in time");
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    #1.0;
+    rst_ni = 1'b0;
+    repeat (4) @(negedge clk_i);
+    rst_ni = 1'b1;
+    repeat (4) @(negedge clk_i);
+
+    test_settings();
+    run_frame();
+    test_mbist();
+
+    // A frame after the self-test and its reset, on the memories it left
+    test_settings();
+    run_frame();
+    if (sram_bench::rule_errors != 0) begin
+      fail($sformatf("%0d breaches of the A_BIST_EN rule, the first: %s", sram_bench::rule_errors,
+                     sram_bench::first_rule_error));
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

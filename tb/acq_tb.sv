@@ -1,6 +1,9 @@
 // Self-checking testbench of acq_top
 `timescale 1ns/1ps
 
+// State shared with the SRAM model
+`include "sram_bench.sv"
+
 module acq_tb;
 
   // Register map
@@ -14,7 +17,8 @@ module acq_tb;
   localparam logic [9:0] FIRE_IGNORED = 10'h013;
   localparam logic [9:0] SHOT_COUNT   = 10'h014;
   localparam logic [9:0] STALL_COUNT  = 10'h015;
-  localparam logic [9:0] TOP_UNLISTED = 10'h016;
+  localparam logic [9:0] MBIST        = 10'h016;
+  localparam logic [9:0] TOP_UNLISTED = 10'h017;
 
   localparam logic [31:0] ID_VALUE       = 32'h4143_5131;
   localparam logic [31:0] PLL_CTRL_RESET = 32'h0000_0028;
@@ -140,6 +144,7 @@ module acq_tb;
   bit      expect_quiet = 1'b0;
   int      port_cuts = 0;
   realtime last_ack_time = 0.0;
+  longint  last_ack_cycle = 0;
   bit      port_busy = 1'b0;
 
   // Failure report
@@ -248,6 +253,7 @@ module acq_tb;
         acked = 1'b1;
         rdata = reg_rdata_o;
         last_ack_time = $realtime;
+        last_ack_cycle = cycle;
       end
     end
     // The controller may keep the request up for a few cycles after the
@@ -1223,6 +1229,7 @@ module acq_tb;
     logic [31:0] second;
 
     check_stall_count("reset value");
+    reg_check(MBIST, 32'h0);
     reg_check(TOP_UNLISTED, 32'h0);
 
     // Known stalls, clears and random stalls in one frame
@@ -1241,7 +1248,12 @@ module acq_tb;
         reg_check(TOP_UNLISTED, 32'h0);
         reg_write(TOP_UNLISTED, 32'hFFFF_FFFF);
         reg_check(TOP_UNLISTED, 32'h0);
-        check_stall_count("after a write to 016");
+        check_stall_count("after a write to 017");
+
+        // A self-test start in a frame is refused
+        reg_write(MBIST, 32'hFFFF_FFFF);
+        reg_check(MBIST, 32'h0);
+        check_stall_count("after a refused self-test start");
 
         reg_write(STALL_COUNT, 32'hFFFF_FFFF);
         stall_base = stall_seen;
@@ -1298,6 +1310,7 @@ module acq_tb;
     stall_base = stall_seen;
     check_stall_count("first access after rst_ni in a stall");
     wait_main_ready();
+    reg_check(MBIST, 32'h0);
     reg_check(TOP_UNLISTED, 32'h0);
 
     // Counting goes on after the reset
@@ -1306,6 +1319,317 @@ module acq_tb;
     stall_mode = 1'b0;
     check_stall_count("random stalls after rst_ni");
   endtask
+
+  // Memory self-test
+
+  localparam logic [31:0] MBIST_START    = 32'h1;
+  localparam logic [31:0] MBIST_RUNNING  = 32'h1;
+  localparam logic [31:0] MBIST_DONE     = 32'h2;
+  localparam logic [31:0] MBIST_ANY_FAIL = 32'h4;
+
+  // March C- on a solid and then a checkerboard background: five reads and
+  // five writes of each of the 512 words per background, one operation in
+  // every cycle
+  localparam longint MBIST_READS      = 5120;
+  localparam longint MBIST_WRITES     = 5120;
+  localparam int     MBIST_SPAN       = 10239;
+  // Running holds from before the start's acknowledge until 10,248 cycles
+  // after the bank took the write, and done is set at the latest 10,249
+  // cycles after the acknowledge. The first bound leaves room for the few
+  // cycles between the bank's write and the acknowledge.
+  localparam longint MBIST_RUNNING_AT = 10150;
+  localparam longint MBIST_DONE_BY    = 10249;
+  localparam int     MBIST_POLLS      = 1000;
+
+  longint reads_before [0:15];
+  longint writes_before [0:15];
+  longint function_before [0:15];
+
+  // Every channel's SRAM is the bench's model, once
+  function automatic void check_macros();
+    if (sram_bench::unplaced != 0) begin
+      fail($sformatf("%0d SRAM models not placed in a channel by their instance path", sram_bench::unplaced));
+    end
+    for (int c = 0; c < 16; c++) begin
+      if (sram_bench::macros[c] != 1) begin
+        fail($sformatf("channel %0d has %0d SRAM models", c, sram_bench::macros[c]));
+      end
+    end
+  endfunction
+
+  function automatic void activity_mark();
+    for (int c = 0; c < 16; c++) begin
+      reads_before[c] = sram_bench::bist_reads[c];
+      writes_before[c] = sram_bench::bist_writes[c];
+      function_before[c] = sram_bench::function_ops[c];
+    end
+    sram_bench::restart_times();
+  endfunction
+
+  // BIST reads and writes of every SRAM since the mark, and with quiet set,
+  // no functional operation
+  function automatic void check_activity(input string step, input longint reads, input longint writes,
+                                         input bit quiet);
+    for (int c = 0; c < 16; c++) begin
+      if (sram_bench::bist_reads[c] - reads_before[c] != reads ||
+          sram_bench::bist_writes[c] - writes_before[c] != writes) begin
+        fail($sformatf("%s: SRAM of channel %0d made %0d BIST reads and %0d writes, expected %0d and %0d", step, c,
+                       sram_bench::bist_reads[c] - reads_before[c], sram_bench::bist_writes[c] - writes_before[c],
+                       reads, writes));
+      end
+      if (quiet && sram_bench::function_ops[c] != function_before[c]) begin
+        fail($sformatf("%s: SRAM of channel %0d made %0d functional operations", step, c,
+                       sram_bench::function_ops[c] - function_before[c]));
+      end
+    end
+  endfunction
+
+  // All sixteen SRAMs run the test together, one operation in every cycle
+  function automatic void check_span(input string step);
+    realtime period;
+    period = 2.0 * ref_half / 6.0;
+    for (int c = 0; c < 16; c++) begin
+      if (sram_bench::first_bist_time[c] != sram_bench::first_bist_time[0] ||
+          sram_bench::last_bist_time[c] != sram_bench::last_bist_time[0]) begin
+        fail($sformatf("%s: SRAM of channel %0d tested from %0.3f to %0.3f ns, channel 0's from %0.3f to %0.3f ns",
+                       step, c, sram_bench::first_bist_time[c], sram_bench::last_bist_time[c],
+                       sram_bench::first_bist_time[0], sram_bench::last_bist_time[0]));
+      end
+    end
+    if (sram_bench::last_bist_time[0] - sram_bench::first_bist_time[0] < (real'(MBIST_SPAN) - 0.5) * period ||
+        sram_bench::last_bist_time[0] - sram_bench::first_bist_time[0] > (real'(MBIST_SPAN) + 0.5) * period) begin
+      fail($sformatf("%s: BIST operations span %0.1f cycles, expected %0d", step,
+                     (sram_bench::last_bist_time[0] - sram_bench::first_bist_time[0]) / period, MBIST_SPAN));
+    end
+  endfunction
+
+  function automatic void check_pins_idle(input string step);
+    for (int c = 0; c < 16; c++) begin
+      if (!sram_bench::bist_pins_idle[c]) begin
+        fail($sformatf("%s: BIST pins of channel %0d's SRAM not idle", step, c));
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] mbist_result(input logic [15:0] fails);
+    return {fails, 13'd0, fails != 0, 1'b1, 1'b0};
+  endfunction
+
+  // Polls until the test ends, holding running and done to their cycles
+  // from the start's acknowledge
+  task automatic mbist_wait(input string step, input longint start, output logic [31:0] status);
+    longint asked;
+    for (int n = 0; n < MBIST_POLLS; n++) begin
+      asked = cycle;
+      reg_read(MBIST, status);
+      if (status[0] && status[1]) begin
+        fail($sformatf("%s: MBIST reads %08h, running and done", step, status));
+      end
+      if (!status[0] && asked - start < MBIST_RUNNING_AT) begin
+        fail($sformatf("%s: the test ended before cycle %0d after the start (MBIST %08h, read from cycle %0d)", step,
+                       MBIST_RUNNING_AT, status, asked - start));
+      end
+      if (status[0] && asked - start > MBIST_DONE_BY) begin
+        fail($sformatf("%s: the test still runs %0d cycles after the start (MBIST %08h)", step, asked - start,
+                       status));
+      end
+      if (!status[0]) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: self-test still running after %0d polls (MBIST %08h)", step, MBIST_POLLS, status));
+  endtask
+
+  // Starts a test and returns the cycle of the start's acknowledge
+  task automatic mbist_start(input string step, output longint start);
+    logic [31:0] status;
+    reg_write(MBIST, MBIST_START);
+    start = last_ack_cycle;
+    reg_read(MBIST, status);
+    if ((status & (MBIST_RUNNING | MBIST_DONE)) !== MBIST_RUNNING) begin
+      fail($sformatf("%s: MBIST reads %08h just after the start, not running", step, status));
+    end
+  endtask
+
+  // One whole test, which must find exactly the channels in fails
+  task automatic mbist_run(input string step, input logic [15:0] fails);
+    logic [31:0] status;
+    longint start;
+    activity_mark();
+    mbist_start(step, start);
+    mbist_finish(step, start, fails);
+  endtask
+
+  task automatic mbist_finish(input string step, input longint start, input logic [15:0] fails);
+    logic [31:0] status;
+    mbist_wait(step, start, status);
+    if (status !== mbist_result(fails)) begin
+      fail($sformatf("%s: MBIST reads %08h at the end, expected %08h", step, status, mbist_result(fails)));
+    end
+    reg_check(MBIST, mbist_result(fails));
+    check_activity(step, MBIST_READS, MBIST_WRITES, 1'b1);
+    check_span(step);
+    check_pins_idle(step);
+    $display("self-test %s: MBIST %08h", step, status);
+  endtask
+
+  // Waits for some BIST operations of channel 0's SRAM
+  task automatic wait_bist_operations(input longint count);
+    longint target;
+    target = sram_bench::bist_operations(0) + count;
+    while (sram_bench::bist_operations(0) < target) begin
+      @(negedge clk_adc_o);
+    end
+  endtask
+
+  // Valid quiet samples with one fire, for a shot whose record is never read
+  task automatic quiet_samples(input int length, input int fire_at);
+    for (int j = 0; j < length; j++) begin
+      @(negedge clk_adc_o);
+      adc_data_i = '0;
+      adc_valid_i = 1'b1;
+      fire_i = j == fire_at;
+    end
+    @(negedge clk_adc_o);
+    adc_valid_i = 1'b0;
+    fire_i = 1'b0;
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] status;
+    logic [31:0] gain;
+    longint start;
+
+    check_macros();
+    reg_check(MBIST, 32'h0);
+    check_pins_idle("after reset");
+
+    // Good SRAMs, then a frame on the memories the test has just written
+    mbist_run("good SRAMs", 16'h0000);
+    play_case("workload");
+
+    // Start refused with ARM 1 and no frame, and taken once ARM is 0.
+    // Settings are written and read while the test runs.
+    bring_up();
+    activity_mark();
+    reg_write(CTRL, 32'h1);
+    reg_write(MBIST, MBIST_START);
+    reg_check(MBIST, 32'h0);
+    idle_cycles(200);
+    check_activity("start with ARM 1", 0, 0, 1'b1);
+    reg_write(CTRL, 32'h0);
+    fork
+      mbist_run("after a start refused with ARM 1", 16'h0000);
+      begin
+        wait_bist_operations(2000);
+        reg_read(channel_address(5, GAIN_OFFSET), gain);
+        reg_write(channel_address(5, GAIN_OFFSET), 32'h0123);
+        reg_check(channel_address(5, GAIN_OFFSET), 32'h0123);
+        reg_write(channel_address(5, GAIN_OFFSET), gain);
+        reg_check(channel_address(5, GAIN_OFFSET), 32'(CHANNEL_RESET[GAIN_OFFSET]));
+      end
+    join
+
+    // Start refused in a frame with ARM 0: the frame is being given up, but
+    // its shot still runs
+    reg_write(CTRL, 32'h1);
+    fork
+      quiet_samples(4000, 20);
+      begin
+        wait (fire_i === 1'b1);
+        idle_cycles(30);
+        reg_write(CTRL, 32'h0);
+        activity_mark();
+        reg_write(MBIST, MBIST_START);
+        reg_check(MBIST, mbist_result(16'h0000));
+      end
+    join
+    wait_sequencer(32'h7);
+    check_activity("start in a frame with ARM 0", 0, 0, 1'b0);
+    reg_check(SEQ_STATUS, 32'h0000_0008, 32'hFFFF_FF0F);
+    reg_check(MBIST, mbist_result(16'h0000));
+    mbist_run("after a start refused in a frame", 16'h0000);
+
+    // Fires during a test are ignored and not counted, with ARM 0 and with
+    // ARM 1, and the frame after the test is exact
+    bring_up();
+    monitor_start(0);
+    fork
+      mbist_run("with fires", 16'h0000);
+      begin
+        wait_bist_operations(500);
+        quiet_samples(600, 100);
+        reg_write(CTRL, 32'h1);
+        reg_check(CTRL, 32'h1);
+        quiet_samples(600, 50);
+        quiet_samples(600, 300);
+        reg_write(CTRL, 32'h0);
+      end
+    join
+    monitor_on = 1'b0;
+    reg_check(FIRE_IGNORED, 32'h0);
+    reg_check(SHOT_COUNT, 32'h0);
+    reg_check(SEQ_STATUS, 32'h0, 32'hFFFF_FF0F);
+    play_case("average", 1);
+
+    // A main reset in a test that has already found its fault stops it at
+    // once, clears the result and leaves the BIST pins idle. A second start
+    // during the test is ignored first.
+    bring_up();
+    sram_bench::plant(sram_bench::FAULT_STUCK, 9, 0, 3, 1'b1);
+    activity_mark();
+    mbist_start("stuck cell at word 0 of channel 9", start);
+    wait_bist_operations(3000);
+    reg_check(MBIST, 32'h0200_0005);
+    reg_write(MBIST, MBIST_START);
+    rst_ni = 1'b0;
+    expect_quiet = 1'b1;
+    #1.0;
+    check_pins_idle("at the main reset");
+    #(RST_MIN_NS - 1.0);
+    rst_ni = 1'b1;
+    expect_quiet = 1'b0;
+    sram_bench::clear_fault();
+    check_pins_idle("after the main reset");
+    wait_main_ready();
+    reg_check(MBIST, 32'h0);
+    activity_mark();
+    idle_cycles(2000);
+    check_activity("after a main reset in a test", 0, 0, 1'b1);
+    check_pins_idle("2000 cycles after the main reset");
+    reg_check(MBIST, 32'h0);
+    play_case("average", 1);
+
+    // One fault of each kind, each in another partition. The coupled pair
+    // shares a word, and only the checkerboard writes it opposite values.
+    // The restart in the transition fault's test must change nothing.
+    bring_up();
+    sram_bench::plant(sram_bench::FAULT_STUCK, 2, 'h0A5, 13, 1'b1);
+    mbist_run("stuck cell in channel 2", 16'h0004);
+    check_fault_acted("stuck cell");
+    sram_bench::plant(sram_bench::FAULT_TRANSITION, 7, 'h1FF, 31, 1'b1);
+    activity_mark();
+    mbist_start("transition fault in channel 7", start);
+    wait_bist_operations(6000);
+    reg_check(MBIST, 32'h0080_0005);
+    reg_write(MBIST, MBIST_START);
+    mbist_finish("transition fault in channel 7", start, 16'h0080);
+    check_fault_acted("transition fault");
+    sram_bench::plant(sram_bench::FAULT_ALIAS, 8, 'h040, 0, 1'b0, 'h140);
+    mbist_run("aliased words in channel 8", 16'h0100);
+    check_fault_acted("aliased words");
+    sram_bench::plant(sram_bench::FAULT_COUPLING, 13, 'h123, 4, 1'b1, 'h123, 5);
+    mbist_run("coupled cells in channel 13", 16'h2000);
+    check_fault_acted("coupled cells");
+    sram_bench::clear_fault();
+    mbist_run("no fault again", 16'h0000);
+  endtask
+
+  function automatic void check_fault_acted(input string what);
+    if (sram_bench::fault_actions == 0) begin
+      fail($sformatf("%s planted but never acted", what));
+    end
+  endfunction
 
   // Watchdog
   initial begin
@@ -1351,7 +1675,12 @@ module acq_tb;
     bring_up();
     case (test_name)
       "workload": play_case("workload");
-      "average": play_case("average");
+      // The gaps case shares this run, since a configuration runs at most twelve
+      "average": begin
+        play_case("average");
+        bring_up();
+        play_case("gaps");
+      end
       "gaps": play_case("gaps");
       "fire": play_case("fire");
       "limits": play_case("limits");
@@ -1374,8 +1703,14 @@ module acq_tb;
       "reset_min": test_reset_min();
       "pll": test_pll();
       "stall_count": test_stall_count();
+      "mbist": test_mbist();
       default: fail({"unknown test ", test_name});
     endcase
+
+    if (sram_bench::rule_errors != 0) begin
+      fail($sformatf("%0d breaches of the A_BIST_EN rule, the first: %s", sram_bench::rule_errors,
+                     sram_bench::first_rule_error));
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

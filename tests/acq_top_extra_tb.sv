@@ -1,6 +1,9 @@
 // Interface miss flags over the shots of a frame, and the gate after a reset
 `timescale 1ns/1ps
 
+// State shared with the SRAM model
+`include "../tb/sram_bench.sv"
+
 module acq_top_extra_tb;
 
   // Register map

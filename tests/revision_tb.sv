@@ -1,6 +1,9 @@
 // Revision register, read by name
 `timescale 1ns/1ps
 
+// State shared with the SRAM model
+`include "../tb/sram_bench.sv"
+
 module revision_tb;
 
   // Register map
