@@ -393,11 +393,10 @@ module acq_quad_tb;
   function automatic void check_span(input string step);
     for (int c = 0; c < 4; c++) begin
       if (sram_bench::first_bist_time[c] != sram_bench::first_bist_time[0] ||
-          sram_bench::last_bist_time[c] - sram_bench::first_bist_time[c] < (real'(MBIST_SPAN) - 0.5) * PERIOD_NS ||
-          sram_bench::last_bist_time[c] - sram_bench::first_bist_time[c] > (real'(MBIST_SPAN) + 0.5) * PERIOD_NS) begin
-        fail($sformatf("%s: SRAM of channel %0d tested from %0.3f to %0.3f ns, not %0d cycles from %0.3f ns", step,
-                       c, sram_bench::first_bist_time[c], sram_bench::last_bist_time[c], MBIST_SPAN,
-                       sram_bench::first_bist_time[0]));
+          sram_bench::last_bist_edge[c] - sram_bench::first_bist_edge[c] != MBIST_SPAN) begin
+        fail($sformatf("%s: SRAM of channel %0d tested from %0.3f ns for %0d cycles, not from %0.3f ns for %0d", step,
+                       c, sram_bench::first_bist_time[c], sram_bench::last_bist_edge[c] - sram_bench::first_bist_edge[c],
+                       sram_bench::first_bist_time[0], MBIST_SPAN));
       end
     end
   endfunction
@@ -558,6 +557,14 @@ module acq_quad_tb;
     $display("%0d readout words checked, gate A peaks %0d %0d %0d %0d", words_seen, peak[0], peak[1], peak[2],
              peak[3]);
   endtask
+
+  // The SRAM model excuses a change of A_BIST_EN across a main reset
+  always @(rst_ni) begin
+    sram_bench::main_reset = rst_ni !== 1'b1;
+    if (rst_ni !== 1'b1) begin
+      sram_bench::main_resets++;
+    end
+  end
 
   // Watchdog
   initial begin

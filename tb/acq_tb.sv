@@ -1384,22 +1384,17 @@ module acq_tb;
     end
   endfunction
 
-  // All sixteen SRAMs run the test together, one operation in every cycle
+  // All sixteen SRAMs start together and make one operation in every cycle
   function automatic void check_span(input string step);
-    realtime period;
-    period = 2.0 * ref_half / 6.0;
     for (int c = 0; c < 16; c++) begin
-      if (sram_bench::first_bist_time[c] != sram_bench::first_bist_time[0] ||
-          sram_bench::last_bist_time[c] != sram_bench::last_bist_time[0]) begin
-        fail($sformatf("%s: SRAM of channel %0d tested from %0.3f to %0.3f ns, channel 0's from %0.3f to %0.3f ns",
-                       step, c, sram_bench::first_bist_time[c], sram_bench::last_bist_time[c],
-                       sram_bench::first_bist_time[0], sram_bench::last_bist_time[0]));
+      if (sram_bench::first_bist_time[c] != sram_bench::first_bist_time[0]) begin
+        fail($sformatf("%s: SRAM of channel %0d started its test at %0.3f ns, channel 0's at %0.3f ns", step, c,
+                       sram_bench::first_bist_time[c], sram_bench::first_bist_time[0]));
       end
-    end
-    if (sram_bench::last_bist_time[0] - sram_bench::first_bist_time[0] < (real'(MBIST_SPAN) - 0.5) * period ||
-        sram_bench::last_bist_time[0] - sram_bench::first_bist_time[0] > (real'(MBIST_SPAN) + 0.5) * period) begin
-      fail($sformatf("%s: BIST operations span %0.1f cycles, expected %0d", step,
-                     (sram_bench::last_bist_time[0] - sram_bench::first_bist_time[0]) / period, MBIST_SPAN));
+      if (sram_bench::last_bist_edge[c] - sram_bench::first_bist_edge[c] != MBIST_SPAN) begin
+        fail($sformatf("%s: BIST operations of channel %0d's SRAM span %0d cycles, expected %0d", step, c,
+                       sram_bench::last_bist_edge[c] - sram_bench::first_bist_edge[c], MBIST_SPAN));
+      end
     end
   endfunction
 
@@ -1436,6 +1431,9 @@ module acq_tb;
       if (!status[0]) begin
         return;
       end
+      // Leaves the port free for a while, so that accesses in parallel with
+      // the test get their turn
+      repeat (2) @(negedge reg_clk_i);
     end
     fail($sformatf("%s: self-test still running after %0d polls (MBIST %08h)", step, MBIST_POLLS, status));
   endtask
@@ -1472,6 +1470,14 @@ module acq_tb;
     check_pins_idle(step);
     $display("self-test %s: MBIST %08h", step, status);
   endtask
+
+  // Steps meant to fall inside a test must end before its last operation
+  function automatic void check_inside_test(input string step);
+    if (sram_bench::bist_reads[0] - reads_before[0] + sram_bench::bist_writes[0] - writes_before[0] >=
+        MBIST_READS + MBIST_WRITES) begin
+      fail($sformatf("%s came after the end of the test", step));
+    end
+  endfunction
 
   // Waits for some BIST operations of channel 0's SRAM
   task automatic wait_bist_operations(input longint count);
@@ -1527,6 +1533,7 @@ module acq_tb;
         reg_check(channel_address(5, GAIN_OFFSET), 32'h0123);
         reg_write(channel_address(5, GAIN_OFFSET), gain);
         reg_check(channel_address(5, GAIN_OFFSET), 32'(CHANNEL_RESET[GAIN_OFFSET]));
+        check_inside_test("the setting accesses");
       end
     join
 
@@ -1564,6 +1571,7 @@ module acq_tb;
         quiet_samples(600, 50);
         quiet_samples(600, 300);
         reg_write(CTRL, 32'h0);
+        check_inside_test("the fires");
       end
     join
     monitor_on = 1'b0;
@@ -1602,7 +1610,7 @@ module acq_tb;
 
     // One fault of each kind, each in another partition. The coupled pair
     // shares a word, and only the checkerboard writes it opposite values.
-    // The restart in the transition fault's test must change nothing.
+    // A second start in the transition fault's test must change nothing.
     bring_up();
     sram_bench::plant(sram_bench::FAULT_STUCK, 2, 'h0A5, 13, 1'b1);
     mbist_run("stuck cell in channel 2", 16'h0004);
@@ -1615,6 +1623,13 @@ module acq_tb;
     reg_write(MBIST, MBIST_START);
     mbist_finish("transition fault in channel 7", start, 16'h0080);
     check_fault_acted("transition fault");
+
+    // The fires of a frame right after that test are taken, which they
+    // would not be had the second start restarted the test
+    sram_bench::clear_fault();
+    play_case("average", 1);
+    reg_write(CTRL, 32'h0);
+
     sram_bench::plant(sram_bench::FAULT_ALIAS, 8, 'h040, 0, 1'b0, 'h140);
     mbist_run("aliased words in channel 8", 16'h0100);
     check_fault_acted("aliased words");
@@ -1630,6 +1645,14 @@ module acq_tb;
       fail($sformatf("%s planted but never acted", what));
     end
   endfunction
+
+  // The SRAM model excuses a change of A_BIST_EN across a main reset
+  always @(rst_ni) begin
+    sram_bench::main_reset = rst_ni !== 1'b1;
+    if (rst_ni !== 1'b1) begin
+      sram_bench::main_resets++;
+    end
+  end
 
   // Watchdog
   initial begin

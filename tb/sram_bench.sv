@@ -33,8 +33,16 @@ package sram_bench;
   longint bist_writes [CHANNELS] = '{default: 0};
   longint function_ops [CHANNELS] = '{default: 0};
   realtime first_bist_time [CHANNELS] = '{default: -1.0};
-  realtime last_bist_time [CHANNELS] = '{default: -1.0};
+  longint  first_bist_edge [CHANNELS] = '{default: 0};
+  longint  last_bist_edge [CHANNELS] = '{default: 0};
   bit     bist_pins_idle [CHANNELS] = '{default: 1'b0};
+
+  // Main reset as the bench drives it, and the number of times it was
+  // asserted. The reset stops a test at once and drops A_BIST_EN next to an
+  // operation, as the specification allows, and it also stops the main
+  // clock, so the rule on A_BIST_EN is not applied across it.
+  bit main_reset = 1'b0;
+  int main_resets = 0;
 
   // Breaches of the rule on A_BIST_EN
   int    rule_errors = 0;
@@ -77,11 +85,12 @@ package sram_bench;
     fault_channel = -1;
   endfunction
 
-  // Forgets the times of earlier BIST operations
+  // Forgets the clock edges of earlier BIST operations
   function automatic void restart_times();
     for (int c = 0; c < CHANNELS; c++) begin
       first_bist_time[c] = -1.0;
-      last_bist_time[c] = -1.0;
+      first_bist_edge[c] = 0;
+      last_bist_edge[c] = 0;
     end
   endfunction
 

@@ -70,6 +70,9 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     case (sram_bench::fault_kind)
       sram_bench::FAULT_STUCK: begin
         if (word == sram_bench::fault_word) begin
+          if (value[sram_bench::fault_bit] !== sram_bench::fault_value) begin
+            sram_bench::fault_actions++;
+          end
           memory[word][sram_bench::fault_bit] = sram_bench::fault_value;
         end
       end
@@ -129,10 +132,14 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
   // BIST enable rule
   // No operation (A_MEN or A_BIST_MEN high) in the cycle before or in the
-  // cycle after A_BIST_EN changes, checked on the edges the macro acts on
+  // cycle after A_BIST_EN changes, checked on the edges the macro acts on,
+  // but not across a main reset
   bit   known = 1'b0;
   logic mode_was;
   logic operation_was;
+  int   resets_was = 0;
+  // Rising edges of A_CLK, the clock of every operation
+  longint edges = 0;
 
   function automatic void breach(input string what);
     string text;
@@ -146,7 +153,11 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
   always @(posedge A_CLK) begin
     logic operation;
+    bit   reset;
     operation = A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0;
+    reset = sram_bench::main_reset || sram_bench::main_resets != resets_was;
+    resets_was = sram_bench::main_resets;
+    edges++;
 
     // A four-state run sees unknown pins until the first reset
     if ($isunknown({A_MEN, A_BIST_EN, A_BIST_MEN})) begin
@@ -154,7 +165,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
         breach($sformatf("unknown enables (A_MEN %b, A_BIST_EN %b, A_BIST_MEN %b)", A_MEN, A_BIST_EN, A_BIST_MEN));
       end
     end else begin
-      if (known && A_BIST_EN !== mode_was && (operation || operation_was)) begin
+      if (known && A_BIST_EN !== mode_was && (operation || operation_was) && !reset) begin
         breach($sformatf("A_BIST_EN %b to %b with an operation in the cycle %s", mode_was, A_BIST_EN,
                          operation_was ? "before" : "after"));
       end
@@ -173,8 +184,9 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
         end
         if (sram_bench::first_bist_time[channel] < 0.0) begin
           sram_bench::first_bist_time[channel] = $realtime;
+          sram_bench::first_bist_edge[channel] = edges;
         end
-        sram_bench::last_bist_time[channel] = $realtime;
+        sram_bench::last_bist_edge[channel] = edges;
       end
       if (A_BIST_EN === 1'b0 && A_MEN === 1'b1) begin
         sram_bench::function_ops[channel]++;
