@@ -56,6 +56,7 @@
   "bench": {
     "top": "acq_tb",
     "files": [
+      "tb/sram_bench.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
