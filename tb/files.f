@@ -1,6 +1,7 @@
 +define+FUNCTIONAL
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+tb/sram_bench.sv
 tb/sram_macro_model.sv
 views/pll/acq_pll.sv
 rtl/clock_gate.sv
@@ -16,8 +17,10 @@ rtl/acq_iface_gate.sv
 rtl/acq_pretrig_line.sv
 rtl/acq_meas_gate.sv
 rtl/acq_accumulator.sv
+rtl/acq_mbist_stage.sv
 rtl/acq_channel.sv
 rtl/acq_quad_ctrl.sv
+rtl/acq_mbist.sv
 rtl/acq_quad.sv
 rtl/acq_clocks.sv
 rtl/acq_sample_in.sv
