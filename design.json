@@ -58,6 +58,7 @@
   "bench": {
     "top": "acq_tb",
     "files": [
+      "tb/sram_bench.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
@@ -68,8 +69,8 @@
     "plusargs": [
       "+test=workload",
       "+test=average",
-      "+test=gaps",
-      "+test=fire",
+      "+test=mbist",
+      "+test=abandon",
       "+test=limits",
       "+test=settings",
       "+test=stall",
