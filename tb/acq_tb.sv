@@ -1603,6 +1603,7 @@ module acq_tb;
     reg_check(MBIST, 32'h0);
     activity_mark();
     idle_cycles(2000);
+    $display("A_BIST_EN dropped by the main reset after an operation on %0d SRAMs", sram_bench::reset_drops);
     check_activity("after a main reset in a test", 0, 0, 1'b1);
     check_pins_idle("2000 cycles after the main reset");
     reg_check(MBIST, 32'h0);

@@ -39,10 +39,11 @@ package sram_bench;
 
   // Main reset as the bench drives it, and the number of times it was
   // asserted. The reset stops a test at once and drops A_BIST_EN next to an
-  // operation, as the specification allows, and it also stops the main
-  // clock, so the rule on A_BIST_EN is not applied across it.
+  // operation, as the specification allows, while the main clock stops, so
+  // the models count such a fall of A_BIST_EN apart from the breaches.
   bit main_reset = 1'b0;
   int main_resets = 0;
+  int reset_drops = 0;
 
   // Breaches of the rule on A_BIST_EN
   int    rule_errors = 0;

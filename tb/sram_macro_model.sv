@@ -132,8 +132,9 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
   // BIST enable rule
   // No operation (A_MEN or A_BIST_MEN high) in the cycle before or in the
-  // cycle after A_BIST_EN changes, checked on the edges the macro acts on,
-  // but not across a main reset
+  // cycle after A_BIST_EN changes, checked on the edges the macro acts on.
+  // A main reset may drop A_BIST_EN after an operation, which is counted
+  // apart.
   bit   known = 1'b0;
   logic mode_was;
   logic operation_was;
@@ -165,9 +166,13 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
         breach($sformatf("unknown enables (A_MEN %b, A_BIST_EN %b, A_BIST_MEN %b)", A_MEN, A_BIST_EN, A_BIST_MEN));
       end
     end else begin
-      if (known && A_BIST_EN !== mode_was && (operation || operation_was) && !reset) begin
-        breach($sformatf("A_BIST_EN %b to %b with an operation in the cycle %s", mode_was, A_BIST_EN,
-                         operation_was ? "before" : "after"));
+      if (known && A_BIST_EN !== mode_was && (operation || operation_was)) begin
+        if (reset && mode_was === 1'b1 && !operation) begin
+          sram_bench::reset_drops++;
+        end else begin
+          breach($sformatf("A_BIST_EN %b to %b with an operation in the cycle %s", mode_was, A_BIST_EN,
+                           operation_was ? "before" : "after"));
+        end
       end
       known = 1'b1;
       mode_was = A_BIST_EN;
