@@ -558,7 +558,7 @@ module acq_quad_tb;
              peak[3]);
   endtask
 
-  // The SRAM model excuses a change of A_BIST_EN across a main reset
+  // Main reset for the SRAM model's rule on A_BIST_EN
   always @(rst_ni) begin
     sram_bench::main_reset = rst_ni !== 1'b1;
     if (rst_ni !== 1'b1) begin

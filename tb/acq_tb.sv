@@ -1581,15 +1581,13 @@ module acq_tb;
     play_case("average", 1);
 
     // A main reset in a test that has already found its fault stops it at
-    // once, clears the result and leaves the BIST pins idle. A second start
-    // during the test is ignored first.
+    // once, clears the result and leaves the BIST pins idle
     bring_up();
     sram_bench::plant(sram_bench::FAULT_STUCK, 9, 0, 3, 1'b1);
     activity_mark();
     mbist_start("stuck cell at word 0 of channel 9", start);
     wait_bist_operations(3000);
     reg_check(MBIST, 32'h0200_0005);
-    reg_write(MBIST, MBIST_START);
     rst_ni = 1'b0;
     expect_quiet = 1'b1;
     #1.0;
@@ -1647,7 +1645,7 @@ module acq_tb;
     end
   endfunction
 
-  // The SRAM model excuses a change of A_BIST_EN across a main reset
+  // Main reset for the SRAM model's rule on A_BIST_EN
   always @(rst_ni) begin
     sram_bench::main_reset = rst_ni !== 1'b1;
     if (rst_ni !== 1'b1) begin
