@@ -48,13 +48,14 @@ module acq_quad_tb;
   logic [1:0]  rd_chan_o;
   logic [31:0] rd_data_o;
   logic [1:0]  scan_out_o;
+  logic        scan_mode_i = 1'b0;
 
   acq_quad dut (
     .smp_data_i   (smp_data_i),
     .smp_valid_i  (smp_valid_i),
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
-    .scan_mode_i  (1'b0),
+    .scan_mode_i  (scan_mode_i),
     .scan_en_i    (1'b0),
     .scan_in_i    (2'b00),
     .scan_out_o   (scan_out_o),
@@ -527,13 +528,25 @@ module acq_quad_tb;
     repeat (2000) @(negedge clk_i);
     check_activity("after a main reset in mid-test", 0, 0);
     check_pins_idle("after a main reset in mid-test");
+
+    // Scan mode with scan enable low, as in capture, holds both memory
+    // enables low: neither a shot nor a test operates an SRAM
+    shot_settings();
+    activity_mark();
+    @(negedge clk_i);
+    scan_mode_i = 1'b1;
+    run_shot(0);
+    partition_word(1'b1, 16'h0001, word);
+    repeat (2000) @(negedge clk_i);
+    check_activity("shot and test in scan mode", 0, 0);
+    rst_ni = 1'b0;
+    repeat (4) @(negedge clk_i);
+    scan_mode_i = 1'b0;
+    rst_ni = 1'b1;
+    repeat (4) @(negedge clk_i);
   endtask
 
-  // Two shots and their readout on fresh settings
-  task automatic run_frame();
-    int done_before;
-    done_before = shot_done_count;
-    words_seen = 0;
+  task automatic shot_settings();
     for (int c = 0; c < 4; c++) begin
       setting_write(c, CH_CTRL, 16'h00F0);
       setting_write(c, GAIN, 16'h0100);
@@ -543,6 +556,14 @@ module acq_quad_tb;
       setting_write(c, GB_WIDTH, 16'h0000);
     end
     repeat (10) @(negedge clk_i);
+  endtask
+
+  // Two shots and their readout on fresh settings
+  task automatic run_frame();
+    int done_before;
+    done_before = shot_done_count;
+    words_seen = 0;
+    shot_settings();
     for (int shot = 0; shot < 2; shot++) begin
       run_shot(shot);
       merge_gate(shot);
