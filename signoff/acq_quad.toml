@@ -69,8 +69,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 30
 
+# The testbench's model of the SRAM, which follows the kit's and can hold
+# a planted cell fault for the self-test cases
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_macro_model.sv"]
 
 # The top's bench around the partition runs the PLL's model
 [[macro]]

@@ -225,8 +225,11 @@ sources.VSS = [
   ["TopMetal2", 2.00, 3517.56], ["TopMetal2", 2234.00, 3517.56], ["TopMetal2", 2.00, 3547.56], ["TopMetal2", 2234.00, 3547.56],
 ]
 
+# The testbench's model of the SRAM, which follows the kit's and can hold
+# a planted cell fault for the self-test cases
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_macro_model.sv"]
 
 # Black box. Its Liberty carries the 3 mA from AVDD as leakage, so no macro_mw
 # is given, which would count it twice.
@@ -335,3 +338,53 @@ plusargs = ["+seed=1", "+seed=6"]
 top = "revision_tb"
 files = ["tests/revision_tb.sv"]
 inc = ["checks"]
+
+# Planted faults in the memory self-test, which the mutant draw may miss
+[[fault]]
+patch = "tests/faults/compare_stuck_pass.patch"
+fails = "bench:run/test=mbist"
+release = true
+
+[[fault]]
+patch = "tests/faults/march_element_skipped.patch"
+fails = "bench:run/test=mbist"
+release = true
+
+[[fault]]
+patch = "tests/faults/checkerboard_lost.patch"
+fails = "bench:run/test=mbist"
+release = true
+
+[[fault]]
+patch = "tests/faults/rdata_gate_closed.patch"
+fails = "bench:run/test=mbist"
+release = true
+
+[[fault]]
+patch = "tests/faults/bist_select_unguarded.patch"
+fails = "bench:run/test=mbist"
+release = true
+
+[[fault]]
+patch = "tests/faults/start_ignores_arm.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/start_ignores_frame.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/restart_in_test.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/fire_taken_in_test.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/fail_flag_kept_in_reset.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/bist_select_kept_in_reset.patch"
+fails = "bench:run/test=mbist"
