@@ -117,3 +117,32 @@ plusargs = ["+seed=1"]
 [[goal]]
 figure = "power_mw"
 max = 26.6
+
+# Planted faults in the memory self-test, which the mutant draw may miss
+[[fault]]
+patch = "tests/faults/compare_stuck_pass.patch"
+fails = "bench:run/test=mbist,period_of=clk"
+
+[[fault]]
+patch = "tests/faults/march_element_skipped.patch"
+fails = "bench:run/test=mbist,period_of=clk"
+
+[[fault]]
+patch = "tests/faults/checkerboard_lost.patch"
+fails = "bench:run/test=mbist,period_of=clk"
+
+[[fault]]
+patch = "tests/faults/rdata_gate_closed.patch"
+fails = "bench:run/test=mbist,period_of=clk"
+
+[[fault]]
+patch = "tests/faults/bist_select_unguarded.patch"
+fails = "bench:run/test=mbist,period_of=clk"
+
+[[fault]]
+patch = "tests/faults/fail_flag_kept_in_reset.patch"
+fails = "bench:run/test=mbist,period_of=clk"
+
+[[fault]]
+patch = "tests/faults/bist_select_kept_in_reset.patch"
+fails = "bench:run/test=mbist,period_of=clk"

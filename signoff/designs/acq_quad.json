@@ -46,6 +46,7 @@
       "rtl/acq_normalizer.sv",
       "rtl/acq_readout.sv",
       "rtl/acq_top.sv",
+      "tb/sram_bench.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
@@ -57,8 +58,8 @@
     "plusargs": [
       "+test=workload +period_of=clk",
       "+test=average +period_of=clk",
-      "+test=gaps +period_of=clk",
-      "+test=fire +period_of=clk",
+      "+test=mbist +period_of=clk",
+      "+test=abandon +period_of=clk",
       "+test=limits +period_of=clk",
       "+test=settings +period_of=clk",
       "+test=stall +period_of=clk",
