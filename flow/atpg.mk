@@ -1,0 +1,105 @@
+# Stuck-at patterns of the flat design, and their check
+
+# Layouts read
+# The final netlists and chain lists of the build folder. Another build is
+# read by pointing ATPG_BUILD at it; a metal change's own top netlist and
+# chain list are given by name, as in
+#   make atpg pattern-check ATPG_BUILD=OTHER/build \
+#     ATPG_TOP_NETLIST=OTHER/build/acq_top_eco2/final/acq_top.v \
+#     ATPG_TOP_CHAINS=OTHER/build/acq_top_eco2/eco/scan_chains.txt
+ATPG_BUILD        ?= build
+ATPG_QUAD_NETLIST ?= $(ATPG_BUILD)/$(QUAD)/final/$(QUAD).v
+ATPG_TOP_NETLIST  ?= $(ATPG_BUILD)/$(TOP)/final/$(TOP).v
+ATPG_QUAD_CHAINS  ?= $(ATPG_BUILD)/$(QUAD)/place/scan_chains.txt
+ATPG_TOP_CHAINS   ?= $(ATPG_BUILD)/$(TOP)/place/scan_chains.txt
+ATPG_OUT          ?= build/atpg/$(TOP)
+
+# Solver package, in a virtual environment of the build folder
+ATPG_VENV    := build/atpg/venv
+ATPG_PYTHON  := $(ATPG_VENV)/bin/python
+ATPG_SAT     := python-sat==1.9.dev27
+ATPG_LIBRARY := build/atpg/faultsim.so
+ATPG_SOURCES := $(wildcard atpg/*.py)
+
+# Cell functions come from the typical view; every corner's view has the same ones
+ATPG_CELL_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ATPG_MACRO_LIB := $(KIT_SRAM)/lib/$(QUAD_SRAM)_typ_1p20V_25C.lib $(PLL_VIEWS)/$(PLL)_typ_1p20V_25C.lib
+
+# Test mode
+# Capture holds scan mode and drops scan enable; the PLL stays in reset
+# through scan_mode_i. A pattern pulses one clock, or one reset with the
+# clocks stopped.
+ATPG_MODE := --constant scan_mode_i=1 --constant scan_en_i=0 --shift scan_en_i=1 \
+             --clock pll_ref_i --clock reg_clk_i --reset rst_ni --reset rst_reg_ni
+ATPG_GROUPS := $(addprefix --group ,u_quad0 u_quad1 u_quad2 u_quad3)
+
+.PHONY: atpg atpg-venv atpg-case pattern-check pattern-check-case help-atpg
+
+atpg-venv: $(ATPG_PYTHON)
+
+$(ATPG_PYTHON):
+	python3 -m venv $(ATPG_VENV)
+	$(ATPG_VENV)/bin/pip install --quiet $(ATPG_SAT)
+
+$(ATPG_LIBRARY): atpg/faultsim.cpp
+	mkdir -p $(@D)
+	g++ -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
+
+# $(call atpg_run,netlists,top,chains,partition chains,macro views,mode,groups,out)
+atpg_run = $(ATPG_PYTHON) atpg/atpg.py $(addprefix --netlist ,$(1)) --top $(2) --chains $(3) \
+	$(if $(4),--partition-chains $(4)) --liberty $(ATPG_CELL_LIB) $(addprefix --macro-liberty ,$(5)) \
+	$(6) $(7) --library $(ATPG_LIBRARY) --threads $(THREADS) --out $(8) > $(8)/atpg.log 2>&1
+
+atpg: $(ATPG_OUT)/patterns.stil
+
+$(ATPG_OUT)/patterns.stil: $(ATPG_TOP_NETLIST) $(ATPG_QUAD_NETLIST) $(ATPG_TOP_CHAINS) $(ATPG_QUAD_CHAINS) \
+    $(ATPG_SOURCES) $(ATPG_LIBRARY) | $(ATPG_PYTHON)
+	mkdir -p $(@D)
+	$(call atpg_run,$(ATPG_TOP_NETLIST) $(ATPG_QUAD_NETLIST),$(TOP),$(ATPG_TOP_CHAINS),$(ATPG_QUAD_CHAINS),\
+	  $(ATPG_MACRO_LIB),$(ATPG_MODE),$(ATPG_GROUPS),$(@D)) || { tail -20 $(@D)/atpg.log; exit 1; }
+	cat $(@D)/report.txt
+
+# Known answer
+# A hand-written netlist whose every fault class was counted by hand. The
+# run must give exactly those counts and that coverage.
+ATPG_CASE := tests/cases/atpg
+ATPG_CASE_OUT := build/atpg/case
+
+atpg-case: $(ATPG_LIBRARY) $(ATPG_SOURCES) | $(ATPG_PYTHON)
+	@mkdir -p $(ATPG_CASE_OUT)
+	@$(call atpg_run,$(ATPG_CASE)/netlist.v,atpg_case,$(ATPG_CASE)/scan_chains.txt,,,\
+	  --constant scan_mode_i=1 --constant scan_en_i=0 --shift scan_en_i=1 --clock clk_i --reset rst_ni,,\
+	  $(ATPG_CASE_OUT)); status=$$?; cat $(ATPG_CASE_OUT)/report.txt 2>/dev/null || tail -20 $(ATPG_CASE_OUT)/atpg.log; \
+	test $$status -eq 0 && $(ATPG_CASE)/compare.py $(ATPG_CASE)/expected.txt $(ATPG_CASE_OUT)/classes.txt
+
+# Pattern check
+# The STIL file is read back into a bench that shifts the chain test
+# through every chain and replays every pattern on both netlists, then
+# replays the pattern of each sampled fault with the fault forced.
+PATTERN_CHECK := $(CHECKS)/patterns
+
+# $(call pattern_check,stil,folder)
+define pattern_check
+mkdir -p $(2); \
+checks/pattern_check.py $(1) --faults $(ATPG_OUT)/faults.txt --top $(TOP) --work $(2) > $(2)/check.log 2>&1 \
+  && $(call sim_run,pattern_check_tb,$(CHECK_SIM) $(PLL_VIEWS)/$(PLL).sv $(ATPG_QUAD_NETLIST) $(ATPG_TOP_NETLIST) \
+     $(call sim_include,$(2)) $(2)/pattern_check_tb.sv,$(2)/sim.log); \
+status=$$?; cat $(2)/sim.log >> $(2)/check.log 2>/dev/null
+endef
+
+pattern-check: $(ATPG_OUT)/patterns.stil
+	@$(call pattern_check,$<,$(PATTERN_CHECK)); $(call check_result,$(PATTERN_CHECK)/check.log,$$status)
+
+# One expected bit of the fifth pattern's unload flipped
+$(CHECKS)/cases/flipped_bit/patterns.stil: $(ATPG_OUT)/patterns.stil checks/stil_faults.py
+	mkdir -p $(@D)
+	checks/stil_faults.py flip-expected 4 < $< > $@
+
+pattern-check-case: $(CHECKS)/cases/flipped_bit/patterns.stil
+	@$(call pattern_check,$<,$(<D)/check); $(call case_result,$(<D)/check/check.log,$$status,^FAIL  pattern 4: 1 mismatches)
+
+help: help-atpg
+help-atpg:
+	@echo "make atpg              stuck-at patterns of the flat design in STIL, with the class table (ATPG_BUILD=...)"
+	@echo "make pattern-check     the patterns and a fault sample replayed on the netlists, and -case"
+	@echo "make atpg-case         the pattern generator on its hand-counted netlist"
