@@ -51,6 +51,7 @@ def options():
     parser.add_argument("--period", type=float, default=40.0, help="tester period in ns")
     parser.add_argument("--random-stop", type=float, default=0.0002,
                         help="random blocks stop when one detects less than this share of the faults")
+    parser.add_argument("--random-limit", type=int, default=1000, help="most random blocks of 64 patterns")
     parser.add_argument("--conflicts", type=int, default=20000, help="solver conflict limit for one fault")
     parser.add_argument("--cone-limit", type=int, default=20000, help="largest cone given to the solver, in gates")
     parser.add_argument("--solve-seconds", type=float, default=2.0, help="solver time limit for one fault")
@@ -255,12 +256,14 @@ def execute(self):
     self.blocks = []
     self.pattern_count = 0
     weights = [0.55, 0.15, 0.2, 0.1][:len(self.types)]
-    while active:
+    blocks = 0
+    while active and blocks < args.random_limit:
+        blocks += 1
         kinds = self.random.choices(range(len(self.types)), weights=weights, k=64)
         block = self.simulate_block(kinds, {}, {})
         newly = self.drop(block, active)
         active = [f for f in active if f.status is None]
-        log(f"random block {len(self.blocks)}: {newly} detected, {len(block.bits)} patterns kept, "
+        log(f"random block {blocks}: {newly} detected, {len(block.bits)} patterns kept, "
             f"{len(active)} left")
         if newly < args.random_stop * len(faults):
             break
@@ -389,19 +392,24 @@ def solve(self, active):
         if fault.status is not None:
             continue
         tried = time.time()
-        result = self.sat(fault, Solver, free=False)
+        result = self.sat(fault, Solver, free=None)
         if result is None:
             fault.status = "aborted"
             aborted += 1
         elif result is False:
-            again = self.sat(fault, Solver, free=True)
+            # Redundant only with the test-mode constants and the unknown
+            # sources free, as in functional use
+            again = self.sat(fault, Solver, free="all")
             if again is False:
                 fault.status = "redundant"
             elif again is None:
                 fault.status = "aborted"
                 fault.note = "limit with the constants free"
             else:
-                fault.status = "constant"
+                third = self.sat(fault, Solver, free="constants")
+                fault.status = "constant" if third else "unknown"
+                if third is None:
+                    fault.note = "limit with the constants free"
             unsat += 1
         else:
             solved += 1
@@ -481,7 +489,7 @@ def sat(self, fault, Solver, free):
 
     def source(signal):
         role, name = design.sources[signal]
-        if role == "unknown":
+        if role == "unknown" and free != "all":
             return cnf.FALSE, cnf.FALSE
         if role == "pulse":
             index = [port for _, port in self.types].index(name)
@@ -538,7 +546,8 @@ def sat(self, fault, Solver, free):
     if detect == cnf.FALSE:
         return False
     clauses = cnf.clauses
-    if detect != cnf.TRUE:
+    if detect == cnf.TRUE:
+        detect = cnf.new()
         clauses.append([detect])
     clauses.append(list(type_vars))
     for a in range(len(type_vars)):
@@ -548,20 +557,30 @@ def sat(self, fault, Solver, free):
         solver.conf_budget(args.conflicts)
         timer = threading.Timer(args.solve_seconds, solver.interrupt)
         timer.start()
-        answer = solver.solve_limited(expect_interrupt=True)
+        answer = solver.solve_limited(assumptions=[detect], expect_interrupt=True)
         timer.cancel()
         if answer is None:
             fault.note = "conflict limit"
             return None
         if answer is False:
             return False
+        if free:
+            return True
         assignment = set(v for v in solver.get_model() if v > 0)
-    kind = next(i for i, t in enumerate(type_vars) if t in assignment)
+
+        # Only the assignments that force detection are kept, so that
+        # other faults' cubes can share the pattern
+        kind = next(i for i, t in enumerate(type_vars) if t in assignment)
+        literals = [v if v in assignment else -v for signal, v in variables.items()
+                    if design.sources[signal][0] in ("state", "input")]
+        literals.append(type_vars[kind])
+        timer = threading.Timer(args.solve_seconds, solver.interrupt)
+        timer.start()
+        again = solver.solve_limited(assumptions=literals + [-detect], expect_interrupt=True)
+        timer.cancel()
+        core = set(solver.get_core() or []) if again is False else set(literals)
     cube = {signal: int(v in assignment) for signal, v in variables.items()
-            if design.sources[signal][0] in ("state", "input")
-            and (design.signals[signal] not in self.constants)}
-    if free:
-        return True
+            if design.sources[signal][0] in ("state", "input") and (v in core or -v in core)}
     return cube, kind
 
 

@@ -60,17 +60,23 @@ $(ATPG_OUT)/patterns.stil: $(ATPG_TOP_NETLIST) $(ATPG_QUAD_NETLIST) $(ATPG_TOP_C
 	cat $(@D)/report.txt
 
 # Known answer
-# A hand-written netlist whose every fault class was counted by hand. The
-# run must give exactly those counts and that coverage.
-ATPG_CASE := tests/cases/atpg
+# A hand-written netlist whose every fault class was counted by hand. Both
+# runs must give exactly those counts and that coverage: the usual one, and
+# one with no random patterns, so that the solver finds every pattern.
+ATPG_CASE     := tests/cases/atpg
 ATPG_CASE_OUT := build/atpg/case
+ATPG_CASE_MODE := --constant scan_mode_i=1 --constant scan_en_i=0 --shift scan_en_i=1 --clock clk_i --reset rst_ni
 
 atpg-case: $(ATPG_LIBRARY) $(ATPG_SOURCES) | $(ATPG_PYTHON)
-	@mkdir -p $(ATPG_CASE_OUT)
-	@$(call atpg_run,$(ATPG_CASE)/netlist.v,atpg_case,$(ATPG_CASE)/scan_chains.txt,,,\
-	  --constant scan_mode_i=1 --constant scan_en_i=0 --shift scan_en_i=1 --clock clk_i --reset rst_ni,,\
-	  $(ATPG_CASE_OUT)); status=$$?; cat $(ATPG_CASE_OUT)/report.txt 2>/dev/null || tail -20 $(ATPG_CASE_OUT)/atpg.log; \
-	test $$status -eq 0 && $(ATPG_CASE)/compare.py $(ATPG_CASE)/expected.txt $(ATPG_CASE_OUT)/classes.txt
+	@failed=0; \
+	for variant in random solver; do \
+	  out=$(ATPG_CASE_OUT)/$$variant; mkdir -p $$out; \
+	  extra=$$(test $$variant = solver && echo --random-limit 0); \
+	  $(call atpg_run,$(ATPG_CASE)/netlist.v,atpg_case,$(ATPG_CASE)/scan_chains.txt,,,$(ATPG_CASE_MODE) $$extra,,$$out); \
+	  status=$$?; echo "known answer, $$variant patterns:"; \
+	  if test $$status -ne 0; then tail -20 $$out/atpg.log; failed=1; continue; fi; \
+	  $(ATPG_CASE)/compare.py $(ATPG_CASE)/expected.txt $$out/classes.txt || failed=1; \
+	done; test $$failed -eq 0
 
 # Pattern check
 # The STIL file is read back into a bench that shifts the chain test
@@ -81,8 +87,9 @@ PATTERN_CHECK := $(CHECKS)/patterns
 # $(call pattern_check,stil,folder)
 define pattern_check
 mkdir -p $(2); \
-checks/pattern_check.py $(1) --faults $(ATPG_OUT)/faults.txt --top $(TOP) --work $(2) > $(2)/check.log 2>&1 \
-  && $(call sim_run,pattern_check_tb,$(CHECK_SIM) $(PLL_VIEWS)/$(PLL).sv $(ATPG_QUAD_NETLIST) $(ATPG_TOP_NETLIST) \
+checks/pattern_check.py $(1) --faults $(ATPG_OUT)/faults.txt --top $(TOP) --work $(2) \
+  --netlist $(ATPG_TOP_NETLIST) --netlist $(ATPG_QUAD_NETLIST) > $(2)/check.log 2>&1 \
+  && $(call sim_run,pattern_check_tb,$(CHECK_SIM) $(PLL_VIEWS)/$(PLL).sv $(2)/netlist.v \
      $(call sim_include,$(2)) $(2)/pattern_check_tb.sv,$(2)/sim.log); \
 status=$$?; cat $(2)/sim.log >> $(2)/check.log 2>/dev/null
 endef
