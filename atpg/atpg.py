@@ -358,6 +358,9 @@ def solve(self, active):
     solved = unsat = aborted = 0
     started = time.time()
     remaining = [f for f in active if f.status is None]
+    # Neighbouring faults tend to want opposite values in the same flops, so
+    # they are taken in random order to let more cubes share a pattern
+    self.random.shuffle(remaining)
 
     def flush():
         nonlocal pending, targeted, remaining
@@ -421,10 +424,11 @@ def solve(self, active):
                     merged = True
                     break
             if not merged:
+                # A full block is simulated only when a cube fits none of its patterns
+                if len(pending) == 64:
+                    flush()
                 pending.append((cube, kind))
             targeted.append(fault)
-            if len(pending) == 64:
-                flush()
         slow = time.time() - tried
         if slow > 2:
             log(f"solver: {slow:.1f} s on {fault.label()}, {fault.status or 'solved'} {fault.note}")

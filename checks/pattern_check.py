@@ -253,6 +253,8 @@ def main():
     parser.add_argument("--sample", type=int, default=100)
     parser.add_argument("--reset-share", type=float, default=0.2, help="share of the sample from reset patterns")
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--first", type=int, help="replay only the first patterns, for a quick look")
+    parser.add_argument("--no-chain-test", action="store_true", help="leave the serial chain test out")
     parser.add_argument("--netlist", action="append", required=True, help="netlists, copied with the faults' nets")
     args = parser.parse_args()
 
@@ -331,6 +333,9 @@ def main():
     if len(unloads) != len(loads):
         sys.exit(f"{len(loads)} loads and {len(unloads)} unloads")
     patterns = len(loads)
+    if args.first:
+        patterns = min(patterns, args.first)
+        print(f"note  only the first {patterns} patterns are replayed")
 
     # Cell values as integers, bit i for cell i in chain order
     offsets = []
@@ -400,7 +405,7 @@ def main():
         file.write(format(cell_loads(chain_test["load"]), "x") + "\n")
 
     # Fault sample: detected faults, reset patterns among them
-    faults = [f for f in read_faults(args.faults) if f[0] == "DT"]
+    faults = [f for f in read_faults(args.faults) if f[0] == "DT" and int(f[1]) < patterns]
     reset_patterns = {p for p in range(patterns) if pulse_ports[kinds[p]] in resets}
     chooser = random.Random(args.seed)
     on_reset = [f for f in faults if int(f[1]) in reset_patterns]
@@ -431,6 +436,7 @@ def main():
     emit(f"  localparam int FAULTS = {len(sample)};")
     emit(f"  localparam realtime PERIOD = {stil.period};")
     emit(f'  localparam string DATA = "{os.path.abspath(work)}/";')
+    emit(f"  localparam bit CHAIN_TEST = {0 if args.no_chain_test else 1};")
     for name, width in widths.items():
         direction = "logic" if (name in stil.inputs or f"{name}[0]" in stil.inputs) else "wire"
         emit(f"  {direction} {'[' + str(width) + ':0] ' if width is not None else ''}{escape_port(name)};")
@@ -444,8 +450,8 @@ def main():
 
     data = []
     emit = data.append
-    emit("bit [CELLS-1:0] load_value;")
-    emit("bit [CELLS-1:0] got;")
+    emit("bit load_value [CELLS];")
+    emit("logic got [CELLS];")
     emit("logic [OUTPUTS-1:0] outputs_now;")
 
     # Ports
@@ -558,8 +564,11 @@ def main():
 
     print(f"note  {patterns} patterns and {len(sample)} faults on {cell_count} chain cells "
           f"({len(reset_patterns)} reset patterns, {reset_take} sampled faults from them)")
-    print("note  the chain test shifts serially through every chain; the patterns load and unload "
-          "the chains in parallel")
+    if args.no_chain_test:
+        print("note  the chain test is left out; the patterns load and unload the chains in parallel")
+    else:
+        print("note  the chain test shifts serially through every chain; the patterns load and unload "
+              "the chains in parallel")
 
 
 def escape_port(name):

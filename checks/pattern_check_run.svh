@@ -18,13 +18,12 @@ int reported;
 // Mismatching cells of one unload, the first few named
 function automatic int compare_cells(input bit [CELLS-1:0] expected, input bit [CELLS-1:0] care,
                                      input string what, input bit quiet);
-  bit [CELLS-1:0] wrong;
   int count;
-  wrong = (got ^ expected) & care;
-  count = $countones(wrong);
-  if (count > 0 && !quiet) begin
-    for (int i = 0; i < CELLS && reported < 20; i++) begin
-      if (wrong[i]) begin
+  count = 0;
+  for (int i = 0; i < CELLS; i++) begin
+    if (care[i] && got[i] !== expected[i]) begin
+      count++;
+      if (!quiet && reported < 20) begin
         $display("FAIL  %s: %s holds %b, expected %b", what, cell_name(i), got[i], expected[i]);
         reported++;
       end
@@ -32,6 +31,12 @@ function automatic int compare_cells(input bit [CELLS-1:0] expected, input bit [
   end
   return count;
 endfunction
+
+task automatic set_loads(input bit [CELLS-1:0] value);
+  for (int i = 0; i < CELLS; i++) begin
+    load_value[i] = value[i];
+  end
+endtask
 
 function automatic int compare_outputs(input int p, input string what, input bit quiet);
   logic [OUTPUTS-1:0] wrong;
@@ -54,7 +59,7 @@ task automatic run_pattern(input int p, input int fault, output int mismatches);
   string what;
   what = fault < 0 ? $sformatf("pattern %0d", p) : $sformatf("pattern %0d with fault %0d", p, fault);
   set_held(1'b1);
-  load_value = loads[p];
+  set_loads(loads[p]);
   force_loads();
   #(PERIOD / 2);
   pulse_port(-1, 1'b1);
@@ -102,48 +107,50 @@ initial begin
   set_scan_in('0);
   #(PERIOD);
 
-  // Chain test, shifted in serially
-  for (int c = 0; c < LONGEST; c++) begin
-    set_scan_in(chain_in[c]);
-    #(PERIOD / 2);
-    pulse_port(-1, 1'b1);
-    #(PERIOD / 4);
-  end
-  read_cells();
-  mismatches = compare_cells(chain_cells[0], '1, "chain test load", 1'b0);
-  if (mismatches == 0) begin
-    $display("PASS  chain test: every one of %0d cells holds its loaded value after %0d serial shifts", CELLS, LONGEST);
-  end else begin
-    $display("FAIL  chain test: %0d cells hold a wrong value after the serial load", mismatches);
-    failures++;
-  end
+  if (CHAIN_TEST) begin
+    // Chain test, shifted in serially
+    for (int c = 0; c < LONGEST; c++) begin
+      set_scan_in(chain_in[c]);
+      #(PERIOD / 2);
+      pulse_port(-1, 1'b1);
+      #(PERIOD / 4);
+    end
+    read_cells();
+    mismatches = compare_cells(chain_cells[0], '1, "chain test load", 1'b0);
+    if (mismatches == 0) begin
+      $display("PASS  chain test: every one of %0d cells holds its loaded value after %0d serial shifts", CELLS, LONGEST);
+    end else begin
+      $display("FAIL  chain test: %0d cells hold a wrong value after the serial load", mismatches);
+      failures++;
+    end
 
-  // and shifted out serially
-  mismatches = 0;
-  for (int c = 0; c < LONGEST; c++) begin
-    set_scan_in('0);
-    #(PERIOD * 3 / 8);
-    for (int k = 0; k < CHAINS; k++) begin
-      if (chain_out_care[c][k] && scan_out()[k] !== chain_out[c][k]) begin
-        mismatches++;
-        if (reported < 20) begin
-          $display("FAIL  chain test unload: chain %0d shift %0d reads %b, expected %b", k, c, scan_out()[k],
-                   chain_out[c][k]);
-          reported++;
+    // and shifted out serially
+    mismatches = 0;
+    for (int c = 0; c < LONGEST; c++) begin
+      set_scan_in('0);
+      #(PERIOD * 3 / 8);
+      for (int k = 0; k < CHAINS; k++) begin
+        if (chain_out_care[c][k] && scan_out()[k] !== chain_out[c][k]) begin
+          mismatches++;
+          if (reported < 20) begin
+            $display("FAIL  chain test unload: chain %0d shift %0d reads %b, expected %b", k, c, scan_out()[k],
+                     chain_out[c][k]);
+            reported++;
+          end
         end
       end
+      #(PERIOD / 8);
+      pulse_port(-1, 1'b1);
+      #(PERIOD / 4);
     end
-    #(PERIOD / 8);
-    pulse_port(-1, 1'b1);
-    #(PERIOD / 4);
-  end
-  if (mismatches == 0) begin
-    $display("PASS  chain test: %0d chains unloaded serially over %0d shifts as expected", CHAINS, LONGEST);
-  end else begin
-    failures++;
+    if (mismatches == 0) begin
+      $display("PASS  chain test: %0d chains unloaded serially over %0d shifts as expected", CHAINS, LONGEST);
+    end else begin
+      failures++;
+    end
   end
 
-  // Every pattern
+  // Every pattern, loaded and unloaded in parallel
   wrong_patterns = 0;
   for (int p = 0; p < PATTERNS; p++) begin
     run_pattern(p, -1, mismatches);

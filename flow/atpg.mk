@@ -33,7 +33,7 @@ ATPG_MODE := --constant scan_mode_i=1 --constant scan_en_i=0 --shift scan_en_i=1
              --clock pll_ref_i --clock reg_clk_i --reset rst_ni --reset rst_reg_ni
 ATPG_GROUPS := $(addprefix --group ,u_quad0 u_quad1 u_quad2 u_quad3)
 
-.PHONY: atpg atpg-venv atpg-case pattern-check pattern-check-case help-atpg
+.PHONY: atpg atpg-venv atpg-case atpg-case-case pattern-check pattern-check-case help-atpg
 
 atpg-venv: $(ATPG_PYTHON)
 
@@ -78,16 +78,25 @@ atpg-case: $(ATPG_LIBRARY) $(ATPG_SOURCES) | $(ATPG_PYTHON)
 	  $(ATPG_CASE)/compare.py $(ATPG_CASE)/expected.txt $$out/classes.txt || failed=1; \
 	done; test $$failed -eq 0
 
+# The tie cell is taken out, so its net is undriven: the counts must not match
+atpg-case-case: $(ATPG_LIBRARY) $(ATPG_SOURCES) | $(ATPG_PYTHON)
+	@out=$(ATPG_CASE_OUT)/no_tie; mkdir -p $$out; \
+	sed '/sg13g2_tiehi u_high/d' $(ATPG_CASE)/netlist.v > $$out/netlist.v; \
+	$(call atpg_run,$$out/netlist.v,atpg_case,$(ATPG_CASE)/scan_chains.txt,,,$(ATPG_CASE_MODE),,$$out) \
+	  || { tail -20 $$out/atpg.log; exit 1; }; \
+	$(ATPG_CASE)/compare.py $(ATPG_CASE)/expected.txt $$out/classes.txt > $$out/compare.log; \
+	status=$$?; $(call case_result,$$out/compare.log,$$status,^FAIL  tied: 0)
+
 # Pattern check
 # The STIL file is read back into a bench that shifts the chain test
 # through every chain and replays every pattern on both netlists, then
 # replays the pattern of each sampled fault with the fault forced.
 PATTERN_CHECK := $(CHECKS)/patterns
 
-# $(call pattern_check,stil,folder)
+# $(call pattern_check,stil,folder[,options])
 define pattern_check
 mkdir -p $(2); \
-checks/pattern_check.py $(1) --faults $(ATPG_OUT)/faults.txt --top $(TOP) --work $(2) \
+checks/pattern_check.py $(1) --faults $(ATPG_OUT)/faults.txt --top $(TOP) --work $(2) $(3) \
   --netlist $(ATPG_TOP_NETLIST) --netlist $(ATPG_QUAD_NETLIST) > $(2)/check.log 2>&1 \
   && $(call sim_run,pattern_check_tb,$(CHECK_SIM) $(PLL_VIEWS)/$(PLL).sv $(2)/netlist.v \
      $(call sim_include,$(2)) $(2)/pattern_check_tb.sv,$(2)/sim.log); \
@@ -97,13 +106,21 @@ endef
 pattern-check: $(ATPG_OUT)/patterns.stil
 	@$(call pattern_check,$<,$(PATTERN_CHECK)); $(call check_result,$(PATTERN_CHECK)/check.log,$$status)
 
-# One expected bit of the fifth pattern's unload flipped
+# One expected bit of the fifth pattern's unload flipped. Only the first ten
+# patterns and ten faults are replayed, without the chain test, to keep the
+# case short.
 $(CHECKS)/cases/flipped_bit/patterns.stil: $(ATPG_OUT)/patterns.stil checks/stil_faults.py
 	mkdir -p $(@D)
 	checks/stil_faults.py flip-expected 4 < $< > $@
 
 pattern-check-case: $(CHECKS)/cases/flipped_bit/patterns.stil
-	@$(call pattern_check,$<,$(<D)/check); $(call case_result,$(<D)/check/check.log,$$status,^FAIL  pattern 4: 1 mismatches)
+	@$(call pattern_check,$<,$(<D)/check,--first 10 --sample 10 --no-chain-test); $(call case_result,$(<D)/check/check.log,$$status,^FAIL  pattern 4: 1 mismatches)
+
+# The known answer runs in CI, and the pattern check joins the own checks.
+# This file is included after the own checks' file and ahead of the CI lists.
+CI_TARGETS      += atpg-case atpg-case-case
+OWN_CHECKS      += pattern-check
+OWN_CHECK_CASES += pattern-check-case
 
 help: help-atpg
 help-atpg:
