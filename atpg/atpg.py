@@ -108,8 +108,6 @@ class Run:
         self.next_signals = [self.builder.flop_cells_next[name] for name in self.chained_names()]
         self.output_signals = [design.signal_index[bit] for bit in self.builder.outputs]
         self.scan_outputs = [design.signal_index[chain["scan_out"]] for chain in self.builder.chain_list]
-        self.free_inputs = [s for s in self.input_sources
-                            if design.signals[s] not in self.constants and design.signals[s] not in args.pulses]
 
     def chained_names(self):
         names = []

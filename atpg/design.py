@@ -1,7 +1,5 @@
 """The flat test model: cells, their faults, the capture frame and the scan chains."""
 import collections
-import itertools
-import os
 import sys
 
 import liberty
@@ -283,7 +281,6 @@ class Builder:
         design.gate(x_program, [], design.signal("1'bx"))
 
         flops = []
-        gates_of = []
         for cell in cells:
             kind = cell.view
             if cell.kind in self.macros:

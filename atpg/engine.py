@@ -3,7 +3,6 @@ import array
 import collections
 import ctypes
 import itertools
-import random
 
 import design as model
 

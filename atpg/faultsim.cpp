@@ -1,8 +1,4 @@
-// Bit-parallel stuck-at fault simulation of the capture frame, 64 patterns a word
-//
-// Values are held in two rails: bit set in zero means 0, in one means 1, in
-// neither means unknown. Each fault is propagated event by event through its
-// own fanout only, level by level, on top of the good machine's values.
+// Stuck-at fault simulation of the capture frame, 64 patterns a word
 
 #include <algorithm>
 #include <cstdint>
@@ -35,6 +31,7 @@ struct Gate {
   std::vector<int> inputs;
 };
 
+// A bit set in zero means 0, in one means 1, in neither unknown
 struct Value {
   uint64_t zero, one;
 };
@@ -86,7 +83,8 @@ struct Site {
   int operand;  // -1 for the gate's output
 };
 
-// Per-thread fault propagation
+// Per-thread fault propagation: event by event through the fault's own
+// fanout, level by level, over the good machine's values
 struct Worker {
   const Model* model;
   std::vector<Value> faulty;

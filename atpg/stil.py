@@ -151,11 +151,10 @@ def write(run, path):
     w('  WaveformTable "capture" {\n')
     w(f"    Period '{period:g}ns';\n")
     w("    Waveforms {\n")
+    # The scan inputs and outputs are members of _pi and _po, which give their waveforms
     w("      _pi { 01N { '0ns' D/U/N; } }\n")
-    w("      _si { 01N { '0ns' D/U/N; } }\n")
     w("      _held { 01 { '0ns' D/U; } }\n")
     w(f"      _po {{ LHX {{ '0ns' X; '{period * STROBE:g}ns' L/H/X; }} }}\n")
-    w(f"      _so {{ LHX {{ '0ns' X; '{period * STROBE:g}ns' L/H/X; }} }}\n")
     w(f"      _clocks {{ 0P {{ '0ns' D; '{period * RISE:g}ns' D/U; '{period * FALL:g}ns' D; }} }}\n")
     w(f"      _resets {{ 1P {{ '0ns' U; '{period * RISE:g}ns' U/D; '{period * FALL:g}ns' U; }} }}\n")
     w("    }\n")

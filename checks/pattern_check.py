@@ -5,7 +5,6 @@ import collections
 import os
 import random
 import re
-import subprocess
 import sys
 
 # STIL reading
@@ -412,6 +411,8 @@ def main():
     others = [f for f in faults if int(f[1]) not in reset_patterns]
     reset_take = min(len(on_reset), int(args.sample * args.reset_share))
     sample = chooser.sample(on_reset, reset_take) + chooser.sample(others, min(len(others), args.sample - reset_take))
+    spare = [f for f in on_reset if f not in sample]
+    sample += chooser.sample(spare, min(len(spare), args.sample - len(sample)))
     if len(sample) < args.sample:
         print(f"FAIL  only {len(sample)} detected faults to sample")
         sys.exit(1)
@@ -563,7 +564,8 @@ def main():
         file.write(runner)
 
     print(f"note  {patterns} patterns and {len(sample)} faults on {cell_count} chain cells "
-          f"({len(reset_patterns)} reset patterns, {reset_take} sampled faults from them)")
+          f"({len(reset_patterns)} reset patterns, "
+          f"{sum(1 for f in sample if int(f[1]) in reset_patterns)} sampled faults from them)")
     if args.no_chain_test:
         print("note  the chain test is left out; the patterns load and unload the chains in parallel")
     else:

@@ -62,7 +62,8 @@ $(ATPG_OUT)/patterns.stil: $(ATPG_TOP_NETLIST) $(ATPG_QUAD_NETLIST) $(ATPG_TOP_C
 # Known answer
 # A hand-written netlist whose every fault class was counted by hand. Both
 # runs must give exactly those counts and that coverage: the usual one, and
-# one with no random patterns, so that the solver finds every pattern.
+# one with no random patterns, so that the solver finds every pattern. The
+# pattern check then replays each run's STIL file on the netlist.
 ATPG_CASE     := tests/cases/atpg
 ATPG_CASE_OUT := build/atpg/case
 ATPG_CASE_MODE := --constant scan_mode_i=1 --constant scan_en_i=0 --shift scan_en_i=1 --clock clk_i --reset rst_ni
@@ -76,6 +77,13 @@ atpg-case: $(ATPG_LIBRARY) $(ATPG_SOURCES) | $(ATPG_PYTHON)
 	  status=$$?; echo "known answer, $$variant patterns:"; \
 	  if test $$status -ne 0; then tail -20 $$out/atpg.log; failed=1; continue; fi; \
 	  $(ATPG_CASE)/compare.py $(ATPG_CASE)/expected.txt $$out/classes.txt || failed=1; \
+	  echo "pattern check, $$variant patterns:"; \
+	  checks/pattern_check.py $$out/patterns.stil --faults $$out/faults.txt --top atpg_case --work $$out/check \
+	    --sample 16 --netlist $(ATPG_CASE)/netlist.v > $$out/check.log 2>&1 \
+	  && $(call sim_run,pattern_check_tb,$(CHECK_SIM) $$out/check/netlist.v $(call sim_include,$$out/check) \
+	     $$out/check/pattern_check_tb.sv,$$out/check/sim.log); \
+	  status=$$?; cat $$out/check/sim.log >> $$out/check.log 2>/dev/null; \
+	  $(call check_result,$$out/check.log,$$status) || failed=1; \
 	done; test $$failed -eq 0
 
 # The tie cell is taken out, so its net is undriven: the counts must not match
