@@ -49,7 +49,7 @@ def options():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--period", type=float, default=40.0, help="tester period in ns")
-    parser.add_argument("--random-stop", type=float, default=0.0002,
+    parser.add_argument("--random-stop", type=float, default=0.002,
                         help="random blocks stop when one detects less than this share of the faults")
     parser.add_argument("--random-limit", type=int, default=1000, help="most random blocks of 64 patterns")
     parser.add_argument("--conflicts", type=int, default=20000, help="solver conflict limit for one fault")

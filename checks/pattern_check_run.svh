@@ -158,6 +158,9 @@ initial begin
       wrong_patterns++;
       $display("FAIL  pattern %0d: %0d mismatches", p, mismatches);
     end
+    if (p % 250 == 249) begin
+      $display("progress: %0d of %0d patterns replayed, %0d wrong", p + 1, PATTERNS, wrong_patterns);
+    end
   end
   if (wrong_patterns == 0) begin
     $display("PASS  patterns: all %0d match every scan cell and output", PATTERNS);
