@@ -37,6 +37,7 @@ include flow/quad.mk
 -include flow/top_backend.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+-include flow/atpg.mk
 include flow/power_table.mk
 include flow/power.mk
 include flow/proofs.mk
