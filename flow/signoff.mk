@@ -67,3 +67,18 @@ extra-drc: quad-gds top-gds
 help-signoff: help-extra-drc
 help-extra-drc:
 	@echo "make extra-drc         the kit's extra DRC rules on both levels' final GDS (outside CI, about 45 minutes)"
+
+# Power during a memory self-test
+# Sign-off's power check on the first test of the self-test run, at each
+# level with its own output folder. The top's run counts the partitions at
+# their workload power, so the test note adds the partition's own figure.
+selftest-power:
+	$(SIGNOFF) run signoff/$(QUAD).selftest.toml --only power --out build/signoff/selftest_$(QUAD) > build/signoff/selftest_$(QUAD).log 2>&1; \
+	$(SIGNOFF) run signoff/$(TOP).selftest.toml --only power --out build/signoff/selftest_$(TOP) > build/signoff/selftest_$(TOP).log 2>&1; \
+	grep -h '^figures:' build/signoff/selftest_$(QUAD).log build/signoff/selftest_$(TOP).log; \
+	grep -q '^PASS  power' build/signoff/selftest_$(QUAD).log && grep -q '^PASS  power' build/signoff/selftest_$(TOP).log
+
+.PHONY: selftest-power help-selftest-power
+help-signoff: help-selftest-power
+help-selftest-power:
+	@echo "make selftest-power    power of both levels during a memory self-test, for the test note (outside CI)"

@@ -1505,13 +1505,18 @@ module acq_tb;
     logic [31:0] status;
     logic [31:0] gain;
     longint start;
+    realtime test_from;
 
     check_macros();
     reg_check(MBIST, 32'h0);
     check_pins_idle("after reset");
 
-    // Good SRAMs, then a frame on the memories the test has just written
+    // Good SRAMs, then a frame on the memories the test has just written.
+    // The first test's span is printed as the power window of a test.
+    test_from = $realtime;
     mbist_run("good SRAMs", 16'h0000);
+    $display("FIGURE test_from_ns %0d", longint'(test_from));
+    $display("FIGURE test_to_ns %0d", longint'($realtime));
     play_case("workload");
 
     // Start refused with ARM 1 and no frame, and taken once ARM is 0.
