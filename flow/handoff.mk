@@ -117,8 +117,32 @@ $(HANDOFF_WORK)/flat.list: FORCE
 	@for file in $$(cd $(HANDOFF) && find flat -type f); do $(call handoff_record,$$file); done
 	@ls $(HANDOFF)/flat > $@
 
+# Production test
+# The stuck-at patterns with their report, the chains' lengths and ends as
+# the patterns define them, and the test note.
+HANDOFF_ATPG ?= $(ATPG_OUT)
+HANDOFF_TEST_FILES := $(addprefix $(HANDOFF)/test/,patterns.stil report.txt chain_lengths.txt test.rst)
+
+$(HANDOFF)/test/patterns.stil $(HANDOFF)/test/report.txt: $(HANDOFF)/test/%: $(HANDOFF_ATPG)/%
+	$(handoff_copy)
+
+$(HANDOFF_ATPG)/report.txt: $(HANDOFF_ATPG)/patterns.stil
+	@test -f $@
+
+$(HANDOFF)/test/test.rst: doc/test.rst
+	$(handoff_copy)
+
+$(HANDOFF)/test/chain_lengths.txt: $(HANDOFF_ATPG)/patterns.stil
+	@mkdir -p $(@D)
+	awk 'BEGIN { print "chain\tflops\tscan in\tscan out" } \
+	  /ScanChain "/ { gsub(/"/, "", $$2); chain = $$2 } /ScanLength/ { sub(/;/, "", $$2); length_ = $$2 } \
+	  /ScanIn "/ { split($$0, in_, "\""); } \
+	  /ScanOut "/ { split($$0, out_, "\""); print chain "\t" length_ "\t" in_[2] "\t" out_[2] }' $< > $@
+	test $$(wc -l < $@) -gt 1
+	@$(call handoff_record,test/$(@F))
+
 # Everything, then the manifest
-HANDOFF_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF)/$(TOP)/gds_notes.txt $(HANDOFF)/$(TOP)/$(TOP).lef \
+HANDOFF_FILES := $(HANDOFF_TEST_FILES) $(HANDOFF_TOP_COPIES) $(HANDOFF)/$(TOP)/gds_notes.txt $(HANDOFF)/$(TOP)/$(TOP).lef \
                  $(foreach corner,$(QUAD_CORNERS),$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib) \
                  $(HANDOFF_QUAD_COPIES) $(HANDOFF_QUAD_VIEW_COPIES) $(HANDOFF_PLL_COPIES) \
                  $(foreach level,$(QUAD) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/constraints/$(level).$(mode).sdc))
