@@ -195,24 +195,33 @@ only by a test-mode constant counts as not detected, so the figure is not
 raised by the constants that scan mode holds. The target is 98% on the flat
 design.
 
-The pattern count comes from the pattern run, and is given here once that
-run is made.
+On release 3.0's final netlists (105,108 cells, 22,141 flops in nine
+chains) the pattern generator wrote 656 patterns beside the chain test: 591
+pulse ``pll_ref_i``, 51 ``reg_clk_i``, 13 ``rst_ni`` and one ``rst_reg_ni``.
+They take 1,816,076 tester cycles, 72.6 ms at 25 MHz, with the longest chain
+of 2,758 flops setting the load and unload.
 
-The stuck-at coverage, for the flat design, for each partition instance and
-for the top's own logic, comes from the pattern run, and is given here once
-that run is made.
+===================  ========  ========  ========  ========  ========  ========
+Class                u_quad0   u_quad1   u_quad2   u_quad3   top       all
+===================  ========  ========  ========  ========  ========  ========
+detected             77,296    77,296    77,294    77,296    45,300    354,482
+chain test           42,509    42,509    42,509    42,509    34,908    204,944
+untestable           1,325     1,326     1,325     1,326     1,586     6,888
+not detected         1,790     1,789     1,792     1,789     442       7,602
+coverage             98.53%    98.53%    98.53%    98.53%    99.45%    98.66%
+===================  ========  ========  ========  ========  ========  ========
 
-The test time of the pattern set at 25 MHz comes from the pattern run, and is
-given here once that run is made.
-
-The power during the scan test comes from the pattern run, and is given here
-once that run is made.
+Of the faults not detected, 7,461 sit behind an unknown source or a black
+box (the SRAMs' and the PLL's pins, whose values the patterns cannot see or
+set), 111 were given up at the solver's limit and 30 are blocked by a
+test-mode constant. The run record
+*Release 3.0: memory self-test, capture mode and stuck-at patterns* gives
+the full class table. The power during the scan test was not measured.
 
 The patterns do not cover:
 
 * the SRAM arrays, which the memory self-test covers, and the branches into
-  the SRAM input pins, whose faults stay not detected (about 0.7% of all
-  faults, an estimate until the pattern run)
+  the SRAM input pins, whose faults stay not detected
 * the PLL and its lock path, since it is held in reset
 * the functional side of the bypass mux, of the reset synchronizers and of
   the lock filter's reset, which scan mode bypasses
