@@ -8,7 +8,7 @@ SBY ?= sby
 ACC_PROOF       := tests/acc_proof/acc_proof.sby
 ACC_PROOF_DIR   := build/acc/proof
 ACC_PROOF_TASKS := equal first equal_reach first_reach
-ACC_PROOF_FILES := $(ACC_PROOF) rtl/acq_accumulator.sv rtl/clock_gate.sv \
+ACC_PROOF_FILES := $(ACC_PROOF) rtl/acq_accumulator.sv rtl/clock_gate.sv rtl/acq_mbist_stage.sv rtl/acq_channel.sv \
                    $(wildcard tests/acc_proof/*.sv tests/acc_proof/*.v)
 ACC_CASE_DIR    := build/acc/case
 

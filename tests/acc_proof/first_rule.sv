@@ -33,6 +33,7 @@ module first_rule (
   acq_channel u_chan (
     .clk_i       (clk_i),
     .rst_ni      (rst_ni),
+    .scan_mode_i (1'b0),
     .scan_en_i   (1'b0),
     .smp_data_i  (smp_data_i),
     .smp_valid_i (smp_valid_i),
@@ -55,7 +56,15 @@ module first_rule (
     .result_a_o  (result_a),
     .result_b_o  (result_b),
     .iface_o     (iface),
-    .done_o      (done)
+    .done_o      (done),
+    .mbist_active_i   (1'b0),
+    .mbist_select_i   (1'b0),
+    .mbist_valid_i    (1'b0),
+    .mbist_write_i    (1'b0),
+    .mbist_address_i  ('0),
+    .mbist_checker_i  (1'b0),
+    .mbist_polarity_i (1'b0),
+    .mbist_fail_o     ()
   );
 
   // Shot protocol
