@@ -275,5 +275,11 @@ not hold it low. After a test the SRAM contents are undefined, and the first
 frame after it overwrites them before reading any word. With other PLL
 dividers the test takes the same number of cycles of the slower clock.
 
-The power during a memory self-test comes from the power run of the test,
-and is given here once that run is made.
+During a test the block draws about 133.5 mW at the typical corner, against
+119.6 mW on the functional workload. Each partition draws 30.52 mW, of which
+16.17 mW is its four SRAMs, each busy in every cycle, and the top's own logic
+with the PLL 11.38 mW. The figures come from sign-off's power check on the
+first test of the self-test run, 86.16 us from the start write to the read
+that finds it done (``make selftest-power``, on release 3.0's layouts). The
+top's figure leaves the partitions out, so the total is four times the
+partition's figure plus the top's.
