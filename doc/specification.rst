@@ -565,8 +565,8 @@ Clocks
 Clock         Source                                         Period
 ============  =============================================  ============================
 ``clk``       PLL output ``u_pll/CLK`` in ``func``;          8.333 ns; 40 ns in ``shift``
-              ``pll_ref_i`` through the bypass mux in
-              ``shift``
+              ``pll_ref_i`` through the bypass mux in        and ``capture``
+              ``shift`` and ``capture``
 ``reg_clk``   ``reg_clk_i``                                  40 ns
 ``ref_clk``   ``pll_ref_i`` in ``func``                      50 ns
 ============  =============================================  ============================
@@ -575,8 +575,10 @@ Clock         Source                                         Period
 register port's request and acknowledge (two-flop synchronizers, with address,
 write data and read data held stable and qualified by them), the lock and
 main-reset status read on ``reg_clk``, the PLL reset bit into the main reset
-synchronizer and the PLL lock. ``clk_adc_o`` and ``clk_pulser_o`` are ``clk``
-taken after the bypass mux.
+synchronizer and the PLL lock. They keep the same bounds in ``capture``,
+where the PLL is held in reset and a pattern pulses only one of the two
+clocks. ``clk_adc_o`` and ``clk_pulser_o`` are ``clk`` taken after the bypass
+mux.
 
 Resets
 ------
@@ -1102,9 +1104,18 @@ partition ``smp_data_i``, ``smp_valid_i``       2.5 ns input delay
 ``rec_*`` outputs, ``rec_ready_i``              4.2 ns output and input delay
 register port                                   16 ns each way on ``reg_clk``
 partition east ports                            5.0 ns each way
-scan ports in ``shift``, both levels            16 ns each way
+scan ports in ``shift`` and ``capture``,         16 ns each way
+both levels
 top scan ports in ``func``                      3.3 ns on ``clk``, 16 ns on ``reg_clk``
 partition scan ports in ``func``                5.0 ns each way
+top functional and register ports in            16 ns each way
+``capture``
+partition sample and east ports in              as in ``func``
+``capture``
+top ``rst_ni`` in ``capture``                   16 ns input delay on ``clk`` and on
+                                                ``reg_clk``
+top ``rst_reg_ni`` in ``capture``               16 ns input delay on ``reg_clk``
+partition ``rst_ni`` in ``capture``             24 ns input delay
 crossings and asynchronous inputs               ``set_max_delay`` of at most 8.333 ns
 ==============================================  ========================================
 
@@ -1118,7 +1129,18 @@ slow corner). The top's scan ports keep the same share of the period in
 ``func`` (16 of 40 is 3.3 ns at 120 MHz), because the scan input registers
 sample ``scan_in_i[7:0]`` there too. The scan enable cuts the partition's
 chain paths in ``func``, so its scan ports there keep the east ports' budget
-only to stay constrained. Port budgets count from the mean clock arrival at the registers, and
+only to stay constrained. In ``capture`` the tester drives and strobes every
+top port, so each keeps the 16 ns of ``shift``. The partition's sample and
+east ports face the top's flops on the same clock and keep their functional
+budgets, which the 40 ns period meets easily. A reset pattern pulses the
+top's ``rst_ni`` with the clocks stopped, and scan mode takes it through the
+reset mux to the partitions, bypassing the synchronizers. The partition's
+``rst_ni`` therefore gets the tester's 16 ns plus about 8 ns for the top's
+buffered path from the north pin at the slow corner. Recovery and removal
+are timed at every flop that ``rst_ni`` clears. ``rst_reg_ni`` reaches no
+asynchronous reset pin and is timed with setup and hold, because in scan
+mode it resets the register port's handshake synchronously. Port budgets
+count from the mean clock arrival at the registers, and
 minimum input and output delays are 0 ns. Setup is checked at the slow
 corner (1.08 V, 125 C) with 5% OCV and 250 ps of uncertainty, hold at the
 slow and fast corners with 50 ps.
