@@ -24,17 +24,12 @@ utilization, so both outlines grew: the die is 41 um wider and 62 um taller
 than before, and every pin has moved with its edge (see Floorplan). A chip
 built around release 2.2 must route to the new pin places.
 
-The outline, the partitions' places, the pins and the scan chains below are
-release 3.0's, from the routed layouts built at its RTL freeze (commit
-``367329a``). The clock arrivals, slacks, power and IR drop of release 3.0
-come from its release run. Until that run is made, the figures of that kind
-below are release 2.1's, from its layouts (commit ``7c6210f``) and its release
-run (run record *Release 2.1: spare cells and a metal revision*), and they are
-marked so. Release 2.2 changed only metal on release 2.1's top, and its own
-figures are in its run record (*ECO 2: frame-abandoned flag and metal revision
-0x01, release 2.2*). A chip built around an earlier release needs its
-neighbours' clock insertion checked again against release 3.0's figures once
-they are given.
+Every figure below is release 3.0's, measured on release 3.0's layouts (RTL
+freeze ``367329a``), which its release run rebuilt unchanged. Where a release
+2.2 figure helps the comparison, it is given beside and comes from the run
+record *ECO 2: frame-abandoned flag and metal revision 0x01, release 2.2*. A
+chip built around an earlier release needs its neighbours' clock insertion
+checked again against the figures under Clock outputs.
 
 Floorplan
 ---------
@@ -172,43 +167,49 @@ An output must reach its pin no later than our earliest sink, because a tree
 cannot add a negative delay. The flat timing check measures each of these
 figures.
 
-The figures below are release 2.1's. They come from the flat timing check
-(both levels' netlists and parasitics linked flat, ``make own-checks``) in
-the release run of release 2.1, and release 3.0's replace them from its own
-release run. Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals
-with the 5% derate unless marked early.
+The figures below come from the own flat timing check (both levels'
+netlists and parasitics linked flat, ``make own-checks``) on release 3.0's
+layouts (RTL freeze ``367329a``), which its release run rebuilt unchanged.
+Times are in ns from ``u_pll/CLK`` in ``func``, late arrivals with the 5%
+derate unless marked early.
 
 =========================================================  ================  ================
 Figure                                                     Slow              Fast
 =========================================================  ================  ================
-``M``, mean over the 21,702 flop and SRAM clock pins       3.109             1.292
-earliest to latest of those                                2.809 to 3.259    1.178 to 1.352
-mean over the top's 3,642 registers                        3.031             1.245
-``R``, port reference register, late and early             3.031, 2.742      1.245, 1.127
-``clk_adc_o``, late and early                              0.754, 0.682      0.296, 0.267
-insertion to add for the ADC capture block                 2.355             0.996
-range of that insertion                                    1.971 to 5.305    0.838 to 5.075
-``clk_pulser_o``, late and early                           0.855, 0.774      0.337, 0.305
-insertion to add for the pulser                            2.253             0.955
-range of that insertion                                    1.209 to 4.937    0.567 to 4.631
-setup and hold slack from ``adc_data_i``, ``adc_valid_i``  +3.028, +0.089    +4.125, +0.021
-setup and hold slack from ``fire_i``                       +2.762, +0.759    +3.722, +0.255
+``M``, mean over the 22,209 flop and SRAM clock pins       3.201             1.337
+earliest to latest of those                                2.912 to 3.351    1.232 to 1.390
+mean over the top's 3,677 registers                        3.127             1.292
+``R``, port reference register, late and early             3.127, 2.829      1.292, 1.169
+``clk_adc_o``, late and early                              0.733, 0.663      0.289, 0.262
+insertion to add for the ADC capture block                 2.469             1.047
+range of that insertion                                    2.018 to 5.170    0.869 to 5.073
+``clk_pulser_o``, late and early                           0.834, 0.754      0.330, 0.299
+insertion to add for the pulser                            2.368             1.006
+range of that insertion                                    1.500 to 5.214    0.693 to 4.749
+setup and hold slack from ``adc_data_i``, ``adc_valid_i``  +2.776, +0.148    +4.070, +0.038
+setup and hold slack from ``fire_i``                       +2.921, +0.575    +3.788, +0.177
 =========================================================  ================  ================
 
-The sinks include the spare flops (see Metal revision and spare cells),
-which sit in reset on ungated leaves of ``clk``. There are 24 in each
-partition and 44 in the top. At synthesis release 3.0 adds 118 flops to
-each partition and 35 to the top's own logic (the self-test, and at the top
-the frame-abandoned flag), so its counts of sinks are higher than those
-above.
+The sinks are the 3,677 registers of the top and, in each partition, 4,629
+flops and the four SRAM clock pins. They include the spare flops (see Metal
+revision and spare cells), which sit in reset on ungated leaves of ``clk``.
+The latest sink is 3.351 ns at the slow corner, against 3.259 ns in release
+2.2, and the skew is 0.439 ns, against 0.450 ns.
 
 The neighbour's tree has its own delay at each corner, and each must lie in
-the range of its corner. For the ADC capture block in release 2.1 that is
-1.971 to 5.305 ns at the slow corner and 0.838 to 5.075 ns at the fast one.
-The tightest side is hold at the fast corner, where the edge may come only
-0.158 ns before the target. The pulser's ranges leave more room before the
-target. Each output reaches its pin well before our earliest sink (0.754
-against 2.809 ns at the slow corner), so the check passes at both corners.
+the range of its corner. For the ADC capture block that is 2.018 to 5.170 ns
+at the slow corner and 0.869 to 5.073 ns at the fast one. The tightest side
+is hold at the fast corner, where the edge may come only 0.178 ns before the
+target. The pulser's ranges leave more room before the target. Each output
+reaches its pin well before our earliest sink (0.733 against 2.912 ns at the
+slow corner), so the check passes at both corners.
+
+In ``shift`` and ``capture`` the outputs carry the tester's clock, counted
+from ``pll_ref_i``. Every arrival is then about 0.2 ns later at the slow
+corner and 0.08 ns later at the fast one (``clk_adc_o`` 0.933 and 0.369 ns),
+so the insertion to add is the same as in ``func``. The 40 ns period leaves a
+far wider range, and the tightest side is again hold at the fast corner,
+0.171 ns before the target for the ADC capture block.
 
 Port budgets
 ------------
@@ -264,21 +265,24 @@ timed again at the chip level. Setup is checked at the slow corner (1.08 V,
 
 The table gives the mean arrival over the top's own registers (the midpoint
 of early and late) and the register nearest it, which the constraints take
-as the reference. The figures are release 2.1's, from the same flat run as
-those of the clock outputs, and the run gave none for ``capture``, which
-release 3.0 adds. ``clk`` counts from ``u_pll/CLK`` in ``func`` and from
-``pll_ref_i`` in ``shift``, and ``reg_clk`` from ``reg_clk_i``.
+as the reference. The figures come from the own flat timing check on release
+3.0's layouts (RTL freeze ``367329a``), which its release run rebuilt
+unchanged, the same run as those of the clock outputs. ``clk`` counts from
+``u_pll/CLK`` in ``func`` and from ``pll_ref_i`` in ``shift`` and
+``capture``, and ``reg_clk`` from ``reg_clk_i``.
 
-===========  =========  =========  =========  ================================================================
-Clock        Mode       Slow (ns)  Fast (ns)  Reference register
-===========  =========  =========  =========  ================================================================
-``clk``      ``func``   2.886      1.186      ``u_readout.g_buffer[0].u_buffer.g_entry[6].high_q[30]`` at slow,
-                                              ``u_readout.g_buffer[3].u_buffer.g_entry[6].high_q[21]``
-                                              at fast
-``clk``      ``shift``  3.079      1.262      the same registers
-``reg_clk``  ``func``,  2.186      0.893      ``u_regport.hold_wdata_q[4]`` at slow,
-             ``shift``                        ``u_regport.hold_addr_q[6]`` at fast
-===========  =========  =========  =========  ================================================================
+=============  ===========  =========  =========  ==========================================================
+Clock          Mode         Slow (ns)  Fast (ns)  Reference register
+=============  ===========  =========  =========  ==========================================================
+``clk``        ``func``     2.978      1.230      ``u_readout.g_beat_count[0].beat_count_q[0]`` at slow,
+                                                  ``u_readout.g_buffer[1].u_buffer.g_entry[3].high_q[1]``
+                                                  at fast
+``clk``        ``shift``    3.168      1.306      the same registers
+``clk``        ``capture``  3.168      1.306      the same registers
+``reg_clk``    ``func``,    2.103      0.822      ``u_regport.divf_q[3]`` at slow,
+               ``shift``,                         ``u_regport.divf_q[2]`` at fast
+               ``capture``
+=============  ===========  =========  =========  ==========================================================
 
 Power
 -----
@@ -300,14 +304,17 @@ edge. The sign-off IR check fed every strap at both ends, since the
 specification names no pads. A chip grid that feeds only one side of the
 block must check the drop again.
 
-Sign-off's power check of the top in the release run of release 2.1 gave
-119.0 mW for the whole block on the workload at the typical corner. That is
-about 96 mA from ``VDD`` at 1.2 V and the PLL's 3 mA from ``AVDD``. Release
-2.0 drew 117.5 mW, and release 1.1 161.1 mW. Release 3.0's figure comes from
-its release run. Its self-test logic sits behind clock gates that open only
-during a test, so the workload, which runs no test, should draw about the
-same. The power during a self-test is a figure of the test note
-(*Acquisition front end: production test*).
+The block draws 119.55 mW on the workload at the typical corner. Sign-off's
+power checks on release 3.0's layouts (RTL freeze ``367329a``), which its
+release run rebuilt unchanged, gave 13.53 mW for the top's own logic with
+the PLL, and 26.51 mW for each partition. The top's check counts the
+partitions only as far as their Liberty views state power, which is next to
+none, so the block's figure is the top's plus four partitions'. That is about 97 mA from
+``VDD`` at 1.2 V and the PLL's 3 mA from ``AVDD``. Release 2.2 drew
+119.02 mW, release 2.0 117.5 mW and release 1.1 161.1 mW. The activity comes
+from a simulation without cell delays, so glitch power is left out. The
+workload runs no self-test, and the power during a self-test is a figure of
+the test note (*Acquisition front end: production test*).
 
 AVDD and AVSS
 ~~~~~~~~~~~~~
@@ -336,17 +343,18 @@ described above.
 ====================  ==================  =========  ======  ===============  ==================
 Supply                Share in the block  Partition  Top     Block, measured  Left of the 2%
 ====================  ==================  =========  ======  ===============  ==================
-``VDD``               1% + 1%             0.045%     0.291%  0.336%           0% by the split,
-                                                                              1.664% measured
-``VSS``               1% + 1%             0.045%     0.107%  0.152%           0% by the split,
-                                                                              1.848% measured
+``VDD``               1% + 1%             0.041%     0.305%  0.346%           0% by the split,
+                                                                              1.654% measured
+``VSS``               1% + 1%             0.034%     0.094%  0.128%           0% by the split,
+                                                                              1.872% measured
 ``AVDD``, ``AVSS``    1% at the top       --         0.026%  0.026%           1% by the split,
                                                                               1.974% measured
 ====================  ==================  =========  ======  ===============  ==================
 
-The figures are release 2.1's, from sign-off's ``ir`` checks of both levels
-in its release run, the top's with the PLL's 3 mA on ``AVDD``. Release 3.0's
-come from its release run.
+The figures come from sign-off's ``ir`` checks of both levels on release
+3.0's layouts (RTL freeze ``367329a``), which its release run rebuilt
+unchanged, the top's with the PLL's 3 mA on ``AVDD``. The worst drop on ``VDD`` is 3.66 mV at the top and 0.49 mV in the
+partition. Release 2.2's top measured 0.291% on ``VDD``.
 
 PLL ring and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
