@@ -24,12 +24,13 @@ utilization, so both outlines grew: the die is 41 um wider and 62 um taller
 than before, and every pin has moved with its edge (see Floorplan). A chip
 built around release 2.2 must route to the new pin places.
 
-Every figure below is release 3.0's, measured on release 3.0's layouts (RTL
-freeze ``367329a``), which its release run rebuilt unchanged. Where a release
-2.2 figure helps the comparison, it is given beside and comes from the run
-record *ECO 2: frame-abandoned flag and metal revision 0x01, release 2.2*. A
-chip built around an earlier release needs its neighbours' clock insertion
-checked again against the figures under Clock outputs.
+The outline, the partitions' places, the pins, the scan chains, the clock
+arrivals, the power and the IR drop below are release 3.0's, measured on
+release 3.0's layouts (RTL freeze ``367329a``), which its release run rebuilt
+unchanged. Release 2.2's figures stand beside them where a comparison helps,
+from its run record (*ECO 2: frame-abandoned flag and metal revision 0x01,
+release 2.2*). A chip built around an earlier release needs its neighbours'
+clock insertion checked again against the figures under Clock outputs.
 
 Floorplan
 ---------
@@ -309,12 +310,12 @@ power checks on release 3.0's layouts (RTL freeze ``367329a``), which its
 release run rebuilt unchanged, gave 13.53 mW for the top's own logic with
 the PLL, and 26.51 mW for each partition. The top's check counts the
 partitions only as far as their Liberty views state power, which is next to
-none, so the block's figure is the top's plus four partitions'. That is about 97 mA from
-``VDD`` at 1.2 V and the PLL's 3 mA from ``AVDD``. Release 2.2 drew
-119.02 mW, release 2.0 117.5 mW and release 1.1 161.1 mW. The activity comes
-from a simulation without cell delays, so glitch power is left out. The
-workload runs no self-test, and the power during a self-test is a figure of
-the test note (*Acquisition front end: production test*).
+none, so the block's figure is the top's plus four partitions'. That is
+about 97 mA from ``VDD`` at 1.2 V and the PLL's 3 mA from ``AVDD``. Release
+2.2 drew 119.02 mW, release 2.0 117.5 mW and release 1.1 161.1 mW. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The workload runs no self-test, and the power during a self-test is a
+figure of the test note (*Acquisition front end: production test*).
 
 AVDD and AVSS
 ~~~~~~~~~~~~~
@@ -353,8 +354,9 @@ Supply                Share in the block  Partition  Top     Block, measured  Le
 
 The figures come from sign-off's ``ir`` checks of both levels on release
 3.0's layouts (RTL freeze ``367329a``), which its release run rebuilt
-unchanged, the top's with the PLL's 3 mA on ``AVDD``. The worst drop on ``VDD`` is 3.66 mV at the top and 0.49 mV in the
-partition. Release 2.2's top measured 0.291% on ``VDD``.
+unchanged, the top's with the PLL's 3 mA on ``AVDD``. The worst drop on
+``VDD`` is 3.66 mV at the top and 0.49 mV in the partition. Release 2.2's top
+measured 0.291% on ``VDD``.
 
 PLL ring and keep-out
 ~~~~~~~~~~~~~~~~~~~~~
