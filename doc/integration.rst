@@ -346,8 +346,8 @@ Supply                Share in the block  Partition  Top     Block, measured  Le
 ====================  ==================  =========  ======  ===============  ==================
 ``VDD``               1% + 1%             0.041%     0.305%  0.346%           0% by the split,
                                                                               1.654% measured
-``VSS``               1% + 1%             0.034%     0.094%  0.128%           0% by the split,
-                                                                              1.872% measured
+``VSS``               1% + 1%             0.034%     0.095%  0.129%           0% by the split,
+                                                                              1.871% measured
 ``AVDD``, ``AVSS``    1% at the top       --         0.026%  0.026%           1% by the split,
                                                                               1.974% measured
 ====================  ==================  =========  ======  ===============  ==================
