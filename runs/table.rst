@@ -361,3 +361,73 @@ core.
      - --
      - --
      - --
+   * - release-3.0, first pass
+     - 8526159
+     - ``acq_quad``
+     - routing in release 2.2's outline with the self-test: utilization off the band
+     - +1.055
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 468,906, 54.42%
+   * - release-3.0, freeze
+     - 367329a
+     - ``acq_quad``
+     - GDS on the outline fixed again (1,975.32 x 783.68 um)
+     - +0.926
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 468,743, 51.99%
+   * - release-3.0, freeze
+     - 367329a
+     - ``acq_top``
+     - GDS on the die of 2,236 x 3,574 um
+     - +1.530
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 389,158, 83.4%
+   * - release-3.0, sign-off trial
+     - 9ee26bc
+     - ``acq_quad``
+     - whole sign-off without the DRC decks: FAIL on coverage and mutants (the self-test run found no SRAM model), ``record``
+     - +0.940
+     - 0
+     - +0.077 (fast)
+     - 0
+     - --
+     - 468,743, 51.99%
+   * - release-3.0, sign-off trial
+     - 9ee26bc
+     - ``acq_top``
+     - whole sign-off without the DRC decks: FAIL on the self-test run (no SRAM model), ``levels``, ``record``; 119.55 mW
+     - +1.581
+     - 0
+     - +0.027 (fast)
+     - 0
+     - --
+     - 389,158, 83.4%
+   * - release-3.0, extra DRC
+     - f347aa7
+     - both levels
+     - the kit's extra rules to the end: 0 markers
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+   * - release-3.0, record
+     - 45c829e
+     - ``acq_quad``
+     - whole sign-off without ``--release``, extra DRC rules and faults included, with ``--record``: PASS, 26.51 mW
+     - +0.940
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 468,743, 51.99%
