@@ -1,42 +1,30 @@
 name,figure,value
 acq_quad,bench_frame_cycles,4174
-acq_quad,cell_area_um2,456614
-acq_quad,core_area_um2,1.44751e+06
-acq_quad,die_area_um2,1.48608e+06
+acq_quad,bench_test_from_ns,6807
+acq_quad,bench_test_to_ns,92967
+acq_quad,cell_area_um2,468743
+acq_quad,core_area_um2,1.51497e+06
+acq_quad,die_area_um2,1.54802e+06
 acq_quad,excepted_endpoints,0
-acq_quad,exceptions,5
-acq_quad,hold_slack_ns,0.07678
+acq_quad,exceptions,7
+acq_quad,hold_slack_ns,0.076987
 acq_quad,period_ns,8.333
-acq_quad,power_mw,26.3857
-acq_quad,setup_slack_ns,1.08668
-acq_quad,synth_cells,15998
-acq_quad,timed_endpoints,23277
-acq_quad,wire_length_um,1.21259e+06
+acq_quad,power_mw,26.5063
+acq_quad,setup_slack_ns,0.939593
+acq_quad,synth_cells,16530
+acq_quad,timed_endpoints,37942
+acq_quad,wire_length_um,1.32578e+06
 acq_top,bench_frame_cycles,4174
-acq_top,cell_area_um2,386725
-acq_top,core_area_um2,7.63803e+06
-acq_top,die_area_um2,7.70884e+06
-acq_top,excepted_endpoints,328
-acq_top,exceptions,21
-acq_top,hold_slack_ns,0.077053
+acq_top,cell_area_um2,389158
+acq_top,core_area_um2,7.92369e+06
+acq_top,die_area_um2,7.99146e+06
+acq_top,excepted_endpoints,476
+acq_top,exceptions,28
+acq_top,hold_slack_ns,0.026696
 acq_top,max_delays_ns,8.333
 acq_top,period_ns,50
-acq_top,power_mw,119.022
-acq_top,setup_slack_ns,1.25779
-acq_top,synth_cells,9334
-acq_top,timed_endpoints,19271
-acq_top,wire_length_um,1.55989e+06
-acq_top_eco2,bench_frame_cycles,4174
-acq_top_eco2,cell_area_um2,386725
-acq_top_eco2,core_area_um2,7.63803e+06
-acq_top_eco2,die_area_um2,7.70884e+06
-acq_top_eco2,excepted_endpoints,328
-acq_top_eco2,exceptions,21
-acq_top_eco2,hold_slack_ns,0.077053
-acq_top_eco2,max_delays_ns,8.333
-acq_top_eco2,period_ns,50
-acq_top_eco2,power_mw,119.022
-acq_top_eco2,setup_slack_ns,1.25757
-acq_top_eco2,synth_cells,9400
-acq_top_eco2,timed_endpoints,19276
-acq_top_eco2,wire_length_um,1.56081e+06
+acq_top,power_mw,119.551
+acq_top,setup_slack_ns,1.5805
+acq_top,synth_cells,9517
+acq_top,timed_endpoints,31010
+acq_top,wire_length_um,1.4941e+06
