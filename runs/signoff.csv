@@ -15,6 +15,8 @@ acq_quad,synth_cells,16530
 acq_quad,timed_endpoints,37942
 acq_quad,wire_length_um,1.32578e+06
 acq_top,bench_frame_cycles,4174
+acq_top,bench_test_from_ns,6807
+acq_top,bench_test_to_ns,92967
 acq_top,cell_area_um2,389158
 acq_top,core_area_um2,7.92369e+06
 acq_top,die_area_um2,7.99146e+06
