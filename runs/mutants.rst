@@ -159,3 +159,33 @@ Release 2.0: it overrode the mutant runs' all-ones start. The run ``signoff
 run signoff/acq_top.toml --only lock,design,coverage,mutants`` then gave the
 same figures (lines and branches 100%, mutants 30 of 30 and 17 of 20, the
 same three survivors), and the testbench passes from that start.
+
+Release 3.0
+-----------
+
+The release run of ``a867841`` judged both levels with the top's testbench
+alone, as the release bars count it:
+
+==========  =================================  ====================================================
+Level       Caught                             Survivors
+==========  =================================  ====================================================
+acq_quad    all 27 of 30, control 18 of 20     1 and 95 (the accumulator's read enable), 18 (the
+                                               self-test stage's scan-mode hold of the memory
+                                               enable), 28 (the setting port's read enable), 94
+                                               (``!word_q[9]``)
+acq_top     all 28 of 30, control 17 of 20     4 (the self-test stage's clock gate enable stuck
+                                               at 1), 22 (``~we_i``), 91, 98 and 102 (resets of
+                                               ``valid_o``, ``stall_q`` and ``arrive_q``)
+==========  =================================  ====================================================
+
+Survivors 4, 1 and 95 change power alone: a gate left open, or a read of an
+unchanged word. Survivor 18 is caught by the partition's own testbench,
+whose run starts a shot and a self-test in scan mode with scan enable low
+and finds that no SRAM operates (29 of 30 in the partition's record run,
+where that testbench counts). The others stand as in release 2.1. Ten mutants fell in
+the self-test logic at each level (the controller, the stages and the
+register bank's start and fire rules). At the partition eight were caught,
+one was proved equivalent and one is survivor 18; at the top nine were
+caught and one is survivor 4. The planted faults of ``tests/faults`` cover
+the cases that the plan names whatever the draw, in sign-off's ``faults``
+check.

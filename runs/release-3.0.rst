@@ -244,3 +244,21 @@ Not checked
 * the power during the scan test, and glitch power in every figure
 * the three mutant survivors in the self-test stage's clock gate and the
   accumulator's read enable, which change power alone
+
+Release run
+-----------
+
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a fresh clone of
+``a867841``, with the locked limits beside it, rebuilt both levels with DEF
+and netlists byte-equal to the freeze build and GDS that ``strmcmp`` finds
+equal. ``acq_quad`` gave SIGNOFF PASS (31 checks passed; frozen, rebuilt and
+levels not applicable). At ``acq_top`` every check that had reported when
+this record was written passed (lock, design, bench with 16 runs, coverage,
+mutants, gate-level simulation, equivalence, crossings, layout, LVS, DRC,
+timing in three modes, clocks, power, IR, levels and goals), with the
+planted faults and ``record`` still running, so the run's verdict line and
+its own-check step are not in this record. The own checks were run in the
+same clone beside it and passed, 16 of 16, gate-timing once more after the
+top's timing reports existed. Before this run, a whole partition run without
+``--release`` (the extra DRC rules and planted faults included) gave SIGNOFF
+PASS with ``--record``.

@@ -431,3 +431,33 @@ core.
      - 0
      - 0
      - 468,743, 51.99%
+   * - release-3.0
+     - a867841
+     - ``acq_quad``
+     - whole sign-off with ``--release``: PASS, 26.51 mW
+     - +0.940
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 468,743, 51.99%
+   * - release-3.0
+     - a867841
+     - ``acq_top``
+     - whole sign-off with ``--release``: every check passed that had reported; faults and record still running
+     - +1.581
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 389,158, 83.4%
+   * - release-3.0
+     - a867841
+     - both levels, flat
+     - own flat timing on extracted wires, three modes, skew 0.439 ns
+     - +0.926
+     - 0
+     - +0.031 (``shift``, ``capture``, fast)
+     - --
+     - --
+     - --
