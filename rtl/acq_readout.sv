@@ -137,7 +137,7 @@ module acq_readout (
 
     clock_gate u_count_gate (
       .clk_i     (clk_i),
-      .en_i      (beat_pop[part]),
+      .en_i      (beat_pop[part] || !rst_ni),
       .test_en_i (scan_en_i),
       .clk_o     (count_clk)
     );
@@ -178,7 +178,7 @@ module acq_readout (
 
   clock_gate u_grant_gate (
     .clk_i     (clk_i),
-    .en_i      (grant_load),
+    .en_i      (grant_load || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (grant_clk)
   );
@@ -245,7 +245,7 @@ module acq_readout (
 
     clock_gate u_rank_gate (
       .clk_i     (clk_i),
-      .en_i      (stage_load[rank]),
+      .en_i      (stage_load[rank] || !rst_ni),
       .test_en_i (scan_en_i),
       .clk_o     (rank_clk[rank])
     );
@@ -323,7 +323,7 @@ module acq_readout (
 
   clock_gate u_spare_gate (
     .clk_i     (clk_i),
-    .en_i      (push),
+    .en_i      (push || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (spare_clk)
   );

@@ -100,14 +100,14 @@ module acq_receive_buffer (
 
     clock_gate u_low_gate (
       .clk_i     (clk_i),
-      .en_i      (in_valid_q && !odd_q && (write_ptr_q == entry)),
+      .en_i      ((in_valid_q && !odd_q && (write_ptr_q == entry)) || !rst_ni),
       .test_en_i (scan_en_i),
       .clk_o     (low_clk)
     );
 
     clock_gate u_high_gate (
       .clk_i     (clk_i),
-      .en_i      (in_valid_q && odd_q && (write_ptr_q == entry)),
+      .en_i      ((in_valid_q && odd_q && (write_ptr_q == entry)) || !rst_ni),
       .test_en_i (scan_en_i),
       .clk_o     (high_clk)
     );

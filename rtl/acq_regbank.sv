@@ -223,7 +223,7 @@ module acq_regbank (
 
   clock_gate u_channel_rdata_gate (
     .clk_i     (clk_i),
-    .en_i      (read_pipe_q[2]),
+    .en_i      (read_pipe_q[2] || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (channel_rdata_clk)
   );

@@ -161,7 +161,7 @@ module acq_shotseq (
 
   clock_gate u_frame_number_gate (
     .clk_i     (clk_i),
-    .en_i      (frame_end),
+    .en_i      (frame_end || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (frame_number_clk)
   );
@@ -187,14 +187,14 @@ module acq_shotseq (
 
   clock_gate u_fire_ignored_gate (
     .clk_i     (clk_i),
-    .en_i      (fire_ignored_load),
+    .en_i      (fire_ignored_load || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (fire_ignored_clk)
   );
 
   clock_gate u_shot_count_gate (
     .clk_i     (clk_i),
-    .en_i      (shot_count_load),
+    .en_i      (shot_count_load || !rst_ni),
     .test_en_i (scan_en_i),
     .clk_o     (shot_count_clk)
   );
