@@ -6,7 +6,9 @@
 // its acknowledge once the read data holding register is loaded. Each request
 // carries a one-bit tag and is acknowledged on that tag's line, so that an
 // acknowledge left over from a request cut short by a reset is never taken
-// for the next one.
+// for the next one. A withdrawn access is followed to its end without an
+// acknowledge, and a port reset that cuts a request keeps the holding
+// registers still until the clk side can no longer copy them.
 module acq_regport (
   // Register clock side
   input  logic        reg_clk_i,
@@ -94,6 +96,9 @@ module acq_regport (
   logic        req_q;
   logic        tag_q;
   logic        ack_q;
+  logic        dropped_q;
+  logic        withdraw;
+  logic [2:0]  settle_q;
   logic        accept;
   logic        local_done;
   logic        remote_done;
@@ -104,18 +109,26 @@ module acq_regport (
   logic [31:0] hold_wdata_q;
 
   assign addr_local  = (reg_addr_i[9:4] == 6'd0);
-  assign accept      = port_rst_n && (port_state_q == PORT_IDLE) && reg_req_i && (ack_sync == 2'b00);
+  assign accept      = port_rst_n && (port_state_q == PORT_IDLE) && reg_req_i && (ack_sync == 2'b00) &&
+                       (settle_q == 3'd0);
   assign local_done  = port_rst_n && (port_state_q == PORT_LOCAL) && control_rst_n;
   assign remote_done = port_rst_n && (port_state_q == PORT_REMOTE) && ack_sync[tag_q];
+
+  // A controller that lowers reg_req_i before the acknowledge withdraws the
+  // access. The access still runs to its end, with no acknowledge, and the
+  // next request waits in reg_req_i until then.
+  assign withdraw = dropped_q || !reg_req_i;
 
   always_ff @(posedge reg_clk_i) begin
     if (!port_rst_n) begin
       port_state_q <= PORT_IDLE;
       req_q        <= 1'b0;
       ack_q        <= 1'b0;
+      dropped_q    <= 1'b0;
     end else begin
       case (port_state_q)
         PORT_IDLE: begin
+          dropped_q <= 1'b0;
           if (accept) begin
             if (addr_local) begin
               port_state_q <= PORT_LOCAL;
@@ -125,21 +138,21 @@ module acq_regport (
             end
           end
         end
-        // A request that was withdrawn early, as a controller may do when it
-        // resets the port, completes without an acknowledge.
         PORT_LOCAL: begin
+          dropped_q <= withdraw;
           if (local_done) begin
-            port_state_q <= PORT_HOLD;
-            ack_q        <= reg_req_i;
+            port_state_q <= withdraw ? PORT_IDLE : PORT_HOLD;
+            ack_q        <= !withdraw;
           end
         end
         PORT_REMOTE: begin
+          dropped_q <= withdraw;
           // Drop the request as soon as the acknowledge is in, so that a
           // main reset after this point finds no request to run again.
           if (remote_done) begin
-            port_state_q <= PORT_HOLD;
+            port_state_q <= withdraw ? PORT_IDLE : PORT_HOLD;
             req_q        <= 1'b0;
-            ack_q        <= reg_req_i;
+            ack_q        <= !withdraw;
           end
         end
         PORT_HOLD: begin
@@ -162,6 +175,22 @@ module acq_regport (
       tag_q <= 1'b0;
     end else if (accept && !addr_local) begin
       tag_q <= ~tag_q;
+    end
+  end
+
+  // Settling after a cut request
+  // The clk side can copy the holding registers up to two of its edges after
+  // req_q falls. When a port reset drops req_q before the acknowledge, they
+  // load again at the eighth reg_clk edge after at the earliest, 320 ns at
+  // 25 MHz, which covers two periods of the slowest main clock (10 MHz) with
+  // a reg_clk period either side to spare.
+  always_ff @(posedge reg_clk_i or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      settle_q <= 3'd0;
+    end else if (!port_rst_n && req_q) begin
+      settle_q <= 3'd7;
+    end else if (settle_q != 3'd0) begin
+      settle_q <= settle_q - 3'd1;
     end
   end
 
@@ -395,6 +424,10 @@ module acq_regport (
   // Handshake rules
   assert property (@(posedge reg_clk_i) disable iff (!port_rst_n)
     ((port_state_q == PORT_IDLE) || (port_state_q == PORT_HOLD)) && !ack_q |=> !ack_q);
+  assert property (@(posedge reg_clk_i) disable iff (!port_rst_n)
+    !ack_q && !(local_done || remote_done) |=> !ack_q);
+  assert property (@(posedge reg_clk_i) disable iff (!port_rst_n)
+    accept |-> !req_q);
   assert property (@(posedge clk_i) disable iff (!rst_main_ni)
     ack_line_q != 2'b11);
   assert property (@(posedge clk_i) disable iff (!rst_main_ni)
