@@ -1,5 +1,6 @@
 # Placed level against its floorplan and scan targets
 source $::env(FLOW_SETTINGS)
+source $::env(FLOW_TARGETS)
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
@@ -45,8 +46,19 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-result [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] utilization \
-  [format "%.1f %% (band %.0f to %.0f %%, 52 %% at RTL freeze)" $utilization $utilization_min $utilization_max]
+
+# A routed layout is held to the routed band, a placed one to the placed band
+set stage placed
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set stage routed
+    break
+  }
+}
+set low  [set utilization_${stage}_min]
+set high [set utilization_${stage}_max]
+result [expr {$utilization >= $low && $utilization <= $high}] utilization \
+  [format "%.1f %% (%s band %.0f to %.0f %%)" $utilization $stage $low $high]
 
 # SRAM row
 set srams {}

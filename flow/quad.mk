@@ -101,7 +101,7 @@ $(QUAD_EQUIV)/report.json: $(QUAD_EQUIV)/inputs.sum $(QUAD_EQUIV)/in/ref.v | $(Q
 
 # Floorplan and scan targets of the placed partition
 # $(call check_floorplan,def[,chain list])
-check_floorplan = FLOW_SETTINGS=flow/quad/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="$(QUAD_LEFS)" \
+check_floorplan = FLOW_SETTINGS=flow/quad/settings.tcl FLOW_TARGETS=flow/quad/targets.tcl FLOW_DEF=$(1) FLOW_LEFS="$(QUAD_LEFS)" \
 	FLOW_CHAINS=$(or $(2),$(QUAD_BUILD)/place/scan_chains.txt) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
 
@@ -109,6 +109,11 @@ check_floorplan = FLOW_SETTINGS=flow/quad/settings.tcl FLOW_DEF=$(1) FLOW_LEFS="
 $(QUAD_BUILD)/cases/rotated_sram.def: $(QUAD_BUILD)/place/inputs.sum tests/cases/rotated_sram.py | $(QUAD_BUILD)/place/$(QUAD).odb
 	mkdir -p $(@D)
 	tests/cases/rotated_sram.py $(QUAD_SRAM) < $(QUAD_BUILD)/place/$(QUAD).def > $@
+
+# It must also fail on a partition whose logic fills 60% of the core
+$(QUAD_BUILD)/cases/crowded_placement.def: $(QUAD_BUILD)/place/inputs.sum tests/cases/crowded_placement.py | $(QUAD_BUILD)/place/$(QUAD).odb
+	mkdir -p $(@D)
+	tests/cases/crowded_placement.py 60 $(QUAD_LEFS) < $(QUAD_BUILD)/place/$(QUAD).def > $@
 
 # Targets
 .PHONY: quad-synth quad-floorplan quad-pdn quad-place quad-abstract quad-picture \
@@ -129,9 +134,11 @@ check-floorplan: $(QUAD_BUILD)/place/$(QUAD).odb
 	$(call check_floorplan,$(QUAD_BUILD)/place/$(QUAD).def) 2>&1 | grep -v '^\[INFO' \
 	  | tee $(QUAD_BUILD)/place/check_floorplan.rpt; exit $${PIPESTATUS[0]}
 
-check-floorplan-case: $(QUAD_BUILD)/cases/rotated_sram.def
+check-floorplan-case: $(QUAD_BUILD)/cases/rotated_sram.def $(QUAD_BUILD)/cases/crowded_placement.def
 	! $(call check_floorplan,$<) > $(QUAD_BUILD)/cases/rotated_sram.rpt 2>&1
 	grep FAIL $(QUAD_BUILD)/cases/rotated_sram.rpt
+	! $(call check_floorplan,$(word 2,$^)) > $(QUAD_BUILD)/cases/crowded_placement.rpt 2>&1
+	grep 'FAIL  utilization' $(QUAD_BUILD)/cases/crowded_placement.rpt
 
 # Constraints of the placed partition against its limits
 quad-early: $(QUAD_BUILD)/place/$(QUAD).odb

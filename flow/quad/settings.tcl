@@ -96,8 +96,5 @@ set scan_band_height  40.0
 set spare_group_rows    2
 set spare_group_columns 6
 
-# Checks
-# The plan's 52% holds at RTL freeze; until then only a layout outside this
-# band fails.
-set utilization_min 30.0
-set utilization_max 70.0
+# The placed utilization band of the floorplan check is in
+# flow/quad/targets.tcl, which no layout stage reads.
