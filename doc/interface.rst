@@ -47,9 +47,9 @@ Record stream
 
 A beat is transferred in a cycle in which ``rec_valid_o`` and ``rec_ready_i``
 are both high. While ``rec_valid_o`` is high and the beat is not accepted,
-``rec_data_o``, ``rec_last_o`` and ``rec_chan_o`` hold. ``rec_valid_o`` is low
-during the main reset. ``rec_ready_i`` may be held low for any time, and the
-readout then waits.
+``rec_valid_o``, ``rec_data_o``, ``rec_last_o`` and ``rec_chan_o`` hold, until
+the main reset. ``rec_valid_o`` is low during the main reset. ``rec_ready_i``
+may be held low for any time, and the readout then waits.
 
 Each record is 256 sample beats and one result beat. Sample beat ``b`` of
 channel ``c`` holds normalized samples ``4b`` to ``4b + 3`` of the record, the
@@ -96,7 +96,9 @@ done, whole. While ``rst_reg_ni`` is low, ``reg_ack_o`` is low from the third
 ``reg_clk`` edge on, because the port reset is synchronized.
 
 An access is acknowledged only once the logic behind its address is out of
-reset. An access to 0x000 to 0x00F waits while the PLL control reset is
+reset. From then on it is acknowledged within 2 ``reg_clk`` edges (0x000 to
+0x00F), or within 4 ``reg_clk`` edges and 11 main-clock cycles (0x010 and
+above). An access to 0x000 to 0x00F waits while the PLL control reset is
 asserted. An access to 0x010 and above waits while the main reset is
 asserted, which may be long (the PLL relocking), or forever while the PLL
 reset bit is set. Software therefore reads ``STATUS`` first. A waiting request
@@ -128,11 +130,13 @@ Address  Name          Type  Reset      Fields
 =======  ============  ====  =========  ===============================================================
 
 The PLL output is ``f_ref * (DIVF + 1) / ((DIVR + 1) * 2^DIVQ)``. The reset
-value (``DIVR`` 0, ``DIVF`` 5, ``DIVQ`` 0) gives 120 MHz from 20 MHz. The
-divider fields take the written value only while ``RST`` is already 1 and the
-write keeps it 1. A write that clears ``RST`` leaves the dividers unchanged,
-and a write while ``RST`` is 0 changes only ``RST``. Setting ``RST`` holds the
-PLL and the main clock domain in reset.
+value (``DIVR`` 0, ``DIVF`` 5, ``DIVQ`` 0) gives 120 MHz from 20 MHz. The main
+clock must be at least 10 MHz, which the register port's crossing needs (see
+the specification's section on resets). The divider fields take the written
+value only while ``RST`` is already 1 and the write keeps it 1. A write that
+clears ``RST`` leaves the dividers unchanged, and a write while ``RST`` is 0
+changes only ``RST``. Setting ``RST`` holds the PLL and the main clock domain
+in reset.
 
 ``REVISION`` tells software which metal revision of the layout it is talking
 to. Its value is wired in the metal layers, so no reset or write changes it,
@@ -213,8 +217,8 @@ Requests that meet
 ==============================================  ==================================================================
 Case                                            Outcome
 ==============================================  ==================================================================
-``fire_i`` during a shot                        ignored, ``FIRE_IGNORED`` counts it
-``fire_i`` during readout or release            ignored and counted
+``fire_i`` during a shot                        ignored; counted while ``ARM`` is 1
+``fire_i`` during readout or release            ignored; counted while ``ARM`` is 1
 ``fire_i`` while ``ARM`` is 0                   ignored, not counted
 ``fire_i`` in the cycle ``ARM`` is written 1    the write takes effect first only if it was acknowledged before;
                                                 the order within that cycle is free
@@ -222,6 +226,8 @@ a channel setting written during a frame        register changes; the frame keep
 ``SHOTS`` written during a frame                the frame keeps the N latched at its first shot
 ``ARM`` cleared during a shot                   the shot completes, the frame is abandoned without readout;
                                                 from release 2.2 ``SEQ_STATUS[3]`` is set
+``ARM`` cleared during a shot and set again     the frame goes on; the sequencer reads ``ARM`` at the shot's end
+before it ends
 ``ARM`` cleared between shots of a frame        the frame is abandoned from idle; from release 2.2
                                                 ``SEQ_STATUS[3]`` is set
 ``ARM`` cleared during readout                  the readout completes; ``SEQ_STATUS[3]`` stays clear
@@ -307,6 +313,8 @@ shot's fire-cycle sample was on ``smp_data_i``, and ``shot_first_i`` is high
 with it on a frame's first shot. ``shot_first_i`` high with ``shot_start_i``
 low releases the working settings of an abandoned frame. ``shot_done_o``
 pulses once for each shot, never in the cycle of a ``shot_start_i``.
+``shot_start_i`` may come in the cycle after ``shot_done_o`` and in the cycle
+after the last readout word.
 
 Setting access. A channel access has ``cfg_en_i`` high for one cycle, after
 a cycle with it low. A write (``cfg_en_i`` and ``cfg_we_i`` high) takes

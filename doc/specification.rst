@@ -248,10 +248,11 @@ Shots and frames
 
 The shot sequencer starts a shot when ``fire_i`` is high while ``ARM`` is set
 and the sequencer is idle. A shot lasts until every partition has pulsed
-``shot_done_o`` once. A fire during a shot, during readout or while a frame is
-being released is ignored and counted in ``FIRE_IGNORED``. A fire while
-``ARM`` is clear, or during a memory self-test (from release 3.0), is ignored
-and not counted.
+``shot_done_o`` once. It ends at most 45 cycles after the last sample of its
+records is at the west edge, and a fire in a later cycle starts the next shot.
+A fire during a shot, during readout or while a frame is being released is
+ignored and counted in ``FIRE_IGNORED``. A fire while ``ARM`` is clear, or
+during a memory self-test (from release 3.0), is ignored and not counted.
 
 The first shot of a frame latches ``SHOTS`` (N - 1) and is marked by
 ``shot_first_i``. After the Nth shot, the sequencer pulses ``rd_start_i`` to
