@@ -92,7 +92,8 @@ there.
 
 A controller that lowers ``reg_req_i`` before the acknowledge withdraws the
 access. It then ends without an acknowledge, and a write may still have been
-done, whole. While ``rst_reg_ni`` is low, ``reg_ack_o`` is low from the third
+done, whole. The next request is accepted once the withdrawn access has
+ended. While ``rst_reg_ni`` is low, ``reg_ack_o`` is low from the third
 ``reg_clk`` edge on, because the port reset is synchronized.
 
 An access is acknowledged only once the logic behind its address is out of
@@ -267,7 +268,10 @@ main reset during a transfer on the register    the access completes after the m
 port                                            before it; read data is never taken from a cleared register
                                                 unless the read is repeated after the reset
 ``rst_reg_ni`` during a transfer                the request is dropped and ``reg_ack_o`` is low; a write was
-                                                done whole or not at all
+                                                done whole or not at all; after an access to 0x010 and above
+                                                cut before its acknowledge, the next request is accepted no
+                                                earlier than the 11th ``reg_clk`` edge after ``rst_reg_ni``
+                                                fell (the eighth after the cut)
 ``rst_ni`` during a transfer to 0x000-0x00F     the access waits for the PLL control reset to end, then completes
 PLL divider write while ``RST`` is 0            only ``RST`` changes
 write clearing ``RST`` with new dividers        ``RST`` clears, the dividers keep their values

@@ -617,16 +617,28 @@ have no reset and load only while the handshake is idle. A reset of either
 side in mid-transfer therefore either completes the transfer with the right
 data or leaves it to be repeated after the reset, and never corrupts it.
 
-Two details keep a stale acknowledge from answering a later request. Each
+Three details keep a stale acknowledge from answering a later request. Each
 request carries a one-bit tag, and the acknowledge comes back on one of two
 lines, one for each tag, each through its own synchronizer. The tag is cleared
 only by the PLL control reset. The ``reg_clk`` side also drops its internal
 request as soon as it has latched the acknowledge, so the main-clock side
-cannot run an acknowledged request again after a main reset. A new request
-still waits until ``reg_req_i`` is low and both acknowledge lines are low.
-This relies on the main clock seeing a dropped request for 3 ``reg_clk``
-periods, which holds for any main clock of 10 MHz or more, and on each main
-reset lasting at least 64 cycles.
+cannot run an acknowledged request again after a main reset. Last, the
+``reg_clk`` side notes a withdrawal (``reg_req_i`` low before the
+acknowledge) in a flag, lets the access run to its end and then returns to
+idle without an acknowledge. A new request is accepted only once the
+previous access has ended, with ``reg_req_i`` low after its acknowledge or
+at the end of a withdrawn one, and both acknowledge lines are low.
+
+A port reset drops the internal request on the third ``reg_clk`` edge after
+``rst_reg_ni`` falls. If that cuts a request to the main clock before its
+acknowledge has come back, the main-clock side can still copy the holding
+registers up to two of its edges after the request falls, 200 ns at 10 MHz.
+The ``reg_clk`` side therefore accepts the next request, and loads the
+holding registers, at the eighth ``reg_clk`` edge after the cut at the
+earliest (320 ns at 25 MHz). No holding register then changes while it may
+still be copied, and the main-clock side has seen the dropped request before
+the next one rises. This holds for any main clock of 10 MHz or more, and
+relies on each main reset lasting at least 64 cycles.
 
 ================  ==========================================================================
 Reset             Minimum length
@@ -635,7 +647,9 @@ Reset             Minimum length
                   their reset values on a ``reg_clk`` edge and the PLL sees its 100 ns
                   minimum reset
 ``rst_reg_ni``    4 ``reg_clk`` periods (160 ns): two synchronizer stages, one edge to
-                  clear the request state and one of margin
+                  clear the request state and one of margin. The wait of eight edges
+                  after a cut request counts on past the reset's end, so it needs no
+                  longer reset
 ================  ==========================================================================
 
 The main reset needs no minimum of its own, because it lasts at least until
@@ -741,10 +755,12 @@ Most of the power goes into clock pins: at the typical corner a flop's clock
 pin costs about 5 uW at 120 MHz whether or not the flop takes a new value.
 Registers that load in a small share of cycles therefore sit behind clock
 gates (``clock_gate``, test enable on ``scan_en_i``) and have no hold mux.
-A gate opens in the cycles in which its registers load, and also while the
-main reset is asserted, so that its registers clear on a clock edge in a
-simulation that starts with the reset already low. Registers that load on
-every valid sample or in every cycle keep the plain clock.
+A gate opens in the cycles in which its registers load and, where those
+registers have a reset (every gate but those of the register port's holding,
+copy and read-data registers), also while the main reset is asserted, so
+that they clear on a clock edge in a simulation that starts with the reset
+already low. Registers that load on every valid sample or in every cycle keep
+the plain clock.
 
 =====================  ======================================  ==========================  =====
 Unit                   Registers                               Gate opens                  Share
