@@ -4,6 +4,7 @@ TOP_BACKEND_FLOW := $(TOP_FLOW) $(addprefix flow/top/,corner_views.tcl clock_del
                     $(addprefix flow/common/,kit_corners.tcl global_repair.tcl detail_route.tcl) \
                     $(PNR_HOOKS)
 TOP_BACKEND_ENV   = $(TOP_ENV) FLOW_HOOKS=$(PNR_HOOKS)
+TOP_CAPTURE_SDC  := constraints/$(TOP).capture.sdc
 KLAYOUT          ?= klayout
 
 # Trunk, spine, local trees and padding, repair at both corners
@@ -29,15 +30,27 @@ $(TOP_BUILD)/eco/inputs.sum: $(TOP_BUILD)/route/inputs.sum FORCE
 	$(call stamp,$< $(TOP_BACKEND_FLOW) flow/top/eco.tcl,$(value pnr_run))
 
 $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.sum | $(TOP_BUILD)/route/$(TOP).odb
-	$(TOP_BACKEND_ENV) $(call pnr_run,flow/top/eco.tcl,$(@D)/eco.log) > /dev/null \
+	$(TOP_BACKEND_ENV) FLOW_ECO_STAGE=eco FLOW_ECO_INPUT=route \
+	$(call pnr_run,flow/top/eco.tcl,$(@D)/eco.log) > /dev/null \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+	cat $(@D)/summary.rpt
+
+# The same on the capture constraints, where rst_ni is timed against both
+# clocks at the tester's 0 ns minimum, which the functional ones leave out
+$(TOP_BUILD)/eco_capture/inputs.sum: $(TOP_BUILD)/eco/inputs.sum FORCE
+	$(call stamp,$< $(TOP_BACKEND_FLOW) flow/top/eco.tcl $(TOP_CAPTURE_SDC),$(value pnr_run))
+
+$(TOP_BUILD)/eco_capture/$(TOP).odb: $(TOP_BUILD)/eco_capture/inputs.sum | $(TOP_BUILD)/eco/$(TOP).odb
+	$(TOP_BACKEND_ENV) FLOW_SDC=$(TOP_CAPTURE_SDC) FLOW_ECO_STAGE=eco_capture FLOW_ECO_INPUT=eco \
+	$(call pnr_run,flow/top/eco.tcl,$(@D)/eco.log) > /dev/null \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
 	cat $(@D)/summary.rpt
 
 # Fill, final database and netlist, parasitics at every corner
-$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/eco/inputs.sum FORCE
+$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/eco_capture/inputs.sum FORCE
 	$(call stamp,$< $(TOP_BACKEND_FLOW) flow/top/finish.tcl,$(value pnr_run) $(QUAD_CORNERS))
 
-$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/final/inputs.sum | $(TOP_BUILD)/eco/$(TOP).odb
+$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/final/inputs.sum | $(TOP_BUILD)/eco_capture/$(TOP).odb
 	$(TOP_BACKEND_ENV) FLOW_CORNERS="$(QUAD_CORNERS)" \
 	$(call pnr_run,flow/top/finish.tcl,$(@D)/finish.log) > /dev/null \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
@@ -80,7 +93,7 @@ help-top-backend:
 
 top-cts:            $(TOP_BUILD)/cts/$(TOP).odb
 top-route:          $(TOP_BUILD)/route/$(TOP).odb
-top-eco:            $(TOP_BUILD)/eco/$(TOP).odb
+top-eco:            $(TOP_BUILD)/eco/$(TOP).odb $(TOP_BUILD)/eco_capture/$(TOP).odb
 top-finish:         $(TOP_BUILD)/final/$(TOP).odb
 top-gds:            $(TOP_BUILD)/final/$(TOP).gds
 top-routed-picture: $(TOP_BUILD)/picture/$(TOP)_routed.png

@@ -1,6 +1,9 @@
 # Top hold ECO on the routed database, on its own extracted parasitics at slow and fast
-set stage_name  eco
-set input_stage route
+# It runs once with the functional constraints on the routed database and
+# once more with the capture constraints on the result, as make names the
+# stages.
+set stage_name  $::env(FLOW_ECO_STAGE)
+set input_stage $::env(FLOW_ECO_INPUT)
 source [file dirname [file normalize [info script]]]/session.tcl
 
 # Parasitics at slow and fast
@@ -20,7 +23,7 @@ proc read_corner_spefs {nominal_file} {
     read_spef -corner $name $::stage/${::design}_$cells.spef
   }
 }
-read_corner_spefs $::env(FLOW_DIR)/route/$design.spef
+read_corner_spefs $::env(FLOW_DIR)/$input_stage/$design.spef
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
 

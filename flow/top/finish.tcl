@@ -10,7 +10,7 @@ file mkdir $stage
 
 source $flow_common/kit_corners.tcl
 source $flow_top/corner_views.tcl
-read_db $::env(FLOW_DIR)/eco/$design.odb
+read_db $::env(FLOW_DIR)/eco_capture/$design.odb
 set clock_tree_built 1
 source $flow_common/constraints.tcl
 source $flow_common/parasitics.tcl
