@@ -251,7 +251,7 @@ and the sequencer is idle. A shot lasts until every partition has pulsed
 ``shot_done_o`` once. It ends at most 45 cycles after the last sample of its
 records is at the west edge, and a fire in a later cycle starts the next shot.
 A fire during a shot, during readout or while a frame is being released is
-ignored and counted in ``FIRE_IGNORED``. A fire while ``ARM`` is clear, or
+ignored, and counted in ``FIRE_IGNORED`` while ``ARM`` is set. A fire while ``ARM`` is clear, or
 during a memory self-test (from release 3.0), is ignored and not counted.
 
 The first shot of a frame latches ``SHOTS`` (N - 1) and is marked by
@@ -453,8 +453,8 @@ The controller and each stage have a clock gate of their own (``u_mbist``'s
 and ``u_mbist_stage``'s ``u_mbist_gate``). The controller's is open from the
 start to the cycle in which ``done`` sets, and a stage's is open while the
 command is active and one cycle more, in which the stage takes the idle
-command. Like every gate in the design, both are also open during the main
-reset. Outside a test no self-test flop is clocked, so the power of the
+command. Like every gate whose registers have a reset, both are also open
+during the main reset. Outside a test no self-test flop is clocked, so the power of the
 workload does not change.
 
 Every macro pin of the test comes from a flop of the stage
