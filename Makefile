@@ -42,6 +42,7 @@ include flow/power_table.mk
 include flow/power.mk
 include flow/proofs.mk
 include flow/acc_proof.mk
+include flow/regport_bench.mk
 
 .PHONY: help ci ci-flow ci-quad-function ci-top-function
 
