@@ -38,5 +38,5 @@ CI_TARGETS += regport-bench regport-bench-case
 help: help-regport-bench
 .PHONY: help-regport-bench
 help-regport-bench:
-	@echo "make regport-bench       the register port alone: port resets cutting a main-clock write at 10 MHz"
+	@echo "make regport-bench       the register port alone: a port reset cutting a main-clock write, and withdrawn accesses"
 	@echo "make regport-bench-case  the same on a port that takes a request at once after its reset, which must fail"

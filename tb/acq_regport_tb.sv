@@ -1,10 +1,11 @@
-// Testbench of acq_regport alone: a port reset that cuts a main-clock write
+// Testbench of acq_regport alone: cut and withdrawn accesses
 `timescale 1ns/1ps
 
 module acq_regport_tb;
 
   localparam realtime REG_PERIOD     = 40.0;
-  localparam realtime MAIN_PERIOD    = 100.0;
+  localparam realtime SLOW_PERIOD    = 100.0;
+  localparam realtime FAST_PERIOD    = 25.0 / 3.0;
   localparam realtime RST_REG_MIN_NS = 160.0;
   localparam int      DONE_LATENCY   = 3;
 
@@ -77,6 +78,7 @@ module acq_regport_tb;
   // Both stop low between cases and start again with the main clock
   // main_delay after the register clock, which sets their phase.
   bit      clocks_on = 1'b0;
+  realtime main_period = SLOW_PERIOD;
   realtime reg_start = 0.0;
   realtime main_start = 0.0;
 
@@ -101,9 +103,9 @@ module acq_regport_tb;
       #(main_start - $realtime);
       while (clocks_on) begin
         clk_i = 1'b1;
-        #(MAIN_PERIOD / 2.0);
+        #(main_period / 2.0);
         clk_i = 1'b0;
-        #(MAIN_PERIOD / 2.0);
+        #(main_period / 2.0);
       end
     end
   end
@@ -114,7 +116,7 @@ module acq_regport_tb;
       repeat (8) @(posedge clk_i);
     end
     clocks_on = 1'b0;
-    #(2.0 * MAIN_PERIOD);
+    #(2.0 * SLOW_PERIOD);
     reg_start = $realtime + 10.0;
     main_start = reg_start + main_delay;
     clocks_on = 1'b1;
@@ -255,6 +257,107 @@ module acq_regport_tb;
     end
   endtask
 
+  // Withdrawn accesses
+  // A request that is high for edges register clock edges and low at the
+  // next one, followed at once by another access of one of four kinds
+  localparam logic [31:0] ID_VALUE       = 32'h4143_5131;
+  localparam logic [9:0]  WITHDRAW_READ  = 10'h101;
+  localparam logic [9:0]  WITHDRAW_WRITE = 10'h132;
+  localparam logic [9:0]  FOLLOW_MAIN    = 10'h192;
+  localparam logic [9:0]  FOLLOW_LOCAL   = 10'h00E;
+
+  task automatic withdrawn_case(input string step, input bit local_side, input bit write, input int edges,
+                                input logic [1:0] follow, output bit acked);
+    logic [9:0]  address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [9:0]  follow_address;
+    logic [31:0] follow_value;
+    logic [31:0] rdata;
+
+    address = local_side ? (write ? 10'h00F : 10'h003) : (write ? WITHDRAW_WRITE : WITHDRAW_READ);
+    old_value = bank[WITHDRAW_WRITE];
+    new_value = ~old_value;
+    follow_address = follow[1] ? (follow[0] ? FOLLOW_LOCAL : 10'h000) : FOLLOW_MAIN;
+    follow_value = 32'h0F00_0000 | 32'(edges);
+    bank_writes = 0;
+    case_name = step;
+
+    // The acknowledge lines of the last access fall first
+    repeat (4 + int'(main_period / 10.0)) @(negedge reg_clk_i);
+    reg_req_i = 1'b1;
+    reg_we_i = write;
+    reg_addr_i = address;
+    reg_wdata_i = new_value;
+    acked = 1'b0;
+    for (int n = 0; n < edges && !acked; n++) begin
+      @(negedge reg_clk_i);
+      acked = reg_ack_o === 1'b1;
+    end
+    reg_req_i = 1'b0;
+    if (acked) begin
+      while (reg_ack_o !== 1'b0) begin
+        @(negedge reg_clk_i);
+      end
+      repeat (8) @(posedge clk_i);
+      if (write && !local_side && bank[WITHDRAW_WRITE] !== new_value) begin
+        fail({step, ": acknowledged write not done"});
+      end
+      return;
+    end
+    @(posedge reg_clk_i);
+    #1.0;
+    if (reg_ack_o !== 1'b0) begin
+      fail({step, ": withdrawn access acknowledged"});
+    end
+
+    port_access(follow[0], follow_address, follow_value, rdata);
+    repeat (8) @(posedge clk_i);
+    if (!follow[0] && rdata !== (follow[1] ? ID_VALUE : bank[FOLLOW_MAIN])) begin
+      fail($sformatf("%s: %03h reads %08h", step, follow_address, rdata));
+    end
+    if (follow == 2'b01 && bank[FOLLOW_MAIN] !== follow_value) begin
+      fail($sformatf("%s: %03h holds %08h after the write of %08h", step, FOLLOW_MAIN, bank[FOLLOW_MAIN],
+                     follow_value));
+    end
+    if (bank[WITHDRAW_WRITE] !== old_value && bank[WITHDRAW_WRITE] !== new_value) begin
+      fail($sformatf("%s: %03h holds %08h", step, WITHDRAW_WRITE, bank[WITHDRAW_WRITE]));
+    end
+    for (int n = 0; n < bank_writes && n < 16; n++) begin
+      if (!(write_address[n] == WITHDRAW_WRITE && write_data[n] == new_value) &&
+          !(write_address[n] == FOLLOW_MAIN && write_data[n] == follow_value)) begin
+        fail($sformatf("%s: mixed write of %08h to %03h", step, write_data[n], write_address[n]));
+      end
+    end
+  endtask
+
+  task automatic withdrawal_sweep(input realtime period);
+    string step;
+    bit acked;
+    int count;
+    count = 0;
+    main_period = period;
+    start_clocks(0.0);
+    for (int local_side = 0; local_side < 2; local_side++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int follow = 0; follow < 4; follow++) begin
+          acked = 1'b0;
+          for (int edges = 1; !acked && edges <= 100; edges++) begin
+            step = $sformatf("main clock %0.3f ns, %s %s withdrawn after %0d edges, then %s %s", period,
+                             local_side ? "register-clock" : "main-clock", write ? "write" : "read", edges,
+                             follow[1] ? "register-clock" : "main-clock", follow[0] ? "write" : "read");
+            withdrawn_case(step, local_side, write, edges, 2'(follow), acked);
+            count++;
+          end
+          if (!acked) begin
+            fail({step, ": never acknowledged while held"});
+          end
+        end
+      end
+    end
+    $display("withdrawal sweep, main clock %0.3f ns: %0d cases", period, count);
+  endtask
+
   initial begin
     logic [31:0] rdata;
     int main_copies;
@@ -293,6 +396,9 @@ module acq_regport_tb;
     end
 
     $display("%0d phases, %0d copy edges checked", PHASES, copies);
+
+    withdrawal_sweep(SLOW_PERIOD);
+    withdrawal_sweep(FAST_PERIOD);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -303,7 +409,7 @@ module acq_regport_tb;
 
   // Watchdog
   initial begin
-    #(2.0e6);
+    #(5.0e6);
     fail("watchdog: the bench did not end");
     $finish;
   end
