@@ -773,6 +773,150 @@ module acq_tb;
     reg_check(ID, ID_VALUE);
     reg_check(PLL_CTRL, PLL_CTRL_RESET);
     reg_check(STATUS, 32'h1);
+    withdrawal_sweep("120 MHz", 1'b1, 4);
+  endtask
+
+  // Withdrawn accesses
+
+  // Raises a request for edges register clock edges and lowers it before
+  // the next edge. acked tells that the acknowledge came while the request
+  // was still up, so that the access ended as usual. The port takes a
+  // request only once the acknowledge lines of the last access are low,
+  // which takes a few edges after reg_ack_o fell, so the request waits
+  // settle edges to be taken at its first edge.
+  task automatic withdrawn_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                                  input int edges, input int settle, output bit acked);
+    acked = 1'b0;
+    repeat (settle + 1) @(negedge reg_clk_i);
+    reg_req_i = 1'b1;
+    reg_we_i = write;
+    reg_addr_i = address;
+    reg_wdata_i = data;
+    for (int n = 0; n < edges && !acked; n++) begin
+      @(negedge reg_clk_i);
+      acked = reg_ack_o === 1'b1;
+    end
+    reg_req_i = 1'b0;
+    if (acked) begin
+      while (reg_ack_o !== 1'b0) begin
+        @(negedge reg_clk_i);
+      end
+      return;
+    end
+
+    // The next request rises at the falling edge after this one
+    @(posedge reg_clk_i);
+    #1.0;
+    if (reg_ack_o !== 1'b0) begin
+      fail($sformatf("access to %03h withdrawn after %0d edges is acknowledged", address, edges));
+    end
+  endtask
+
+  // The request that follows a withdrawn one at once. A watchdog ends it,
+  // and a port reset then clears the port for the next case.
+  localparam int FOLLOW_LIMIT = 300;
+
+  task automatic follow_access(input string step, input bit write, input logic [9:0] address,
+                               input logic [31:0] data, output logic [31:0] rdata);
+    bit acked;
+    reg_access(write, address, data, rdata, acked, FOLLOW_LIMIT);
+    if (!acked) begin
+      fail($sformatf("%s: %s of %03h not acknowledged within %0d edges", step, write ? "write" : "read",
+                     address, FOLLOW_LIMIT));
+      pulse_port_reset(RST_REG_MIN_NS);
+    end
+  endtask
+
+  // Every register value that the sweep uses is distinct, so that an
+  // acknowledge carrying another register's data is seen
+  localparam logic [9:0] WITHDRAW_MAIN   = 10'h132;
+  localparam logic [9:0] WITHDRAW_READ   = 10'h101;
+  localparam logic [9:0] WITHDRAW_LOCAL  = 10'h00F;
+  localparam logic [9:0] FOLLOW_MAIN     = 10'h192;
+  localparam logic [9:0] FOLLOW_LOCAL    = 10'h00E;
+  localparam logic [31:0] THRESH_MASK    = 32'h0000_07FF;
+
+  // With every_follow_up clear, a main-clock access withdrawn after a given
+  // number of edges is followed by one of the four kinds of access in turn,
+  // which keeps the run at the slow main clock short
+  task automatic withdrawal_sweep(input string clock, input bit every_follow_up, input int settle);
+    logic [31:0] rdata;
+    logic [31:0] withdraw_value;
+    logic [31:0] follow_value;
+    logic [31:0] written;
+    logic [9:0]  address;
+    logic [9:0]  follow_address;
+    logic [1:0]  follow;
+    string step;
+    bit acked;
+    int count;
+
+    reg_write(WITHDRAW_READ, 32'h0A5);
+    reg_write(WITHDRAW_MAIN, 32'h155);
+    reg_write(FOLLOW_MAIN, 32'h400);
+    withdraw_value = 32'h155;
+    follow_value = 32'h400;
+    count = 0;
+
+    for (int local_side = 0; local_side < 2; local_side++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int turn = 0; turn < (every_follow_up || local_side ? 4 : 1); turn++) begin
+          acked = 1'b0;
+          for (int edges = 1; !acked; edges++) begin
+            follow = every_follow_up || local_side ? 2'(turn) : 2'(edges + 2 + write);
+            step = $sformatf("%s, %s %s withdrawn after %0d edges, then %s %s", clock,
+                             local_side ? "register-clock" : "main-clock", write ? "write" : "read", edges,
+                             follow[1] ? "register-clock" : "main-clock", follow[0] ? "write" : "read");
+            if (edges > 100) begin
+              fail({step, ": never acknowledged while held"});
+              break;
+            end
+            address = local_side ? (write ? WITHDRAW_LOCAL : REVISION) : (write ? WITHDRAW_MAIN : WITHDRAW_READ);
+            written = withdraw_value ^ THRESH_MASK;
+            withdrawn_access(write, address, written, edges, settle, acked);
+            if (acked) begin
+              if (write && !local_side) begin
+                reg_check(WITHDRAW_MAIN, written);
+                withdraw_value = written;
+              end
+              break;
+            end
+
+            // Follow at once
+            follow_address = follow[1] ? (follow[0] ? FOLLOW_LOCAL : ID) : FOLLOW_MAIN;
+            if (follow[0] && !follow[1]) begin
+              follow_value = 32'h400 | ((follow_value + 32'h1) & 32'hFF);
+            end
+            follow_access(step, follow[0], follow_address, follow_value, rdata);
+            if (!follow[0] && rdata !== (follow[1] ? ID_VALUE : follow_value)) begin
+              fail($sformatf("%s: %03h reads %08h, expected %08h", step, follow_address, rdata,
+                             follow[1] ? ID_VALUE : follow_value));
+            end
+            count++;
+
+            // Both registers after it
+            if (follow[0] && !follow[1]) begin
+              reg_read(FOLLOW_MAIN, rdata);
+              if (rdata !== follow_value) begin
+                fail($sformatf("%s: %03h reads %08h, expected %08h", step, FOLLOW_MAIN, rdata, follow_value));
+              end
+            end
+            if (write && !local_side) begin
+              reg_read(WITHDRAW_MAIN, rdata);
+              if (rdata !== withdraw_value && rdata !== written) begin
+                fail($sformatf("%s: %03h reads %08h, neither %08h nor %08h", step, WITHDRAW_MAIN, rdata,
+                               withdraw_value, written));
+              end
+              withdraw_value = rdata;
+            end
+            if (write && local_side) begin
+              reg_check(WITHDRAW_LOCAL, 32'h0);
+            end
+          end
+        end
+      end
+    end
+    $display("withdrawal sweep at %s: %0d cases", clock, count);
   endtask
 
   // Resets in mid-traffic
@@ -1112,6 +1256,19 @@ module acq_tb;
     for (int delay = 0; delay < 3; delay++) begin
       cut_access(32'(CHANNEL_RESET[GAIN_OFFSET]), delay);
     end
+    reg_check(STATUS, 32'h1);
+
+    // Withdrawn accesses at 10 MHz, the slowest main clock: DIVQ 1 and
+    // DIVF 0 halve the reference. The main clock then rises with every
+    // other edge of the reference, so the phase check is off.
+    reg_write(PLL_CTRL, 32'h0000_0009);
+    reg_write(PLL_CTRL, 32'h0000_0401);
+    reg_write(PLL_CTRL, 32'h0000_0400);
+    reg_check(PLL_CTRL, 32'h0000_0400);
+    wait_main_ready();
+    phase_check = 1'b0;
+    measure_period(2.0 * ref_half * 2.0);
+    withdrawal_sweep("10 MHz", 1'b0, 12);
     reg_check(STATUS, 32'h1);
   endtask
 
