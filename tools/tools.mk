@@ -29,6 +29,12 @@ sim_run = $(SIM) sim --threads $(THREADS) --top $(1) $(2) > $(3) 2>&1
 sim_define  = -D$(1)
 sim_include = -I$(1)
 sim_top     = --top $(1)
+sim_timescale = --timescale $(1)
+
+# Random start: $(call sim_random_start,module,seed) starts every flop in the
+# module's instances from values drawn from the seed, in two states, and
+# seeds the bench's random numbers with it too
+sim_random_start = --seed $(2) --two-state=random:$(2) --two-state-module $(1)
 
 # The kit's cell and SRAM models run with their specify blocks off. Their
 # delays are all zero, and the SRAM's hold checks then fire on every access.
