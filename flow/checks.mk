@@ -105,6 +105,64 @@ four-state-top-case: $(CHECKS)/cases/ack_without_reset/acq_regport.sv
 	@$(call sim_run,four_state_tb,$(CHECK_SIM) $(call rtl_with,rtl/acq_regport.sv,$<) checks/four_state_tb.sv,$(<D)/sim.log); \
 	status=$$?; $(call case_result,$(<D)/sim.log,$$status,^FAIL  reg_ack_o)
 
+# Power-up from random starts
+# The main bench's power-up case holds both resets low from time zero, so no
+# flop sees a reset edge and every register clears only if its clock runs
+# during the main reset. Sign-off runs it from one random start, so here it
+# runs from one two-state random start of every flop in the top for each
+# seed, four seeds at a time. A failing seed fails the check.
+POWER_UP_DIR   := $(CHECKS)/power_up
+POWER_UP_SEEDS := $(shell seq 1 16)
+POWER_UP_LANES := 4
+POWER_UP_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+POWER_UP_BENCH := tb/sram_bench.sv tb/sram_macro_model.sv tb/acq_tb.sv
+POWER_UP_SIM   := $(SIM_MODEL_OPTIONS) $(call sim_define,FUNCTIONAL) $(call sim_timescale,1ns/1ps) \
+                  $(call sim_include,tb) $(POWER_UP_CELLS)
+
+# $(call power_up_run,rtl files,folder): one log and exit status a seed, then a line a seed
+power_up_run = mkdir -p $(2) && rm -f $(2)/seed_*; \
+	printf '%s\n' $(POWER_UP_SEEDS) | xargs -P $(POWER_UP_LANES) -I SEED sh -c \
+	  '$(call sim_run,acq_tb,$(POWER_UP_SIM) $(call sim_random_start,$(TOP),SEED) $(1) $(POWER_UP_BENCH) \
+	  +test=power_up,$(2)/seed_SEED.log); echo $$? > $(2)/seed_SEED.status'; \
+	for seed in $(POWER_UP_SEEDS); do \
+	  if test "$$(cat $(2)/seed_$$seed.status)" = 0 && grep -q '^BENCH PASS' $(2)/seed_$$seed.log; then \
+	    echo "PASS  seed $$seed"; \
+	  else \
+	    echo "FAIL  seed $$seed: $$(grep -m 1 -e '^BENCH FAIL' -e 'rror' $(2)/seed_$$seed.log)"; \
+	  fi; \
+	done > $(2)/seeds.log; \
+	passed=$$(grep -c '^PASS' $(2)/seeds.log); \
+	grep '^FAIL' $(2)/seeds.log; \
+	echo "power-up: $$passed of $(words $(POWER_UP_SEEDS)) seeds passed"
+
+power-up: THREADS := 1
+power-up: $(CHECK_TOP_RTL) $(POWER_UP_BENCH)
+	@$(call power_up_run,$(CHECK_TOP_RTL),$(POWER_UP_DIR)); \
+	test $$passed -eq $(words $(POWER_UP_SEEDS))
+
+# The top's clock gates lose their main-reset term, as before the specification
+# asked for it. The self-test flag's gate had it already and keeps it.
+POWER_UP_GATED := rtl/acq_shotseq.sv rtl/acq_readout.sv rtl/acq_receive_buffer.sv rtl/acq_regbank.sv
+POWER_UP_CASE  := $(CHECKS)/cases/gates_closed_in_reset
+
+$(POWER_UP_CASE)/%.sv: rtl/%.sv
+	mkdir -p $(@D)
+	sed -e '/mbist_start/b' -e 's/^\( *\.en_i *\)(\(.*\)) || !rst_ni)/\1\2)/' -e 's/ || !rst_ni)/)/' $< > $@
+	! cmp -s $< $@
+
+power-up-case: THREADS := 1
+power-up-case: $(patsubst rtl/%,$(POWER_UP_CASE)/%,$(POWER_UP_GATED)) $(POWER_UP_BENCH)
+	@$(call power_up_run,$(filter-out $(POWER_UP_GATED),$(CHECK_TOP_RTL)) \
+	  $(patsubst rtl/%,$(POWER_UP_CASE)/%,$(POWER_UP_GATED)),$(POWER_UP_CASE)); \
+	test $$passed -lt $(words $(POWER_UP_SEEDS)) \
+	&& grep -Eq '^FAIL  seed [0-9]+: BENCH FAIL (register 01[234] reads|frame 0 channel)' $(POWER_UP_CASE)/seeds.log \
+	&& echo "case failed as planted: registers or the first frame keep their random start"
+
+CI_TARGETS += power-up power-up-case
+
+.PHONY: power-up power-up-case
+
 # Metal revision on the netlists
 # Sign-off runs the extra testbenches on the RTL alone, so the one that reads
 # REVISION by name also runs here on the synthesized and the final top.
@@ -650,3 +708,4 @@ help-checks:
 	@echo "make top-spare-check-wiring-case   a tie net on Metal4 fails"
 	@echo "make quad-floorplan-check-stage-case   a self-test stage far from its SRAM fails"
 	@echo "make pins-kept-outline-case   a pin out of order on a grown die fails, the die alone passes"
+	@echo "make power-up | power-up-case   the bench's power-up in reset from 16 random starts, and with the top's gates shut in reset"

@@ -69,9 +69,10 @@ module acq_tb;
   logic [3:0]   rec_chan_o;
   logic         rec_ready_i;
   logic         fire_i;
-  // Start high so that the first reset has an edge, whatever the start state
-  logic         rst_ni = 1'b1;
-  logic         rst_reg_ni = 1'b1;
+  // Start high so that the first reset has an edge, whatever the start state,
+  // except in the runs that power up with both resets already low
+  logic         rst_ni = !power_up_in_reset();
+  logic         rst_reg_ni = !power_up_in_reset();
   logic         reg_clk_i;
   logic         reg_req_i;
   logic         reg_we_i;
@@ -146,6 +147,10 @@ module acq_tb;
   realtime last_ack_time = 0.0;
   longint  last_ack_cycle = 0;
   bit      port_busy = 1'b0;
+
+  function automatic bit power_up_in_reset();
+    return $test$plusargs("test=reset_min") || $test$plusargs("test=power_up");
+  endfunction
 
   // Failure report
   function automatic void fail(input string reason);
@@ -905,6 +910,30 @@ module acq_tb;
   endtask
 
   // Resets at their minimum length
+
+  // Power-up with both resets low from time zero and both clocks running. No
+  // flop sees a reset edge, so a register clears only if its clock runs
+  // during the main reset, gated clocks included.
+  //
+  // The lock filter that asserts the main reset runs on the PLL's clock,
+  // which stops while rst_ni is low, so in simulation the main domain may run
+  // its first few cycles from the random start before the reset acts. The
+  // design's assertions stay off until the main reset has ended.
+  task automatic test_power_up();
+    $assertoff(0, dut);
+    #(RST_REG_MIN_NS);
+    rst_reg_ni = 1'b1;
+    #(RST_MIN_NS - RST_REG_MIN_NS);
+    rst_ni = 1'b1;
+    wait_main_ready();
+    $asserton(0, dut);
+    reg_check(SEQ_STATUS, 32'h0);
+    reg_check(FIRE_IGNORED, 32'h0);
+    reg_check(SHOT_COUNT, 32'h0);
+    reg_check(STALL_COUNT, 32'h0);
+    reg_check(MBIST, 32'h0);
+    play_case("average", 1);
+  endtask
 
   // A write with a reset started offset ns after the request rises. The
   // register must end old or new, and its neighbour untouched. A write that
@@ -1685,13 +1714,18 @@ module acq_tb;
     // that is low from the start gives them no edge. Test mode bypasses the
     // reset synchronizers and retiming flops for the first nanosecond, while
     // every clock is still stopped, so the first edge of the resets reaches
-    // every flop as a level-sensitive reset would.
-    scan_mode_i = 1'b1;
-    #1.0;
-    rst_ni = 1'b0;
-    rst_reg_ni = 1'b0;
-    #1.0;
-    scan_mode_i = 1'b0;
+    // every flop as a level-sensitive reset would. The power-up runs skip
+    // this and keep both resets low from time zero.
+    if (power_up_in_reset()) begin
+      scan_mode_i = 1'b0;
+    end else begin
+      scan_mode_i = 1'b1;
+      #1.0;
+      rst_ni = 1'b0;
+      rst_reg_ni = 1'b0;
+      #1.0;
+      scan_mode_i = 1'b0;
+    end
     foreach (channel_beats[c]) channel_beats[c] = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1699,7 +1733,12 @@ module acq_tb;
     end
     $display("test %s", test_name);
 
-    bring_up();
+    if (power_up_in_reset()) begin
+      test_power_up();
+    end
+    if (test_name != "power_up") begin
+      bring_up();
+    end
     case (test_name)
       "workload": play_case("workload");
       // The gaps case shares this run, since a configuration runs at most twelve
@@ -1728,6 +1767,8 @@ module acq_tb;
       "regs": test_registers();
       "resets": test_resets();
       "reset_min": test_reset_min();
+      // The power-up alone, which make runs from many random starts
+      "power_up": ;
       "pll": test_pll();
       "stall_count": test_stall_count();
       "mbist": test_mbist();
