@@ -457,6 +457,10 @@ module acq_quad_tb;
     end
   endtask
 
+  // Main resets that the bench asserts in mid-test, each of which drops
+  // A_BIST_EN on all four SRAMs
+  int mid_test_resets = 0;
+
   task automatic test_mbist();
     logic [15:0] word;
     longint start;
@@ -515,6 +519,7 @@ module acq_quad_tb;
     wait_bist_operations(5000);
     @(negedge clk_i);
     rst_ni = 1'b0;
+    mid_test_resets++;
     #1.0;
     check_pins_idle("at the main reset");
     repeat (4) @(negedge clk_i);
@@ -544,6 +549,38 @@ module acq_quad_tb;
     scan_mode_i = 1'b0;
     rst_ni = 1'b1;
     repeat (4) @(negedge clk_i);
+  endtask
+
+  // A main reset of 200 ns at a random point of a test, with clk_i running
+  // through it
+  localparam realtime RESET_NS = 200.0;
+
+  task automatic test_mbist_reset();
+    logic [15:0] word;
+    longint start;
+    int operations;
+    operations = $urandom_range(1, 9000);
+    quad_mbist_start("reset at a random point", start);
+    wait_bist_operations(operations);
+    @(negedge clk_i);
+    #(real'($urandom_range(0, 3000)) / 1000.0);
+    $display("main reset %0d BIST operations into a test", sram_bench::bist_operations(0) - reads_before[0] -
+             writes_before[0]);
+    rst_ni = 1'b0;
+    mid_test_resets++;
+    #1.0;
+    check_pins_idle("at the main reset at a random point");
+    #(RESET_NS - 1.0);
+    rst_ni = 1'b1;
+    repeat (4) @(negedge clk_i);
+    activity_mark();
+    partition_word(1'b0, 16'h0, word);
+    if (word !== 16'h0) begin
+      fail($sformatf("partition word reads %04h after a main reset at a random point of a test", word));
+    end
+    repeat (100) @(negedge clk_i);
+    check_activity("after a main reset at a random point of a test", 0, 0);
+    check_pins_idle("after a main reset at a random point of a test");
   endtask
 
   task automatic shot_settings();
@@ -579,14 +616,6 @@ module acq_quad_tb;
              peak[3]);
   endtask
 
-  // Main reset for the SRAM model's rule on A_BIST_EN
-  always @(rst_ni) begin
-    sram_bench::main_reset = rst_ni !== 1'b1;
-    if (rst_ni !== 1'b1) begin
-      sram_bench::main_resets++;
-    end
-  end
-
   // Watchdog
   initial begin
     #(4_000_000.0);
@@ -608,6 +637,7 @@ module acq_quad_tb;
     test_settings();
     run_frame();
     test_mbist();
+    test_mbist_reset();
 
     // A frame after the self-test and its reset, on the memories it left
     test_settings();
@@ -615,6 +645,10 @@ module acq_quad_tb;
     if (sram_bench::rule_errors != 0) begin
       fail($sformatf("%0d breaches of the A_BIST_EN rule, the first: %s", sram_bench::rule_errors,
                      sram_bench::first_rule_error));
+    end
+    if (sram_bench::reset_drops != 4 * mid_test_resets) begin
+      fail($sformatf("A_BIST_EN dropped by a reset %0d times, for %0d main resets in mid-test on 4 SRAMs",
+                     sram_bench::reset_drops, mid_test_resets));
     end
 
     if (errors == 0) begin

@@ -1530,11 +1530,16 @@ module acq_tb;
     fire_i = 1'b0;
   endtask
 
+  // Main resets that the bench asserts in mid-test, each of which drops
+  // A_BIST_EN on all sixteen SRAMs
+  int mid_test_resets = 0;
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] gain;
     longint start;
     realtime test_from;
+    int operations;
 
     check_macros();
     reg_check(MBIST, 32'h0);
@@ -1623,6 +1628,7 @@ module acq_tb;
     wait_bist_operations(3000);
     reg_check(MBIST, 32'h0200_0005);
     rst_ni = 1'b0;
+    mid_test_resets++;
     expect_quiet = 1'b1;
     #1.0;
     check_pins_idle("at the main reset");
@@ -1671,6 +1677,32 @@ module acq_tb;
     check_fault_acted("coupled cells");
     sram_bench::clear_fault();
     mbist_run("no fault again", 16'h0000);
+
+    // A main reset at a random point of a test started with ARM 0 and no
+    // frame. The test stops, the models count the fall of A_BIST_EN apart,
+    // and the frame after the reset is exact.
+    bring_up();
+    operations = $urandom_range(1, 9000);
+    activity_mark();
+    mbist_start("reset at a random point", start);
+    wait_bist_operations(operations);
+    @(negedge clk_adc_o);
+    #(real'($urandom_range(0, 3000)) / 1000.0);
+    $display("main reset %0d BIST operations into a test", sram_bench::bist_operations(0) - reads_before[0] -
+             writes_before[0]);
+    check_inside_test("the main reset at a random point");
+    rst_ni = 1'b0;
+    mid_test_resets++;
+    expect_quiet = 1'b1;
+    #1.0;
+    check_pins_idle("at the main reset at a random point");
+    #(RST_MIN_NS - 1.0);
+    rst_ni = 1'b1;
+    expect_quiet = 1'b0;
+    wait_main_ready();
+    reg_check(MBIST, 32'h0);
+    check_pins_idle("after the main reset at a random point");
+    play_case("average", 1);
   endtask
 
   function automatic void check_fault_acted(input string what);
@@ -1678,14 +1710,6 @@ module acq_tb;
       fail($sformatf("%s planted but never acted", what));
     end
   endfunction
-
-  // Main reset for the SRAM model's rule on A_BIST_EN
-  always @(rst_ni) begin
-    sram_bench::main_reset = rst_ni !== 1'b1;
-    if (rst_ni !== 1'b1) begin
-      sram_bench::main_resets++;
-    end
-  end
 
   // Watchdog
   initial begin
@@ -1778,6 +1802,10 @@ module acq_tb;
     if (sram_bench::rule_errors != 0) begin
       fail($sformatf("%0d breaches of the A_BIST_EN rule, the first: %s", sram_bench::rule_errors,
                      sram_bench::first_rule_error));
+    end
+    if (sram_bench::reset_drops != 16 * mid_test_resets) begin
+      fail($sformatf("A_BIST_EN dropped by a reset %0d times, for %0d main resets in mid-test on 16 SRAMs",
+                     sram_bench::reset_drops, mid_test_resets));
     end
 
     if (errors == 0) begin

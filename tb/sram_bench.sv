@@ -37,12 +37,8 @@ package sram_bench;
   longint  last_bist_edge [CHANNELS] = '{default: 0};
   bit     bist_pins_idle [CHANNELS] = '{default: 1'b0};
 
-  // Main reset as the bench drives it, and the number of times it was
-  // asserted. The reset stops a test at once and drops A_BIST_EN next to an
-  // operation, as the specification allows, while the main clock stops, so
-  // the models count such a fall of A_BIST_EN apart from the breaches.
-  bit main_reset = 1'b0;
-  int main_resets = 0;
+  // Falls of A_BIST_EN by a main reset in mid-test, which the specification
+  // allows next to an operation, counted apart from the breaches
   int reset_drops = 0;
 
   // Breaches of the rule on A_BIST_EN

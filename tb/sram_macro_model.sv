@@ -133,12 +133,27 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   // BIST enable rule
   // No operation (A_MEN or A_BIST_MEN high) in the cycle before or in the
   // cycle after A_BIST_EN changes, checked on the edges the macro acts on.
-  // A main reset may drop A_BIST_EN after an operation, which is counted
-  // apart.
-  bit   known = 1'b0;
-  logic mode_was;
-  logic operation_was;
-  int   resets_was = 0;
+  //
+  // Every BIST pin comes from a flop, so only the main reset can move
+  // A_BIST_EN between rising edges of A_CLK. A fall of A_BIST_EN and
+  // A_BIST_MEN together in a time step without a rising A_CLK edge is that
+  // reset stopping a test, which the specification allows after an
+  // operation, and is counted apart. A reset asserted in the very time step
+  // of a rising A_CLK edge looks like a synchronous change and is a breach.
+  //
+  // The model has no reset pin, and from a random start the pins may do
+  // anything until the reset acts. The rule is judged from the first time
+  // the pins have been idle on SETTLE_EDGES edges in a row, which every
+  // main reset gives and no start of a test comes close to.
+  localparam int SETTLE_EDGES = 8;
+
+  bit      known = 1'b0;
+  int      idle_edges = 0;
+  logic    mode_was;
+  logic    operation_was;
+  realtime clock_rise_time = -1.0;
+  realtime select_fall_time = -2.0;
+  realtime enable_fall_time = -3.0;
   // Rising edges of A_CLK, the clock of every operation
   longint edges = 0;
 
@@ -152,32 +167,44 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     $error("%s", text);
   endfunction
 
+  always @(negedge A_BIST_EN) begin
+    select_fall_time = $realtime;
+  end
+
+  always @(negedge A_BIST_MEN) begin
+    enable_fall_time = $realtime;
+  end
+
   always @(posedge A_CLK) begin
     logic operation;
-    bit   reset;
+    bit   reset_drop;
     operation = A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0;
-    reset = sram_bench::main_reset || sram_bench::main_resets != resets_was;
-    resets_was = sram_bench::main_resets;
+    reset_drop = mode_was === 1'b1 && A_BIST_EN === 1'b0 && select_fall_time == enable_fall_time &&
+                 select_fall_time != clock_rise_time;
+    clock_rise_time = $realtime;
     edges++;
 
-    // A four-state run sees unknown pins until the first reset
     if ($isunknown({A_MEN, A_BIST_EN, A_BIST_MEN})) begin
+      // A four-state run sees unknown pins until the first reset
       if (known) begin
         breach($sformatf("unknown enables (A_MEN %b, A_BIST_EN %b, A_BIST_MEN %b)", A_MEN, A_BIST_EN, A_BIST_MEN));
       end
-    end else begin
-      if (known && A_BIST_EN !== mode_was && (operation || operation_was)) begin
-        if (reset && mode_was === 1'b1 && !operation) begin
-          sram_bench::reset_drops++;
-        end else begin
-          breach($sformatf("A_BIST_EN %b to %b with an operation in the cycle %s", mode_was, A_BIST_EN,
-                           operation_was ? "before" : "after"));
-        end
+      idle_edges = 0;
+    end else if (!known) begin
+      idle_edges = A_BIST_EN === 1'b0 && !operation ? idle_edges + 1 : 0;
+      known = idle_edges >= SETTLE_EDGES;
+    end else if (A_BIST_EN !== mode_was && reset_drop) begin
+      if (operation) begin
+        breach("an operation in the cycle after the main reset dropped A_BIST_EN");
+      end else begin
+        sram_bench::reset_drops++;
       end
-      known = 1'b1;
-      mode_was = A_BIST_EN;
-      operation_was = operation;
+    end else if (A_BIST_EN !== mode_was && (operation || operation_was)) begin
+      breach($sformatf("A_BIST_EN %b to %b with an operation in the cycle %s", mode_was, A_BIST_EN,
+                       operation_was ? "before" : "after"));
     end
+    mode_was = A_BIST_EN;
+    operation_was = operation;
 
     // Activity by port
     if (channel >= 0) begin
