@@ -69,9 +69,10 @@ module acq_tb;
   logic [3:0]   rec_chan_o;
   logic         rec_ready_i;
   logic         fire_i;
-  // Start high so that the first reset has an edge, whatever the start state
-  logic         rst_ni = 1'b1;
-  logic         rst_reg_ni = 1'b1;
+  // Start high so that the first reset has an edge, whatever the start state,
+  // except in the runs that power up with both resets already low
+  logic         rst_ni = !power_up_in_reset();
+  logic         rst_reg_ni = !power_up_in_reset();
   logic         reg_clk_i;
   logic         reg_req_i;
   logic         reg_we_i;
@@ -146,6 +147,10 @@ module acq_tb;
   realtime last_ack_time = 0.0;
   longint  last_ack_cycle = 0;
   bit      port_busy = 1'b0;
+
+  function automatic bit power_up_in_reset();
+    return $test$plusargs("test=reset_min") || $test$plusargs("test=power_up");
+  endfunction
 
   // Failure report
   function automatic void fail(input string reason);
@@ -1050,6 +1055,30 @@ module acq_tb;
 
   // Resets at their minimum length
 
+  // Power-up with both resets low from time zero and both clocks running. No
+  // flop sees a reset edge, so a register clears only if its clock runs
+  // during the main reset, gated clocks included.
+  //
+  // The lock filter that asserts the main reset runs on the PLL's clock,
+  // which stops while rst_ni is low, so in simulation the main domain may run
+  // its first few cycles from the random start before the reset acts. The
+  // design's assertions stay off until the main reset has ended.
+  task automatic test_power_up();
+    $assertoff(0, dut);
+    #(RST_REG_MIN_NS);
+    rst_reg_ni = 1'b1;
+    #(RST_MIN_NS - RST_REG_MIN_NS);
+    rst_ni = 1'b1;
+    wait_main_ready();
+    $asserton(0, dut);
+    reg_check(SEQ_STATUS, 32'h0);
+    reg_check(FIRE_IGNORED, 32'h0);
+    reg_check(SHOT_COUNT, 32'h0);
+    reg_check(STALL_COUNT, 32'h0);
+    reg_check(MBIST, 32'h0);
+    play_case("average", 1);
+  endtask
+
   // A write with a reset started offset ns after the request rises. The
   // register must end old or new, and its neighbour untouched. A write that
   // is acknowledged only after rst_ni has risen must have been done.
@@ -1658,11 +1687,16 @@ module acq_tb;
     fire_i = 1'b0;
   endtask
 
+  // Main resets that the bench asserts in mid-test, each of which drops
+  // A_BIST_EN on all sixteen SRAMs
+  int mid_test_resets = 0;
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] gain;
     longint start;
     realtime test_from;
+    int operations;
 
     check_macros();
     reg_check(MBIST, 32'h0);
@@ -1751,6 +1785,7 @@ module acq_tb;
     wait_bist_operations(3000);
     reg_check(MBIST, 32'h0200_0005);
     rst_ni = 1'b0;
+    mid_test_resets++;
     expect_quiet = 1'b1;
     #1.0;
     check_pins_idle("at the main reset");
@@ -1799,6 +1834,32 @@ module acq_tb;
     check_fault_acted("coupled cells");
     sram_bench::clear_fault();
     mbist_run("no fault again", 16'h0000);
+
+    // A main reset at a random point of a test started with ARM 0 and no
+    // frame. The test stops, the models count the fall of A_BIST_EN apart,
+    // and the frame after the reset is exact.
+    bring_up();
+    operations = $urandom_range(1, 9000);
+    activity_mark();
+    mbist_start("reset at a random point", start);
+    wait_bist_operations(operations);
+    @(negedge clk_adc_o);
+    #(real'($urandom_range(0, 3000)) / 1000.0);
+    $display("main reset %0d BIST operations into a test", sram_bench::bist_operations(0) - reads_before[0] -
+             writes_before[0]);
+    check_inside_test("the main reset at a random point");
+    rst_ni = 1'b0;
+    mid_test_resets++;
+    expect_quiet = 1'b1;
+    #1.0;
+    check_pins_idle("at the main reset at a random point");
+    #(RST_MIN_NS - 1.0);
+    rst_ni = 1'b1;
+    expect_quiet = 1'b0;
+    wait_main_ready();
+    reg_check(MBIST, 32'h0);
+    check_pins_idle("after the main reset at a random point");
+    play_case("average", 1);
   endtask
 
   function automatic void check_fault_acted(input string what);
@@ -1806,14 +1867,6 @@ module acq_tb;
       fail($sformatf("%s planted but never acted", what));
     end
   endfunction
-
-  // Main reset for the SRAM model's rule on A_BIST_EN
-  always @(rst_ni) begin
-    sram_bench::main_reset = rst_ni !== 1'b1;
-    if (rst_ni !== 1'b1) begin
-      sram_bench::main_resets++;
-    end
-  end
 
   // Watchdog
   initial begin
@@ -1842,13 +1895,18 @@ module acq_tb;
     // that is low from the start gives them no edge. Test mode bypasses the
     // reset synchronizers and retiming flops for the first nanosecond, while
     // every clock is still stopped, so the first edge of the resets reaches
-    // every flop as a level-sensitive reset would.
-    scan_mode_i = 1'b1;
-    #1.0;
-    rst_ni = 1'b0;
-    rst_reg_ni = 1'b0;
-    #1.0;
-    scan_mode_i = 1'b0;
+    // every flop as a level-sensitive reset would. The power-up runs skip
+    // this and keep both resets low from time zero.
+    if (power_up_in_reset()) begin
+      scan_mode_i = 1'b0;
+    end else begin
+      scan_mode_i = 1'b1;
+      #1.0;
+      rst_ni = 1'b0;
+      rst_reg_ni = 1'b0;
+      #1.0;
+      scan_mode_i = 1'b0;
+    end
     foreach (channel_beats[c]) channel_beats[c] = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1856,7 +1914,12 @@ module acq_tb;
     end
     $display("test %s", test_name);
 
-    bring_up();
+    if (power_up_in_reset()) begin
+      test_power_up();
+    end
+    if (test_name != "power_up") begin
+      bring_up();
+    end
     case (test_name)
       "workload": play_case("workload");
       // The gaps case shares this run, since a configuration runs at most twelve
@@ -1885,6 +1948,8 @@ module acq_tb;
       "regs": test_registers();
       "resets": test_resets();
       "reset_min": test_reset_min();
+      // The power-up alone, which make runs from many random starts
+      "power_up": ;
       "pll": test_pll();
       "stall_count": test_stall_count();
       "mbist": test_mbist();
@@ -1894,6 +1959,10 @@ module acq_tb;
     if (sram_bench::rule_errors != 0) begin
       fail($sformatf("%0d breaches of the A_BIST_EN rule, the first: %s", sram_bench::rule_errors,
                      sram_bench::first_rule_error));
+    end
+    if (sram_bench::reset_drops != 16 * mid_test_resets) begin
+      fail($sformatf("A_BIST_EN dropped by a reset %0d times, for %0d main resets in mid-test on 16 SRAMs",
+                     sram_bench::reset_drops, mid_test_resets));
     end
 
     if (errors == 0) begin
