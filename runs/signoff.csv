@@ -17,16 +17,16 @@ acq_quad,wire_length_um,1.32578e+06
 acq_top,bench_frame_cycles,4174
 acq_top,bench_test_from_ns,6807
 acq_top,bench_test_to_ns,92967
-acq_top,cell_area_um2,389158
+acq_top,cell_area_um2,394389
 acq_top,core_area_um2,7.92369e+06
 acq_top,die_area_um2,7.99146e+06
 acq_top,excepted_endpoints,476
 acq_top,exceptions,28
-acq_top,hold_slack_ns,0.026696
+acq_top,hold_slack_ns,0.029852
 acq_top,max_delays_ns,8.333
 acq_top,period_ns,50
 acq_top,power_mw,119.551
-acq_top,setup_slack_ns,1.5805
-acq_top,synth_cells,9517
-acq_top,timed_endpoints,31010
-acq_top,wire_length_um,1.4941e+06
+acq_top,setup_slack_ns,1.31684
+acq_top,synth_cells,9542
+acq_top,timed_endpoints,31040
+acq_top,wire_length_um,1.59968e+06
