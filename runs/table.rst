@@ -461,3 +461,33 @@ core.
      - --
      - --
      - --
+   * - release-3.0, second candidate, first top layout
+     - f06dd31
+     - ``acq_top``
+     - sign-off's layout and timing checks: FAIL on removal in ``capture`` at the lock filter's reset synchronizer
+     - +1.317
+     - 0
+     - -0.356 (``capture`` removal, slow)
+     - 0
+     - 0
+     - 393,937, 83.4%
+   * - release-3.0, second candidate, record
+     - b0a6832
+     - ``acq_top``
+     - second hold ECO pass on the capture constraints; sign-off's layout and timing checks with ``--record``: all passed
+     - +1.317
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 394,389, 83.4%
+   * - release-3.0, second candidate
+     - b0a6832
+     - both levels, flat
+     - own flat timing on extracted wires, three modes, skew 0.443 ns
+     - +0.926
+     - 0
+     - +0.086 (``func``, fast)
+     - --
+     - --
+     - --
