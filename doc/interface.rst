@@ -100,7 +100,9 @@ An access is acknowledged only once the logic behind its address is out of
 reset. From then on it is acknowledged within 2 ``reg_clk`` edges (0x000 to
 0x00F), or within 5 ``reg_clk`` edges and 12 main-clock cycles (0x010 and
 above), which allows one more edge on each side for a synchronizer that
-settles late. An access to 0x000 to 0x00F waits while the PLL control reset is
+settles late. A request raised at once after the acknowledge of an access to
+0x010 and above has fallen can wait 2 more ``reg_clk`` edges and 4 more
+main-clock cycles, while that access's acknowledge clears. An access to 0x000 to 0x00F waits while the PLL control reset is
 asserted. An access to 0x010 and above waits while the main reset is
 asserted, which may be long (the PLL relocking), or forever while the PLL
 reset bit is set. Software therefore reads ``STATUS`` first. A waiting request
