@@ -60,6 +60,9 @@ module acq_tb;
   localparam realtime RST_MIN_NS     = 200.0;
   localparam realtime RST_REG_MIN_NS = 160.0;
 
+  // Register clock, 25 MHz
+  localparam realtime REG_PERIOD_NS = 40.0;
+
   // Design ports
   logic [191:0] adc_data_i;
   logic         adc_valid_i;
@@ -182,7 +185,7 @@ module acq_tb;
     reg_clk_i = 1'b0;
     #7.3;
     forever begin
-      #20.0;
+      #(REG_PERIOD_NS / 2.0);
       reg_clk_i = ~reg_clk_i;
     end
   end
@@ -779,6 +782,7 @@ module acq_tb;
     reg_check(PLL_CTRL, PLL_CTRL_RESET);
     reg_check(STATUS, 32'h1);
     withdrawal_sweep("120 MHz", 1'b1, 4);
+    back_to_back();
   endtask
 
   // Withdrawn accesses
@@ -922,6 +926,190 @@ module acq_tb;
       end
     end
     $display("withdrawal sweep at %s: %0d cases", clock, count);
+  endtask
+
+  // Access bounds at the ports
+
+  // Bounds of Acquisition front end: interface, section Register port. Edges
+  // count from the first reg_clk_i edge that samples the request (edge 1),
+  // so a bound of N edges and M main cycles allows N - 1 reg_clk_i periods
+  // and M main-clock periods from that edge to the one that raises reg_ack_o.
+  localparam int LOCAL_ACK_EDGES     = 2;
+  localparam int MAIN_ACK_EDGES      = 5;
+  localparam int MAIN_ACK_CYCLES     = 12;
+  localparam int FOLLOW_EXTRA_EDGES  = 2;
+  localparam int FOLLOW_EXTRA_CYCLES = 4;
+  localparam int TIMED_LIMIT         = 40;
+  localparam int IDLE_EDGES          = 8;
+
+  localparam logic [9:0] TIMED_THRESH_LOW  = 10'h122;
+  localparam logic [9:0] TIMED_THRESH_HIGH = 10'h1F2;
+  localparam logic [9:0] TIMED_GAIN        = 10'h101;
+  localparam logic [31:0] GAIN_MASK        = 32'h0000_0FFF;
+
+  bit      timed_after_main = 1'b0;
+  int      timed_count = 0;
+  realtime timed_worst_ns [string];
+  realtime timed_allowed_ns [string];
+
+  // One access, raised at once. The request drops at the falling edge at
+  // which its acknowledge is first seen high. reg_ack_o is a reg_clk_i
+  // register, so it counts as raised by the rising edge before that.
+  task automatic timed_access(input string step, input bit idle, input bit write, input logic [9:0] address,
+                              input logic [31:0] data, input logic [31:0] expect_value);
+    realtime first_edge;
+    realtime ack_edge;
+    realtime measured;
+    realtime allowed;
+    string kind;
+    bit main_side;
+    bit acked;
+    int edges;
+    int allowed_edges;
+    int allowed_cycles;
+
+    main_side = address[9:4] != 6'd0;
+    allowed_edges = main_side ? MAIN_ACK_EDGES : LOCAL_ACK_EDGES;
+    allowed_cycles = main_side ? MAIN_ACK_CYCLES : 0;
+    if (idle) begin
+      kind = "idle port";
+    end else if (timed_after_main) begin
+      allowed_edges += FOLLOW_EXTRA_EDGES;
+      allowed_cycles += FOLLOW_EXTRA_CYCLES;
+      kind = "after a main-clock access";
+    end else begin
+      kind = "after a register-clock access";
+    end
+    kind = {main_side ? "main-clock " : "register-clock ", write ? "write, " : "read, ", kind};
+    allowed = (allowed_edges - 1) * REG_PERIOD_NS + allowed_cycles * (2.0 * ref_half / 6.0);
+
+    reg_req_i = 1'b1;
+    reg_we_i = write;
+    reg_addr_i = address;
+    reg_wdata_i = data;
+    @(posedge reg_clk_i);
+    first_edge = $realtime;
+    ack_edge = first_edge;
+    acked = 1'b0;
+    edges = 1;
+    while (!acked && edges <= TIMED_LIMIT) begin
+      @(negedge reg_clk_i);
+      if (reg_ack_o === 1'b1) begin
+        acked = 1'b1;
+      end else begin
+        @(posedge reg_clk_i);
+        ack_edge = $realtime;
+        edges++;
+      end
+    end
+    if (!acked) begin
+      fail($sformatf("%s: %s of %03h not acknowledged within %0d edges", step, write ? "write" : "read", address,
+                     TIMED_LIMIT));
+      pulse_port_reset(RST_REG_MIN_NS);
+      timed_after_main = 1'b0;
+      return;
+    end
+
+    measured = ack_edge - first_edge;
+    if (measured > allowed + 0.01) begin
+      fail({$sformatf("%s: %s of %03h acknowledged at edge %0d, %0.1f ns after the first,", step, kind, address,
+                      edges, measured),
+            $sformatf(" allowed %0.1f ns (%0d edges and %0d main cycles)", allowed, allowed_edges, allowed_cycles)});
+    end
+    if (!write && reg_rdata_o !== expect_value) begin
+      fail($sformatf("%s: %03h reads %08h, expected %08h", step, address, reg_rdata_o, expect_value));
+    end
+    if (!timed_worst_ns.exists(kind) || measured > timed_worst_ns[kind]) begin
+      timed_worst_ns[kind] = measured;
+    end
+    timed_allowed_ns[kind] = allowed;
+    timed_count++;
+
+    reg_req_i = 1'b0;
+    edges = 0;
+    while (reg_ack_o !== 1'b0) begin
+      @(negedge reg_clk_i);
+      edges++;
+      if (edges > TIMED_LIMIT) begin
+        fail($sformatf("%s: reg_ack_o stays high after the request to %03h fell", step, address));
+        break;
+      end
+    end
+    timed_after_main = main_side;
+  endtask
+
+  // Leaves the port idle, then waits for a falling edge of reg_clk_i in the
+  // given fifth of the main-clock period. Five reg_clk_i periods make 24 main
+  // cycles, so the falling edges meet the main clock at five phases, one in
+  // each fifth.
+  task automatic idle_port(input int phase);
+    realtime main_period;
+    realtime offset;
+    main_period = 2.0 * ref_half / 6.0;
+    repeat (IDLE_EDGES) @(negedge reg_clk_i);
+    for (int n = 0; n < 10; n++) begin
+      offset = $realtime - clk_rise;
+      if (offset >= main_period * (phase % 5) / 5.0 && offset < main_period * (phase % 5 + 1) / 5.0) begin
+        return;
+      end
+      @(negedge reg_clk_i);
+    end
+    fail($sformatf("reg_clk_i never falls in fifth %0d of the main-clock period", phase % 5));
+  endtask
+
+  // Series of accesses back to back, each raised in the reg_clk_i cycle in
+  // which the acknowledge before it falls, and a few to an idle port. Every
+  // round starts at another phase of reg_clk_i to the main clock.
+  task automatic back_to_back();
+    logic [31:0] thresh_low;
+    logic [31:0] thresh_high;
+    logic [31:0] gain;
+    realtime start;
+    string step;
+
+    port_acquire();
+    start = $realtime;
+    for (int round = 0; round < 5; round++) begin
+      step = $sformatf("back-to-back round %0d", round);
+      thresh_low = 32'h3C5 ^ 32'(round * 17);
+      thresh_high = 32'h5A3 ^ 32'(round * 29);
+      gain = 32'h9A6 ^ 32'(round * 43);
+
+      // Back to back from an idle port
+      idle_port(round);
+      timed_access(step, 1'b1, 1'b0, ID, 32'h0, ID_VALUE);
+      timed_access(step, 1'b0, 1'b1, TIMED_THRESH_LOW, thresh_low, 32'h0);
+      timed_access(step, 1'b0, 1'b1, TIMED_GAIN, gain, 32'h0);
+      timed_access(step, 1'b0, 1'b0, REVISION, 32'h0, REVISION_VALUE);
+      timed_access(step, 1'b0, 1'b0, ID, 32'h0, ID_VALUE);
+      timed_access(step, 1'b0, 1'b0, TIMED_THRESH_LOW, 32'h0, thresh_low);
+      timed_access(step, 1'b0, 1'b0, SEQ_STATUS, 32'h0, 32'h0);
+      timed_access(step, 1'b0, 1'b0, ID, 32'h0, ID_VALUE);
+      timed_access(step, 1'b0, 1'b1, TIMED_THRESH_HIGH, thresh_high, 32'h0);
+      timed_access(step, 1'b0, 1'b0, TIMED_GAIN, 32'h0, gain);
+      timed_access(step, 1'b0, 1'b0, TIMED_THRESH_HIGH, 32'h0, thresh_high);
+      timed_access(step, 1'b0, 1'b0, REVISION, 32'h0, REVISION_VALUE);
+      timed_access(step, 1'b0, 1'b0, REVISION, 32'h0, REVISION_VALUE);
+      timed_access(step, 1'b0, 1'b1, SEQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+      timed_access(step, 1'b0, 1'b1, TIMED_THRESH_LOW, ~thresh_low & THRESH_MASK, 32'h0);
+      timed_access(step, 1'b0, 1'b0, ID, 32'h0, ID_VALUE);
+
+      // Idle port
+      idle_port(round + 1);
+      timed_access(step, 1'b1, 1'b0, TIMED_THRESH_LOW, 32'h0, ~thresh_low & THRESH_MASK);
+      timed_access(step, 1'b0, 1'b0, SEQ_STATUS, 32'h0, 32'h0);
+      idle_port(round + 2);
+      timed_access(step, 1'b1, 1'b1, TIMED_GAIN, ~gain & GAIN_MASK, 32'h0);
+      idle_port(round + 3);
+      timed_access(step, 1'b1, 1'b0, REVISION, 32'h0, REVISION_VALUE);
+      timed_access(step, 1'b0, 1'b0, TIMED_GAIN, 32'h0, ~gain & GAIN_MASK);
+    end
+    port_release();
+
+    $display("back-to-back accesses: %0d in %0.1f us", timed_count, ($realtime - start) / 1000.0);
+    foreach (timed_worst_ns[kind]) begin
+      $display("  %s: worst %0.1f ns, allowed %0.1f ns", kind, timed_worst_ns[kind], timed_allowed_ns[kind]);
+    end
   endtask
 
   // Resets in mid-traffic
