@@ -123,6 +123,31 @@ The top figures come from sign-off's ``--record`` run on ``b0a6832``'s
 layout, the flat ones from ``make flat-timing`` and the patterns from ``make
 atpg`` on the same layouts.
 
+Release run
+-----------
+
+One ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a fresh clone of
+``1a81a0e``, with the locked limits beside it, rebuilt both levels with DEF
+and netlists byte-equal to the working build's and judged them::
+
+  SIGNOFF PASS acq_quad: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS acq_top: 32 passed; not applicable: frozen, rebuilt
+
+The partition's figures equal the first candidate's (setup +0.940 ns, hold
++0.077 ns, 26.51 mW). The top draws 120.31 mW against 119.55 mW on the first
+candidate. The four partitions and the PLL account for 109.63 mW in both, so
+the 0.76 mW is in the top's own logic and its new layout, and it was not
+broken down further. The planted faults (11 at the top, 7 in the partition)
+each failed, and the record check passed at both levels (17 and 18 rows).
+In the same clone the kit's extra DRC rules found no marker on either level's
+final GDS (``make extra-drc``, 1,724 s partition and 1,080 s top).
+
+The back-to-back case of ``test=regs`` came after the release run
+(``42ce7b5``). Sign-off's bench, coverage, gate-level simulation and mutants
+of the top with it passed (16, 3, 24 and 2 items), and the mutants' control
+share rose from 16 to 17 of 20, since it catches survivor 104 (the settle
+counter reloaded during every main-clock access).
+
 Not checked
 -----------
 

@@ -491,3 +491,33 @@ core.
      - --
      - --
      - --
+   * - release-3.0, second candidate
+     - 1a81a0e
+     - ``acq_quad``
+     - whole sign-off with ``--release``: PASS, 26.51 mW
+     - +0.940
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 468,743, 51.99%
+   * - release-3.0, second candidate
+     - 1a81a0e
+     - ``acq_top``
+     - whole sign-off with ``--release``: PASS, 120.31 mW
+     - +1.317
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 394,389, 83.4%
+   * - release-3.0, second candidate, extra DRC
+     - 1a81a0e
+     - both levels
+     - the kit's extra rules to the end: 0 markers
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
