@@ -37,8 +37,9 @@ package sram_bench;
   longint  last_bist_edge [CHANNELS] = '{default: 0};
   bit     bist_pins_idle [CHANNELS] = '{default: 1'b0};
 
-  // Falls of A_BIST_EN by a main reset in mid-test, which the specification
-  // allows next to an operation, counted apart from the breaches
+  // Falls of A_BIST_EN after an operation that leave every BIST pin low, as
+  // the main reset does in mid-test, which the specification allows; counted
+  // apart from the breaches for the testbench to compare with its own resets
   int reset_drops = 0;
 
   // Breaches of the rule on A_BIST_EN

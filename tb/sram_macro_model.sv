@@ -134,26 +134,65 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   // No operation (A_MEN or A_BIST_MEN high) in the cycle before or in the
   // cycle after A_BIST_EN changes, checked on the edges the macro acts on.
   //
-  // Every BIST pin comes from a flop, so only the main reset can move
-  // A_BIST_EN between rising edges of A_CLK. A fall of A_BIST_EN and
-  // A_BIST_MEN together in a time step without a rising A_CLK edge is that
-  // reset stopping a test, which the specification allows after an
-  // operation, and is counted apart. A reset asserted in the very time step
-  // of a rising A_CLK edge looks like a synchronous change and is a breach.
+  // The rule reads the pins as they stood before the time step of each
+  // rising edge of A_CLK, as the macro's input flops take them: a change in
+  // the edge's own time step, whether the clock or a reset made it, belongs
+  // to the cycle after the edge. The order of processes within a time step
+  // then changes nothing.
   //
-  // The model has no reset pin, and from a random start the pins may do
-  // anything until the reset acts. The rule is judged from the first time
-  // the pins have been idle on SETTLE_EDGES edges in a row, which every
-  // main reset gives and no start of a test comes close to.
+  // The macro has no reset pin. The main reset clears every flop that drives
+  // a BIST pin at once, and the specification allows it next to an
+  // operation, at any moment of a test. A fall of A_BIST_EN that leaves every
+  // BIST pin low (A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR
+  // and A_BIST_DIN) at the next edge is taken as that reset, wherever it
+  // falls in the cycle and in whichever cycle of a test. After an operation
+  // it is counted apart in sram_bench::reset_drops, and the testbench, which
+  // knows its own resets, compares that count with them: the same fall made
+  // by the logic without a reset shows there. Any other change of A_BIST_EN
+  // next to an operation is a breach here.
+  //
+  // From a random start the pins may do anything until the reset acts. The
+  // rule is judged from the first time the pins have been idle on
+  // SETTLE_EDGES edges in a row, which every main reset gives and no start
+  // of a test comes close to.
   localparam int SETTLE_EDGES = 8;
+  localparam int PINS = 46;
+
+  // The pins that the rule reads: A_MEN, then the BIST pins from A_BIST_EN
+  // down
+  logic [PINS-1:0] pins;
+  logic [PINS-1:0] pins_seen;
+  logic [PINS-1:0] pins_before;
+  realtime         step_time = -1.0;
+
+  assign pins = {A_MEN, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN};
+
+  // pins_seen follows the pins, and pins_before keeps their value from
+  // before the first change in the time step of step_time
+  initial begin
+    pins_seen = pins;
+  end
+
+  always @(pins) begin
+    if ($realtime != step_time) begin
+      pins_before = pins_seen;
+      step_time = $realtime;
+    end
+    pins_seen = pins;
+  end
+
+  // The pins before the current time step
+  function automatic logic [PINS-1:0] settled();
+    if (step_time < 0.0) begin
+      return pins;
+    end
+    return $realtime == step_time ? pins_before : pins_seen;
+  endfunction
 
   bit      known = 1'b0;
   int      idle_edges = 0;
   logic    mode_was;
   logic    operation_was;
-  realtime clock_rise_time = -1.0;
-  realtime select_fall_time = -2.0;
-  realtime enable_fall_time = -3.0;
   // Rising edges of A_CLK, the clock of every operation
   longint edges = 0;
 
@@ -167,43 +206,38 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     $error("%s", text);
   endfunction
 
-  always @(negedge A_BIST_EN) begin
-    select_fall_time = $realtime;
-  end
-
-  always @(negedge A_BIST_MEN) begin
-    enable_fall_time = $realtime;
-  end
-
   always @(posedge A_CLK) begin
-    logic operation;
-    bit   reset_drop;
-    operation = A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0;
-    reset_drop = mode_was === 1'b1 && A_BIST_EN === 1'b0 && select_fall_time == enable_fall_time &&
-                 select_fall_time != clock_rise_time;
-    clock_rise_time = $realtime;
+    logic [PINS-1:0] sample;
+    logic            mode;
+    logic            operation;
+    bit              reset_drop;
+    sample = settled();
+    mode = sample[PINS-2];
+    operation = sample[PINS-1] !== 1'b0 || sample[PINS-3] !== 1'b0;
+    reset_drop = mode_was === 1'b1 && sample[PINS-2:0] === '0;
     edges++;
 
-    if ($isunknown({A_MEN, A_BIST_EN, A_BIST_MEN})) begin
+    if ($isunknown(sample[PINS-1 -: 3])) begin
       // A four-state run sees unknown pins until the first reset
       if (known) begin
-        breach($sformatf("unknown enables (A_MEN %b, A_BIST_EN %b, A_BIST_MEN %b)", A_MEN, A_BIST_EN, A_BIST_MEN));
+        breach($sformatf("unknown enables (A_MEN %b, A_BIST_EN %b, A_BIST_MEN %b)", sample[PINS-1], mode,
+                         sample[PINS-3]));
       end
       idle_edges = 0;
     end else if (!known) begin
-      idle_edges = A_BIST_EN === 1'b0 && !operation ? idle_edges + 1 : 0;
+      idle_edges = mode === 1'b0 && !operation ? idle_edges + 1 : 0;
       known = idle_edges >= SETTLE_EDGES;
-    end else if (A_BIST_EN !== mode_was && reset_drop) begin
-      if (operation) begin
+    end else if (mode !== mode_was && (operation || operation_was)) begin
+      if (reset_drop && operation) begin
         breach("an operation in the cycle after the main reset dropped A_BIST_EN");
-      end else begin
+      end else if (reset_drop) begin
         sram_bench::reset_drops++;
+      end else begin
+        breach($sformatf("A_BIST_EN %b to %b with an operation in the cycle %s", mode_was, mode,
+                         operation_was ? "before" : "after"));
       end
-    end else if (A_BIST_EN !== mode_was && (operation || operation_was)) begin
-      breach($sformatf("A_BIST_EN %b to %b with an operation in the cycle %s", mode_was, A_BIST_EN,
-                       operation_was ? "before" : "after"));
     end
-    mode_was = A_BIST_EN;
+    mode_was = mode;
     operation_was = operation;
 
     // Activity by port
