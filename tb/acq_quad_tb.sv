@@ -583,6 +583,78 @@ module acq_quad_tb;
     check_pins_idle("after a main reset at a random point of a test");
   endtask
 
+  // Main resets at the edges of a test's sequence, in the cycles of the
+  // specification's Sequence table counted from the start's second strobe
+  // cycle (cycle 2). Each reset comes either in the time step of the rising
+  // edge that opens the cycle, driven at once on that edge, or 100 ps before
+  // the edge that closes it, and is held for 4 cycles. A_BIST_EN is 1 from
+  // cycle 6 to 10,247 and the operations run from cycle 7 to 10,246, so a
+  // reset in cycles 8 to 10,247 drops A_BIST_EN after an operation.
+  localparam longint RESET_CYCLES [6] = '{6, 7, 8, 10246, 10247, 10248};
+
+  function automatic bit drops_after_operation(input longint at_cycle);
+    return at_cycle >= 8 && at_cycle <= 10247;
+  endfunction
+
+  task automatic reset_in_cycle(input longint at_cycle, input bit at_edge);
+    logic [15:0] word;
+    longint start;
+    int drops_before;
+    string step;
+    step = $sformatf("main reset in cycle %0d of a test, %s", at_cycle,
+                     at_edge ? "on the edge that opens it" : "100 ps before the edge that closes it");
+    activity_mark();
+    partition_word(1'b1, 16'h0001, word);
+    start = strobe_cycle;
+    drops_before = sram_bench::reset_drops;
+    // At a falling edge in cycle c the counter holds the rising edge that
+    // opened it, start + c - 3
+    if (at_edge) begin
+      while (cycle < start + at_cycle - 4) begin
+        @(negedge clk_i);
+      end
+      @(posedge clk_i);
+    end else begin
+      while (cycle < start + at_cycle - 3) begin
+        @(negedge clk_i);
+      end
+      #(PERIOD_NS / 2.0 - 0.1);
+    end
+    rst_ni = 1'b0;
+    if (drops_after_operation(at_cycle)) begin
+      mid_test_resets++;
+    end
+    #0.05;
+    check_pins_idle({"at the ", step});
+    repeat (4) @(negedge clk_i);
+    rst_ni = 1'b1;
+    repeat (4) @(negedge clk_i);
+    if (sram_bench::reset_drops - drops_before != (drops_after_operation(at_cycle) ? 4 : 0)) begin
+      fail($sformatf("%s: %0d falls of A_BIST_EN counted as a reset after an operation, expected %0d", step,
+                     sram_bench::reset_drops - drops_before, drops_after_operation(at_cycle) ? 4 : 0));
+    end
+    activity_mark();
+    partition_word(1'b0, 16'h0, word);
+    if (word !== 16'h0) begin
+      fail($sformatf("partition word reads %04h after the %s", word, step));
+    end
+    repeat (20) @(negedge clk_i);
+    check_activity({"after the ", step}, 0, 0);
+    check_pins_idle({"after the ", step});
+    $display("%s: word %04h", step, word);
+  endtask
+
+  task automatic test_mbist_reset_cycles();
+    for (int i = 0; i < $size(RESET_CYCLES); i++) begin
+      reset_in_cycle(RESET_CYCLES[i], 1'b1);
+      reset_in_cycle(RESET_CYCLES[i], 1'b0);
+    end
+    // One more on the edge of a random cycle with operations, then a whole
+    // test on the memories that the resets left
+    reset_in_cycle($urandom_range(9, 10246), 1'b1);
+    quad_mbist_run("after the resets in a test's cycles", 4'b0000);
+  endtask
+
   task automatic shot_settings();
     for (int c = 0; c < 4; c++) begin
       setting_write(c, CH_CTRL, 16'h00F0);
@@ -638,6 +710,7 @@ module acq_quad_tb;
     run_frame();
     test_mbist();
     test_mbist_reset();
+    test_mbist_reset_cycles();
 
     // A frame after the self-test and its reset, on the memories it left
     test_settings();

@@ -1885,6 +1885,9 @@ module acq_tb;
     longint start;
     realtime test_from;
     int operations;
+    int edges;
+    realtime edge_time;
+    realtime main_period;
 
     check_macros();
     reg_check(MBIST, 32'h0);
@@ -2048,6 +2051,60 @@ module acq_tb;
     reg_check(MBIST, 32'h0);
     check_pins_idle("after the main reset at a random point");
     play_case("average", 1);
+
+    // A main reset driven at once on a rising edge of the main clock, a
+    // random number of edges after a start's acknowledge. The test after it
+    // is cut 100 ps before the edge that closes the cycle after its last
+    // operation (cycle 10,247 of the specification's Sequence table), and
+    // the test after that must pass.
+    bring_up();
+    edges = $urandom_range(100, 5100);
+    activity_mark();
+    reg_write(MBIST, MBIST_START);
+    repeat (edges) @(posedge clk_adc_o);
+    $display("main reset on the main clock's edge %0d after a start's acknowledge", edges);
+    reset_in_test("main reset on a clock edge");
+    activity_mark();
+    mbist_start("reset after the last operation", start);
+    @(posedge clk_adc_o);
+    edge_time = $realtime;
+    @(posedge clk_adc_o);
+    main_period = $realtime - edge_time;
+    while (sram_bench::bist_operations(0) - reads_before[0] - writes_before[0] < MBIST_READS + MBIST_WRITES) begin
+      @(negedge clk_adc_o);
+    end
+    if (sram_bench::bist_pins_idle[0]) begin
+      fail("reset after the last operation: the BIST pins are already idle in the cycle after the last operation");
+    end
+    #(clk_rise + main_period - 0.1 - $realtime);
+    reset_in_test("main reset after the last operation");
+    check_activity("reset after the last operation", MBIST_READS, MBIST_WRITES, 1'b1);
+    check_span("reset after the last operation");
+    mbist_run("after main resets on a clock edge and after the last operation", 16'h0000);
+    play_case("average", 1);
+  endtask
+
+  // Asserts the main reset for its minimum length in a test, in which it
+  // drops A_BIST_EN after an operation on all sixteen SRAMs, and checks that
+  // the models count that apart and that the test has stopped
+  task automatic reset_in_test(input string step);
+    int drops_before;
+    drops_before = sram_bench::reset_drops;
+    rst_ni = 1'b0;
+    mid_test_resets++;
+    expect_quiet = 1'b1;
+    #0.05;
+    check_pins_idle({"at the ", step});
+    #(RST_MIN_NS - 0.05);
+    rst_ni = 1'b1;
+    expect_quiet = 1'b0;
+    wait_main_ready();
+    if (sram_bench::reset_drops - drops_before != 16) begin
+      fail($sformatf("%s: %0d falls of A_BIST_EN counted as a reset after an operation, expected 16", step,
+                     sram_bench::reset_drops - drops_before));
+    end
+    reg_check(MBIST, 32'h0);
+    check_pins_idle({"after the ", step});
   endtask
 
   function automatic void check_fault_acted(input string what);
