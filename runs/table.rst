@@ -521,3 +521,23 @@ core.
      - --
      - 0
      - --
+   * - release-3.0, SRAM model and reset cases
+     - fe69eb0
+     - ``acq_quad``
+     - sign-off function checks (bench, coverage, gatesim, mutants, faults) on the release's netlists: PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - release-3.0, SRAM model and reset cases
+     - fe69eb0
+     - ``acq_top``
+     - sign-off function checks (bench, coverage, gatesim, mutants, faults) on the release's netlists: PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
